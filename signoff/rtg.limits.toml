@@ -1,0 +1,91 @@
+# Bluethroat-RTG block: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# ceiling at twice the planned 50,000 cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 2.222
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# PORTS IN FUNC MODE
+[[timing.port]]
+name = "rx_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "tx_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "tx_axis_*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# PORTS IN SHIFT MODE
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_tx_beat_pct"
+min = 99.0
