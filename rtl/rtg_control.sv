@@ -1,0 +1,192 @@
+// Reset pin register, reset tree, soft reset sequence and the ready level.
+module rtg_control #(
+  parameter int NUM_BANKS = 4
+) (
+  input  logic clock,
+  input  logic rst_n,
+
+  // REGISTERS
+  input  logic enable,                  // CTRL.enable, cfg_clk
+  input  logic soft_reset_request,      // cfg_clk level, held until soft_reset_busy
+  output logic soft_reset_busy,
+  output logic ready,
+  output logic tx_quiet,
+
+  // UNITS
+  input  logic [NUM_BANKS-1:0] rate_init_done,
+  input  logic [3:0] track_init_done,
+  input  logic tx_idle,
+  input  logic scheduler_idle,
+  output logic grant_enable,
+  output logic builder_stop,
+  output logic state_abort,
+
+  // RESET TREE
+  output logic reset_regs,              // cfg_clk branch
+  output logic reset_timebase,
+  output logic reset_rx_parser,
+  output logic reset_event_queue,
+  output logic [NUM_BANKS-1:0] reset_rate_bank,
+  output logic [3:0] reset_gbn,
+  output logic reset_send_merge,
+  output logic reset_scheduler,
+  output logic reset_packet_builder,
+  output logic reset_state_port
+);
+
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] STOP = 3'd1;
+  localparam logic [2:0] DRAIN = 3'd2;
+  localparam logic [2:0] ABORT = 3'd3;
+  localparam logic [2:0] RESET = 3'd4;
+  localparam logic [2:0] SETTLE = 3'd5;
+
+  // Cycles that the stopped builder must report idle before the reset.
+  localparam int DRAIN_CYCLES = 4;
+  localparam int RESET_CYCLES = 4;
+  // The core branches leave a hardware reset this many cycles after the
+  // cfg_clk branch, so their last reset cycle sees rtg_regs' reset values.
+  localparam int CORE_EXTRA_CYCLES = 3;
+  // Cycles after a reset branch falls before init_done is trusted; covers
+  // the branch register and a bank's own init_done register.
+  localparam int SETTLE_CYCLES = 4;
+
+  // PIN REGISTER
+  logic pin_reset;
+  logic hardware_reset;
+  logic [1:0] core_extra_count;
+  logic core_hardware_reset;
+
+  always_ff @(posedge clock) begin
+    pin_reset <= ~rst_n;
+    hardware_reset <= pin_reset;
+  end
+
+  // The count has no reset because the pin loads it.
+  always_ff @(posedge clock) begin
+    if (pin_reset) begin
+      core_extra_count <= 2'(CORE_EXTRA_CYCLES);
+    end else if (core_extra_count != 2'd0) begin
+      core_extra_count <= core_extra_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    core_hardware_reset <= pin_reset | (core_extra_count != 2'd0);
+  end
+
+  // SOFT RESET SEQUENCE
+  logic [2:0] state;
+  logic [2:0] count;
+  logic soft_request;
+  logic soft_active;
+  logic enable_q;
+  logic tx_quiet_now;
+  logic core_soft_reset;
+
+  always_ff @(posedge clock) begin
+    soft_request <= soft_reset_request;
+    enable_q <= enable;
+  end
+
+  assign tx_quiet_now = tx_idle & scheduler_idle;
+
+  always_ff @(posedge clock) begin
+    if (core_hardware_reset) begin
+      state <= SETTLE;
+      count <= 3'(SETTLE_CYCLES);
+      soft_active <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (soft_request) begin
+            state <= STOP;
+            count <= 3'd2;
+            soft_active <= 1'b1;
+          end
+        end
+        STOP: begin
+          count <= count - 3'd1;
+          if (count == 3'd0) begin
+            state <= DRAIN;
+            count <= 3'(DRAIN_CYCLES);
+          end
+        end
+        DRAIN: begin
+          if (~tx_idle) begin
+            count <= 3'(DRAIN_CYCLES);
+          end else if (count == 3'd0) begin
+            state <= ABORT;
+            count <= 3'd2;
+          end else begin
+            count <= count - 3'd1;
+          end
+        end
+        ABORT: begin
+          count <= count - 3'd1;
+          if (count == 3'd0) begin
+            state <= RESET;
+            count <= 3'(RESET_CYCLES);
+          end
+        end
+        RESET: begin
+          count <= count - 3'd1;
+          if (count == 3'd0) begin
+            state <= SETTLE;
+            count <= 3'(SETTLE_CYCLES);
+          end
+        end
+        default: begin
+          if (count != 3'd0) begin
+            count <= count - 3'd1;
+          end else if ((&rate_init_done) & (&track_init_done)) begin
+            state <= IDLE;
+            soft_active <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign core_soft_reset = (state == RESET);
+
+  // LEVELS
+  always_ff @(posedge clock) begin
+    if (core_hardware_reset) begin
+      soft_reset_busy <= 1'b0;
+      ready <= 1'b0;
+      grant_enable <= 1'b0;
+      state_abort <= 1'b0;
+      builder_stop <= 1'b0;
+      tx_quiet <= 1'b0;
+    end else begin
+      soft_reset_busy <= soft_active;
+      ready <= (state == IDLE) & ~soft_request;
+      grant_enable <= (state == IDLE) & ~soft_request & enable_q;
+      state_abort <= (state == ABORT);
+      builder_stop <= soft_active;
+      tx_quiet <= tx_quiet_now;
+    end
+  end
+
+  // RESET TREE
+  logic core_reset;
+
+  always_ff @(posedge clock) begin
+    core_reset <= core_hardware_reset | core_soft_reset;
+  end
+
+  always_ff @(posedge clock) begin
+    reset_regs <= hardware_reset;
+    reset_timebase <= core_reset;
+    reset_rx_parser <= core_reset;
+    reset_event_queue <= core_reset;
+    reset_rate_bank <= {NUM_BANKS{core_reset}};
+    reset_gbn <= {4{core_reset}};
+    reset_send_merge <= core_reset;
+    reset_scheduler <= core_reset;
+    reset_packet_builder <= core_reset;
+    reset_state_port <= core_reset;
+  end
+
+endmodule

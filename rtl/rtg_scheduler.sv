@@ -1,0 +1,372 @@
+// Eligible vectors, credits and the one-cycle round-robin grant over 512 QPs.
+module rtg_scheduler
+  import rtg_pkg::*;
+#(
+  parameter int NUM_BANKS = 4,
+  localparam int RATE_LOCAL_WIDTH = QP_WIDTH - $clog2(NUM_BANKS)
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic grant_enable,
+  input  logic [NUM_QPS-1:0] qp_active,
+
+  // RATE BANKS
+  output logic [NUM_BANKS-1:0] send_valid,
+  output logic [NUM_BANKS-1:0][RATE_LOCAL_WIDTH-1:0] send_qp,
+  input  logic [NUM_BANKS-1:0] send_credit,
+  input  logic [NUM_BANKS-1:0] rate_update_valid,
+  input  logic [NUM_BANKS-1:0][RATE_LOCAL_WIDTH-1:0] rate_update_qp,
+  input  logic [NUM_BANKS-1:0] rate_update_eligible,
+  input  logic [NUM_BANKS-1:0] rate_update_send,
+
+  // TRACKER BANKS
+  output logic [TRACK_BANKS-1:0] track_send_valid,
+  output logic [TRACK_BANKS-1:0][TRACK_LOCAL_WIDTH-1:0] track_send_qp,
+  input  logic [TRACK_BANKS-1:0] track_send_credit,
+  input  logic [TRACK_BANKS-1:0] window_update_valid,
+  input  logic [TRACK_BANKS-1:0][TRACK_LOCAL_WIDTH-1:0] window_update_qp,
+  input  logic [TRACK_BANKS-1:0] window_update_eligible,
+  input  logic [TRACK_BANKS-1:0] window_update_send,
+
+  // BUILDER
+  input  logic packet_credit,
+
+  // CONTROL
+  output logic idle
+);
+
+  localparam int GROUPS = 16;
+  localparam int GROUP_SIZE = 32;
+  localparam int BANK_WIDTH = $clog2(NUM_BANKS);
+  localparam int RATE_CREDITS = 6;
+  localparam int TRACK_CREDITS = 4;
+  localparam int BUILDER_CREDITS = 8;
+
+  // PREFIX SEARCH
+  // Log-depth prefix OR, so the lowest set bit costs five OR levels and an AND.
+  function automatic logic [GROUP_SIZE-1:0] lowest_one_32(input logic [GROUP_SIZE-1:0] value);
+    logic [GROUP_SIZE-1:0] below;
+    below = value << 1;
+    for (int shift = 1; shift < GROUP_SIZE; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return value & ~below;
+  endfunction
+
+  function automatic logic [GROUPS-1:0] lowest_one_16(input logic [GROUPS-1:0] value);
+    logic [GROUPS-1:0] below;
+    below = value << 1;
+    for (int shift = 1; shift < GROUPS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return value & ~below;
+  endfunction
+
+  function automatic logic [4:0] encode_32(input logic [GROUP_SIZE-1:0] one_hot);
+    logic [4:0] index;
+    index = '0;
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      index = index | ({5{one_hot[i]}} & 5'(i));
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] encode_16(input logic [GROUPS-1:0] one_hot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < GROUPS; i++) begin
+      index = index | ({4{one_hot[i]}} & 4'(i));
+    end
+    return index;
+  endfunction
+
+  // STATE
+  logic [NUM_QPS-1:0] active;
+  logic [NUM_QPS-1:0] rate_eligible;
+  logic [NUM_QPS-1:0] window_eligible;
+  logic [NUM_QPS-1:0] rate_pending;
+  logic [NUM_QPS-1:0] track_pending;
+  logic [3:0] pointer_group;           // last granted QP
+  logic [4:0] pointer_offset;
+  logic [NUM_BANKS-1:0][2:0] rate_credits;
+  logic [TRACK_BANKS-1:0][2:0] track_credits;
+  logic [3:0] builder_credits;
+
+  // UPDATE REGISTERS
+  // Rate updates are decoded straight from the banks' output registers, so a
+  // CNP's write-back reaches the rate bit in the next cycle and the CNP path
+  // stays within its 9-cycle budget. Window updates and credit returns have
+  // no such budget and are registered here first.
+  logic [TRACK_BANKS-1:0] window_valid_q;
+  logic [TRACK_BANKS-1:0][TRACK_LOCAL_WIDTH-1:0] window_qp_q;
+  logic [TRACK_BANKS-1:0] window_eligible_q;
+  logic [TRACK_BANKS-1:0] window_send_q;
+  logic [NUM_BANKS-1:0] send_credit_q;
+  logic [TRACK_BANKS-1:0] track_credit_q;
+  logic packet_credit_q;
+
+  always_ff @(posedge clock) begin
+    active <= qp_active;
+    window_qp_q <= window_update_qp;
+    window_eligible_q <= window_update_eligible;
+    window_send_q <= window_update_send;
+    if (reset) begin
+      window_valid_q <= '0;
+      send_credit_q <= '0;
+      track_credit_q <= '0;
+      packet_credit_q <= 1'b0;
+    end else begin
+      window_valid_q <= window_update_valid;
+      send_credit_q <= send_credit;
+      track_credit_q <= track_send_credit;
+      packet_credit_q <= packet_credit;
+    end
+  end
+
+  // CREDIT MASK
+  // QP q needs a credit at rate bank q % NUM_BANKS and tracker bank q % 4, so
+  // the two low QP bits select one of four masks.
+  logic [NUM_BANKS-1:0] rate_open;
+  logic [TRACK_BANKS-1:0] track_open;
+  logic builder_open;
+  logic [3:0] residue_open;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      residue_open[k] = grant_enable & rate_open[k % NUM_BANKS] & track_open[k] & builder_open;
+    end
+  end
+
+  // REQUESTS
+  logic [NUM_QPS-1:0] request;
+  logic [NUM_QPS-1:0] above_pointer;
+  logic [GROUPS-1:0] group_above;
+  logic [GROUPS-1:0] group_at;
+  logic [GROUP_SIZE-1:0] offset_above;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_above[g] = 4'(g) > pointer_group;
+      group_at[g] = 4'(g) == pointer_group;
+    end
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      offset_above[i] = 5'(i) > pointer_offset;
+    end
+    // A rate or window bit is never set while its pending bit is, so the
+    // pending bits need no term here.
+    for (int q = 0; q < NUM_QPS; q++) begin
+      request[q] = active[q]
+                 & rate_eligible[q]
+                 & window_eligible[q]
+                 & residue_open[q % 4];
+      above_pointer[q] = group_above[q / GROUP_SIZE]
+                       | (group_at[q / GROUP_SIZE] & offset_above[q % GROUP_SIZE]);
+    end
+  end
+
+  // GRANT TREE
+  // Level one finds the lowest request in each group of 32 and the groups
+  // with a request above the pointer; level two picks the group. Above the
+  // pointer only the pointer's own group needs its own search, because every
+  // request of a later group is above it.
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] first_any;
+  logic [GROUPS-1:0] group_any_above;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUP_SIZE-1:0] pointer_group_request;
+  logic [GROUP_SIZE-1:0] first_above;
+  logic use_above;
+  logic [GROUPS-1:0] group_grant;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] group_choice;
+  logic [GROUPS-1:0][4:0] choice_index;
+  logic [GROUPS-1:0][3:0] choice_residue;
+  logic [NUM_QPS-1:0] grant;
+  logic grant_valid;
+  logic [3:0] grant_group;
+  logic [4:0] grant_offset;
+  logic [3:0] grant_residue;
+
+  always_comb begin
+    pointer_group_request = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      first_any[g] = lowest_one_32(request[g*GROUP_SIZE +: GROUP_SIZE]);
+      group_any_above[g] = |(request[g*GROUP_SIZE +: GROUP_SIZE] & above_pointer[g*GROUP_SIZE +: GROUP_SIZE]);
+      group_any[g] = |request[g*GROUP_SIZE +: GROUP_SIZE];
+      pointer_group_request = pointer_group_request | ({GROUP_SIZE{group_at[g]}} & request[g*GROUP_SIZE +: GROUP_SIZE]);
+    end
+    first_above = lowest_one_32(pointer_group_request & offset_above);
+
+    use_above = |group_any_above;
+    group_grant = lowest_one_16(use_above ? group_any_above : group_any);
+    grant_valid = |group_any;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      group_choice[g] = (use_above & group_at[g]) ? first_above : first_any[g];
+      choice_index[g] = encode_32(group_choice[g]);
+      choice_residue[g] = '0;
+      for (int i = 0; i < GROUP_SIZE; i++) begin
+        choice_residue[g][i % 4] = choice_residue[g][i % 4] | group_choice[g][i];
+      end
+      for (int i = 0; i < GROUP_SIZE; i++) begin
+        grant[g*GROUP_SIZE + i] = group_grant[g] & group_choice[g][i];
+      end
+    end
+
+    grant_group = encode_16(group_grant);
+    grant_offset = '0;
+    grant_residue = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      grant_offset = grant_offset | ({5{group_grant[g]}} & choice_index[g]);
+      grant_residue = grant_residue | ({4{group_grant[g]}} & choice_residue[g]);
+    end
+  end
+
+  // POINTER AND OUTPUTS
+  logic [NUM_BANKS-1:0] bank_grant;
+
+  always_comb begin
+    bank_grant = '0;
+    for (int k = 0; k < 4; k++) begin
+      bank_grant[k % NUM_BANKS] = bank_grant[k % NUM_BANKS] | grant_residue[k];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      send_qp[b] <= RATE_LOCAL_WIDTH'({grant_group, grant_offset} >> BANK_WIDTH);
+    end
+    for (int t = 0; t < TRACK_BANKS; t++) begin
+      track_send_qp[t] <= TRACK_LOCAL_WIDTH'({grant_group, grant_offset} >> 2);
+    end
+    if (reset) begin
+      pointer_group <= 4'd15;
+      pointer_offset <= 5'd31;
+      send_valid <= '0;
+      track_send_valid <= '0;
+    end else begin
+      if (grant_valid) begin
+        pointer_group <= grant_group;
+        pointer_offset <= grant_offset;
+      end
+      send_valid <= bank_grant;
+      track_send_valid <= grant_residue;
+    end
+  end
+
+  // CREDITS
+  // Count and availability for the next cycle are prepared from the returns
+  // before the grant settles, so the late grant only selects between them.
+  logic [NUM_BANKS-1:0][2:0] rate_returned;
+  logic [TRACK_BANKS-1:0][2:0] track_returned;
+  logic [3:0] builder_returned;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rate_returned[b] = rate_credits[b] + 3'(send_credit_q[b]);
+    end
+    for (int t = 0; t < TRACK_BANKS; t++) begin
+      track_returned[t] = track_credits[t] + 3'(track_credit_q[t]);
+    end
+    builder_returned = builder_credits + 4'(packet_credit_q);
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        rate_credits[b] <= 3'(RATE_CREDITS);
+      end
+      for (int t = 0; t < TRACK_BANKS; t++) begin
+        track_credits[t] <= 3'(TRACK_CREDITS);
+      end
+      builder_credits <= 4'(BUILDER_CREDITS);
+      rate_open <= '1;
+      track_open <= '1;
+      builder_open <= 1'b1;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (bank_grant[b]) begin
+          rate_credits[b] <= rate_returned[b] - 3'd1;
+          rate_open[b] <= rate_returned[b] > 3'd1;
+        end else begin
+          rate_credits[b] <= rate_returned[b];
+          rate_open[b] <= rate_returned[b] != 3'd0;
+        end
+      end
+      for (int t = 0; t < TRACK_BANKS; t++) begin
+        if (grant_residue[t]) begin
+          track_credits[t] <= track_returned[t] - 3'd1;
+          track_open[t] <= track_returned[t] > 3'd1;
+        end else begin
+          track_credits[t] <= track_returned[t];
+          track_open[t] <= track_returned[t] != 3'd0;
+        end
+      end
+      if (grant_valid) begin
+        builder_credits <= builder_returned - 4'd1;
+        builder_open <= builder_returned > 4'd1;
+      end else begin
+        builder_credits <= builder_returned;
+        builder_open <= builder_returned != 4'd0;
+      end
+    end
+  end
+
+  // VECTOR UPDATES
+  // Sets are ignored while the matching pending bit is held, and a grant's
+  // clear wins over a set in its cycle. A send write-back is the one update
+  // that both writes the bit and releases the pending bit.
+  logic [NUM_QPS-1:0] rate_hit;
+  logic [NUM_QPS-1:0] window_hit;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QPS; q++) begin
+      rate_hit[q] = rate_update_valid[q % NUM_BANKS]
+                  & (rate_update_qp[q % NUM_BANKS] == RATE_LOCAL_WIDTH'(q / NUM_BANKS));
+      window_hit[q] = window_valid_q[q % 4]
+                    & (window_qp_q[q % 4] == TRACK_LOCAL_WIDTH'(q / 4));
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      rate_eligible <= '0;
+      window_eligible <= '1;
+      rate_pending <= '0;
+      track_pending <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QPS; q++) begin
+        if (grant[q]) begin
+          rate_eligible[q] <= 1'b0;
+          rate_pending[q] <= 1'b1;
+        end else if (rate_hit[q] & rate_update_send[q % NUM_BANKS]) begin
+          rate_eligible[q] <= rate_update_eligible[q % NUM_BANKS];
+          rate_pending[q] <= 1'b0;
+        end else if (rate_hit[q] & (~rate_update_eligible[q % NUM_BANKS] | ~rate_pending[q])) begin
+          rate_eligible[q] <= rate_update_eligible[q % NUM_BANKS];
+        end
+
+        if (grant[q]) begin
+          window_eligible[q] <= 1'b0;
+          track_pending[q] <= 1'b1;
+        end else if (window_hit[q] & window_send_q[q % 4]) begin
+          window_eligible[q] <= window_eligible_q[q % 4];
+          track_pending[q] <= 1'b0;
+        end else if (window_hit[q] & (~window_eligible_q[q % 4] | ~track_pending[q])) begin
+          window_eligible[q] <= window_eligible_q[q % 4];
+        end
+      end
+    end
+  end
+
+  // IDLE
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= ~grant_valid
+            & ~(|send_valid)
+            & (builder_credits == 4'(BUILDER_CREDITS))
+            & ~packet_credit_q;
+    end
+  end
+
+endmodule
