@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each finding below comes with the concrete case that fails, and each is
+fixed in the plan; none eases a requirement. A second review found the four
+cases R2-1 to R2-4. A run marked
+"planned" does not exist yet. Whether each named test passes is kept in the
+`Verification plan <verification_plan.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Same-QP operation 4 cycles after a send reads old data; one write-back erases the other
+     - high
+     - Forwarding at every distance from 1 to the loop length, same-edge write through the macro wrapper
+     - tests/unit/rate_bank, tests/unit/gbn (same-QP pairs at distances 1 to 6), the Murphi pipeline model
+   * - DR-2
+     - Late rate-increase write-back overwrites a younger CNP cut
+     - high
+     - Increases write Rc, Rt and stages in the normal pipeline; the reciprocal writes only the gap, and only while the forwarded Rc matches
+     - tests/unit/rate_bank (a CNP on every odd slot from a reciprocal's start to after its gap write), bench run ``+test=cnp``
+   * - DR-3
+     - CNP incast to one bank overflows a queue or starves behind sends; QP state reads starve
+     - high
+     - One pending bit per QP with a priority encoder; odd slots rotate among kinds; send buffer of 6 with grant back-pressure
+     - tests/unit/rx (incast of 252 CNPs to one bank), tests/unit/rate_bank (64 CNPs pending under a full send buffer with a state read waiting), bench run ``+test=overload``
+   * - DR-4
+     - One-cycle ``core_clk`` pulses fall between ``cfg_clk`` edges: counts lost, no interrupt, R channel hangs
+     - high
+     - Counters and sticky status on ``core_clk`` read as levels; every crossing request and response held until acknowledged
+     - tests/unit/regs (one-cycle pulses at both ``cfg_clk`` phases, events around a clear), bench run ``+test=registers``
+   * - DR-5
+     - Soft reset in mid-frame drops ``tvalid`` before the handshake, hangs an AXI read, parses payload as a header
+     - high
+     - Ordered soft reset (stop grants, finish the frame, SLVERR to the read, reset and init); parser discards until ``tlast`` after any reset
+     - tests/unit/regs (soft reset order, SLVERR of a cut fetch), tests/unit/rx (resets in mid-frame), bench run ``+test=resets``
+   * - DR-6
+     - Static IR drop over 3% with one feed point per bump
+     - high
+     - Each bump fed as an 8 um pad at every M7 strap under it; bump array phase fixed so bump rows lie over the macro rows
+     - sign-off ``ir`` check on the workload's activity (planned run)
+   * - DR-7
+     - Sweep read before a grant re-arms the rate bit after the grant; the QP is granted again inside its gap
+     - medium
+     - Send-pending bits set at grant, cleared only by that send's write-back; sets ignored while pending; clear wins
+     - tests/unit/scheduler (grant at each offset from -6 to 6 around a sweep visit), bench run ``+test=overload`` (packet spacing)
+   * - DR-8
+     - Next-eligible time of an idle QP ages past half the 24-bit wrap and reads as far in the future
+     - medium
+     - Every sweep visit floors the time at ``now`` minus one sweep period
+     - tests/unit/rate_bank (``now`` stepped past half the wrap; a single TIME_BASE jump of half the wrap is not covered)
+   * - DR-9
+     - One QP alone cannot fill the TX stream with small frames
+     - medium
+     - Limit stated in the specification; the workload runs many QPs
+     - bench run ``+test=workload`` (QP count and frame size printed beside ``tx_beat_pct``)
+   * - DR-10
+     - 14 um macro channel cannot hold a bank's pipeline
+     - medium
+     - Only read capture, forwarding and write registers in the channel; multiply and increase stages south of each pair
+     - placement density and congestion of the channels at the trial netlist (planned run)
+   * - R2-1
+     - After a rewind, ACKs for PSNs above the new next PSN are ignored; a QP whose packets all arrived is stopped
+     - high
+     - Tracker word keeps the highest PSN sent as ``sent_offset``
+     - tests/unit/gbn (case ``review``: the responder answers a duplicate with its newest PSN), the Murphi message model, bench run ``+test=replay``
+   * - R2-2
+     - Stored per-packet gaps go stale when PAYLOAD_LENGTH changes after init
+     - medium
+     - Word stores cycles per byte; the gap follows the length at every send
+     - tests/unit/rate_bank (length changed from 1024 to 64 after init, spacing after a CNP)
+   * - R2-3
+     - CNP during a reciprocal, or a busy reciprocal unit, leaves the gap inconsistent with Rc
+     - high
+     - ``gap_stale`` bit, cleared only by a matching gap write and resubmitted at each sweep visit
+     - tests/unit/rate_bank (the case above with a CNP at alpha 1023, and the busy unit)
+   * - R2-4
+     - A 74-byte CNP takes two beats; parsing at ``tlast`` puts the new rate at cycle 10
+     - high
+     - First beat parsed as it arrives; the second adds only ``tlast`` and ``tuser``
+     - tests/unit/rx (event in cycle 2 for 74-byte and 78-byte CNPs), the parser's assertion, bench run ``+test=cnp``
+
+Findings
+--------
+
+**DR-1.** A send issued on odd slot t writes back at the end of t+4. A CNP
+for the same QP issued on slot t+4 reads on that edge and sees the old word,
+and by t+5 the send has left the pipeline, so nothing forwards it. The CNP's
+write-back then erases the send's advance of the next-eligible time. Distance
+4 is exactly two odd slots, so ordinary traffic hits it. Forwarding now
+covers every distance from 1 to the loop length, and the macro wrapper
+returns the write data on a same-address read in the same cycle.
+
+**DR-2.** QP 12's increase reads at slot 100 and its reciprocal takes 12
+cycles. A CNP reads at 105 and writes Rc 150, then the increase writes Rc 250,
+so the CNP raised the rate. Increases now change Rc, Rt and the stage counts
+in the normal pipeline, and the reciprocal's result returns as a separate
+odd-slot write of the gap alone, taken only if the forwarded Rc still equals
+the Rc it was computed from.
+
+**DR-3.** 64 CNPs to bank 0 in 128 cycles overflow an 8-entry queue, and a
+lost CNP is not resent for about 50 us. Four bank-0 QPs with 2-beat frames
+take every odd slot under a send-first rule, so CNPs and QP state reads wait
+for ever. The event queue now keeps one pending bit per QP with a priority
+encoder, the odd slots rotate among the kinds that wait, and each bank has a
+send buffer of 6 whose fullness stops grants to its QPs.
+
+**DR-4.** A counter pulse launched at ``core_clk`` edge 4 is gone at edge
+5. ``cfg_clk`` captures at edges 4 and 6 and never sees it, so 100 bad frames
+count as 50 or fewer, a retry-limit pulse raises no interrupt, and a
+one-cycle read response hangs the R channel. Counters and sticky bits now
+live on ``core_clk`` and are read as levels, and every request and response
+between the clocks is held until the other side acknowledges it.
+
+**DR-5.** A soft reset at beat 20 of a 66-beat frame with ``tx_axis_tready``
+low drops ``tvalid`` before the handshake and never sends ``tlast``, so the
+next frame joins the open one. A pending QP state read is cleared on
+``core_clk`` and the AXI read hangs. The parser restarts in mid-frame and
+parses payload as a header. The soft reset now runs in order, and the parser
+discards beats until a ``tlast`` after any reset.
+
+**DR-6.** With straps at 25% of M6 and M7 tracks, 80 mA at TT and one feed
+point per bump at 40 um pitch, the drop is 3.4% at the best array phase and
+7.0% at the worst. Fed as 8 um pads at every strap under each pad, the same
+mesh model gives 1.7% to 4.2%, and fixing the phase so that bump rows lie over
+the macro rows takes the best case. The feed points are stated in
+`Integration notes <integration.rst>`__.
+
+**DR-7.** QP 8 is granted at cycle 10. A sweep read between cycles 8 and 12
+still sees the old next-eligible time as passed and sets the rate bit after
+the grant cleared it, so the QP is granted again 6 cycles later against a
+100-cycle gap. About 2% of a busy QP's grants doubled. The send-pending bit
+now blocks every set until that send's write-back, and a clear wins over a
+set in the same cycle.
+
+**DR-8.** With the 24-bit next-eligible time floored only at a send, QP 7
+enabled 10 ms after init reads its time 7.8 M cycles in the future and sends
+nothing until 18.6 ms. Every sweep visit now applies the floor, so an idle
+QP's time never ages past half the wrap. The test reaches the case by loading
+TIME_BASE.
+
+**DR-9.** A QP is granted again only after its write-back, about 6 cycles
+later, so alone it reaches half the TX stream with 3-beat frames and a third
+with 2-beat frames. The limit is stated in the specification's throughput
+section, and the workload runs many QPs.
+
+**DR-10.** A 14 um channel leaves 336 um2 of rows, and four 128-bit stages
+need 512 flops (187 um2) plus hold buffers before any arithmetic. Widening
+the channel to 30 um makes the north row wider than the core. Only the read
+capture with forwarding and the write registers sit in the channel.
+
+**R2-1.** Window 16, 4 KB packets, a QP cut to 100 Mb/s and a 1 ms retry
+timeout. PSNs 100 to 115 arrive but their ACKs are lost. The timeout rewinds
+next PSN to 100 and the QP resends 100, which the responder answers with its
+newest PSN, 115. A tracker holding only unacked 100 and next 101 takes 115 as
+not in flight, times out again and stops a healthy QP. The tracker word now
+keeps the highest PSN sent as an offset, so the ACK of 115 moves both PSNs to
+116.
+
+**R2-2.** Init writes gaps before software sets PAYLOAD_LENGTH. With a gap
+per packet, a later CNP scales a gap computed for the wrong length. The word
+now stores cycles per byte, and every send multiplies it by the frame length
+of that moment.
+
+**R2-3.** A QP at Rc 10 Gb/s and Rt 40 Gb/s enters fast recovery, writes Rc 25
+and starts the reciprocal. A CNP with alpha 1 then writes Rc 12.5 and scales
+the old gap, which now stands for 5 Gb/s. The result for 25 is discarded and
+nothing restarts it, so the QP sends at 5 Gb/s while its state reads 12.5.
+A busy reciprocal unit loses an increase the same way. An increase now sets
+``gap_stale``, only a gap write with the matching Rc clears it, and each sweep
+visit resubmits a stale QP's Rc when the unit is free.
+
+**R2-4.** A RoCEv2 CNP is 74 bytes, so it always takes two beats. Issuing
+its event two parser stages after ``tlast`` puts the new rate at cycle 10
+against the budget of 9. The parser now runs stage 1 on the first beat as it
+arrives and stage 2 combines the second beat's ``tlast`` and ``tuser``, so the
+event is registered in cycle 2 as for a one-beat ACK.
+
+Findings while building
+-----------------------
+
+Findings raised during implementation are added here with the same columns.

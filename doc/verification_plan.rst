@@ -1,0 +1,261 @@
+Verification plan
+=================
+
+We verify Bluethroat-RTG at four levels. Unit tests check each unit against
+its Python reference model and its own document. Two Murphi models check the
+go-back-N replay rules before the tracker RTL. The top-level testbench, written
+from the specification by an engineer who does not write the RTL, acts as the
+remote RoCE peer and checks every TX packet and every register. The netlists
+are then held to the RTL by simulation and proof. A test that fails stays in
+and is listed below as a miss; it is never replaced by one that passes.
+
+Unit tests
+----------
+
+Each unit test is ``tests/unit/NAME/run``, run from the repository root. It
+builds with Verilator in ``build/unit/NAME``, prints PASS or FAIL, exits
+nonzero on failure and finishes in under 60 s. Unit tests may look inside the
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Unit
+     - Reference
+     - Last result
+   * - tests/unit/rx
+     - ``rtg_rx_parser``, ``rtg_event_queue``
+     - ``model/parser.py``
+     - PASS, 49 s
+   * - tests/unit/rate_bank
+     - ``rtg_rate_bank``, ``rtg_reciprocal``
+     - ``model/dcqcn.py``
+     - PASS, 44 s
+   * - tests/unit/sram
+     - ``rtg_sram_128x64``
+     - the wrapper's forwarding rule
+     - PASS, 26 s
+   * - tests/unit/gbn
+     - ``rtg_gbn``, ``rtg_send_merge``
+     - ``model/gbn.py``
+     - PASS, 63 s
+   * - tests/unit/builder
+     - ``rtg_packet_builder`` and its parts
+     - ``model/packet.py``
+     - PASS, 58 s
+   * - tests/unit/scheduler
+     - ``rtg_scheduler``
+     - the scheduler's rules
+     - PASS, 52 s
+   * - tests/unit/regs
+     - ``rtg_regs``, ``rtg_state_port``, ``rtg_control``, ``rtg_timebase``
+     - the register map and reset rules
+     - PASS, 48 s
+
+The last result is one run of each test, one after the other on one thread,
+in a copy of the checkout with its own build folder, on a machine shared with
+other builds. tests/unit/gbn took 63 s, over the 60 s limit, and the builder
+test 58 s; both must be made faster. What each test covers, and what it
+leaves out, is listed in its unit's document.
+
+Protocol models
+---------------
+
+Two Murphi models, run by rumur through ``make model`` outside CI, check the
+replay rules at the smallest size at which requests collide:
+
+* The message model: tracker, lossy link and RoCE responder. A message that a
+  state does not expect is an error. It checks that every packet is
+  delivered once, in order, with its data, and that a QP whose packets all
+  arrived is never stopped.
+* The pipeline model: the tracker's read-modify-write loop cycle by cycle,
+  with its forwarding and only the stalls that the plan states. It checks
+  that no operation writes a word that it read before a younger write.
+
+A model that runs past five minutes is cut down, and the tracker document
+says what it leaves out. Each counterexample becomes a case in
+tests/unit/gbn. ``model/murphi/run`` also runs four broken variants (no
+``sent_offset``, and each forward path removed) and fails unless each gives a
+counterexample.
+
+.. list-table:: Last run of ``model/murphi/run`` (one thread, same copy)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Messages
+     - 178,339
+     - 10 s
+     - no error
+   * - Pipeline
+     - 2,343,168
+     - 112 s
+     - no error
+   * - Four broken variants
+     - 2,350 to 108,461
+     - 0 to 2 s
+     - each fails its assertion, as required
+
+Testbench
+---------
+
+The testbench ``tb/rtg_tb.sv`` instantiates ``rtg`` once and is built by
+Verilator (``--binary --timing``). It checks every header field, the PRBS
+payload, the ICRC, ``tkeep`` and the PSN order of every TX packet, resends
+included, against its own CRC-32 and PRBS31. It answers with ACK, NAK and CNP
+frames on RX and reads the QP state through the registers. Each run prints
+``BENCH PASS`` as its last line or fails; all runs together take under 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - Sustained line-rate workload, many QPs at RATE_MAX, payload 4096; prints ``FIGURE tx_beat_pct``; gives the activity for power
+   * - ``+test=cnp``
+     - CNP latency, every DCQCN step through QP_RATE reads, spacing after a cut, a CNP at each offset around an increase
+   * - ``+test=replay``
+     - NAK and timeout replay, bit-identical resends, duplicates answered with the newest PSN, PSN wrap, window, retry limit and interrupt
+   * - ``+test=backpressure``
+     - ``tx_axis_tready`` random and held low; no beat lost or repeated; VLAN on
+   * - ``+test=rxframes``
+     - Tagged and untagged ACK, NAK and CNP, malformed and truncated frames, ``tuser``, wrong addresses, one event per cycle
+   * - ``+test=registers``
+     - Reset values, access types, ``wstrb``, W1C, SLVERR, PAYLOAD_LENGTH while enabled, aw and w order, both ``cfg_clk`` phases
+   * - ``+test=resets``
+     - Each reset alone and both together in mid-traffic at minimum length, from a random start, in each cycle of a transfer between the clocks, an access in the first cycle after each reset
+   * - ``+test=overload``
+     - Full ACK and NAK queues, CNP incast to one bank under 2-beat sends with a QP state read pending, spacing around a sweep visit
+
+CI runs ``signoff run signoff/rtg.toml --only lock,design,bench`` on every
+landing. The runs' final list, their cycles and times, and the map from each
+design review finding to a check are in `Testbench <testbench.rst>`__.
+
+Mutants and coverage
+--------------------
+
+The sign-off ``mutants`` check draws 30 mutants over all modules and 20 more
+in control logic; the runs must catch 26 and 14 of them. It runs in CI from
+the first landing whose testbench passes. A survivor gets a better test; the
+design is never changed to remove one. The ``coverage`` check (90% of lines
+and branches over all runs) joins CI at RTL freeze. Every coverage exclusion
+carries its reason.
+
+Netlists
+--------
+
+* Gate-level simulation: the sign-off ``gatesim`` check runs every bench run
+  on the synthesized and on the final netlist, from three random start states
+  and from all ones, with ``scan_en`` held at 0.
+* Equivalence: the sign-off ``equiv`` check proves the final netlist equal to
+  the synthesized one, and ``rtl`` proves it against the RTL. Scan is added
+  after synthesis and is compared in functional mode. An undecided point in
+  ``equiv`` is a failure.
+* Scan shift simulation: a script of our own shifts a pattern through every
+  one of the 16 chains of the final netlist in shift mode, lockup latches
+  included, and checks it at ``scan_out``. It fails on a chain whose length
+  or content differs from the stitch report.
+* Four-state reset simulation: a short Icarus run of the synthesized netlist
+  from an all-X state, in which no control output (``tx_axis_tvalid``,
+  ``tx_axis_tlast``, the AXI4-Lite ready, valid and response outputs and
+  ``irq``) is unknown once the minimum reset has ended.
+
+Each check that the project writes is shown once to fail on a bad input, and
+that input is kept as a test of the check.
+
+Features against tests
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Covered by
+   * - ACK, NAK and CNP parsing, tagged and untagged
+     - tests/unit/rx, ``+test=rxframes``
+   * - Drop rules, counters
+     - tests/unit/rx, ``+test=rxframes``
+   * - One event per cycle on back-to-back one-beat frames
+     - tests/unit/rx, ``+test=rxframes``
+   * - Parser discards until ``tlast`` after a reset
+     - tests/unit/rx, ``+test=resets``
+   * - CNP pending bits, coalescing, fair service
+     - tests/unit/rx, ``+test=overload``
+   * - ACK and NAK queue overflow, count and interrupt
+     - tests/unit/rx, ``+test=overload``
+   * - DCQCN cut, alpha decay, fast recovery, additive and hyper increase
+     - tests/unit/rate_bank, ``+test=cnp``
+   * - Same-QP forwarding at distances 1 to 6
+     - tests/unit/rate_bank, tests/unit/gbn, pipeline model
+   * - Gap-only write, ``gap_stale`` and busy reciprocal
+     - tests/unit/rate_bank, ``+test=cnp``
+   * - Cycles per byte after a PAYLOAD_LENGTH change
+     - tests/unit/rate_bank
+   * - Next-eligible floor on an idle QP
+     - tests/unit/rate_bank
+   * - Odd-slot rotation and send buffer back-pressure
+     - tests/unit/rate_bank, ``+test=overload``
+   * - CNP latency of 9 cycles
+     - tests/unit/rx, tests/unit/rate_bank, their assertions, ``+test=cnp``
+   * - ACK, stale ACK, NAK, timeout, PSN wrap, window, retry limit
+     - tests/unit/gbn, ``+test=replay``, message model
+   * - ACK above the next PSN after a rewind
+     - tests/unit/gbn, ``+test=replay``, message model
+   * - Send merge order and credits
+     - tests/unit/gbn
+   * - One-cycle round-robin grant, credits, pending rules
+     - tests/unit/scheduler, ``+test=overload``
+   * - Headers, PRBS payload and ICRC
+     - tests/unit/builder, every bench run that sends
+   * - Back-to-back frames and the skid buffer
+     - tests/unit/builder, ``+test=workload``, ``+test=backpressure``
+   * - Stop and TX idle
+     - tests/unit/builder, ``+test=resets``
+   * - Sustained throughput of 99.0% of beats or more
+     - ``+test=workload``
+   * - Registers, ``wstrb``, W1C, SLVERR, aw and w order
+     - tests/unit/regs, ``+test=registers``
+   * - Crossing requests and responses held until acknowledged
+     - tests/unit/regs, ``+test=registers``
+   * - QP state read
+     - tests/unit/regs, ``+test=cnp``, ``+test=overload``
+   * - Hardware reset, soft reset, minimum length, first access after reset
+     - ``+test=resets``
+   * - Init of all 12 memories
+     - tests/unit/rate_bank, tests/unit/gbn, ``+test=resets``
+   * - Clock gates
+     - gate-level simulation, ``equiv`` (gates proved as enables), scan shift simulation (test pin)
+   * - Scan chains
+     - scan shift simulation
+   * - Control outputs known after reset
+     - four-state reset simulation
+   * - Netlist against RTL
+     - ``equiv``, ``rtl``
+
+Misses and open items
+---------------------
+
+* The testbench fails. In a copy of the checkout built with Verilator on one
+  thread (563 s), all eight runs end in BENCH FAIL: ``cnp`` and ``resets``
+  are not written yet; ``workload``, ``replay``, ``rxframes``, ``registers``
+  and ``overload`` hit the watchdog or a QP_RATE0 read that gets no response;
+  ``backpressure`` counts one RX frame and one ACK fewer than it sent.
+  Whether each failure lies in the RTL or in the testbench is not yet
+  decided. The ``workload`` run printed ``tx_beat_pct`` 100.00 (64 QPs at
+  RATE_MAX, 66-beat frames) before it failed, so the figure is not accepted.
+* tests/unit/gbn took 63 s in its last run, over the 60 s limit.
+* At ``NUM_BANKS = 2`` the rate bank test only elaborates the bank; the
+  parser, event queue and scheduler tests simulate both sizes.
+* A TIME_BASE write that moves ``now`` by half the wrap or more at once is
+  not covered. A QP's next-eligible time then reads as far in the future
+  until it wraps.
+* The packet builder has no clock gate on its idle pipeline yet.
+* Mutants, coverage, gate-level runs and equivalence have not run: they need
+  a passing testbench and a netlist. The scan shift simulation and the
+  four-state reset simulation are not written yet.
+* The first full synthesis is 2.9 times the planned cell count (see the
+  specification's area section).
