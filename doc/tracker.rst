@@ -1,0 +1,379 @@
+Go-back-N tracker
+=================
+
+The tracker allocates PSNs, takes ACKs and NAKs, and runs the retry timer of
+every QP. Four banks (``rtg_gbn``) each hold the tracker word of 128 QPs in
+one ``rtg_sram_128x64`` macro. QP ``q`` lives in bank ``q % 4`` at local
+index ``q / 4``. The send merge (``rtg_send_merge``) takes the banks' packets
+round-robin into the packet builder.
+
+Ports
+-----
+
+The unit signals are those of `Units and internal interfaces <units.rst>`__.
+A bank adds these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clock``, ``reset``
+     - in
+     - 1
+     - ``core_clk`` and the bank's synchronous reset
+   * - ``scan_enable``
+     - in
+     - 1
+     - Test enable of the bank's clock gate
+   * - ``configuration``
+     - in
+     - ``config_t``
+     - WINDOW, RETRY_TIMEOUT and RETRY_LIMIT, taken through one register stage
+   * - ``ready``
+     - in
+     - 1
+     - ACKs, NAKs and QP state reads are served only while it is high
+   * - ``init_done``
+     - out
+     - 1
+     - Every word is written
+   * - ``state_valid``, ``state_qp``
+     - in
+     - 1, local index
+     - QP state request, held until ``state_ready``
+   * - ``state_ready``, ``state_track_word``
+     - out
+     - 1, 64
+     - One-cycle answer with the forwarded word
+   * - ``packet_qp``
+     - out
+     - 9
+     - Global QP, ``{local index, bank}``
+
+The merge takes ``bank_packet_valid``, ``bank_packet_qp``,
+``bank_packet_psn`` and ``bank_packet_resend`` from the four banks and drives
+``packet_valid``, ``packet_qp`` and ``packet_psn`` to the builder, with
+``track_send_credit``, ``tx_packet`` and ``tx_resent`` in the same cycle.
+
+Tracker word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+     - Init
+   * - 63:40
+     - ``unacked_psn``
+     - Oldest unacknowledged PSN
+     - 0
+   * - 39:30
+     - ``next_offset``
+     - Next PSN minus ``unacked_psn``
+     - 0
+   * - 29:20
+     - ``sent_offset``
+     - Highest PSN sent plus one, minus ``unacked_psn``
+     - 0
+   * - 19:4
+     - ``retry_timer``
+     - Sweep visits since the timer last restarted
+     - 0
+   * - 3:1
+     - ``retry_count``
+     - Timeouts since the last progress
+     - 0
+   * - 0
+     - ``stopped``
+     - QP stopped at the retry limit
+     - 0
+
+PSN arithmetic is modulo 2^24. ``next_offset <= sent_offset`` always holds,
+and a QP has packets outstanding when ``sent_offset`` is not zero.
+
+Operations
+----------
+
+In the rules below ``d = P - unacked_psn`` (24 bits) for the PSN ``P`` of
+the event.
+
+* **Send.** The packet's PSN is ``unacked_psn + next_offset``. It is a resend
+  when ``next_offset < sent_offset``. ``next_offset`` steps by one and
+  ``sent_offset`` becomes the larger of itself and the new ``next_offset``.
+  The timer restarts when nothing was outstanding.
+* **ACK.** In flight when ``d < sent_offset``: ``unacked_psn`` becomes
+  ``P + 1``, both offsets drop by ``d + 1`` (``next_offset`` floors at 0, so
+  an ACK past the next PSN moves the next PSN with it), the timer restarts
+  and the retry count clears. Otherwise the ACK is stale: ``stale_ack``
+  pulses and the word is kept.
+* **NAK** (``P`` is the PSN the responder expects). In flight when
+  ``d <= sent_offset``: ``unacked_psn`` becomes ``P``, ``sent_offset`` drops by
+  ``d``, ``next_offset`` becomes 0 (rewind to ``P``) and the timer restarts.
+  Otherwise it is stale and counted like a stale ACK.
+* **Sweep.** One slot in four, so every QP is visited each 512 cycles. A QP
+  that is not stopped and has packets outstanding advances its timer. When
+  the timer plus one reaches RETRY_TIMEOUT, ``timeout`` pulses, the timer
+  clears and ``next_offset`` becomes 0. If the retry count plus one reaches
+  RETRY_LIMIT the QP is stopped (``qp_stopped`` pulses), otherwise the count
+  steps.
+* **QP state read.** Returns the forwarded word and writes nothing.
+* **Init.** After reset the bank writes all 128 words with zero, one a cycle,
+  then raises ``init_done``.
+
+Every writing operation sends a window update with ``eligible = !stopped &&
+next_offset < WINDOW``. ``window_update_send`` is set for a send, which clears
+the QP's track-pending bit at the scheduler.
+
+.. list-table:: Fields each operation may write
+   :header-rows: 1
+
+   * - Operation
+     - ``unacked_psn``
+     - ``next_offset``
+     - ``sent_offset``
+     - ``retry_timer``
+     - ``retry_count``
+     - ``stopped``
+   * - Send
+     -
+     - yes
+     - yes
+     - yes
+     -
+     -
+   * - ACK, NAK
+     - yes
+     - yes
+     - yes
+     - yes
+     - yes
+     -
+   * - Sweep
+     -
+     - yes
+     -
+     - yes
+     - yes
+     - yes
+   * - QP state read
+     -
+     -
+     -
+     -
+     -
+     -
+
+Decisions
+---------
+
+* A NAK does not count toward the retry limit. It restarts the timer, and it
+  clears the retry count only when it acknowledges at least one packet
+  (``d > 0``). A responder that keeps answering with a NAK for the same PSN
+  therefore ends in a stop only through timeouts.
+* RETRY_LIMIT is the number of timeouts in a row that stop a QP, as the
+  register map states. RETRY_LIMIT 0 acts as 1.
+* A stopped QP keeps its word. The sweep leaves it alone, so it raises no
+  further timeouts, and ACKs and NAKs still update it. Its window bit stays
+  clear until reset. A send granted before the stop still leaves as a packet.
+* A lower WINDOW takes effect at each QP's next window update. A QP whose
+  window bit is already set may send one packet beyond the new window.
+  ``next_offset`` never overflows, because a set bit means
+  ``next_offset < WINDOW <= 1023``.
+* RETRY_TIMEOUT times 512 cycles must exceed the round trip plus the packet
+  interval of a QP at RATE_MIN. Otherwise a QP that sent nothing since its
+  last timeout times out again and is stopped with nothing lost (see the
+  message model's findings).
+* A resend reads the same ``(QP, PSN)`` as the first send, so the builder's
+  payload is identical and no buffer is needed.
+
+Pipeline
+--------
+
+Each bank issues at most one operation a cycle. The slot counter runs from
+the cycle after init.
+
+.. list-table:: Slots
+   :header-rows: 1
+
+   * - Slot
+     - Served
+   * - 0
+     - Sweep of the next local index
+   * - 1, 2, 3
+     - The oldest waiting send, else a waiting QP state read, else the
+       offered ACK or NAK (``ack_ready`` high)
+
+Sends wait in a FIFO of 4, the bank's credit count, so a send is taken no
+earlier than the cycle after ``track_send_valid``. The builder takes at most
+one packet every two cycles (2-beat frames), so sends use at most half of a
+bank's three slots in four and events are not starved.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - Issue
+     - Slot choice, macro read
+   * - 1
+     - Read capture
+     - Read data, forward from write-back (distance 2)
+   * - 2
+     - Update
+     - Forward from write-back (distance 1), operation rules, eligibility
+   * - 3
+     - Write-back
+     - Macro write, window update, packet, counter pulses, state answer
+
+Forwarding covers every distance at which a younger operation on the same QP
+can read before an older one has written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance
+     - Source
+   * - 1
+     - Write-back register into the update stage
+   * - 2
+     - Write-back register into the read capture
+   * - 3
+     - Macro wrapper (write in the read's own cycle)
+   * - 4 or more
+     - Macro
+
+Both forward selects are computed one cycle early from registered QP
+indices. The update stage applies the operation to the captured word and to
+the write-back word side by side, and the distance-1 select picks one of the
+two results, so the select's fanout stays off the head of the 24-bit
+subtract. The pipeline registers sit behind one ``rtg_clock_gate`` enabled
+while any stage loads. The valid bits, slot counter, send FIFO and
+configuration registers are on the free clock.
+
+Send merge
+----------
+
+Each bank has a FIFO of 4 in the merge, which never fills because the bank
+holds 4 credits. A round-robin pointer picks one non-empty FIFO a cycle,
+starting after the last bank served, and registers the packet for the
+builder. ``track_send_credit[t]``, ``tx_packet`` and ``tx_resent`` are
+registered with it. A packet leaves 2 cycles after the bank's write-back at
+the earliest and 17 at the latest.
+
+Protocol models
+---------------
+
+Both models are in ``model/murphi`` and run by ``model/murphi/run`` (``make
+model``), which compiles rumur's C with ``-O2 -mcx16`` on one thread, fails on
+any error or missing summary, and then runs four variants that must each
+give a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time in ``model/murphi/run`` (two runs)
+   * - Messages
+     - 1 QP, 12 packets, PSN modulo 8, window 3, 3 messages each way, 3 drops,
+       2 duplicates, retry limit 4
+     - 178,339
+     - 7 to 9 s
+   * - Pipeline
+     - 2 QPs, PSN modulo 2, window 2, retry timeout 1, retry limit 1, 2
+       credits
+     - 2,343,168
+     - 99 to 110 s
+
+**Messages.** The tracker follows the rules above. The link keeps order and
+may drop or duplicate any message within the budgets. The responder accepts
+the expected PSN and ACKs it, answers a duplicate with an ACK of its newest
+PSN, and answers a gap with one NAK carrying the expected PSN until that PSN
+arrives. Each packet carries its number, so the responder checks that it
+delivers every packet once, in order and with its own data. An ACK or NAK
+of a PSN never sent, an in-flight ACK or NAK taken for another packet, and
+an ACK or NAK of an unacknowledged PSN that the tracker ignores are errors.
+Further checks: the QP is never stopped (drops stay below the retry limit),
+and from every state all packets can still be delivered and acknowledged.
+
+It leaves out: several QPs (they share nothing in the protocol), the timer's
+count (a timeout may fire whenever the link is empty and the QP has sent
+since the timer last restarted, which includes every real timing), reorder
+(RoCE links keep order), and PSN wrap beyond 1.5 turns of the modulo-8 space.
+
+**Pipeline.** One rule is one ``core_clk`` cycle of the bank at the
+stages above, with the slot rule, send FIFO, QP state reads, and the
+scheduler's window and track-pending bits and credits. Any ACK or NAK may be
+offered in a cycle that can take it. Each write-back is compared with the
+same operation applied whole, in issue order, to a reference copy of the
+memory, and the model also checks field ownership, that no send finds
+``next_offset >= WINDOW``, that a state read returns the current word, and
+credit conservation.
+
+It leaves out: retry counts above one, the timer's count, PSN values beyond
+modulo 2 (the unit test covers 24-bit arithmetic and wrap), init, more
+than 2 QPs, and contention at the merge (each packet moves on in the next
+cycle). A first version with retry limit 2, PSN modulo 3 and a free merge
+did not finish in 5 minutes (more than 3.2 million states) and was cut to
+this size.
+
+Findings
+--------
+
+* The message model with the tracker that keeps only ``unacked_psn`` and the
+  next PSN (``USE_SENT_OFFSET`` false) fails in 10 steps: two packets
+  arrive, both ACKs are lost, the timeout resends the first, and the
+  responder's ACK of its newest PSN is ignored. This is the second-review
+  case, and ``sent_offset`` fixes it. Test: case ``review``.
+* Its first version let a timeout fire without a resend in between, and the
+  QP was stopped with one loss. We keep the rule that RETRY_TIMEOUT must
+  exceed the packet interval at RATE_MIN and state it above. Test: case
+  ``retry`` (QP 7 is never resent and stops at the third timeout).
+* The pipeline model found no fault in the forwarding as designed. With the
+  distance-1, distance-2 or wrapper forward removed it fails after 6, 7 and
+  8 cycles. Test: case ``distance`` and the random case, which reach every
+  same-QP distance from 1 to 6.
+
+Unit tests
+----------
+
+``tests/unit/gbn/run`` builds one bank with the kit's ICG model and the
+macro's behavioural model, runs the command scripts in ``tests/cases/gbn``
+and replays each log against ``model/gbn.py``: every write, window update,
+packet, pulse and state answer must match in value and cycle. It also checks
+the slot rule, send and event order, init, that no ACK, NAK or state read is
+served before ``ready`` (a NAK is offered from reset on, and ``ready`` rises
+20 cycles after ``init_done``), and that same-QP distances 1 to 6 occur. The
+replay must reject a log with one flipped bit. The merge has its own
+self-checking testbench with 200,000 cycles at loads of 95%, 30% and 60% per
+bank, checking order per bank, credits, ``tx_packet`` and ``tx_resent``, that
+a packet leaves whenever one waits, and the 17-cycle wait bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+   * - ``basic``
+     - Window full, ACK, stale ACKs behind and ahead, NAK, resend, stale NAK
+   * - ``wrap``
+     - Unacked PSN 0xFFFFFD, sends across 2^24, ACK and NAK across the wrap
+   * - ``retry``
+     - Timeout, ACK clearing the count, retry limit 3 and stop, NAK on a
+       stopped QP
+   * - ``review``
+     - Window 16, PSNs 100 to 115 with every ACK lost, timeout, resend of 100,
+       ACK of 115 from a responder that answers with its newest PSN
+   * - ``distance``
+     - Send followed by an ACK or NAK at 0 to 5 cycles
+   * - ``random``
+     - 70,000 cycles of sends, ACKs, NAKs and state reads on 2 to 8 QPs with
+       windows of 2 to 8 and short timeouts
