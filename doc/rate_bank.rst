@@ -90,10 +90,10 @@ Every operation takes the same five cycles and never stalls.
      - Slot choice; the read address goes to the macros in this cycle
    * - t+1
      - Read data
-     - Macro data; the write-back of the operation three ahead replaces it
+     - Macro data; forwarding of the operations two and three ahead; scale table entry of the word's alpha
    * - t+2
      - M1
-     - Forwarding of the two operations ahead; CNP cut (Rc, alpha, cycles per byte), send gap, sweep timers, stages and increase
+     - Forwarding of the operation one ahead, and of ``next_time`` and ``gap_stale`` of the operation two ahead; CNP cut (Rc, alpha, cycles per byte), send gap, sweep timers, stages and increase
    * - t+3
      - M2
      - Forwarding of the operation ahead for ``next_time`` and ``gap_stale``; CNP's new gap, ``next_time``, eligibility, reciprocal request; ``now`` as registered in t+2
@@ -258,13 +258,16 @@ and those two are final at the end of M2.
      - Fields
      - Taken from
    * - t-1
-     - all but ``next_time``, ``gap_stale``
+     - all but ``next_time``, ``gap_stale``, with the scale table digits
      - Its M2 register, at the start of M1
    * - t-1
      - ``next_time``, ``gap_stale``
      - Its write-back register, at the start of M2
    * - t-2
-     - all
+     - all but ``next_time``, ``gap_stale``
+     - Its M2 register, in the read data stage
+   * - t-2
+     - ``next_time``, ``gap_stale``
      - Its write-back register, at the start of M1
    * - t-3
      - all
@@ -280,6 +283,15 @@ The newest matching operation wins. The QP compares for the M1 and M2
 selects are made one stage ahead and registered, so each select is a register
 output. Sends and CNPs use ``next_time`` only in
 M2, and sweeps read nothing in M1 that an older odd operation finishes in M2.
+
+Each word in flight carries the Booth digits of its scale table entry
+(``S[alpha >> 3]`` below), looked up in the read data stage and again in M1
+for the new alpha, so no lookup sits in front of the CNP's scaling product.
+The send gap and the CNP scaling products take ``cycles_per_byte`` from the
+read data stage and not from the M1 forwarding multiplexer. This rests on the
+slot order: the operation one ahead of an odd-slot operation is always a
+sweep, and a sweep never changes ``cycles_per_byte``. Assertion
+``odd_slot_cycles_per_byte`` checks it in simulation.
 At ``NUM_BANKS = 4`` distances 1, 3 and 5 always pair a sweep with an odd-slot
 operation, and distances 2, 4 and 6 pair two odd-slot operations.
 
@@ -390,6 +402,11 @@ Each of these changes to the design, made one at a time in a scratch copy,
 was run once through the unit test, and each made it fail. The same holds for
 the SRAM test with the wrapper's forwarding removed.
 
+These runs were made on the datapath before the Booth trees and the forwarding
+of the operation two ahead in the read data stage. They have not been rerun
+since, and the new assertion ``odd_slot_cycles_per_byte`` has not yet been
+seen to fail on a bad input.
+
 .. list-table::
    :header-rows: 1
 
@@ -428,44 +445,56 @@ Timing estimate
 We mapped the bank alone with Yosys (``synth -flatten``, then ABC with the
 flow's speed script at 1,111 ps) onto the SS LVT libraries, ran OpenROAD's
 ``repair_design`` and timed it with ideal clocks and no wires, inputs at
-300 ps (``cnp_valid`` and ``cnp_qp`` at 450 ps), 33 ps uncertainty. The
-scripts of this trial are not in the repository. The macro's timing view is
-typical only, so the read data stage rests on it.
+300 ps (``cnp_valid`` and ``cnp_qp`` at 450 ps), 33 ps uncertainty. This is a
+trial mapping: its scripts are not in the repository, and the macro's timing
+view is typical only, so the read data stage rests on it. The stage slack is
+the worst slack into the registers that the stage loads. The figures below
+come from ``yosys -l synth.log synth.ys`` followed by ``openroad -no_init
+-exit repair.tcl`` in the trial directory, on the RTL as it stands here; a
+second run gave the same figures.
+
+The products are written as radix-4 Booth partial products reduced by a
+carry-save tree to one carry-propagate adder each. The frame length's Booth
+digits are registered with ``frame_bytes``, the scale table's digits travel
+with the word, and the CNP's new time sums the gap product, ``next_time``
+and the old gap in one tree, whose two output rows also feed the
+eligibility sum. The Booth digits of alpha are still formed in M1.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Worst slack, LVT
-     - Worst slack, SLVT only
+     - Worst slack, LVT, before
+     - Worst slack, LVT, now
    * - Issue (slot choice to read address and D registers)
      - +175 ps
-     - not measured
+     - +286 ps
    * - Read data
      - +714 ps
-     - not measured
-   * - M1 (gap product and CNP scaling product)
+     - +425 ps
+   * - M1 (CNP cut and scaling products, send gap product, sweep)
      - -343 ps
-     - -77 ps
-   * - M2 (CNP new gap, ``next_time`` and eligibility)
+     - -174 ps
+   * - M2 (CNP new time and eligibility, send and sweep time)
      - -258 ps
-     - -5 ps
+     - +41 ps
    * - Reciprocal step
      - +103 ps
-     - not measured
+     - +128 ps
 
-M1 and M2 do not meet the 1.111 ns cycle at the slow corner with LVT cells.
-Each holds a 13 by 22 bit product behind the forwarding multiplexer or in
-front of a 39-bit sum. These stages are open. The ways we see to close them
-are to carry the alpha table's entry with each word in flight so that no table
-lookup sits in front of the scaling product, to start the gap product in the
-read data stage as two partial products (odd-slot operations have their final
-``cycles_per_byte`` there), and SLVT cells on what remains. A third compute
-stage would close them too, but costs the CNP a cycle of its budget.
+In the same mapping the bank has 14,498 cells (1,521 um2, buffers included),
+against 14,325 before. The scale table written as a constant array removed
+about 1,700 tie cells that the mapping had left on constant wires, and the
+Booth trees added about as many cells as that saved.
 
-In this mapping the bank has 14,325 cells (1,116 of them flip-flops) and
-1,479 um2, buffers included. Four banks would be well over half of the
-block's estimate of about 50,000 cells.
+M1 and M2 are open. Neither stage has the +60 ps of register to register
+slack that we keep for wires and scan, and M1 misses the cycle. Repeated
+mappings of nearly the same logic moved M1 by 45 ps and M2 by 50 ps, so the
+figures above are good to about that. We have not yet split a product across
+M1 and M2 in carry-save form, formed alpha's Booth digits ahead of M1, or
+taken out the three parallel increase adders of the sweep; those are the next
+steps. A third compute stage would close the stages too, but costs the CNP a
+cycle of its budget.
 
 Results of the last run
 -----------------------

@@ -45,6 +45,19 @@ module rtg_rate_bank
   localparam int SCALE_FRACTION = 12;
   localparam int GAP_WIDTH = 20;
   localparam int FRAME_WIDTH = 13;
+  localparam int WIDE = 40;
+  localparam int SCALE_DIGITS = 7;
+  localparam int ALPHA_DIGITS = 6;
+  localparam int FRAME_DIGITS = 7;
+
+  typedef logic [WIDE-1:0] wide_t;
+
+  // Radix-4 Booth digit, -2 to +2
+  typedef struct packed {
+    logic negative;
+    logic one;
+    logic two;
+  } digit_t;
 
   typedef enum logic [2:0] {
     KIND_SWEEP,
@@ -54,31 +67,142 @@ module rtg_rate_bank
     KIND_GAP
   } kind_t;
 
+  // BOOTH MULTIPLICATION
+  // Products are written as sums of Booth partial products so that each
+  // product and the additions around it form one compressor tree with one
+  // carry-propagate adder. A row's sign is kept as an inverted top bit, and
+  // the constant below takes the sign extension of every row.
+  function automatic digit_t booth_digit(input logic [2:0] bits);
+    digit_t digit;
+    digit.negative = bits[2] && !(bits[1] && bits[0]);
+    digit.one = bits[1] ^ bits[0];
+    digit.two = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+    return digit;
+  endfunction
+
+  function automatic logic [6:0][2:0] booth_encode(input logic [12:0] multiplier);
+    logic [15:0] extended;
+    logic [6:0][2:0] digits;
+    extended = {2'b00, multiplier, 1'b0};
+    for (int i = 0; i < 7; i++) begin
+      digits[i] = booth_digit(extended[2*i +: 3]);
+    end
+    return digits;
+  endfunction
+
+  typedef wide_t rows_t [12];
+
+  // Rows of a product, the sign extension constant last.
+  function automatic rows_t booth_rows(input logic [6:0][2:0] digits, input int count,
+                                       input wide_t multiplicand, input int width);
+    rows_t rows;
+    wide_t constant;
+    constant = '0;
+    for (int i = 0; i < 12; i++) begin
+      rows[i] = '0;
+    end
+    for (int i = 0; i < count; i++) begin
+      digit_t digit;
+      wide_t row;
+      digit = digits[i];
+      row = digit.one ? multiplicand : (digit.two ? (multiplicand << 1) : '0);
+      if (digit.negative) begin
+        row = row ^ ((wide_t'(1) << (width + 1)) - wide_t'(1));
+      end
+      row[width + 1] = !digit.negative;
+      rows[i] = row << (2 * i);
+      constant = constant - (wide_t'(1) << (width + 1 + 2 * i));
+    end
+    for (int i = 0; i < count; i++) begin
+      digit_t digit;
+      digit = digits[i];
+      constant = constant + (wide_t'(digit.negative) << (2 * i));
+    end
+    rows[count] = constant;
+    return rows;
+  endfunction
+
+  // Carry-save reduction of the first count rows to two.
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t level;
+    rows_t reduced;
+    int size;
+    int next;
+    level = rows;
+    size = count;
+    while (size > 2) begin
+      next = 0;
+      for (int i = 0; i < 12; i++) begin
+        reduced[i] = '0;
+      end
+      for (int i = 0; i + 2 < size; i += 3) begin
+        reduced[next] = level[i] ^ level[i + 1] ^ level[i + 2];
+        reduced[next + 1] = ((level[i] & level[i + 1]) | (level[i] & level[i + 2])
+                             | (level[i + 1] & level[i + 2])) << 1;
+        next += 2;
+      end
+      for (int i = size - size % 3; i < size; i++) begin
+        reduced[next] = level[i];
+        next += 1;
+      end
+      level = reduced;
+      size = next;
+    end
+    return level;
+  endfunction
+
+  function automatic wide_t booth_product(input logic [6:0][2:0] digits, input int count,
+                                          input wide_t multiplicand, input int width,
+                                          input wide_t addend, input wide_t constant);
+    rows_t rows;
+    rows = booth_rows(digits, count, multiplicand, width);
+    rows[count] = rows[count] | constant;
+    rows[count + 1] = addend;
+    rows = compress(rows, count + 2);
+    return rows[0] + rows[1];
+  endfunction
+
+  // SCALE TABLE
+  // 1 / (1 - alpha/2) at the middle of each alpha[9:3] bucket, 1.12 fixed
+  // point, kept in Booth digits. The digits travel with each word in flight,
+  // so no lookup sits in front of the scaling product.
+  typedef logic [SCALE_DIGITS*3-1:0] scale_table_t [128];
+
+  function automatic scale_table_t scale_table_entries();
+    scale_table_t entries;
+    for (int i = 0; i < 128; i++) begin
+      int denominator;
+      denominator = 2048 - (8 * i + 4);
+      entries[i] = booth_encode(SCALE_WIDTH'(((1 << SCALE_FRACTION) * 2048 + denominator / 2) / denominator));
+    end
+    return entries;
+  endfunction
+
+  localparam scale_table_t SCALE_TABLE = scale_table_entries();
+
   // CONFIGURATION AND TIME
   // M2 works on the time base of the cycle before, taken from registers,
   // because the time base arrives from across the block.
   config_t config_q;
   logic [FRAME_WIDTH-1:0] frame_bytes;
+  logic [6:0][2:0] frame_digits;
+  logic [FRAME_WIDTH-1:0] frame_sum;
   logic [TIME_WIDTH-1:0] time_now;
+  logic [TIME_WIDTH-1:0] time_next;
   logic [TIME_WIDTH-1:0] floor_limit;
 
   always_ff @(posedge clock) begin
     time_now <= now;
+    time_next <= now + TIME_WIDTH'(1);
     floor_limit <= now - TIME_WIDTH'(SWEEP_PERIOD);
     config_q <= configuration;
-    frame_bytes <= FRAME_WIDTH'(FRAME_OVERHEAD)
-                 + (config_q.vlan_enable ? FRAME_WIDTH'(4) : FRAME_WIDTH'(0))
-                 + config_q.payload_length;
+    frame_bytes <= frame_sum;
+    frame_digits <= booth_encode(frame_sum);
   end
 
-  // SCALE TABLE
-  // 1 / (1 - alpha/2) at the middle of each alpha[9:3] bucket, 1.12 fixed point.
-  logic [SCALE_WIDTH-1:0] scale_table [128];
-
-  for (genvar i = 0; i < 128; i++) begin : g_scale
-    localparam int DENOMINATOR = 2048 - (8 * i + 4);
-    assign scale_table[i] = SCALE_WIDTH'(((1 << SCALE_FRACTION) * 2048 + DENOMINATOR / 2) / DENOMINATOR);
-  end
+  assign frame_sum = FRAME_WIDTH'(FRAME_OVERHEAD)
+                   + (config_q.vlan_enable ? FRAME_WIDTH'(4) : FRAME_WIDTH'(0))
+                   + config_q.payload_length;
 
   // PIPELINE REGISTERS
   logic issue_valid;
@@ -95,6 +219,7 @@ module rtg_rate_bank
   kind_t m1_kind;
   logic [LOCAL_WIDTH-1:0] m1_qp;
   rate_word_t m1_word;
+  logic [6:0][2:0] m1_scale_digits;
   logic [RATE_WIDTH-1:0] m1_rate_from;
   logic [CPB_WIDTH-1:0] m1_cycles_per_byte;
 
@@ -102,6 +227,7 @@ module rtg_rate_bank
   kind_t m2_kind;
   logic [LOCAL_WIDTH-1:0] m2_qp;
   rate_word_t m2_word;
+  logic [6:0][2:0] m2_scale_digits;
   logic [RATE_WIDTH-1:0] m2_rate_old;
   logic m2_gap_match;
   logic [GAP_WIDTH-1:0] m2_gap;          // gated clock
@@ -340,9 +466,21 @@ module rtg_rate_bank
   end
 
   // STAGE D: READ DATA
-  // A write three cycles ahead is still in the write stage and replaces the
-  // read data. Four cycles ahead it meets the read on one edge and the
-  // wrapper forwards it.
+  // The operation two cycles ahead is in M2 and has every field but next_time
+  // and gap_stale final, three ahead is in the write stage, and four ahead
+  // meets the read on one edge and the wrapper forwards it.
+  rate_word_t d_word;
+
+  always_comb begin
+    d_word = read_word;
+    if (w_valid && !w_init && (w_qp == d_qp)) begin
+      d_word = w_word;
+    end
+    if (m2_valid && (m2_qp == d_qp)) begin
+      d_word = m2_word;
+    end
+  end
+
   always_ff @(posedge clock) begin
     d_kind <= issue_kind;
     d_qp <= issue_qp;
@@ -363,11 +501,8 @@ module rtg_rate_bank
     m1_qp <= d_qp;
     m1_rate_from <= d_rate_from;
     m1_cycles_per_byte <= d_cycles_per_byte;
-    if (w_valid && !w_init && (w_qp == d_qp)) begin
-      m1_word <= w_word;
-    end else begin
-      m1_word <= read_word;
-    end
+    m1_word <= d_word;
+    m1_scale_digits <= SCALE_TABLE[d_word.alpha[9:3]];
     if (reset) begin
       m1_valid <= 1'b0;
     end else begin
@@ -382,6 +517,7 @@ module rtg_rate_bank
   // write stage here (two ahead) and again at the start of M2 (one ahead).
   // The QP compares are made one cycle ahead, so the selects come from registers.
   rate_word_t m1_source;
+  logic [6:0][2:0] m1_source_scale_digits;
   logic m1_hit_m2;
   logic m1_hit_w;
   logic m2_hit_w;
@@ -393,15 +529,10 @@ module rtg_rate_bank
   end
 
   always_comb begin
-    m1_source = m1_word;
-    if (m1_hit_w) begin
-      m1_source = w_word;
-    end
-    if (m1_hit_m2) begin
-      m1_source = m2_word;
-      m1_source.next_time = m1_hit_w ? w_word.next_time : m1_word.next_time;
-      m1_source.gap_stale = m1_hit_w ? w_word.gap_stale : m1_word.gap_stale;
-    end
+    m1_source = m1_hit_m2 ? m2_word : m1_word;
+    m1_source.next_time = m1_hit_w ? w_word.next_time : m1_word.next_time;
+    m1_source.gap_stale = m1_hit_w ? w_word.gap_stale : m1_word.gap_stale;
+    m1_source_scale_digits = m1_hit_m2 ? m2_scale_digits : m1_scale_digits;
   end
 
   // STAGE M1: CNP CUT
@@ -411,25 +542,37 @@ module rtg_rate_bank
   logic cut_floored;
   logic [ALPHA_WIDTH+1:0] cut_alpha_sum;
   logic [ALPHA_WIDTH-1:0] cut_alpha;
-  logic [SCALE_WIDTH-1:0] cut_scale;
   logic [CPB_WIDTH+SCALE_WIDTH-1:0] cut_scaled;
   logic [CPB_WIDTH-1:0] cut_cycles_per_byte;
+  logic [6:0][2:0] alpha_digits;
+  rows_t cut_rows;
 
+  // Only a sweep can be one cycle ahead of a CNP, and a sweep leaves
+  // cycles_per_byte as it is, so the scaling product takes it from the read
+  // data stage without the forwarding multiplexer.
   always_comb begin
-    cut_product = {m1_source.current_rate, 11'b0}
-                - (RATE_WIDTH+11)'(m1_source.current_rate * m1_source.alpha);
+    alpha_digits = booth_encode(13'(m1_source.alpha));
+    // Negated digits give the product with minus alpha.
+    for (int i = 0; i < ALPHA_DIGITS; i++) begin
+      alpha_digits[i][2] = !alpha_digits[i][2] && (alpha_digits[i][1] || alpha_digits[i][0]);
+    end
+    cut_product = (RATE_WIDTH+11)'(booth_product(alpha_digits, ALPHA_DIGITS, WIDE'(m1_source.current_rate),
+                                                 RATE_WIDTH, WIDE'({m1_source.current_rate, 11'b0}), '0));
     cut_rate = cut_product[RATE_WIDTH+10:11];
-    cut_margin = {2'b00, m1_source.current_rate, 11'b0}
-               - (RATE_WIDTH+13)'(m1_source.current_rate * m1_source.alpha)
-               - {2'b00, config_q.minimum_rate, 11'b0};
+    cut_rows = booth_rows(alpha_digits, ALPHA_DIGITS, WIDE'(m1_source.current_rate), RATE_WIDTH);
+    cut_rows[ALPHA_DIGITS] = cut_rows[ALPHA_DIGITS] | WIDE'(1 << 11);
+    cut_rows[ALPHA_DIGITS + 1] = WIDE'({m1_source.current_rate, 11'b0});
+    cut_rows[ALPHA_DIGITS + 2] = {~(WIDE - 11)'(config_q.minimum_rate), 11'b0};
+    cut_rows = compress(cut_rows, ALPHA_DIGITS + 3);
+    cut_margin = (RATE_WIDTH+13)'(cut_rows[0] + cut_rows[1]);
     cut_floored = cut_margin[RATE_WIDTH+12];
     cut_alpha_sum = (ALPHA_WIDTH+2)'(m1_source.alpha)
                   - (ALPHA_WIDTH+2)'(m1_source.alpha >> config_q.alpha_shift)
                   + (ALPHA_WIDTH+2)'(11'd1024 >> config_q.alpha_shift);
     cut_alpha = (cut_alpha_sum > (ALPHA_WIDTH+2)'(1023)) ? '1 : cut_alpha_sum[ALPHA_WIDTH-1:0];
-    cut_scale = scale_table[m1_source.alpha[9:3]];
-    cut_scaled = (CPB_WIDTH+SCALE_WIDTH)'(m1_source.cycles_per_byte * cut_scale)
-               + (CPB_WIDTH+SCALE_WIDTH)'(1 << (SCALE_FRACTION - 1));
+    cut_scaled = (CPB_WIDTH+SCALE_WIDTH)'(booth_product(m1_source_scale_digits, SCALE_DIGITS,
+                                                         WIDE'(m1_word.cycles_per_byte), CPB_WIDTH,
+                                                         '0, WIDE'(1 << (SCALE_FRACTION - 1))));
     cut_cycles_per_byte = cut_scaled[CPB_WIDTH+SCALE_WIDTH-1:CPB_WIDTH+SCALE_FRACTION]
                           != '0
                           ? '1
@@ -440,8 +583,9 @@ module rtg_rate_bank
   logic [FRAME_WIDTH+CPB_WIDTH-1:0] gap_product;
   logic [GAP_WIDTH-1:0] m1_gap;
 
-  assign gap_product = (FRAME_WIDTH+CPB_WIDTH)'(frame_bytes * m1_source.cycles_per_byte)
-                     + (FRAME_WIDTH+CPB_WIDTH)'(1 << (CPB_FRACTION - 1));
+  assign gap_product = (FRAME_WIDTH+CPB_WIDTH)'(booth_product(frame_digits, FRAME_DIGITS,
+                                                             WIDE'(m1_word.cycles_per_byte), CPB_WIDTH,
+                                                             '0, WIDE'(1 << (CPB_FRACTION - 1))));
   assign m1_gap = gap_product[CPB_FRACTION+GAP_WIDTH-1:CPB_FRACTION];
 
   // STAGE M1: SWEEP
@@ -590,6 +734,7 @@ module rtg_rate_bank
     m2_kind <= m1_kind;
     m2_qp <= m1_qp;
     m2_word <= m1_result;
+    m2_scale_digits <= SCALE_TABLE[m1_result.alpha[9:3]];
     m2_rate_old <= m1_source.current_rate;
     m2_gap_match <= m1_source.current_rate == m1_rate_from;
     if (reset) begin
@@ -621,6 +766,7 @@ module rtg_rate_bank
   logic send_eligible;
   logic [CNP_SUM_WIDTH-1:0] cnp_sum;
   logic [CNP_SUM_WIDTH-1:0] cnp_lateness;
+  rows_t cnp_rows;
   logic [TIME_WIDTH-1:0] sweep_lateness;
   logic [TIME_WIDTH-1:0] m2_result_time;
   logic m2_result_eligible;
@@ -636,12 +782,14 @@ module rtg_rate_bank
     send_floored_lateness = TIME_WIDTH'(SWEEP_PERIOD) - TIME_WIDTH'(m2_gap);
     send_eligible = floor_below ? !send_floored_lateness[TIME_WIDTH-1] : !send_lateness[TIME_WIDTH-1];
 
-    cnp_sum = {m2_next_time, CPB_FRACTION'(0)} - {TIME_WIDTH'(m2_gap), CPB_FRACTION'(0)}
-            + CNP_SUM_WIDTH'(frame_bytes * m2_word.cycles_per_byte)
-            + CNP_SUM_WIDTH'(1 << (CPB_FRACTION - 1));
-    cnp_lateness = {time_now - m2_next_time + TIME_WIDTH'(m2_gap), CPB_FRACTION'(0)}
-                 - CNP_SUM_WIDTH'(frame_bytes * m2_word.cycles_per_byte)
-                 + CNP_SUM_WIDTH'((1 << (CPB_FRACTION - 1)) - 1);
+    cnp_rows = booth_rows(frame_digits, FRAME_DIGITS, WIDE'(m2_word.cycles_per_byte), CPB_WIDTH);
+    cnp_rows[FRAME_DIGITS + 1] = WIDE'({m2_next_time, CPB_FRACTION'(0)});
+    cnp_rows[FRAME_DIGITS] = cnp_rows[FRAME_DIGITS] | WIDE'(3 << (CPB_FRACTION - 1));
+    cnp_rows[FRAME_DIGITS + 2] = WIDE'({~TIME_WIDTH'(m2_gap), CPB_FRACTION'(0)});
+    cnp_rows = compress(cnp_rows, FRAME_DIGITS + 3);
+    cnp_sum = CNP_SUM_WIDTH'(cnp_rows[0] + cnp_rows[1]);
+    // now - new time, as now * 2^15 + 2^15 - 1 minus the sum above
+    cnp_lateness = CNP_SUM_WIDTH'({time_next, CPB_FRACTION'(1)} + ~cnp_rows[0] + ~cnp_rows[1]);
 
     sweep_lateness = time_now - m2_next_time;
 
@@ -763,6 +911,8 @@ module rtg_rate_bank
   end
 
   // ASSERTIONS
+  // The products of an odd-slot operation take cycles_per_byte from the read
+  // data stage, which holds only while the operation one ahead leaves it as it is.
   // A CNP's rate update leaves four cycles after its read is issued. Before
   // the issue it waits at most one cycle for an odd slot plus two cycles for
   // each odd slot given to another kind.
@@ -791,6 +941,9 @@ module rtg_rate_bank
       if (cnp_issue_history[3]) begin
         cnp_pipeline_latency : assert (rate_update_valid && !rate_update_send
                                        && (rate_update_qp == cnp_qp_history[3]));
+      end
+      if (m1_valid && (m1_kind != KIND_SWEEP) && m1_hit_m2) begin
+        odd_slot_cycles_per_byte : assert (m2_word.cycles_per_byte == m1_word.cycles_per_byte);
       end
       if (cnp_ready) begin
         cnp_wait_bound : assert (cnp_wait_cycles <= 5'd1 + {cnp_slots_lost[3:0], 1'b0});
