@@ -2,7 +2,7 @@
 module rtg
   import rtg_pkg::*;
 #(
-  parameter int NUM_BANKS = 4,
+  parameter int NUM_BANKS = 2,
   localparam int RATE_LOCAL_WIDTH = QP_WIDTH - $clog2(NUM_BANKS)
 ) (
   input  logic core_clk,
