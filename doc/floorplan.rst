@@ -1,0 +1,338 @@
+Floorplan
+=========
+
+The block is placed flat on a core of 1.4:1, long east-west, with the
+register file macros in two rows along the north and south edges, the logic
+in the band between them, and the process and thermal monitor's keep-out in
+the south-east corner. Every figure below comes from the scripts in
+``flow/``, which find the macros, pins and cells by query, so the same
+scripts place any netlist of the design.
+
+Outline
+-------
+
+The core is sized at 46% utilization, counted as standard cells plus macros
+over the core less the keep-out. With core height H, width 1.4 H and a
+keep-out of side H/4, the usable area is 1.4 H^2 - H^2/16 = 1.3375 H^2, so
+
+  H = sqrt((A_cells + A_macros) / 0.46 / 1.3375)
+
+``flow/floorplan.tcl`` computes this from the synthesized netlist, rounds H
+to the 0.27 um row pitch and the width to the 0.054 um site, and prints the
+derivation as its ``OUTLINE`` line. The die adds a 2.16 um margin on every
+side, which holds the pins clear of the power straps (these end at the core
+edge).
+
+.. list-table:: Outline at the first full synthesis (``NUM_BANKS`` = 4)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells (synthesized, before scan, LEF area)
+     - 143,801 cells, 17,862.1 um2
+   * - Macros (12 x 8.36 x 33.6 um)
+     - 3,370.8 um2
+   * - Core
+     - 260.064 x 185.760 um
+   * - Die
+     - 264.384 x 190.080 um
+   * - Keep-out side
+     - 46.440 um
+
+The outline is fixed at RTL freeze. Until then it follows each synthesis.
+The first synthesis came out at 2.9 times the planned 50,000 cells, so the
+core is 1.4 times as high as the plan's 132 um (see Cell count).
+
+Cell count
+----------
+
+Both counts come from ORFS synthesis at the slow corner (``make synth-count``,
+report ``build/flow/orfs/reports/asap7/rtg/banksN/cell_count.txt``), before
+the scan swap and without the placement's buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - Standard cells
+     - Cell area
+     - Flip-flops
+     - Clock gates
+     - SLVT share
+   * - 4
+     - 143,801
+     - 17,793 um2
+     - 17,171
+     - 8
+     - 26.8%
+   * - 2
+     - 118,450
+     - 14,756 um2
+     - 14,833
+     - 6
+     - 27.9%
+
+At four banks the largest units are the scheduler (19,803 cells), the event
+queue (12,835), each rate bank (about 12,000), the registers (10,809) and
+the packet builder (9,051). Both counts are well above the planned 50,000,
+and two banks comes nearer to it. The specification's ceiling of 100,000 is
+exceeded at either size; the synthesized netlist may hold 1.5 times that,
+buffers and ties aside, before sign-off's size check fails.
+
+Keep-out
+--------
+
+The keep-out is a square of side H/4, rounded to whole rows, in the south-east
+corner of the core, and it extends over the margin to the die edge.
+
+* A hard placement blockage covers it, and rows stop at its west edge, so it
+  holds no cell and no M1 rail.
+* Routing blockages on M1 to M6 are drawn at the floorplan, and on M7 once
+  the grid is drawn, so only the M7 power straps cross it. M6 straps stop at
+  its west edge.
+* The blockages end 54 nm below its north edge, where the rail of the first
+  row above it runs.
+
+Macro rows
+----------
+
+The 12 macros (``fakeregfile_128x64``, pins on the west edge on M4) stand in
+pairs. The west macro of each pair is mirrored (MY), so both pin edges face
+one 14 um channel, meant for the read capture, forwarding and write
+registers of the macros' wrapper, with the multiply and increase stages of
+each rate bank in the band south of their pair. No fence holds the logic
+there: the timing-driven placer puts it. Pairs abut back to back, so no
+narrow channel is left between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros
+     - Place
+   * - North
+     - 8 rate-bank macros, 4 pairs in bank order west to east
+     - flush with the core's north edge, ending 20% of the core width short of
+       the east edge; that gap holds ``rtg_regs`` under the AXI4-Lite pins
+   * - South
+     - 4 tracker macros, 2 pairs in bank order
+     - flush with the core's south edge, centred between the west edge and the
+       keep-out
+
+Macros sit on a 0.432 um grid in x (sites and M5 tracks) and on the M4 track
+grid in y, so their pins are on track.
+
+Pins
+----
+
+Pins lie in the die margin, 0.5 um deep, on the tracks of their layer, and
+alternate between the two layers of their edge. A stream keeps each byte
+lane's eight data bits and its keep bit together, lanes in order along the
+edge, with the stream's control pins in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span
+   * - West
+     - RX lanes 0 to 31, ``rx_axis_tvalid``, ``tlast``, ``tuser``, ``core_clk``,
+       ``cfg_clk``, ``rst_n``, RX lanes 32 to 63 (south to north)
+     - M4, M6
+     - middle 80% of the core height
+   * - East
+     - TX lanes 0 to 31, ``tx_axis_tvalid``, ``tlast``, ``tready``, TX lanes 32
+       to 63 (south to north)
+     - M4, M6
+     - from 2 um above the keep-out to 2 um below the north edge
+   * - North
+     - ``s_axil_*`` by channel (aw, w, b, ar, r), then ``irq`` (west to east)
+     - M5, M7
+     - over the register gap
+   * - South
+     - ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for chains 0 to 15
+     - M5, M7
+     - 10 um in from the west edge to 10 um short of the keep-out
+
+Power grid
+----------
+
+The grid is drawn in three passes of ``flow/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Share of tracks
+     - Joins
+   * - M1
+     - horizontal
+     - 0.018 um rails
+     - 0.54 um (every row edge)
+     - rails
+     - M7 by via stacks at each crossing of its own net
+   * - M5
+     - vertical, over macros only
+     - 0.12 um
+     - 1.92 um
+     - macro area only
+     - macro M4 stripes below, M6 above
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 4.32 um
+     - STRAP_M6
+     - M7 at each crossing of its own net
+   * - M7
+     - vertical
+     - 0.544 um
+     - 7.2 um
+     - STRAP_M7
+     - block pins of ``VDD`` and ``VSS``
+
+* pdngen cannot stack M1 to M7 through an M6 strap, and removes M6 straps
+  added in a later pass of its own. The M6 straps are therefore drawn by the
+  script, each centred on a rail of its own net (``VDD`` on odd rails, ``VSS``
+  on even ones, counted from the core's south edge), which leaves the via
+  stacks of the neighbouring rails 108 nm clear. A rail under a strap of its
+  own net reaches M7 through that strap.
+* The M7 pitch of 7.2 um is below the 8 um bump pad, so every pad lands on at
+  least one strap of its net.
+* Cuts between M6 and M7 are spaced 78 nm, because the kit's V6 rule needs
+  45 nm between cuts and pdngen's default arrays leave 34 nm.
+* The share of tracks counts every track whose centre line lies within a strap
+  or within the 72 nm wide-wire spacing of it, at five cuts across the core;
+  ``scripts/check_floorplan.tcl`` measures it on the placed database.
+
+Bump array
+----------
+
+The package bumps are 8 um pads on a 40 um array for each net, with ``VSS``
+offset from ``VDD`` by 20 um in x and y. The phase is fixed to the core origin:
+``VDD`` pad centres at (20 + 40 i, 16.8 + 40 j) um from the core's south-west
+corner. 16.8 um is half the macro height, so a ``VDD`` bump row runs along the
+middle of the south macro row, and with the core height near 132 um a ``VSS``
+row (at 16.8 + 20 + 40 j) runs within a few microns of the middle of the
+north row.
+
+Placement
+---------
+
+The flow after synthesis runs these stages, each from the previous stage's
+database under ``build/flow/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - Floorplan: outline, keep-out, macros, pins, taps
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - Power grid
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+   * - Scan flop swap, clock gate check
+     - ``flow/scan.tcl``
+     - ``4_scan.odb``
+   * - Global placement, electrical repair
+     - ``flow/global_place.tcl``
+     - ``5_1_global_place.odb``
+   * - Setup repair, legalization
+     - ``flow/detail_place.tcl``
+     - ``5_2_detail_place.odb``
+
+Placed results
+--------------
+
+The first full run (``NUM_BANKS`` = 4, ``make place timing-place``, reports in
+``build/flow/reports/``) gave the figures below. Timing is the functional mode
+at SS with scan flops, clock gates, 5% OCV, 10% on the macros and 33 ps of
+uncertainty, on placement parasitics with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global placement
+     - Detailed placement
+   * - Standard cells, without taps
+     - 154,297
+     - 154,523
+   * - Utilization (check_floorplan)
+     - 51.1%
+     - 51.2%
+   * - SLVT share
+     - 19.2%
+     - 21.4%
+   * - Setup WNS
+     - -620.9 ps
+     - -528.8 ps
+   * - Setup TNS
+     - -230.9 ns
+     - -204.4 ns
+   * - Failing endpoints
+     - 1,482
+     - 1,491
+   * - Run time (7 threads)
+     - 1,232 s
+     - 1,378 s
+
+The target of -55 ps at placement is missed by 474 ps. The misses are in the
+RTL's depth, not in the placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Failing endpoints
+     - Worst slack
+     - Stages
+     - Worst path
+   * - Each rate bank
+     - 126 to 132
+     - -519 to -529 ps
+     - 45 to 49
+     - ``m1_qp`` to ``m2_word`` (forwarding compare and select), and
+       ``m2_word`` or ``timebase/now`` to ``rate_update_eligible``
+   * - Scheduler
+     - 979
+     - -134.2 ps
+     - 25
+     - ``control/grant_enable`` to ``track_send_qp``
+
+The scheduler's 25-cell path misses by 134 ps, so a 1.111 ns stage holds
+about 22 cells at SS in this flow, and the rate
+bank's paths need another register stage or a shorter compare. Setup repair
+(``repair_timing``) recovered 92 ps in 21 minutes and cannot close the rest.
+
+In that run repair_design left the ``scan_en`` net unbuffered (87 ns of slew
+at the port and 153 ns at the farthest SE pin), because functional mode holds
+it by case analysis. ``flow/global_place.tcl`` now releases it before
+repair_design. A second run of global placement with that change inserted
+752 buffers on 7 nets; legalized without setup repair it gave 155,036 cells,
+a WNS of -626.6 ps and no slew, capacitance or fanout miss but four
+``config_q`` inputs of rate banks 0 and 1, over the 320 ps slew limit by up
+to 172 ps. The committed detailed placement stage, with setup repair, has not
+yet run on that database.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+database. It holds the layout to this note: outline aspect, keep-out
+(blockages on every layer, no cell, no row, no wire but M7 straps),
+utilization, macro rows and facing pairs, each pin's edge and layer, scan flop
+share and scan enables, a stack that ends at M7, signal routing on M2 to M7,
+and the strap track shares. ``make check-floorplan-fault`` moves one rate-bank
+macro 20 um south (``tests/cases/floorplan/moved_macro.tcl``) and passes only
+if the check then fails on the macro rows and pairs.
+
+Wires in the keep-out are judged by each signal net's bounding box, which can
+only report a wire that is not there, never miss one.

@@ -1,0 +1,31 @@
+# DESIGN
+RTG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = rtg
+export DESIGN_NICKNAME = rtg
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(RTG_ROOT)/build/tech/asap7
+
+NUM_BANKS ?= 2
+export FLOW_VARIANT ?= banks$(NUM_BANKS)
+export VERILOG_TOP_PARAMS = NUM_BANKS $(NUM_BANKS)
+
+# Package first, then every other unit; the macro model under sim/ stays out.
+RTG_SOURCES ?= $(RTG_ROOT)/rtl/rtg_pkg.sv $(filter-out %/rtg_pkg.sv,$(sort $(wildcard $(RTG_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RTG_SOURCES)
+export SDC_FILE = $(RTG_ROOT)/flow/rtg_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

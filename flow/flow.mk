@@ -1,0 +1,100 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+NUM_BANKS ?= 2
+FLOW_VARIANT ?= banks$(NUM_BANKS)
+FLOW_DIR ?= build/flow
+TECH_DIR = build/tech/asap7
+OPENROAD ?= openroad
+
+ORFS_WORK = $(CURDIR)/build/flow/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/rtg/$(FLOW_VARIANT)
+SYNTH_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
+PLACED_ODB = $(FLOW_DIR)/5_2_detail_place.odb
+
+# DFFHQx4 has no scan twin, so it is barred here; the platform overwrites a value set in config.mk.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_BANKS=$(NUM_BANKS) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+STAGE_ENV = PLATFORM_DIR=$(CURDIR)/$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST)
+
+define run_stage
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
+		-log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
+endef
+
+.PHONY: tech synth synth-count floorplan pdn scan place timing-place floorplan-check \
+	flow-place floorplan-check-fault clean-flow
+
+# TECHNOLOGY
+tech: $(TECH_DIR)/lef/asap7_tech_m7.lef
+
+$(TECH_DIR)/lef/asap7_tech_m7.lef: scripts/tech_setup.py
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/tech_setup.py --out build/tech
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(TECH_DIR)/lef/asap7_tech_m7.lef flow/config.mk flow/rtg_func.sdc $(wildcard rtl/*.sv)
+	$(ORFS_MAKE) synth
+	python3 scripts/count_cells.py $(ORFS_WORK)/reports/asap7/rtg/$(FLOW_VARIANT)/synth_stat.txt \
+		| tee $(ORFS_WORK)/reports/asap7/rtg/$(FLOW_VARIANT)/cell_count.txt
+
+synth-count:
+	$(MAKE) -f flow/flow.mk synth NUM_BANKS=4
+	$(MAKE) -f flow/flow.mk synth NUM_BANKS=2
+
+# LAYOUT STAGES
+# ORFS stops at synthesis. Each later stage reads the previous stage's database and
+# writes its own, so any stage can be run again alone.
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan: $(FLOW_DIR)/4_scan.odb
+place: $(FLOW_DIR)/5_2_detail_place.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/setup.tcl
+	$(call run_stage,floorplan)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
+	$(call run_stage,pdn)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb flow/scan.tcl
+	$(call run_stage,scan)
+
+$(FLOW_DIR)/5_1_global_place.odb: $(FLOW_DIR)/4_scan.odb flow/global_place.tcl
+	$(call run_stage,global_place)
+
+$(FLOW_DIR)/5_2_detail_place.odb: $(FLOW_DIR)/5_1_global_place.odb flow/detail_place.tcl
+	$(call run_stage,detail_place)
+
+timing-place: $(FLOW_DIR)/5_2_detail_place.odb
+	$(call run_stage,report_timing)
+
+# CHECKS
+floorplan-check: $(FLOW_DIR)/5_2_detail_place.odb
+	CHECK_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb $(OPENROAD) -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl | tee $(FLOW_DIR)/reports/check_floorplan.txt
+	grep -q "^CHECK FLOORPLAN PASS" $(FLOW_DIR)/reports/check_floorplan.txt
+
+# The floorplan check must fail on a database with one macro moved out of its row.
+floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
+	mkdir -p $(FLOW_DIR)/cases
+	SOURCE_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb TARGET_DATABASE=$(FLOW_DIR)/cases/moved_macro.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/moved_macro.tcl
+	! CHECK_DATABASE=$(FLOW_DIR)/cases/moved_macro.odb $(OPENROAD) -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/moved_macro.txt
+	grep -q "^FAIL macro_rows" $(FLOW_DIR)/cases/moved_macro.txt
+	grep -q "^FAIL macro_pairs" $(FLOW_DIR)/cases/moved_macro.txt
+
+flow-place: place timing-place floorplan-check floorplan-check-fault
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(ORFS_WORK)

@@ -1,0 +1,355 @@
+# Usage: CHECK_DATABASE=placed.odb openroad -exit scripts/check_floorplan.tcl
+# Prints PASS or FAIL per rule and exits 1 on any failure.
+
+if {![info exists ::env(CHECK_DATABASE)]} {
+  puts "FAIL database: CHECK_DATABASE is not set"
+  exit 1
+}
+set database $::env(CHECK_DATABASE)
+if {![file exists $database]} {
+  puts "FAIL database: $database does not exist"
+  exit 1
+}
+read_db $database
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[microns [$box xMin]] < $x1 - 0.001 && [microns [$box xMax]] > $x0 + 0.001 &&
+                [microns [$box yMin]] < $y1 - 0.001 && [microns [$box yMax]] > $y0 + 0.001}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_x1 [microns [$die xMax]]
+set die_y1 [microns [$die yMax]]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# OUTLINE
+set aspect [expr {$core_width / $core_height}]
+result outline [expr {abs($aspect - 1.4) < 0.01}] [format "core %.3f x %.3f um, aspect %.3f (1.4)" $core_width $core_height $aspect]
+
+# KEEP-OUT
+# A square of a quarter of the core height in the south-east corner, out to the die edge.
+set side [expr {$core_height / 4}]
+set keepout_x0 [expr {$core_x1 - $side}]
+set keepout_y1 [expr {$core_y0 + $side}]
+set keepout [list $keepout_x0 0 $die_x1 $keepout_y1]
+
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [microns [$box xMin]] <= $keepout_x0 + 0.3 && [microns [$box yMax]] >= $keepout_y1 - 0.3
+      && [microns [$box xMax]] >= $die_x1 - 0.001 && [microns [$box yMin]] <= 0.001} {
+    set blocked 1
+  }
+}
+result keepout_placement_blockage $blocked [format "hard blockage over %.2f..%.2f x 0..%.2f um" $keepout_x0 $die_x1 $keepout_y1]
+
+set missing {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  set found 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [microns [$box xMin]] <= $keepout_x0 + 0.3
+        && [microns [$box yMax]] >= $keepout_y1 - 0.3 && [microns [$box xMax]] >= $die_x1 - 0.001} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend missing $layer
+  }
+}
+result keepout_routing_blockage [expr {![llength $missing]}] "layers without a blockage: [expr {[llength $missing] ? $missing : {none}}]"
+
+set inside {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] {*}$keepout]} {
+    lappend inside [$inst getName]
+  }
+}
+result keepout_cells [expr {![llength $inside]}] "[llength $inside] instances inside [lrange $inside 0 4]"
+
+set rows_inside 0
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] {*}$keepout]} {
+    incr rows_inside
+  }
+}
+result keepout_rows [expr {$rows_inside == 0}] "$rows_inside rows inside"
+
+# The rail of the first row above runs on the keep-out's north edge, so wires are
+# judged below a 54 nm band there, as the routing blockages are.
+set wire_region [list $keepout_x0 0 $die_x1 [expr {$keepout_y1 - 0.054}]]
+set wires_inside {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {[$sbox isVia] || $layer eq "NULL"} {
+        continue
+      }
+      if {[$layer getName] ne "M7" && [overlaps $sbox {*}$wire_region]} {
+        lappend wires_inside [format "%s %s at %.3f %.3f" [$net getName] [$layer getName] [microns [$sbox xMin]] [microns [$sbox yMin]]]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    set box [$wire getBBox]
+    if {$box ne "NULL" && [overlaps $box {*}$wire_region]} {
+      lappend wires_inside "[$net getName] signal"
+    }
+  }
+}
+result keepout_wires [expr {![llength $wires_inside]}] "[llength $wires_inside] wires other than M7 straps inside [lrange $wires_inside 0 4]"
+
+# UTILIZATION
+# Standard cells, taps and macros over the core less the keep-out's part of it.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set usable [expr {$core_width * $core_height - $side * $side}]
+set utilization [expr {100.0 * $cell_area / $usable}]
+result utilization [expr {$utilization >= 46.0 && $utilization <= 62.0}] [format "%.1f%% of %.0f um2 (46%% at the outline, at most 62%% placed)" $utilization $usable]
+
+# MACROS
+# Rate-bank macros flush with the north edge, tracker macros flush with the south edge,
+# and in each pair the pin edges face each other across the 14 um channel.
+proc pin_edge_x {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set sum [expr {$sum + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr count
+  }
+  set centre [expr {$sum / $count}]
+  if {abs($centre - [$box xMin]) < abs($centre - [$box xMax])} {
+    return [list west [microns [$box xMin]]]
+  }
+  return [list east [microns [$box xMax]]]
+}
+
+set north 0
+set south 0
+set unpaired {}
+set macros [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] .]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[string match "*rate_bank*" $name] && abs([microns [$box yMax]] - $core_y1) < 0.1} {
+    incr north
+  }
+  if {[string match "*gbn*" $name] && abs([microns [$box yMin]] - $core_y0) < 0.1 && [microns [$box xMax]] <= $keepout_x0} {
+    incr south
+  }
+  lassign [pin_edge_x $inst] edge x
+  set partner 0
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [pin_edge_x $other] other_edge other_x
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin]} {
+      continue
+    }
+    if {$edge eq "east" && $other_edge eq "west" && abs($other_x - $x - 14.0) < 0.5} {
+      set partner 1
+    }
+    if {$edge eq "west" && $other_edge eq "east" && abs($x - $other_x - 14.0) < 0.5} {
+      set partner 1
+    }
+  }
+  if {!$partner} {
+    lappend unpaired "$name ([$inst getOrient], pins $edge)"
+  }
+}
+result macro_rows [expr {$north == 8 && $south == 4}] "$north of 8 rate-bank macros on the north edge, $south of 4 tracker macros on the south edge west of the keep-out"
+result macro_pairs [expr {[llength $macros] == 12 && ![llength $unpaired]}] "[llength $macros] macros, without a facing partner 14 um away: [expr {[llength $unpaired] ? [lrange $unpaired 0 3] : {none}}]"
+
+# PINS
+# Each port's edge and layers, by its interface.
+set pin_faults {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob $name {
+    rx_axis_* - core_clk - cfg_clk - rst_n { set rule {west {M4 M6}} }
+    tx_axis_* { set rule {east {M4 M6}} }
+    s_axil_* - irq { set rule {north {M5 M7}} }
+    scan_* { set rule {south {M5 M7}} }
+    default { set rule {none {}} }
+  }
+  lassign $rule edge layers
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+      set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+      set ok [expr {$layer in $layers}]
+      switch $edge {
+        west  { set ok [expr {$ok && $x < 1.0}] }
+        east  { set ok [expr {$ok && $x > $die_x1 - 1.0 && $y > $keepout_y1}] }
+        north { set ok [expr {$ok && $y > $die_y1 - 1.0}] }
+        south { set ok [expr {$ok && $y < 1.0 && $x < $keepout_x0}] }
+        default { set ok 0 }
+      }
+      if {!$ok} {
+        lappend pin_faults [format "%s on %s at %.2f %.2f" $name $layer $x $y]
+      }
+    }
+  }
+  if {![llength [$bterm getBPins]]} {
+    lappend pin_faults "$name has no pin"
+  }
+}
+result pin_sides [expr {![llength $pin_faults]}] "[llength $pin_faults] pins off their edge or layer [lrange $pin_faults 0 3]"
+
+# SCAN
+set flops 0
+set scan_flops 0
+set open_enable 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF)} $master]} {
+    incr flops
+  }
+  if {[string match SDF* $master]} {
+    incr scan_flops
+    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+      incr open_enable
+    }
+  }
+}
+set share [expr {$flops ? 100.0 * $scan_flops / $flops : 0.0}]
+result scan_share [expr {$flops > 0 && $scan_flops == $flops}] [format "%d of %d flops are scan flops (%.1f%%)" $scan_flops $flops $share]
+result scan_enable [expr {$open_enable == 0}] "$open_enable scan flops with SE open"
+
+# CLOCK GATES
+# The scan stage's report of the gates per unit, next to the database.
+set gate_report [file join [file dirname $database] reports clock_gates.txt]
+if {![file exists $gate_report]} {
+  result clock_gates 0 "$gate_report does not exist"
+} else {
+  set gate_text [exec cat $gate_report]
+  set gate_faults [regexp -all -inline -line {^FAULT .*$} $gate_text]
+  result clock_gates [expr {![llength $gate_faults] && [regexp {clock gates by unit} $gate_text]}] \
+    "[llength $gate_faults] faults [join $gate_faults {; }]"
+}
+
+# ROUTING LAYERS
+set above {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] in {V7 M8 V8 M9 V9 Pad}} {
+    lappend above [$layer getName]
+  }
+}
+result stack_m7 [expr {![llength $above]}] "layers above M7 in the technology: [expr {[llength $above] ? $above : {none}}]"
+
+set setup_file [file join [file dirname [info script]] .. flow setup.tcl]
+set routing_setting [regexp -line {^\s*set_routing_layers -signal M2-M7\M} [exec cat $setup_file]]
+result routing_layers $routing_setting "flow/setup.tcl sets signal routing to M2-M7"
+
+# STRAP TRACK SHARE
+# Tracks whose centre line lies within a strap or within the wide-wire spacing of it,
+# across the core at five cuts, at most 25% on M6 and on M7. Via stack pads under
+# the M7 straps are shorter than 2 um and are left out.
+proc strap_share {layer_name} {
+  global block core_x0 core_y0 core_x1 core_y1
+  set spacing 0.072
+  set half_wire 0.016
+  set pitch 0.064
+  set horizontal [expr {$layer_name eq "M6"}]
+  set worst 0.0
+  foreach fraction {0.1 0.3 0.5 0.7 0.9} {
+    set intervals {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          set length [expr {$horizontal ? [$sbox getDX] : [$sbox getDY]}]
+          if {[microns $length] < 2.0} {
+            continue
+          }
+          if {$horizontal} {
+            set cut [expr {$core_x0 + $fraction * ($core_x1 - $core_x0)}]
+            if {[microns [$sbox xMin]] > $cut || [microns [$sbox xMax]] < $cut} { continue }
+            lappend intervals [list [microns [$sbox yMin]] [microns [$sbox yMax]]]
+          } else {
+            set cut [expr {$core_y0 + $fraction * ($core_y1 - $core_y0)}]
+            if {[microns [$sbox yMin]] > $cut || [microns [$sbox yMax]] < $cut} { continue }
+            lappend intervals [list [microns [$sbox xMin]] [microns [$sbox xMax]]]
+          }
+        }
+      }
+    }
+    if {$horizontal} {
+      set low $core_y0
+      set high $core_y1
+    } else {
+      set low $core_x0
+      set high $core_x1
+    }
+    set total 0
+    set taken 0
+    for {set track [expr {$low + $pitch / 2}]} {$track < $high} {set track [expr {$track + $pitch}]} {
+      incr total
+      foreach interval $intervals {
+        lassign $interval from to
+        if {$track > $from - $spacing - $half_wire && $track < $to + $spacing + $half_wire} {
+          incr taken
+          break
+        }
+      }
+    }
+    set worst [expr {max($worst, 100.0 * $taken / $total)}]
+  }
+  return $worst
+}
+foreach layer {M6 M7} {
+  set share [strap_share $layer]
+  result straps_$layer [expr {$share > 0.0 && $share <= 25.0}] [format "straps take %.1f%% of %s tracks" $share $layer]
+}
+
+puts [expr {$failures ? "CHECK FLOORPLAN FAIL ($failures)" : "CHECK FLOORPLAN PASS"}]
+exit [expr {$failures ? 1 : 0}]
