@@ -90,10 +90,10 @@ Every operation takes the same five cycles and never stalls.
      - Slot choice; the read address goes to the macros in this cycle
    * - t+1
      - Read data
-     - Macro data; forwarding of the operations two and three ahead; scale table entry of the word's alpha
+     - Macro data; forwarding of the operations two and three ahead, and of the M1 result of the operation one ahead into the M1 registers; scale table entry and Booth digits of the forwarded alpha; send gap product reduced to two rows
    * - t+2
      - M1
-     - Forwarding of the operation one ahead, and of ``next_time`` and ``gap_stale`` of the operation two ahead; CNP cut (Rc, alpha, cycles per byte), send gap, sweep timers, stages and increase
+     - Forwarding of ``next_time`` and ``gap_stale`` of the operation two ahead; CNP cut (Rc, alpha, cycles per byte), final add of the send gap, sweep timers, stages and increase
    * - t+3
      - M2
      - Forwarding of the operation ahead for ``next_time`` and ``gap_stale``; CNP's new gap, ``next_time``, eligibility, reciprocal request; ``now`` as registered in t+2
@@ -258,8 +258,8 @@ and those two are final at the end of M2.
      - Fields
      - Taken from
    * - t-1
-     - all but ``next_time``, ``gap_stale``, with the scale table digits
-     - Its M2 register, at the start of M1
+     - all but ``next_time``, ``gap_stale``, with the scale table and alpha digits
+     - Its M1 result, into the M1 registers at the end of the read data stage
    * - t-1
      - ``next_time``, ``gap_stale``
      - Its write-back register, at the start of M2
@@ -279,19 +279,23 @@ and those two are final at the end of M2.
      - all
      - The memory
 
-The newest matching operation wins. The QP compares for the M1 and M2
-selects are made one stage ahead and registered, so each select is a register
-output. Sends and CNPs use ``next_time`` only in
-M2, and sweeps read nothing in M1 that an older odd operation finishes in M2.
+The newest matching operation wins. M1 starts from its registers with no
+multiplexer in front of the arithmetic: the operation one ahead is compared
+in the read data stage, where both QPs are register outputs, and its M1
+result is selected into the M1 registers at the end of that cycle. The
+``next_time`` and ``gap_stale`` selects of M1 and M2 are compared one stage
+ahead and registered. Sends and CNPs use ``next_time`` only in M2, and sweeps
+read nothing in M1 that an older odd operation finishes in M2.
 
-Each word in flight carries the Booth digits of its scale table entry
-(``S[alpha >> 3]`` below), looked up in the read data stage and again in M1
-for the new alpha, so no lookup sits in front of the CNP's scaling product.
-The send gap and the CNP scaling products take ``cycles_per_byte`` from the
-read data stage and not from the M1 forwarding multiplexer. This rests on the
-slot order: the operation one ahead of an odd-slot operation is always a
-sweep, and a sweep never changes ``cycles_per_byte``. Assertion
-``odd_slot_cycles_per_byte`` checks it in simulation.
+The read data stage also looks up the scale table entry (``S[alpha >> 3]``
+below) and the negated Booth digits of alpha on the forwarded alpha, so no
+lookup or encoder sits in front of the CNP's products. The send gap product
+starts in the read data stage on the read data word and is reduced there to
+two rows, which M1 adds. This rests on the slot order: the operation one
+ahead of an odd-slot operation is always a sweep, and a sweep never changes
+``cycles_per_byte``. Assertion ``odd_slot_cycles_per_byte`` checks it in
+simulation. The frame length digits of that stage are taken one cycle earlier
+from the configuration port, so every stage sees the same length as before.
 At ``NUM_BANKS = 4`` distances 1, 3 and 5 always pair a sweep with an odd-slot
 operation, and distances 2, 4 and 6 pair two odd-slot operations.
 
@@ -399,13 +403,13 @@ Mutants
 ~~~~~~~
 
 Each of these changes to the design, made one at a time in a scratch copy,
-was run once through the unit test, and each made it fail. The same holds for
-the SRAM test with the wrapper's forwarding removed.
+was run once through the unit test. The same holds for the SRAM test with the
+wrapper's forwarding removed, which it failed.
 
-These runs were made on the datapath before the Booth trees and the forwarding
-of the operation two ahead in the read data stage. They have not been rerun
-since, and the new assertion ``odd_slot_cycles_per_byte`` has not yet been
-seen to fail on a bad input.
+The first 13 rows were run on the datapath before the Booth trees and before
+the forwarding of the operation two ahead in the read data stage, and have
+not been rerun since. The last three were run on the RTL as it stands here.
+One of them survives (see Not covered).
 
 .. list-table::
    :header-rows: 1
@@ -438,63 +442,100 @@ seen to fail on a bad input.
      - assertion ``cnp_wait_bound``
    * - No rate update on a CNP write-back
      - assertion ``cnp_pipeline_latency``
+   * - A sweep with an increase changes ``cycles_per_byte`` (bad input to the send gap rows)
+     - assertion ``odd_slot_cycles_per_byte``
+   * - No forwarding of the M1 result into the M1 registers
+     - assertion ``odd_slot_cycles_per_byte`` (the sweep one ahead misses the result of the operation two ahead)
+   * - Send gap rows on the frame length digits of M1 instead of one cycle earlier
+     - survives
 
 Timing estimate
 ---------------
 
-We mapped the bank alone with Yosys (``synth -flatten``, then ABC with the
-flow's speed script at 1,111 ps) onto the SS LVT libraries, ran OpenROAD's
-``repair_design`` and timed it with ideal clocks and no wires, inputs at
-300 ps (``cnp_valid`` and ``cnp_qp`` at 450 ps), 33 ps uncertainty. This is a
-trial mapping: its scripts are not in the repository, and the macro's timing
-view is typical only, so the read data stage rests on it. The stage slack is
-the worst slack into the registers that the stage loads. The figures below
-come from ``yosys -l synth.log synth.ys`` followed by ``openroad -no_init
--exit repair.tcl`` in the trial directory, on the RTL as it stands here; a
-second run gave the same figures.
+We mapped the bank alone with Yosys (``synth -flatten``, register names kept
+with ``splitnets`` and ``rename -wire``, then ABC with the flow's speed script
+at 1,111 ps) onto the SS LVT libraries, ran OpenROAD's ``repair_design`` and
+timed it with OpenSTA: ideal clocks, no wires, inputs at 300 ps (``cnp_valid``
+and ``cnp_qp`` at 450 ps), outputs at 300 ps, 33 ps uncertainty. This is a
+trial mapping. Its scripts are not in the repository, and the macro's timing
+view is typical only, so the read data stage rests on it. Each run maps a
+snapshot of the RTL with ``yosys -q -l synth.log synth.ys`` and then
+``openroad -no_init -exit sta.tcl``. The stage slack is the worst slack into
+the registers that the stage loads.
+
+In the first run below, on the RTL of the Booth carry-save products, the worst
+M1 path started at the registered select of the M1 forwarding (``m1_hit_m2``)
+and ran through the scale digit multiplexer, the CNP's scaling product of
+``cycles_per_byte``, its 35-bit final add and the saturation on its top bit
+into ``m2_word.cycles_per_byte``: 31 cells, -299 ps. The select drove about
+125 multiplexer inputs, and its output settled at 269 ps. The CNP cut of Rc
+(-295 ps), the scale lookup after the new alpha (-249 ps) and the sweep's new
+target rate (-253 ps) came within 50 ps of it.
 
 The products are written as radix-4 Booth partial products reduced by a
-carry-save tree to one carry-propagate adder each. The frame length's Booth
-digits are registered with ``frame_bytes``, the scale table's digits travel
-with the word, and the CNP's new time sums the gap product, ``next_time``
-and the old gap in one tree, whose two output rows also feed the
-eligibility sum. The Booth digits of alpha are still formed in M1.
+carry-save tree to one carry-propagate adder each, and the CNP's new time in
+M2 sums the gap product, ``next_time`` and the old gap in one tree whose two
+output rows also feed the eligibility sum. We then moved the forwarding of
+the operation one ahead into the M1 registers (Forwarding above), started the
+send gap product in the read data stage, and formed alpha's Booth digits
+there.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Worst slack, LVT, before
-     - Worst slack, LVT, now
-   * - Issue (slot choice to read address and D registers)
-     - +175 ps
-     - +286 ps
-   * - Read data
-     - +714 ps
-     - +425 ps
-   * - M1 (CNP cut and scaling products, send gap product, sweep)
-     - -343 ps
-     - -174 ps
-   * - M2 (CNP new time and eligibility, send and sweep time)
-     - -258 ps
-     - +41 ps
+   * - Stage (registers loaded)
+     - Booth products
+     - M1 forwarding into registers, gap rows early
+     - Alpha digits early (RTL here)
+   * - Issue (``d_*``, slot and send registers)
+     - +293 ps
+     - +135 ps
+     - +220 ps
+   * - Wrapper forwarding registers
+     - +213 ps
+     - +36 ps
+     - +137 ps
+   * - Macro read address
+     - +262 ps
+     - +118 ps
+     - +193 ps
+   * - M1 registers (read data word, forwarded M1 result)
+     - +437 ps
+     - +92 ps
+     - +65 ps
+   * - M1 (``m2_*``)
+     - -299 ps
+     - +101 ps
+     - +76 ps
+   * - M2 (``w_*``, ``rate_update_*``)
+     - -72 ps
+     - +92 ps
+     - +14 ps
    * - Reciprocal step
-     - +103 ps
-     - +128 ps
+     - +125 ps
+     - +157 ps
+     - +127 ps
+   * - Cells (area, buffers included)
+     - 13,943 (1,484 um2)
+     - 14,398 (1,512 um2)
+     - 14,375 (1,514 um2)
 
-In the same mapping the bank has 14,498 cells (1,521 um2, buffers included),
-against 14,325 before. The scale table written as a constant array removed
-about 1,700 tie cells that the mapping had left on constant wires, and the
-Booth trees added about as many cells as that saved.
+Each run was made once. The issue, wrapper and M2 logic did not change
+between the runs, yet their slack moved by up to 180 ps, so a difference
+below about 100 ps between two runs is within the mapping's noise. The
+same RTL mapped without kept names gave M1 -174 ps and M2 +41 ps, against
+-299 ps and -72 ps here.
 
-M1 and M2 are open. Neither stage has the +60 ps of register to register
-slack that we keep for wires and scan, and M1 misses the cycle. Repeated
-mappings of nearly the same logic moved M1 by 45 ps and M2 by 50 ps, so the
-figures above are good to about that. We have not yet split a product across
-M1 and M2 in carry-save form, formed alpha's Booth digits ahead of M1, or
-taken out the three parallel increase adders of the sweep; those are the next
-steps. A third compute stage would close the stages too, but costs the CNP a
-cycle of its budget.
+In the last run the worst M1 path is the sweep's increase of Rc into
+``m2_word.current_rate`` (26 cells), and the worst path into the M1 registers
+is the same logic ending at the forwarding multiplexer. The worst M2 path
+starts at the registered ``next_time`` select (``m2_hit_w``) and runs through
+the send's floor compare and gap add into ``w_word.next_time``.
+
+M1 and M2 remain open. The +100 ps that we keep in this mapping for wires,
+scan and the derate is not shown on any stage but the issue stage and the
+wrapper, and M2 had +14 ps in the last run. We have not split a product
+across M1 and M2 in carry-save form.
 
 Results of the last run
 -----------------------
@@ -521,5 +562,8 @@ Not covered
 -----------
 
 * ``NUM_BANKS = 2`` is elaborated by the test script but not simulated.
+* The unit test never changes PAYLOAD_LENGTH while a send is between the
+  read data stage and M2, so a send gap product that takes the frame length
+  one cycle late is not detected (surviving mutant above).
 * A reset of the bank in mid-traffic and the first access after it are left
   to the bench run ``+test=resets``.

@@ -164,8 +164,8 @@ module rtg_rate_bank
 
   // SCALE TABLE
   // 1 / (1 - alpha/2) at the middle of each alpha[9:3] bucket, 1.12 fixed
-  // point, kept in Booth digits. The digits travel with each word in flight,
-  // so no lookup sits in front of the scaling product.
+  // point, kept in Booth digits. The read data stage looks the entry up on
+  // the forwarded alpha, so no lookup sits in front of the scaling product.
   typedef logic [SCALE_DIGITS*3-1:0] scale_table_t [128];
 
   function automatic scale_table_t scale_table_entries();
@@ -186,7 +186,9 @@ module rtg_rate_bank
   config_t config_q;
   logic [FRAME_WIDTH-1:0] frame_bytes;
   logic [6:0][2:0] frame_digits;
+  logic [6:0][2:0] frame_digits_early;
   logic [FRAME_WIDTH-1:0] frame_sum;
+  logic [FRAME_WIDTH-1:0] frame_sum_early;
   logic [TIME_WIDTH-1:0] time_now;
   logic [TIME_WIDTH-1:0] time_next;
   logic [TIME_WIDTH-1:0] floor_limit;
@@ -197,12 +199,19 @@ module rtg_rate_bank
     floor_limit <= now - TIME_WIDTH'(SWEEP_PERIOD);
     config_q <= configuration;
     frame_bytes <= frame_sum;
-    frame_digits <= booth_encode(frame_sum);
+    frame_digits_early <= booth_encode(frame_sum_early);
+    frame_digits <= frame_digits_early;
   end
 
+  // The read data stage starts the send gap product one cycle before M1, so
+  // it takes the frame length's digits from the configuration port one cycle
+  // earlier. Every stage then sees the same length as before.
   assign frame_sum = FRAME_WIDTH'(FRAME_OVERHEAD)
                    + (config_q.vlan_enable ? FRAME_WIDTH'(4) : FRAME_WIDTH'(0))
                    + config_q.payload_length;
+  assign frame_sum_early = FRAME_WIDTH'(FRAME_OVERHEAD)
+                         + (configuration.vlan_enable ? FRAME_WIDTH'(4) : FRAME_WIDTH'(0))
+                         + configuration.payload_length;
 
   // PIPELINE REGISTERS
   logic issue_valid;
@@ -219,15 +228,19 @@ module rtg_rate_bank
   kind_t m1_kind;
   logic [LOCAL_WIDTH-1:0] m1_qp;
   rate_word_t m1_word;
+  rate_word_t m1_result;
   logic [6:0][2:0] m1_scale_digits;
   logic [RATE_WIDTH-1:0] m1_rate_from;
   logic [CPB_WIDTH-1:0] m1_cycles_per_byte;
+  logic m1_forwarded;
+  logic [6:0][2:0] m1_alpha_digits;
+  logic [FRAME_WIDTH+CPB_WIDTH-1:0] m1_gap_sum;
+  logic [FRAME_WIDTH+CPB_WIDTH-1:0] m1_gap_carry;
 
   logic m2_valid;
   kind_t m2_kind;
   logic [LOCAL_WIDTH-1:0] m2_qp;
   rate_word_t m2_word;
-  logic [6:0][2:0] m2_scale_digits;
   logic [RATE_WIDTH-1:0] m2_rate_old;
   logic m2_gap_match;
   logic [GAP_WIDTH-1:0] m2_gap;          // gated clock
@@ -496,13 +509,50 @@ module rtg_rate_bank
     end
   end
 
+  // The operation one ahead forwards its M1 result into the M1 registers at
+  // the end of this stage, so M1 starts from registers without a multiplexer.
+  // next_time and gap_stale of that result are not final and are not taken.
+  logic d_hit_m1;
+  rate_word_t d_forward_word;
+  logic [ALPHA_WIDTH-1:0] d_forward_alpha;
+  logic [6:0][2:0] d_alpha_digits;
+
+  always_comb begin
+    d_hit_m1 = m1_valid && (m1_qp == d_qp);
+    d_forward_word = d_hit_m1 ? m1_result : d_word;
+    d_forward_word.next_time = d_word.next_time;
+    d_forward_word.gap_stale = d_word.gap_stale;
+    d_forward_alpha = d_hit_m1 ? m1_result.alpha : d_word.alpha;
+    d_alpha_digits = booth_encode(13'(d_forward_alpha));
+    // Negated digits give the product with minus alpha.
+    for (int i = 0; i < ALPHA_DIGITS; i++) begin
+      d_alpha_digits[i][2] = !d_alpha_digits[i][2] && (d_alpha_digits[i][1] || d_alpha_digits[i][0]);
+    end
+  end
+
+  // SEND GAP PRODUCT ROWS
+  // The operation one ahead of an odd-slot operation is a sweep, which leaves
+  // cycles_per_byte as it is, so the send gap product starts here on the read
+  // data word and is reduced to two rows. M1 adds them.
+  rows_t gap_rows;
+
+  always_comb begin
+    gap_rows = booth_rows(frame_digits_early, FRAME_DIGITS, WIDE'(d_word.cycles_per_byte), CPB_WIDTH);
+    gap_rows[FRAME_DIGITS] = gap_rows[FRAME_DIGITS] | WIDE'(1 << (CPB_FRACTION - 1));
+    gap_rows = compress(gap_rows, FRAME_DIGITS + 1);
+  end
+
   always_ff @(posedge clock) begin
     m1_kind <= d_kind;
     m1_qp <= d_qp;
     m1_rate_from <= d_rate_from;
     m1_cycles_per_byte <= d_cycles_per_byte;
-    m1_word <= d_word;
-    m1_scale_digits <= SCALE_TABLE[d_word.alpha[9:3]];
+    m1_word <= d_forward_word;
+    m1_scale_digits <= SCALE_TABLE[d_forward_alpha[9:3]];
+    m1_alpha_digits <= d_alpha_digits;
+    m1_forwarded <= d_hit_m1;
+    m1_gap_sum <= gap_rows[0][FRAME_WIDTH+CPB_WIDTH-1:0];
+    m1_gap_carry <= gap_rows[1][FRAME_WIDTH+CPB_WIDTH-1:0];
     if (reset) begin
       m1_valid <= 1'b0;
     end else begin
@@ -511,28 +561,23 @@ module rtg_rate_bank
   end
 
   // STAGE M1: FORWARDING
-  // Every field but next_time and gap_stale is final at the end of M1, so the
-  // operation one cycle ahead forwards those from its M2 register. next_time
-  // and gap_stale are final only at the end of M2 and are forwarded from the
-  // write stage here (two ahead) and again at the start of M2 (one ahead).
-  // The QP compares are made one cycle ahead, so the selects come from registers.
+  // next_time and gap_stale are final only at the end of M2. They are
+  // forwarded from the write stage here (two ahead) and again at the start of
+  // M2 (one ahead). The QP compares are made one cycle ahead, so the selects
+  // come from registers. M1 uses them for nothing else.
   rate_word_t m1_source;
-  logic [6:0][2:0] m1_source_scale_digits;
-  logic m1_hit_m2;
   logic m1_hit_w;
   logic m2_hit_w;
 
   always_ff @(posedge clock) begin
-    m1_hit_m2 <= m1_valid && (m1_qp == d_qp);
     m1_hit_w <= m2_valid && (m2_qp == d_qp);
-    m2_hit_w <= m1_hit_m2;
+    m2_hit_w <= m1_forwarded;
   end
 
   always_comb begin
-    m1_source = m1_hit_m2 ? m2_word : m1_word;
+    m1_source = m1_word;
     m1_source.next_time = m1_hit_w ? w_word.next_time : m1_word.next_time;
     m1_source.gap_stale = m1_hit_w ? w_word.gap_stale : m1_word.gap_stale;
-    m1_source_scale_digits = m1_hit_m2 ? m2_scale_digits : m1_scale_digits;
   end
 
   // STAGE M1: CNP CUT
@@ -544,22 +589,13 @@ module rtg_rate_bank
   logic [ALPHA_WIDTH-1:0] cut_alpha;
   logic [CPB_WIDTH+SCALE_WIDTH-1:0] cut_scaled;
   logic [CPB_WIDTH-1:0] cut_cycles_per_byte;
-  logic [6:0][2:0] alpha_digits;
   rows_t cut_rows;
 
-  // Only a sweep can be one cycle ahead of a CNP, and a sweep leaves
-  // cycles_per_byte as it is, so the scaling product takes it from the read
-  // data stage without the forwarding multiplexer.
   always_comb begin
-    alpha_digits = booth_encode(13'(m1_source.alpha));
-    // Negated digits give the product with minus alpha.
-    for (int i = 0; i < ALPHA_DIGITS; i++) begin
-      alpha_digits[i][2] = !alpha_digits[i][2] && (alpha_digits[i][1] || alpha_digits[i][0]);
-    end
-    cut_product = (RATE_WIDTH+11)'(booth_product(alpha_digits, ALPHA_DIGITS, WIDE'(m1_source.current_rate),
+    cut_product = (RATE_WIDTH+11)'(booth_product(m1_alpha_digits, ALPHA_DIGITS, WIDE'(m1_source.current_rate),
                                                  RATE_WIDTH, WIDE'({m1_source.current_rate, 11'b0}), '0));
     cut_rate = cut_product[RATE_WIDTH+10:11];
-    cut_rows = booth_rows(alpha_digits, ALPHA_DIGITS, WIDE'(m1_source.current_rate), RATE_WIDTH);
+    cut_rows = booth_rows(m1_alpha_digits, ALPHA_DIGITS, WIDE'(m1_source.current_rate), RATE_WIDTH);
     cut_rows[ALPHA_DIGITS] = cut_rows[ALPHA_DIGITS] | WIDE'(1 << 11);
     cut_rows[ALPHA_DIGITS + 1] = WIDE'({m1_source.current_rate, 11'b0});
     cut_rows[ALPHA_DIGITS + 2] = {~(WIDE - 11)'(config_q.minimum_rate), 11'b0};
@@ -570,7 +606,7 @@ module rtg_rate_bank
                   - (ALPHA_WIDTH+2)'(m1_source.alpha >> config_q.alpha_shift)
                   + (ALPHA_WIDTH+2)'(11'd1024 >> config_q.alpha_shift);
     cut_alpha = (cut_alpha_sum > (ALPHA_WIDTH+2)'(1023)) ? '1 : cut_alpha_sum[ALPHA_WIDTH-1:0];
-    cut_scaled = (CPB_WIDTH+SCALE_WIDTH)'(booth_product(m1_source_scale_digits, SCALE_DIGITS,
+    cut_scaled = (CPB_WIDTH+SCALE_WIDTH)'(booth_product(m1_scale_digits, SCALE_DIGITS,
                                                          WIDE'(m1_word.cycles_per_byte), CPB_WIDTH,
                                                          '0, WIDE'(1 << (SCALE_FRACTION - 1))));
     cut_cycles_per_byte = cut_scaled[CPB_WIDTH+SCALE_WIDTH-1:CPB_WIDTH+SCALE_FRACTION]
@@ -583,9 +619,7 @@ module rtg_rate_bank
   logic [FRAME_WIDTH+CPB_WIDTH-1:0] gap_product;
   logic [GAP_WIDTH-1:0] m1_gap;
 
-  assign gap_product = (FRAME_WIDTH+CPB_WIDTH)'(booth_product(frame_digits, FRAME_DIGITS,
-                                                             WIDE'(m1_word.cycles_per_byte), CPB_WIDTH,
-                                                             '0, WIDE'(1 << (CPB_FRACTION - 1))));
+  assign gap_product = m1_gap_sum + m1_gap_carry;
   assign m1_gap = gap_product[CPB_FRACTION+GAP_WIDTH-1:CPB_FRACTION];
 
   // STAGE M1: SWEEP
@@ -669,7 +703,6 @@ module rtg_rate_bank
   end
 
   // STAGE M1: RESULT
-  rate_word_t m1_result;
 
   always_comb begin
     m1_result = m1_source;
@@ -734,7 +767,6 @@ module rtg_rate_bank
     m2_kind <= m1_kind;
     m2_qp <= m1_qp;
     m2_word <= m1_result;
-    m2_scale_digits <= SCALE_TABLE[m1_result.alpha[9:3]];
     m2_rate_old <= m1_source.current_rate;
     m2_gap_match <= m1_source.current_rate == m1_rate_from;
     if (reset) begin
@@ -911,8 +943,9 @@ module rtg_rate_bank
   end
 
   // ASSERTIONS
-  // The products of an odd-slot operation take cycles_per_byte from the read
-  // data stage, which holds only while the operation one ahead leaves it as it is.
+  // The send gap product of an odd-slot operation starts on the read data
+  // word, which holds only while the operation one ahead leaves
+  // cycles_per_byte as it is.
   // A CNP's rate update leaves four cycles after its read is issued. Before
   // the issue it waits at most one cycle for an odd slot plus two cycles for
   // each odd slot given to another kind.
@@ -942,8 +975,8 @@ module rtg_rate_bank
         cnp_pipeline_latency : assert (rate_update_valid && !rate_update_send
                                        && (rate_update_qp == cnp_qp_history[3]));
       end
-      if (m1_valid && (m1_kind != KIND_SWEEP) && m1_hit_m2) begin
-        odd_slot_cycles_per_byte : assert (m2_word.cycles_per_byte == m1_word.cycles_per_byte);
+      if (d_valid && (d_kind != KIND_SWEEP) && d_hit_m1) begin
+        odd_slot_cycles_per_byte : assert (m1_result.cycles_per_byte == d_word.cycles_per_byte);
       end
       if (cnp_ready) begin
         cnp_wait_bound : assert (cnp_wait_cycles <= 5'd1 + {cnp_slots_lost[3:0], 1'b0});
