@@ -63,7 +63,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/dcqcn.py",
+  "model": "model/rtg_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -79,8 +79,10 @@ timing-place: $(FLOW_DIR)/5_2_detail_place.odb
 	$(call run_stage,report_timing)
 
 # CHECKS
-floorplan-check: $(FLOW_DIR)/5_2_detail_place.odb
-	CHECK_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb $(OPENROAD) -no_init -no_splash -exit \
+CHECK_ODB ?= $(PLACED_ODB)
+
+floorplan-check: $(CHECK_ODB)
+	CHECK_DATABASE=$(CHECK_ODB) $(OPENROAD) -no_init -no_splash -exit \
 		scripts/check_floorplan.tcl | tee $(FLOW_DIR)/reports/check_floorplan.txt
 	grep -q "^CHECK FLOORPLAN PASS" $(FLOW_DIR)/reports/check_floorplan.txt
 

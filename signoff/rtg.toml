@@ -5,7 +5,7 @@ design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
-variant = "banks4"
+variant = "banks2"
 
 [files]
 synth = "build/flow/orfs/results/asap7/rtg/$variant/1_2_yosys.v"

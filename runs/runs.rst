@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one flow run that decided something. Commits name the RTL that
+was synthesized. Timing is functional mode at the SS corner with scan flops,
+clock gates, 5% OCV and 33 ps uncertainty, from placement parasitics and
+ideal clocks (``flow/report_timing.tcl``). Hold before the clock tree is
+reported for completeness only. Overflow and DRC count need global and
+detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - P1
+     - e58af99, ``NUM_BANKS`` = 4
+     - detailed placement
+     - -528.8
+     - -204.4
+     - -6.9
+     - not run
+     - not run
+     - 17,793 at synthesis
+     - 143,801 at synthesis, 154,523 placed
+   * - P2
+     - e69a97e, ``NUM_BANKS`` = 2
+     - detailed placement
+     - -5.5
+     - -0.085
+     - -6.9
+     - not run
+     - not run
+     - 18,633 at synthesis
+     - 123,467 at synthesis, 121,418 placed
+
+Records:
+
+* `P1: first placement at four banks <place_p1.rst>`__
+* `P2: placement at two banks with the retimed rate bank <place_p2.rst>`__
+
+``place_banks4_timing.txt`` and ``place_banks2_timing.txt`` are copies of
+``build/flow/reports/place_timing.txt`` as ``flow/report_timing.tcl`` wrote
+them for P1 and P2. ``place_banks2.png`` is the placed P2 layout drawn by
+``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``, one colour
+per unit: rate banks red, tracker banks blue, scheduler green, packet builder
+orange, event queue brown, parser purple, registers pink, state port cyan,
+send merge olive, macros dark grey, the keep-out hatched.
