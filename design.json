@@ -49,7 +49,10 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/prbs_vectors.txt",
+      "tests/cases/tx_frame_vectors.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

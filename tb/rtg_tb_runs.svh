@@ -1,0 +1,1544 @@
+// REGISTER TABLE
+
+localparam int ACCESS_NONE = 0;
+localparam int ACCESS_RW = 1;
+localparam int ACCESS_RO = 2;
+localparam int ACCESS_W1C = 3;
+
+int register_access [128];
+
+task automatic define_register(input logic [15:0] address, input int access, input logic [31:0] reset_value,
+                               input logic [31:0] mask);
+  register_access[address >> 2] = access;
+  register_reset[address >> 2] = reset_value;
+  register_mask[address >> 2] = mask;
+  register_value[address >> 2] = reset_value;
+endtask
+
+task automatic init_register_table();
+  for (int i = 0; i < 128; i++) begin
+    register_access[i] = ACCESS_NONE;
+    register_reset[i] = 0;
+    register_mask[i] = 0;
+    register_value[i] = 0;
+  end
+  define_register(REG_CTRL, ACCESS_RW, 0, 32'h1);
+  define_register(REG_STATUS, ACCESS_RO, 0, 32'h7);
+  define_register(REG_IRQ_STATUS, ACCESS_W1C, 0, 32'h7);
+  define_register(REG_IRQ_ENABLE, ACCESS_RW, 0, 32'h7);
+  define_register(REG_LOCAL_MAC_LOW, ACCESS_RW, 32'h02000001, 32'hFFFFFFFF);
+  define_register(REG_LOCAL_MAC_HIGH, ACCESS_RW, 32'h0, 32'hFFFF);
+  define_register(REG_PEER_MAC_LOW, ACCESS_RW, 32'h02000002, 32'hFFFFFFFF);
+  define_register(REG_PEER_MAC_HIGH, ACCESS_RW, 32'h0, 32'hFFFF);
+  define_register(REG_LOCAL_IP, ACCESS_RW, 32'h0A000001, 32'hFFFFFFFF);
+  define_register(REG_PEER_IP, ACCESS_RW, 32'h0A000002, 32'hFFFFFFFF);
+  define_register(REG_VLAN, ACCESS_RW, 0, 32'h17FFF);
+  define_register(REG_DSCP, ACCESS_RW, 32'h1A, 32'h3F);
+  define_register(REG_UDP_SOURCE, ACCESS_RW, 32'hC000, 32'hFE00);
+  define_register(REG_LOCAL_QPN_BASE, ACCESS_RW, 32'h100, 32'hFFFFFF);
+  define_register(REG_REMOTE_QPN_BASE, ACCESS_RW, 32'h200, 32'hFFFFFF);
+  define_register(REG_RKEY, ACCESS_RW, 32'h1234, 32'hFFFFFFFF);
+  define_register(REG_ADDRESS_BASE_LOW, ACCESS_RW, 0, 32'hFFFFFFFF);
+  define_register(REG_ADDRESS_BASE_HIGH, ACCESS_RW, 0, 32'hFFFFFFFF);
+  define_register(REG_PAYLOAD_LENGTH, ACCESS_RW, 1024, 32'h1FFC);
+  define_register(REG_DCQCN_G, ACCESS_RW, 8, 32'hF);
+  define_register(REG_DCQCN_PERIODS, ACCESS_RW, 32'hC1C1, 32'hFFFF);
+  define_register(REG_DCQCN_BYTES, ACCESS_RW, 1024, 32'h7FF);
+  define_register(REG_DCQCN_F, ACCESS_RW, 5, 32'h7);
+  define_register(REG_RATE_AI, ACCESS_RW, 40, 32'h7FFFF);
+  define_register(REG_RATE_HAI, ACCESS_RW, 400, 32'h7FFFF);
+  define_register(REG_RATE_MIN, ACCESS_RW, 100, 32'h7FFFF);
+  define_register(REG_RATE_MAX, ACCESS_RW, 400000, 32'h7FFFF);
+  define_register(REG_WINDOW, ACCESS_RW, 64, 32'h3FF);
+  define_register(REG_RETRY_TIMEOUT, ACCESS_RW, 1758, 32'hFFFF);
+  define_register(REG_RETRY_LIMIT, ACCESS_RW, 7, 32'h7);
+  define_register(REG_TIME_BASE, ACCESS_RW, 0, 32'hFFFFFF);
+  for (int n = 0; n < 16; n++)
+    define_register(REG_QP_ACTIVE0 + 16'(4 * n), ACCESS_RW, 0, 32'hFFFFFFFF);
+  define_register(REG_QP_SELECT, ACCESS_RW, 0, 32'h1FF);
+  for (int n = 0; n < 6; n++)
+    define_register(REG_QP_RATE0 + 16'(4 * n), ACCESS_RO, 0, 32'hFFFFFFFF);
+  for (int n = 0; n < 11; n++)
+    define_register(REG_RX_FRAMES + 16'(4 * n), ACCESS_RO, 0, 32'hFFFFFFFF);
+  allowed_length.delete();
+  allowed_length.push_back(1024);
+  allowed_tag[0] = 1;
+  allowed_tag[1] = 0;
+endtask
+
+// BENCH SELF-CHECK
+
+// CRC-32 check value of "123456789", then the committed PRBS and frame vectors.
+task automatic check_bench_functions();
+  logic [31:0] crc;
+  string text;
+  string line;
+  int file;
+  int count;
+  int qp;
+  int psn;
+  int start_byte;
+  int length_bytes;
+  int vlan;
+  int frame_length;
+  int expected;
+  int checked;
+  logic [31:0] saved_vlan;
+
+  text = "123456789";
+  crc = 32'hFFFFFFFF;
+  for (int i = 0; i < text.len(); i++)
+    crc = crc32_byte(crc, text[i]);
+  if (~crc !== 32'hCBF43926)
+    fail($sformatf("bench CRC-32 of the check string is 0x%08h", ~crc));
+
+  // PRBS
+  file = $fopen("tests/cases/prbs_vectors.txt", "r");
+  if (file == 0) begin
+    fail("tests/cases/prbs_vectors.txt is missing");
+    return;
+  end
+  count = $fgets(line, file);
+  checked = 0;
+  while (!$feof(file)) begin
+    count = $fscanf(file, "%d %h %d", qp, psn, start_byte);
+    if (count != 3)
+      break;
+    prbs_start(qp, 24'(psn), start_byte);
+    for (int i = 0; i < 16; i++) begin
+      count = $fscanf(file, "%h", expected);
+      if (count != 1) begin
+        fail("tests/cases/prbs_vectors.txt has a short line");
+        break;
+      end
+      if (prbs_next_byte() !== 8'(expected)) begin
+        fail($sformatf("bench PRBS of QP %0d PSN 0x%06h byte %0d differs from the vectors", qp, psn,
+                       start_byte + i));
+        break;
+      end
+    end
+    checked++;
+  end
+  $fclose(file);
+  if (checked != 5)
+    fail($sformatf("tests/cases/prbs_vectors.txt gave %0d vectors, expected 5", checked));
+
+  // Whole frames at the register reset values
+  file = $fopen("tests/cases/tx_frame_vectors.txt", "r");
+  if (file == 0) begin
+    fail("tests/cases/tx_frame_vectors.txt is missing");
+    return;
+  end
+  count = $fgets(line, file);
+  checked = 0;
+  saved_vlan = register_value[REG_VLAN >> 2];
+  while (!$feof(file)) begin
+    count = $fscanf(file, "%d %h %d %h %d", qp, psn, length_bytes, vlan, frame_length);
+    if (count != 5)
+      break;
+    register_value[REG_VLAN >> 2] = 32'(vlan);
+    build_tx_frame(qp, 24'(psn), length_bytes, vlan[16]);
+    if (expected_length != frame_length)
+      fail($sformatf("bench frame of QP %0d has %0d bytes, the vectors %0d", qp, expected_length, frame_length));
+    for (int i = 0; i < frame_length; i++) begin
+      count = $fscanf(file, "%h", expected);
+      if (count != 1) begin
+        fail("tests/cases/tx_frame_vectors.txt is short");
+        break;
+      end
+      if (expected_bytes[i] !== 8'(expected)) begin
+        fail($sformatf("bench frame of QP %0d byte %0d (%s) differs from the vectors", qp, i,
+                       tx_field_name(i, vlan[16] ? 4 : 0, length_bytes)));
+        break;
+      end
+    end
+    checked++;
+  end
+  $fclose(file);
+  register_value[REG_VLAN >> 2] = saved_vlan;
+  if (checked != 3)
+    fail($sformatf("tests/cases/tx_frame_vectors.txt gave %0d frames, expected 3", checked));
+endtask
+
+// COMMON STEPS
+
+task automatic wait_core_cycles(input int cycles);
+  repeat (cycles)
+    @(posedge core_clk);
+endtask
+
+task automatic wait_cfg_cycles(input int cycles);
+  repeat (cycles)
+    @(posedge cfg_clk);
+endtask
+
+int reset_length_cycles = 16;     // core_clk cycles of rst_n low
+
+// Hardware reset of the design, the bench peer and the register copy.
+task automatic hardware_reset(input int cycles);
+  @(core_drive_event);
+  rst_n = 0;
+  tx_monitor_enable = 0;
+  axil_monitor_enable = 0;
+  repeat (cycles)
+    @(core_drive_event);
+  rst_n = 1;
+  for (int i = 0; i < 128; i++)
+    register_value[i] = register_reset[i];
+  allowed_length.delete();
+  allowed_length.push_back(1024);
+  allowed_tag[0] = 1;
+  allowed_tag[1] = 0;
+  reset_peer();
+  for (int q = 0; q < NUM_QPS; q++)
+    qp_ever_active[q] = 0;
+
+  axil_monitor_enable = 1;
+
+  // The reset tree reaches the builder up to 8 cycles after rst_n; beats until then belong to the cut frame.
+  fork
+    begin
+      repeat (10)
+        @(core_drive_event);
+      tx_monitor_enable = 1;
+    end
+  join_none
+endtask
+
+task automatic wait_ready(input int limit_cycles);
+  logic [31:0] data;
+  longint start;
+  start = core_cycle;
+  do begin
+    read_register(REG_STATUS, data);
+    if (core_cycle - start > limit_cycles) begin
+      fail($sformatf("STATUS.ready not set %0d cycles after reset", limit_cycles));
+      return;
+    end
+  end while (!data[0]);
+endtask
+
+task automatic set_payload_length(input int length_bytes);
+  write_register(REG_PAYLOAD_LENGTH, 32'(length_bytes));
+  allowed_length.delete();
+  allowed_length.push_back(length_bytes);
+endtask
+
+task automatic activate_qp(input int qp, input bit active);
+  logic [31:0] value;
+  value = register_value[(REG_QP_ACTIVE0 >> 2) + qp / 32];
+  value[qp % 32] = active;
+  if (active)
+    qp_ever_active[qp] = 1;
+  write_register(REG_QP_ACTIVE0 + 16'(4 * (qp / 32)), value);
+endtask
+
+task automatic activate_range(input int first, input int count);
+  logic [31:0] words [16];
+  for (int n = 0; n < 16; n++)
+    words[n] = register_value[(REG_QP_ACTIVE0 >> 2) + n];
+  for (int q = first; q < first + count; q++) begin
+    words[q / 32][q % 32] = 1;
+    qp_ever_active[q] = 1;
+  end
+  for (int n = 0; n < 16; n++)
+    if (words[n] != register_value[(REG_QP_ACTIVE0 >> 2) + n])
+      write_register(REG_QP_ACTIVE0 + 16'(4 * n), words[n]);
+endtask
+
+task automatic deactivate_all();
+  for (int n = 0; n < 16; n++)
+    if (register_value[(REG_QP_ACTIVE0 >> 2) + n] != 0)
+      write_register(REG_QP_ACTIVE0 + 16'(4 * n), 0);
+endtask
+
+task automatic set_enable(input bit enable);
+  write_register(REG_CTRL, {31'd0, enable});
+endtask
+
+// Clears enable, waits for STATUS TX idle and for every peer response to reach the RX port.
+task automatic stop_and_drain();
+  logic [31:0] data;
+  longint start;
+  set_enable(0);
+  start = core_cycle;
+  do begin
+    read_register(REG_STATUS, data);
+    if (core_cycle - start > 20000) begin
+      fail("STATUS.tx_idle not set 20000 cycles after enable was cleared");
+      return;
+    end
+  end while (!data[2]);
+  wait_core_cycles(8);
+  while (rx_peer_queue.size() > 0 || rx_test_queue.size() > 0 || rx_sending.size() > 0)
+    @(posedge core_clk);
+  wait_core_cycles(64);
+endtask
+
+task automatic expect_counter(input logic [15:0] address, input longint expected, input string name);
+  logic [31:0] data;
+  read_register(address, data);
+  if (data !== 32'(expected))
+    fail($sformatf("counter %s reads %0d, expected %0d", name, data, expected));
+endtask
+
+task automatic check_rx_counters();
+  expect_counter(REG_RX_FRAMES, expected_rx_frames, "RX_FRAMES");
+  expect_counter(REG_RX_ACKS, expected_rx_acks, "RX_ACKS");
+  expect_counter(REG_RX_NAKS, expected_rx_naks, "RX_NAKS");
+  expect_counter(REG_RX_CNPS, expected_rx_cnps, "RX_CNPS");
+  expect_counter(REG_RX_DROPPED, expected_rx_dropped, "RX_DROPPED");
+endtask
+
+task automatic check_tx_counters();
+  expect_counter(REG_TX_PACKETS, tx_frames_seen, "TX_PACKETS");
+  expect_counter(REG_TX_RESENT, tx_resent_seen, "TX_RESENT");
+endtask
+
+// Every packet that the requester sent has reached the responder in order.
+task automatic check_peer_complete(input int first, input int count);
+  for (int q = first; q < first + count; q++)
+    if (!peer_silent[q] && peer_expected[q] != sent_next[q])
+      fail($sformatf("QP %0d: responder expects PSN 0x%06h, requester's next new PSN is 0x%06h", q,
+                     peer_expected[q], sent_next[q]));
+endtask
+
+task automatic clear_counter_expectations();
+  expected_rx_frames = 0;
+  expected_rx_acks = 0;
+  expected_rx_naks = 0;
+  expected_rx_cnps = 0;
+  expected_rx_dropped = 0;
+  tx_frames_seen = 0;
+  tx_resent_seen = 0;
+endtask
+
+// The parser discards up to the first tlast later a reset, so one frame is sent to be lost.
+task automatic send_flush_frame();
+  rx_frame frame;
+  frame = new_rx_frame(KIND_ACK, 0, 0);
+  frame.data[0] = 8'hFF;
+  frame.discarded = 1;
+  frame.accepted = 0;
+  queue_test_frame(frame);
+  wait_rx_idle();
+endtask
+
+task automatic start_run(input int reset_cycles);
+  clear_counter_expectations();
+  hardware_reset(reset_cycles);
+  wait_ready(2000);
+  send_flush_frame();
+endtask
+
+function automatic rx_frame new_rx_frame(input int kind, input int qp, input logic [23:0] psn);
+  rx_frame frame;
+  frame = new;
+  build_rx_frame(frame, kind, qp, psn, kind == KIND_NAK ? 8'h60 : 8'h00);
+  frame.idle_before = 0;
+  frame.stall_beat = -1;
+  frame.due_cycle = 0;
+  return frame;
+endfunction
+
+task automatic wait_rx_idle();
+  while (rx_test_queue.size() > 0 || rx_sending.size() > 0)
+    @(posedge core_clk);
+endtask
+
+// RATE WORD FIELDS
+
+function automatic int field_current_rate(input logic [127:0] word);
+  return int'(word[127:109]);
+endfunction
+
+function automatic int field_target_rate(input logic [127:0] word);
+  return int'(word[108:90]);
+endfunction
+
+function automatic int field_alpha(input logic [127:0] word);
+  return int'(word[89:80]);
+endfunction
+
+// WORKLOAD
+
+task automatic run_workload();
+  int qp_count;
+  int length_bytes;
+  int frame_bytes;
+  real percent;
+  qp_count = 64;
+  length_bytes = 4096;
+  frame_bytes = 74 + length_bytes;
+  tready_mode = 0;
+  watchdog_cycles = 80000;
+  start_run(reset_length_cycles);
+  set_payload_length(length_bytes);
+  activate_range(0, qp_count);
+  set_enable(1);
+  window_start_cycle = core_cycle + 5000;
+  window_end_cycle = window_start_cycle + 30000;
+  $display("workload: %0d QPs at RATE_MAX %0d Mb/s, payload %0d bytes, frame %0d bytes (%0d beats), tready high",
+           qp_count, register_value[REG_RATE_MAX >> 2], length_bytes, frame_bytes, (frame_bytes + 63) / 64);
+
+  // Rate state stays at RATE_MAX with no CNP
+  while (core_cycle < window_end_cycle) begin
+    wait_core_cycles(6000);
+    fetch_qp_state(7);
+    if (field_current_rate(fetched_rate) != int'(register_value[REG_RATE_MAX >> 2]))
+      fail($sformatf("QP 7 current rate %0d with no CNP", field_current_rate(fetched_rate)));
+  end
+  percent = 100.0 * real'(window_beats) / real'(window_end_cycle - window_start_cycle);
+  $display("workload window: cycles %0d to %0d, %0d beats", window_start_cycle, window_end_cycle, window_beats);
+  $display("FIGURE tx_beat_pct %0.2f", percent);
+  if (percent < 99.0)
+    fail($sformatf("tx_beat_pct %0.2f is below 99.0", percent));
+
+  stop_and_drain();
+  check_peer_complete(0, qp_count);
+  check_tx_counters();
+  check_rx_counters();
+  for (int q = 0; q < qp_count; q++)
+    if (qp_tx_count[q] == 0)
+      fail($sformatf("QP %0d sent nothing in the workload", q));
+endtask
+
+// CNP AND DCQCN
+
+typedef struct {
+  int current_rate;
+  int target_rate;
+  int alpha;
+  int cycles_per_byte;
+  int packet_count;
+  bit gap_stale;
+  int rate_timer;
+  int alpha_timer;
+  int timer_stage;
+  int byte_stage;
+} rate_state_t;
+
+function automatic rate_state_t unpack_rate(input logic [127:0] word);
+  rate_state_t state;
+  state.current_rate = int'(word[127:109]);
+  state.target_rate = int'(word[108:90]);
+  state.alpha = int'(word[89:80]);
+  state.cycles_per_byte = int'(word[55:34]);
+  state.packet_count = int'(word[33:23]);
+  state.gap_stale = word[22];
+  state.rate_timer = int'(word[21:14]);
+  state.alpha_timer = int'(word[13:6]);
+  state.timer_stage = int'(word[5:3]);
+  state.byte_stage = int'(word[2:0]);
+  return state;
+endfunction
+
+function automatic int config_field(input logic [15:0] address, input int low, input int width);
+  return int'((register_value[address >> 2] >> low) & ((32'd1 << width) - 1));
+endfunction
+
+function automatic int reciprocal(input int rate);
+  longint value;
+  value = (64'd7200 << 15) / longint'(rate);
+  return (value > 64'h3FFFFF) ? 32'h3FFFFF : int'(value);
+endfunction
+
+function automatic int frame_gap(input int cycles_per_byte, input int frame_bytes);
+  return int'((longint'(frame_bytes) * longint'(cycles_per_byte) + 64'd16384) >> 15);
+endfunction
+
+// Cut of the specification's arithmetic.
+function automatic rate_state_t dcqcn_cut(input rate_state_t state);
+  rate_state_t next;
+  longint scale;
+  longint scaled;
+  int g;
+  int index;
+  g = config_field(REG_DCQCN_G, 0, 4);
+  next = state;
+  next.current_rate = int'((longint'(state.current_rate) * longint'(2048 - state.alpha)) >> 11);
+  if (next.current_rate < config_field(REG_RATE_MIN, 0, 19)) begin
+    next.current_rate = config_field(REG_RATE_MIN, 0, 19);
+    next.gap_stale = 1;
+  end
+  next.target_rate = state.current_rate;
+  next.alpha = state.alpha - (state.alpha >> g) + (1024 >> g);
+  if (next.alpha > 1023)
+    next.alpha = 1023;
+  index = state.alpha >> 3;
+  scale = longint'($rtoi(4096.0 * 2048.0 / real'(2048 - (8 * index + 4)) + 0.5));
+  scaled = (longint'(state.cycles_per_byte) * scale + 2048) >> 12;
+  next.cycles_per_byte = (scaled > 64'h3FFFFF) ? 32'h3FFFFF : int'(scaled);
+  next.packet_count = 0;
+  next.rate_timer = 0;
+  next.alpha_timer = 0;
+  next.timer_stage = 0;
+  next.byte_stage = 0;
+  return next;
+endfunction
+
+// Sweep visit of a QP that sends nothing. The gap write is left to the caller.
+function automatic rate_state_t dcqcn_idle_visit(input rate_state_t state);
+  rate_state_t next;
+  int rate_period;
+  int alpha_period;
+  int g;
+  int stages;
+  int maximum;
+  bit expired;
+  next = state;
+  rate_period = config_field(REG_DCQCN_PERIODS, 0, 8);
+  alpha_period = config_field(REG_DCQCN_PERIODS, 8, 8);
+  g = config_field(REG_DCQCN_G, 0, 4);
+  stages = config_field(REG_DCQCN_F, 0, 3);
+  maximum = config_field(REG_RATE_MAX, 0, 19);
+  expired = 0;
+  if (state.rate_timer + 1 >= rate_period) begin
+    next.rate_timer = 0;
+    next.timer_stage = (state.timer_stage < 7) ? state.timer_stage + 1 : 7;
+    expired = 1;
+  end else
+    next.rate_timer = state.rate_timer + 1;
+  if (state.alpha_timer + 1 >= alpha_period) begin
+    next.alpha_timer = 0;
+    next.alpha = state.alpha - (state.alpha >> g);
+  end else
+    next.alpha_timer = state.alpha_timer + 1;
+  if (state.packet_count >= config_field(REG_DCQCN_BYTES, 0, 11)) begin
+    next.packet_count = 0;
+    next.byte_stage = (state.byte_stage < 7) ? state.byte_stage + 1 : 7;
+    expired = 1;
+  end
+  if (expired) begin
+    if (next.timer_stage < stages && next.byte_stage < stages)
+      next.target_rate = (next.target_rate < maximum) ? next.target_rate : maximum;
+    else if (next.timer_stage >= stages && next.byte_stage >= stages)
+      next.target_rate = (next.target_rate + config_field(REG_RATE_HAI, 0, 19) < maximum)
+                         ? next.target_rate + config_field(REG_RATE_HAI, 0, 19) : maximum;
+    else
+      next.target_rate = (next.target_rate + config_field(REG_RATE_AI, 0, 19) < maximum)
+                         ? next.target_rate + config_field(REG_RATE_AI, 0, 19) : maximum;
+    next.current_rate = (next.current_rate + next.target_rate) >> 1;
+    if (next.current_rate > maximum)
+      next.current_rate = maximum;
+    if (next.current_rate != state.current_rate)
+      next.gap_stale = 1;
+  end
+  return next;
+endfunction
+
+function automatic string rate_text(input rate_state_t state);
+  return $sformatf("Rc %0d Rt %0d alpha %0d cpb %0d count %0d stale %0d timers %0d/%0d stages %0d/%0d",
+                   state.current_rate, state.target_rate, state.alpha, state.cycles_per_byte,
+                   state.packet_count, state.gap_stale, state.rate_timer, state.alpha_timer,
+                   state.timer_stage, state.byte_stage);
+endfunction
+
+// The later state must follow from the earlier one by k idle visits, k in the given range.
+function automatic bit idle_visits_match(input rate_state_t earlier, input rate_state_t later, input int most,
+                                         input int stale_cpb, output int visits);
+  rate_state_t state;
+  state = earlier;
+  for (int k = 0; k <= most; k++) begin
+    if (k > 0)
+      state = dcqcn_idle_visit(state);
+    if (state.current_rate == later.current_rate && state.target_rate == later.target_rate
+        && state.alpha == later.alpha && state.packet_count == later.packet_count
+        && state.rate_timer == later.rate_timer && state.alpha_timer == later.alpha_timer
+        && state.timer_stage == later.timer_stage && state.byte_stage == later.byte_stage) begin
+      visits = k;
+      if (later.gap_stale)
+        return 1;
+      return later.cycles_per_byte == reciprocal(later.current_rate)
+             || (!state.gap_stale && later.cycles_per_byte == state.cycles_per_byte)
+             || later.cycles_per_byte == stale_cpb;
+    end
+  end
+  visits = -1;
+  return 0;
+endfunction
+
+task automatic fetch_rate(input int qp, output rate_state_t state, output longint fetch_cycle);
+  logic [31:0] data;
+  write_register(REG_QP_SELECT, 32'(qp));
+  read_register(REG_QP_RATE0, data);
+  fetch_cycle = core_cycle;
+  fetched_rate[31:0] = data;
+  read_register(REG_QP_RATE1, data);
+  fetched_rate[63:32] = data;
+  read_register(REG_QP_RATE2, data);
+  fetched_rate[95:64] = data;
+  read_register(REG_QP_RATE3, data);
+  fetched_rate[127:96] = data;
+  state = unpack_rate(fetched_rate);
+endtask
+
+// Follows an idle QP through alpha decays and increases, one fetch at a time.
+task automatic track_idle_qp(input int qp, input int fetches, input string what);
+  rate_state_t previous;
+  rate_state_t current;
+  longint previous_cycle;
+  longint current_cycle;
+  int most;
+  int visits;
+  int total_visits;
+  int sweep_period;
+  sweep_period = 256;
+  total_visits = 0;
+  fetch_rate(qp, previous, previous_cycle);
+  for (int i = 0; i < fetches; i++) begin
+    wait_core_cycles(300);
+    fetch_rate(qp, current, current_cycle);
+    most = int'((current_cycle - previous_cycle) / 128) + 2;
+    if (!idle_visits_match(previous, current, most, previous.cycles_per_byte, visits)) begin
+      fail($sformatf("%s: QP %0d went from %s to %s, no sequence of up to %0d visits gives it", what, qp,
+                     rate_text(previous), rate_text(current), most));
+      return;
+    end
+    total_visits += visits;
+    previous = current;
+    previous_cycle = current_cycle;
+  end
+  $display("cnp: %s on QP %0d: %0d visits checked, ends at %s", what, qp, total_visits, rate_text(previous));
+endtask
+
+task automatic run_cnp();
+  rate_state_t earlier;
+  rate_state_t later;
+  rate_state_t expected;
+  longint fetch_cycle;
+  longint start_count;
+  longint start_cycle;
+  longint count;
+  int gap_old;
+  int gap_new;
+  int frame_bytes;
+  int span;
+  watchdog_cycles = 160000;
+  start_run(reset_length_cycles);
+
+  // Cuts on idle QPs, exact; the periods are long so that no timer expires
+  write_register(REG_DCQCN_G, 4);
+  write_register(REG_DCQCN_PERIODS, 32'hFFFF);
+  write_register(REG_DCQCN_BYTES, 1);
+  write_register(REG_DCQCN_F, 2);
+  write_register(REG_RATE_AI, 1000);
+  write_register(REG_RATE_HAI, 5000);
+  write_register(REG_RATE_MIN, 80000);
+  for (int qp = 20; qp < 24; qp++) begin
+    fetch_rate(qp, earlier, fetch_cycle);
+    for (int cut = 0; cut < 3; cut++) begin
+      send_rx(new_rx_frame(KIND_CNP, qp, 0), 1);
+      wait_rx_idle();
+      wait_core_cycles(40);
+      fetch_rate(qp, later, fetch_cycle);
+      expected = dcqcn_cut(earlier);
+      expected.rate_timer = later.rate_timer;
+      expected.alpha_timer = later.alpha_timer;
+      if (later.rate_timer != later.alpha_timer || later.rate_timer > 2)
+        fail($sformatf("QP %0d timers %0d and %0d after a cut", qp, later.rate_timer, later.alpha_timer));
+      if (later !== expected)
+        fail($sformatf("cut %0d of QP %0d: %s, expected %s", cut, qp, rate_text(later), rate_text(expected)));
+      earlier = later;
+    end
+  end
+  $display("cnp: three cuts on each of QPs 20 to 23 checked, last %s", rate_text(earlier));
+
+  // Alpha decay, fast recovery and additive increase on an idle QP
+  write_register(REG_RATE_MIN, 100);
+  write_register(REG_DCQCN_PERIODS, 32'h0204);
+  track_idle_qp(21, 24, "alpha decay and increases");
+
+  // Hyper increase: the byte stage counts sends, then the QP goes idle
+  set_payload_length(52);
+  write_register(REG_DCQCN_PERIODS, 32'h0210);
+  activate_qp(30, 1);
+  set_enable(1);
+  send_rx(new_rx_frame(KIND_CNP, 30, 0), 1);
+  send_rx(new_rx_frame(KIND_CNP, 30, 0), 1);
+  wait_core_cycles(1200);
+  activate_qp(30, 0);
+  wait_core_cycles(200);
+  track_idle_qp(30, 20, "hyper increase");
+  stop_and_drain();
+
+  // Spacing on TX later a cut: one QP alone, average over many sweep periods
+  write_register(REG_DCQCN_PERIODS, 32'hFFFF);
+  set_payload_length(1024);
+  frame_bytes = 74 + 1024;
+  fetch_rate(50, earlier, fetch_cycle);
+  gap_old = frame_gap(earlier.cycles_per_byte, frame_bytes);
+  activate_qp(50, 1);
+  set_enable(1);
+  wait_core_cycles(1500);
+  span = 5000;
+  start_count = qp_tx_count[50];
+  wait_core_cycles(span);
+  count = qp_tx_count[50] - start_count;
+  if (count > span / gap_old + 256 / gap_old + 2 || count < span / gap_old - 256 / gap_old - 2)
+    fail($sformatf("QP 50 sent %0d packets in %0d cycles at a gap of %0d", count, span, gap_old));
+  send_rx(new_rx_frame(KIND_CNP, 50, 0), 1);
+  wait_rx_idle();
+  wait_core_cycles(20);
+  start_count = qp_tx_count[50];
+  wait_core_cycles(span);
+  count = qp_tx_count[50] - start_count;
+  fetch_rate(50, later, fetch_cycle);
+  gap_new = frame_gap(later.cycles_per_byte, frame_bytes);
+  $display("cnp: QP 50 gap %0d cycles before the cut, %0d after; %0d packets in %0d cycles after", gap_old, gap_new,
+           count, span);
+  if (count > span / gap_new + 256 / gap_new + 2 || count < span / gap_new - 256 / gap_new - 2)
+    fail($sformatf("QP 50 sent %0d packets in %0d cycles after the cut, gap %0d", count, span, gap_new));
+  stop_and_drain();
+  activate_qp(50, 0);
+
+  // CNPs at every offset around increases and their gap writes (bank 0, rate period of one visit)
+  write_register(REG_DCQCN_PERIODS, 32'hFF01);
+  for (int m = 0; m < 48; m++)
+    send_rx(new_rx_frame(KIND_CNP, 4 * m + 64, 0), 1);
+  wait_rx_idle();
+  wait_core_cycles(700);
+  for (int m = 0; m < 48; m++) begin
+    rx_frame frame;
+    frame = new_rx_frame(KIND_CNP, 4 * m + 64, 0);
+    frame.idle_before = 1 + (m % 3);
+    send_rx(frame, 1);
+  end
+  wait_rx_idle();
+  wait_core_cycles(12000);
+  for (int m = 0; m < 48; m++) begin
+    fetch_rate(4 * m + 64, later, fetch_cycle);
+    if (later.gap_stale || later.cycles_per_byte != reciprocal(later.current_rate)
+        || later.current_rate + 1 < later.target_rate || later.current_rate > later.target_rate)
+      fail($sformatf("QP %0d after CNPs around its increases: %s", 4 * m + 64, rate_text(later)));
+  end
+  check_rx_counters();
+  check_tx_counters();
+endtask
+
+// REPLAY
+
+function automatic logic [23:0] track_unacked(input logic [63:0] word);
+  return word[63:40];
+endfunction
+
+task automatic run_replay();
+  logic [31:0] data;
+  logic [31:0] stale_before;
+  logic [63:0] track_before;
+  longint stop_seen;
+  longint count_at_stop;
+  int window;
+  window = 16;
+  watchdog_cycles = 150000;
+  start_run(reset_length_cycles);
+
+  write_register(REG_RETRY_TIMEOUT, 4);
+  write_register(REG_RETRY_LIMIT, 3);
+  write_register(REG_WINDOW, window);
+  write_register(REG_IRQ_ENABLE, 32'h1);
+  set_payload_length(256);
+  activate_range(0, 8);
+  set_enable(1);
+  $display("replay: QPs 0 to 7, payload 256, WINDOW %0d, RETRY_TIMEOUT 4 visits, RETRY_LIMIT 3", window);
+  wait_core_cycles(2000);
+
+  // NAK replay: single losses, then three in a row
+  peer_drop[1] = 1;
+  wait_core_cycles(700);
+  peer_drop[2] = 1;
+  peer_drop[3] = 3;
+  wait_core_cycles(3000);
+  if (tx_resent_seen == 0)
+    fail("no resend after lost packets");
+
+  // Timeout replay: QP 4 loses its ACKs, QP 5 its packets, both for about one timeout
+  peer_ack_drop[4] = 1000000;
+  peer_silent[5] = 1;
+  wait_core_cycles(3000);
+  peer_ack_drop[4] = 0;
+  peer_silent[5] = 0;
+  wait_core_cycles(6000);
+  if (max_in_flight[4] != window)
+    fail($sformatf("QP 4 reached %0d packets in flight without ACKs, WINDOW is %0d", max_in_flight[4], window));
+
+  // Retry limit: QP 7's peer stops answering
+  peer_silent[7] = 1;
+  stop_seen = -1;
+  for (int i = 0; i < 60 && stop_seen < 0; i++) begin
+    wait_core_cycles(500);
+    read_register(REG_IRQ_STATUS, data);
+    if (data[0])
+      stop_seen = core_cycle;
+  end
+  if (stop_seen < 0)
+    fail("QP 7 not stopped after RETRY_LIMIT timeouts with no answer");
+  @(cfg_sample_event);
+  if (irq !== 1'b1)
+    fail("irq low with IRQ_STATUS[0] set and enabled");
+  expect_counter(REG_QPS_STOPPED, 1, "QPS_STOPPED");
+  fetch_qp_state(7);
+  if (fetched_track[0] !== 1'b1)
+    fail($sformatf("QP 7 tracker word 0x%016h not stopped", fetched_track));
+  count_at_stop = qp_tx_count[7];
+  wait_core_cycles(4000);
+  if (qp_tx_count[7] != count_at_stop)
+    fail("stopped QP 7 still sends");
+  for (int q = 0; q < 7; q++) begin
+    fetch_qp_state(q);
+    if (fetched_track[0] !== 1'b0)
+      fail($sformatf("healthy QP %0d is stopped", q));
+  end
+  write_register(REG_IRQ_STATUS, 32'h1);
+  read_register(REG_IRQ_STATUS, data);
+  if (data[0] !== 1'b0)
+    fail("IRQ_STATUS[0] not cleared by a write of 1");
+
+  stop_and_drain();
+  check_peer_complete(0, 7);
+  check_tx_counters();
+  check_rx_counters();
+
+  // Stale ACKs around the PSN wrap on a QP with nothing in flight
+  fetch_qp_state(0);
+  track_before = fetched_track;
+  read_register(REG_STALE_ACKS, stale_before);
+  send_rx(new_rx_frame(KIND_ACK, 0, track_unacked(track_before) - 24'd1), 1);
+  send_rx(new_rx_frame(KIND_ACK, 0, 24'hFFFFFF), 1);
+  send_rx(new_rx_frame(KIND_ACK, 0, track_unacked(track_before) + 24'h800000), 1);
+  send_rx(new_rx_frame(KIND_NAK, 0, track_unacked(track_before) + 24'h7FFFFF), 1);
+  wait_rx_idle();
+  wait_core_cycles(100);
+  expect_counter(REG_STALE_ACKS, stale_before + 4, "STALE_ACKS after four stale events");
+  fetch_qp_state(0);
+  if (fetched_track !== track_before)
+    fail($sformatf("QP 0 tracker word moved from 0x%016h to 0x%016h on stale events", track_before, fetched_track));
+  check_rx_counters();
+endtask
+
+// BACKPRESSURE
+
+task automatic run_backpressure();
+  int qp_count;
+  qp_count = 16;
+  watchdog_cycles = 120000;
+  start_run(reset_length_cycles);
+
+  write_register(REG_VLAN, 32'h15064);
+  allowed_tag[0] = 0;
+  allowed_tag[1] = 1;
+  rx_vlan = 1;
+  set_payload_length(300);
+  activate_range(100, qp_count);
+  tready_mode = 2;
+  tready_percent = 50;
+  set_enable(1);
+  $display("backpressure: %0d QPs, payload 300 bytes with a VLAN tag, tready random at 50%% with stretches low",
+           qp_count);
+  wait_core_cycles(30000);
+
+  // Long hold low, then high again
+  tready_mode = 1;
+  tready_percent = 0;
+  wait_core_cycles(3000);
+  tready_percent = 90;
+  wait_core_cycles(5000);
+  tready_mode = 0;
+  stop_and_drain();
+  check_peer_complete(100, qp_count);
+  check_tx_counters();
+  check_rx_counters();
+  for (int q = 100; q < 100 + qp_count; q++)
+    if (qp_tx_count[q] < 10)
+      fail($sformatf("QP %0d sent %0d packets under backpressure", q, qp_tx_count[q]));
+endtask
+
+// RX FRAMES
+
+int rx_frames_sent;
+
+task automatic send_rx(input rx_frame frame, input bit accepted);
+  frame.accepted = accepted;
+  queue_test_frame(frame);
+  rx_frames_sent++;
+endtask
+
+task automatic run_rxframes();
+  rx_frame frame;
+  int acks;
+  int naks;
+  int cnps;
+  logic [31:0] data;
+  watchdog_cycles = 100000;
+  start_run(reset_length_cycles);
+  write_register(REG_IRQ_ENABLE, 32'h4);
+
+  for (int with_tag = 0; with_tag < 2; with_tag++) begin
+    rx_vlan = with_tag;
+
+    // Accepted kinds
+    send_rx(new_rx_frame(KIND_ACK, 3, 24'h000010), 1);
+    send_rx(new_rx_frame(KIND_NAK, 4, 24'h000020), 1);
+    send_rx(new_rx_frame(KIND_CNP, 5, 0), 1);
+    frame = new_rx_frame(KIND_ACK, 511, 24'hFFFFFF);
+    frame.data[54 + frame.vlan_offset] = 8'h1F;
+    send_rx(frame, 1);
+    frame = new_rx_frame(KIND_CNP, 0, 0);
+    frame.stall_beat = 1;
+    send_rx(frame, 1);
+
+    // Address and protocol mismatches
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[5] ^= 8'h01;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[0] ^= 8'h80;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[13 + frame.vlan_offset] = 8'hDD;
+    frame.data[12 + frame.vlan_offset] = 8'h86;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[14 + frame.vlan_offset] = 8'h65;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[14 + frame.vlan_offset] = 8'h46;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[20 + frame.vlan_offset] = 8'h60;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[21 + frame.vlan_offset] = 8'h01;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[23 + frame.vlan_offset] = 8'd6;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[33 + frame.vlan_offset] ^= 8'h01;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[30 + frame.vlan_offset] ^= 8'h40;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[37 + frame.vlan_offset] = 8'hB6;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_CNP, 3, 0);
+    frame.data[36 + frame.vlan_offset] = 8'h13;
+    send_rx(frame, 0);
+
+    // Opcodes and syndromes
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[42 + frame.vlan_offset] = 8'h0A;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[42 + frame.vlan_offset] = 8'h80;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[54 + frame.vlan_offset] = 8'h20;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[54 + frame.vlan_offset] = 8'h61;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data[54 + frame.vlan_offset] = 8'h7F;
+    send_rx(frame, 0);
+
+    // QPN range: base + 512 and base - 1
+    frame = new_rx_frame(KIND_ACK, 512, 0);
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_CNP, -1, 0);
+    send_rx(frame, 0);
+
+    // Truncated and flagged frames
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data = new[57 + frame.vlan_offset](frame.data);
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data = new[40](frame.data);
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_CNP, 3, 0);
+    frame.data = new[64](frame.data);
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_CNP, 3, 0);
+    frame.data = new[73 + frame.vlan_offset](frame.data);
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_ACK, 9, 24'h000100);
+    frame.data = new[130](frame.data);
+    send_rx(frame, 1);
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.tuser = 1;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_CNP, 6, 0);
+    frame.tuser = 1;
+    send_rx(frame, 0);
+    frame = new_rx_frame(KIND_NAK, 7, 0);
+    frame.tuser = 1;
+    frame.idle_before = 3;
+    send_rx(frame, 0);
+
+    // A long frame that is not RoCE
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.data = new[300](frame.data);
+    frame.data[23 + frame.vlan_offset] = 8'd6;
+    frame.stall_beat = 2;
+    send_rx(frame, 0);
+    wait_rx_idle();
+  end
+  rx_vlan = 0;
+  wait_core_cycles(64);
+  check_rx_counters();
+  read_register(REG_IRQ_STATUS, data);
+  if (data[2] !== 1'b1)
+    fail("IRQ_STATUS[2] not set after dropped frames");
+  @(cfg_sample_event);
+  if (irq !== 1'b1)
+    fail("irq low with IRQ_STATUS[2] set and enabled");
+  write_register(REG_IRQ_STATUS, 32'h4);
+  read_register(REG_IRQ_STATUS, data);
+  if (data[2] !== 1'b0)
+    fail("IRQ_STATUS[2] not cleared by a write of 1");
+  @(cfg_sample_event);
+  if (irq !== 1'b0)
+    fail("irq high after IRQ_STATUS was cleared");
+
+  // One event per cycle: back-to-back one-beat frames, ACK, NAK and CNP mixed
+  acks = 0;
+  naks = 0;
+  cnps = 0;
+  for (int i = 0; i < 96; i++) begin
+    int kind;
+    kind = (i % 3 == 0) ? KIND_ACK : ((i % 3 == 1) ? KIND_NAK : KIND_ACK);
+    frame = new_rx_frame(kind, (i * 37) % 512, 24'(i));
+    send_rx(frame, 1);
+  end
+  for (int i = 0; i < 32; i++) begin
+    frame = new_rx_frame(KIND_CNP, (i * 11) % 512, 0);
+    send_rx(frame, 1);
+  end
+  wait_rx_idle();
+  wait_core_cycles(200);
+  check_rx_counters();
+  expect_counter(REG_EVENTS_DROPPED, 0, "EVENTS_DROPPED");
+  expect_counter(REG_STALE_ACKS, expected_rx_acks + expected_rx_naks, "STALE_ACKS");
+  expect_counter(REG_TX_PACKETS, 0, "TX_PACKETS");
+endtask
+
+// REGISTERS
+
+task automatic check_reset_values(input string when);
+  logic [31:0] data;
+  logic [1:0] response;
+  for (int i = 0; i < 128; i++) begin
+    logic [15:0] address;
+    address = 16'(4 * i);
+    if (register_access[i] == ACCESS_NONE || address == REG_STATUS || address == REG_TIME_BASE
+        || address == REG_QP_RATE0)
+      continue;
+    axil_read_full(address, data, response);
+    if (response != 2'b00)
+      fail($sformatf("%s: read of 0x%03h answered %0d", when, address, response));
+    else if (data !== register_reset[i])
+      fail($sformatf("%s: 0x%03h reads 0x%08h, reset value 0x%08h", when, address, data, register_reset[i]));
+  end
+  read_register(REG_STATUS, data);
+  if (data !== 32'h5)
+    fail($sformatf("%s: STATUS reads 0x%08h once ready, expected 0x5", when, data));
+endtask
+
+task automatic run_registers();
+  logic [31:0] data;
+  logic [31:0] expected;
+  logic [1:0] response;
+  logic [15:0] unmapped [];
+  logic [15:0] address;
+  longint start;
+  watchdog_cycles = 150000;
+  start_run(reset_length_cycles);
+
+  // Reset values
+  check_reset_values("after reset");
+
+  // RW fields: ones, zeros, then the reset value back
+  for (int i = 0; i < 128; i++) begin
+    address = 16'(4 * i);
+    if (register_access[i] != ACCESS_RW || address == REG_CTRL || address == REG_TIME_BASE
+        || address == REG_PAYLOAD_LENGTH)
+      continue;
+    write_register(address, 32'hFFFFFFFF);
+    expect_register(address, register_mask[i], "all ones written");
+    write_register(address, 32'h0);
+    expect_register(address, 32'h0, "zero written");
+    write_register(address, register_reset[i]);
+  end
+
+  // PAYLOAD_LENGTH range: 4 to 4096, bits 1:0 read as zero
+  write_register(REG_PAYLOAD_LENGTH, 32'h0000_1003);
+  expect_register(REG_PAYLOAD_LENGTH, 32'h1000, "PAYLOAD_LENGTH 4099 written");
+  write_register(REG_PAYLOAD_LENGTH, 32'h7);
+  expect_register(REG_PAYLOAD_LENGTH, 32'h4, "PAYLOAD_LENGTH 7 written");
+  axil_write_full(REG_PAYLOAD_LENGTH, 32'h1004, 4'hF, ORDER_TOGETHER, response);
+  if (response != 2'b10)
+    fail($sformatf("PAYLOAD_LENGTH write of 4100 answered %0d", response));
+  axil_write_full(REG_PAYLOAD_LENGTH, 32'h0, 4'hF, ORDER_TOGETHER, response);
+  if (response != 2'b10)
+    fail($sformatf("PAYLOAD_LENGTH write of 0 answered %0d", response));
+  expect_register(REG_PAYLOAD_LENGTH, 32'h4, "PAYLOAD_LENGTH after refused writes");
+  write_register(REG_PAYLOAD_LENGTH, 1024);
+
+  // RO registers answer OKAY and drop the write
+  for (int i = 0; i < 128; i++) begin
+    logic [31:0] held;
+    address = 16'(4 * i);
+    if (register_access[i] != ACCESS_RO || address == REG_STATUS || address == REG_QP_RATE0)
+      continue;
+    read_register(address, held);
+    axil_write_full(address, 32'hFFFFFFFF, 4'hF, ORDER_TOGETHER, response);
+    if (response != 2'b00)
+      fail($sformatf("write to RO 0x%03h answered %0d", address, response));
+    expect_register(address, held, "RO register after a write");
+  end
+
+  // Byte strobes
+  write_register(REG_RKEY, 32'h11223344);
+  for (int strobe = 0; strobe < 16; strobe++) begin
+    axil_write_full(REG_RKEY, 32'hA0B0C0D0 + 32'(strobe), 4'(strobe), ORDER_TOGETHER, response);
+    if (response != 2'b00)
+      fail($sformatf("write with wstrb 0x%h answered %0d", strobe, response));
+    expect_register(REG_RKEY, register_value[REG_RKEY >> 2], $sformatf("RKEY after wstrb 0x%h", strobe));
+  end
+  write_register(REG_RKEY, 32'h1234);
+  axil_write_full(REG_LOCAL_MAC_HIGH, 32'hFFFF_ABCD, 4'b1100, ORDER_TOGETHER, response);
+  expect_register(REG_LOCAL_MAC_HIGH, 32'h0, "upper strobes of LOCAL_MAC_HIGH");
+  axil_write_full(REG_LOCAL_MAC_HIGH, 32'hFFFF_ABCD, 4'b0010, ORDER_TOGETHER, response);
+  expect_register(REG_LOCAL_MAC_HIGH, 32'h0000_AB00, "byte 1 of LOCAL_MAC_HIGH");
+  write_register(REG_LOCAL_MAC_HIGH, 0);
+
+  // aw and w order, late bready and rready
+  for (int order = 0; order < 3; order++)
+    for (int delay = 0; delay < 3; delay++) begin
+      axil_response_delay = delay;
+      axil_write_full(REG_ADDRESS_BASE_LOW, 32'h1000 * 32'(order * 3 + delay + 1), 4'hF, order, response);
+      if (response != 2'b00)
+        fail($sformatf("write in order %0d answered %0d", order, response));
+      expect_register(REG_ADDRESS_BASE_LOW, 32'h1000 * 32'(order * 3 + delay + 1), "write in each aw and w order");
+    end
+  axil_response_delay = 0;
+  write_register(REG_ADDRESS_BASE_LOW, 0);
+
+  // Unmapped addresses and the low address bits
+  unmapped = '{16'h04C, 16'h0DC, 16'h0FC, 16'h12C, 16'h1FC, 16'h200, 16'h1048, 16'hFFFC};
+  foreach (unmapped[i]) begin
+    axil_read_full(unmapped[i], data, response);
+    if (response != 2'b10 || data !== 32'h0)
+      fail($sformatf("read of unmapped 0x%04h gave 0x%08h, response %0d", unmapped[i], data, response));
+    axil_write_full(unmapped[i], 32'hFFFFFFFF, 4'hF, ORDER_TOGETHER, response);
+    if (response != 2'b10)
+      fail($sformatf("write to unmapped 0x%04h answered %0d", unmapped[i], response));
+  end
+  check_reset_values("after writes to unmapped addresses");
+  axil_write_full(REG_RKEY | 16'h3, 32'h55667788, 4'hF, ORDER_TOGETHER, response);
+  mirror_write(REG_RKEY, 32'h55667788, 4'hF);
+  expect_register(REG_RKEY | 16'h1, 32'h55667788, "address bits 1:0 ignored");
+  write_register(REG_RKEY, 32'h1234);
+
+  // Time base load
+  write_register(REG_TIME_BASE, 32'h00FFFF00);
+  read_register(REG_TIME_BASE, data);
+  if (data < 32'h00FFFF00 || data > 32'h00FFFF00 + 200)
+    fail($sformatf("TIME_BASE reads 0x%08h after a load of 0x00FFFF00", data));
+  wait_core_cycles(400);
+  read_register(REG_TIME_BASE, data);
+  if (data > 32'h400)
+    fail($sformatf("TIME_BASE reads 0x%08h after its wrap", data));
+
+  // Dropped-frame counter and interrupt at both cfg_clk phases of the core_clk event
+  write_register(REG_IRQ_ENABLE, 32'h4);
+  for (int phase = 0; phase < 8; phase++) begin
+    rx_frame frame;
+    longint dropped_before;
+    dropped_before = expected_rx_dropped;
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.tuser = 1;
+    frame.idle_before = phase;
+    send_rx(frame, 0);
+    if (phase >= 4) begin
+      frame = new_rx_frame(KIND_ACK, 3, 0);
+      frame.data[0] = 8'hFF;
+      send_rx(frame, 0);
+    end
+    wait_rx_idle();
+    wait_core_cycles(phase + 8);
+    expect_counter(REG_RX_DROPPED, expected_rx_dropped, $sformatf("RX_DROPPED at phase %0d", phase));
+    read_register(REG_IRQ_STATUS, data);
+    if (data[2] !== 1'b1)
+      fail($sformatf("IRQ_STATUS[2] not set by a dropped frame at phase %0d", phase));
+    @(cfg_sample_event);
+    if (irq !== 1'b1)
+      fail($sformatf("irq not raised by a dropped frame at phase %0d", phase));
+    write_register(REG_IRQ_STATUS, 32'h4);
+    @(cfg_sample_event);
+    if (irq !== 1'b0)
+      fail($sformatf("irq still high after the W1C at phase %0d", phase));
+  end
+
+  // A set in the cycles around the W1C write: the bit must end set when the frame came last
+  for (int phase = 0; phase < 6; phase++) begin
+    rx_frame frame;
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.tuser = 1;
+    frame.idle_before = 6 + phase;
+    send_rx(frame, 0);
+    write_register(REG_IRQ_STATUS, 32'h4);
+    wait_rx_idle();
+    wait_core_cycles(16);
+    read_register(REG_IRQ_STATUS, data);
+    if (data[2] !== 1'b1) begin
+      wait_core_cycles(1);
+    end
+    write_register(REG_IRQ_STATUS, 32'h4);
+    read_register(REG_IRQ_STATUS, data);
+    if (data[2] !== 1'b0)
+      fail("IRQ_STATUS[2] not cleared");
+  end
+  expect_counter(REG_RX_DROPPED, expected_rx_dropped, "RX_DROPPED after the W1C races");
+
+  // IRQ_ENABLE masks the pin
+  write_register(REG_IRQ_ENABLE, 32'h0);
+  begin
+    rx_frame frame;
+    frame = new_rx_frame(KIND_ACK, 3, 0);
+    frame.tuser = 1;
+    send_rx(frame, 0);
+    wait_rx_idle();
+    wait_core_cycles(16);
+  end
+  @(cfg_sample_event);
+  if (irq !== 1'b0)
+    fail("irq high with IRQ_ENABLE clear");
+  write_register(REG_IRQ_ENABLE, 32'h4);
+  @(cfg_sample_event);
+  if (irq !== 1'b1)
+    fail("irq low after IRQ_ENABLE set over a pending status bit");
+  write_register(REG_IRQ_STATUS, 32'h7);
+  write_register(REG_IRQ_ENABLE, 32'h0);
+
+  // QP state reads of QPs in each bank
+  for (int q = 0; q < 8; q++) begin
+    fetch_qp_state(q * 65);
+    if (field_current_rate(fetched_rate) != int'(register_value[REG_RATE_MAX >> 2])
+        || field_target_rate(fetched_rate) != int'(register_value[REG_RATE_MAX >> 2])
+        || field_alpha(fetched_rate) != 1023)
+      fail($sformatf("QP %0d rate word 0x%032h after init", q * 65, fetched_rate));
+    if (fetched_track !== 64'h0)
+      fail($sformatf("QP %0d tracker word 0x%016h after init", q * 65, fetched_track));
+  end
+
+  // PAYLOAD_LENGTH while enabled: refused, frames keep their length
+  set_payload_length(1024);
+  activate_range(40, 4);
+  set_enable(1);
+  wait_core_cycles(2000);
+  axil_write_full(REG_PAYLOAD_LENGTH, 200, 4'hF, ORDER_TOGETHER, response);
+  if (response != 2'b10)
+    fail($sformatf("PAYLOAD_LENGTH write while enabled answered %0d", response));
+  start = tx_frames_seen;
+  wait_core_cycles(2000);
+  expect_register(REG_PAYLOAD_LENGTH, 1024, "PAYLOAD_LENGTH after a write while enabled");
+  if (tx_frames_seen - start < 20)
+    fail("too few frames after a PAYLOAD_LENGTH write while enabled");
+  stop_and_drain();
+  check_peer_complete(40, 4);
+  check_tx_counters();
+  check_rx_counters();
+endtask
+
+// RESETS
+
+localparam int RESET_MINIMUM_CYCLES = 2;
+
+task automatic start_traffic(input int first, input int count);
+  set_payload_length(1024);
+  activate_range(first, count);
+  set_enable(1);
+endtask
+
+// Hardware reset while the RX port is inside a long frame; the rest of that frame must be discarded.
+task automatic reset_in_rx_frame(input int delay_cycles);
+  rx_frame frame;
+  frame = new_rx_frame(KIND_ACK, 3, 0);
+  frame.data = new[1200](frame.data);
+  queue_test_frame(frame);
+  while (rx_sending.size() == 0 || rx_beat < 3)
+    @(posedge core_clk);
+  wait_core_cycles(delay_cycles);
+  rx_sending[0].discarded = 1;
+  clear_counter_expectations();
+  hardware_reset(RESET_MINIMUM_CYCLES);
+endtask
+
+task automatic check_first_access(input string what);
+  logic [1:0] response;
+  logic [31:0] data;
+  axil_write_full(REG_RKEY, 32'h5A5A0001, 4'hF, ORDER_TOGETHER, response);
+  if (response != 2'b00)
+    fail($sformatf("%s: first write answered %0d", what, response));
+  read_register(REG_RKEY, data);
+  if (data !== 32'h5A5A0001)
+    fail($sformatf("%s: first write gave RKEY 0x%08h", what, data));
+  write_register(REG_RKEY, 32'h1234);
+endtask
+
+task automatic run_resets();
+  logic [31:0] data;
+  logic [1:0] response;
+  longint frames_at_request;
+  watchdog_cycles = 120000;
+  start_run(RESET_MINIMUM_CYCLES);
+  tready_mode = 1;
+  tready_percent = 70;
+
+  // Hardware reset alone in mid-traffic, inside an RX frame, at the minimum length
+  for (int trial = 0; trial < 2; trial++) begin
+    start_traffic(200, 8);
+    wait_core_cycles(1200 + 3 * trial);
+    reset_in_rx_frame(trial);
+    check_first_access($sformatf("hardware reset %0d", trial));
+    check_reset_values($sformatf("after hardware reset %0d", trial));
+    wait_ready(400);
+    wait_rx_idle();
+    start_traffic(200, 8);
+    wait_core_cycles(1500);
+    stop_and_drain();
+    check_peer_complete(200, 8);
+    check_tx_counters();
+    check_rx_counters();
+  end
+
+  // Soft reset alone in mid-frame with tready low and a QP state fetch issued with it
+  for (int trial = 0; trial < 2; trial++) begin
+    start_traffic(200, 8);
+    wait_core_cycles(1000);
+    tready_percent = 0;
+    wait_core_cycles(20);
+    frames_at_request = tx_frames_seen;
+    psn_checks_enable = 0;
+    fork
+      begin
+        write_register(REG_QP_SELECT, 201);
+        repeat (trial)
+          @(cfg_drive_event);
+        axil_read_full(REG_QP_RATE0, data, response);
+        if (response != 2'b00 && response != 2'b10)
+          fail($sformatf("QP_RATE0 read during a soft reset answered %0d", response));
+      end
+      begin
+        write_register(REG_CTRL, 32'h2);
+      end
+    join
+    wait_core_cycles(300);
+    read_register(REG_STATUS, data);
+    if (!data[1])
+      fail("soft reset not busy while tx_axis_tready is low with a frame open");
+    tready_percent = 100;
+    do
+      read_register(REG_STATUS, data);
+    while (data[1] || !data[0]);
+    if (tx_frames_seen > frames_at_request + 1)
+      fail($sformatf("%0d frames started after the soft reset request", tx_frames_seen - frames_at_request - 1));
+    reset_peer();
+    clear_counter_expectations();
+    psn_checks_enable = 1;
+    expect_counter(REG_TX_PACKETS, 0, "TX_PACKETS after a soft reset");
+    expect_register(REG_QP_ACTIVE0 + 16'h18, 32'hFF00, "QP_ACTIVE6 kept by a soft reset");
+    expect_register(REG_PAYLOAD_LENGTH, 1024, "PAYLOAD_LENGTH kept by a soft reset");
+    read_register(REG_QP_RATE0, data);
+    send_flush_frame();
+    tready_percent = 70;
+    set_enable(1);
+    wait_core_cycles(1500);
+    stop_and_drain();
+    check_peer_complete(200, 8);
+    check_tx_counters();
+    check_rx_counters();
+  end
+
+  // Both together: a hardware reset ends a soft reset stuck in its drain
+  start_traffic(200, 8);
+  wait_core_cycles(800);
+  tready_percent = 0;
+  wait_core_cycles(20);
+  write_register(REG_CTRL, 32'h3);
+  wait_core_cycles(100);
+  clear_counter_expectations();
+  hardware_reset(RESET_MINIMUM_CYCLES);
+  tready_percent = 70;
+  check_first_access("hardware reset in a soft reset");
+  check_reset_values("after a hardware reset in a soft reset");
+  wait_ready(400);
+  send_flush_frame();
+  start_traffic(200, 8);
+  wait_core_cycles(1500);
+  stop_and_drain();
+  check_peer_complete(200, 8);
+  check_tx_counters();
+  check_rx_counters();
+  tready_mode = 0;
+endtask
+
+// OVERLOAD
+
+// Soft reset through CTRL, waiting for busy to clear and ready to rise.
+task automatic soft_reset_and_wait(input int limit_cycles);
+  logic [31:0] data;
+  longint start;
+  write_register(REG_CTRL, register_value[REG_CTRL >> 2] | 32'h2);
+  start = core_cycle;
+  do begin
+    read_register(REG_STATUS, data);
+    if (core_cycle - start > limit_cycles) begin
+      fail($sformatf("soft reset still busy after %0d cycles", limit_cycles));
+      return;
+    end
+  end while (data[1] || !data[0]);
+  send_flush_frame();
+endtask
+
+task automatic run_overload();
+  logic [31:0] stale_before;
+  logic [31:0] dropped_before;
+  logic [31:0] stale_after;
+  logic [31:0] dropped_after;
+  logic [31:0] data;
+  longint frames_before;
+  longint read_start;
+  longint read_cycles;
+  int flood;
+  watchdog_cycles = 200000;
+  start_run(reset_length_cycles);
+
+  // ACK queue overflow with no traffic: every event is stale or dropped
+  write_register(REG_IRQ_ENABLE, 32'h2);
+  read_register(REG_STALE_ACKS, stale_before);
+  read_register(REG_EVENTS_DROPPED, dropped_before);
+  flood = 120;
+  for (int i = 0; i < flood; i++)
+    send_rx(new_rx_frame(i % 5 == 0 ? KIND_NAK : KIND_ACK, 4 * (i % 128), 24'(i)), 1);
+  wait_rx_idle();
+  wait_core_cycles(300);
+  read_register(REG_STALE_ACKS, stale_after);
+  read_register(REG_EVENTS_DROPPED, dropped_after);
+  if (dropped_after == dropped_before)
+    fail("no event dropped by 120 back-to-back events to one tracker bank");
+  if ((stale_after - stale_before) + (dropped_after - dropped_before) != flood)
+    fail($sformatf("%0d stale and %0d dropped events, %0d sent", stale_after - stale_before,
+                   dropped_after - dropped_before, flood));
+  read_register(REG_IRQ_STATUS, data);
+  if (data[1] !== 1'b1)
+    fail("IRQ_STATUS[1] not set by a dropped event");
+  @(cfg_sample_event);
+  if (irq !== 1'b1)
+    fail("irq low with IRQ_STATUS[1] set and enabled");
+  write_register(REG_IRQ_STATUS, 32'h2);
+  $display("overload: %0d events to tracker bank 0, %0d dropped", flood, dropped_after - dropped_before);
+
+  // Dropped ACKs and NAKs under traffic, recovered by timeout
+  write_register(REG_RETRY_TIMEOUT, 4);
+  set_payload_length(52);
+  activate_range(0, 1);
+  activate_qp(4, 1);
+  activate_qp(8, 1);
+  set_enable(1);
+  wait_core_cycles(1000);
+  peer_drop[4] = 1;
+  for (int i = 0; i < 200; i++)
+    send_rx(new_rx_frame(KIND_ACK, 4 * (20 + i % 100), 24'(i)), 1);
+  wait_rx_idle();
+  wait_core_cycles(6000);
+  read_register(REG_EVENTS_DROPPED, data);
+  if (data == dropped_after)
+    fail("no event dropped by the flood under traffic");
+  stop_and_drain();
+  check_peer_complete(0, 12);
+  for (int q = 0; q <= 8; q += 4) begin
+    fetch_qp_state(q);
+    if (fetched_track[0] !== 1'b0)
+      fail($sformatf("QP %0d stopped after the ACK flood", q));
+  end
+  check_tx_counters();
+  check_rx_counters();
+
+  // CNP incast to one rate bank under 2-beat sends, with a QP state read pending
+  activate_qp(12, 1);
+  set_enable(1);
+  wait_core_cycles(500);
+  frames_before = tx_frames_seen;
+  for (int i = 0; i < 64; i++)
+    send_rx(new_rx_frame(KIND_CNP, 4 * i + 16, 0), 1);
+  wait_core_cycles(20);
+  read_start = core_cycle;
+  write_register(REG_QP_SELECT, 16);
+  read_register(REG_QP_RATE0, data);
+  read_cycles = core_cycle - read_start;
+  $display("overload: QP state read during a 64-CNP incast took %0d cycles", read_cycles);
+  wait_rx_idle();
+  if (tx_frames_seen == frames_before)
+    fail("no TX frame during the CNP incast");
+  wait_core_cycles(500);
+  for (int i = 0; i < 64; i++) begin
+    fetch_qp_state(4 * i + 16);
+    if (field_current_rate(fetched_rate) >= int'(register_value[REG_RATE_MAX >> 2]))
+      fail($sformatf("QP %0d not cut by its CNP in the incast", 4 * i + 16));
+  end
+  stop_and_drain();
+  check_peer_complete(0, 16);
+  check_tx_counters();
+  check_rx_counters();
+
+  // Spacing of slow QPs granted around sweep visits
+  check_slow_spacing();
+endtask
+
+// Soft reset re-initializes the rate words at a low RATE_MAX; the gap exceeds one sweep period.
+task automatic check_slow_spacing();
+  int rate;
+  int gap;
+  int sweep_period;
+  int frame_bytes;
+  longint first_start;
+  longint minimum_spacing;
+  longint count;
+  rate = 1500;
+  frame_bytes = 74 + 52;
+  gap = (frame_bytes * 7200 + rate / 2) / rate;
+  sweep_period = 512;
+  write_register(REG_RATE_MAX, rate);
+  write_register(REG_RATE_MIN, 100);
+  soft_reset_and_wait(4000);
+  reset_peer();
+  clear_counter_expectations();
+  for (int q = 0; q < 8; q++)
+    activate_qp(q * 9, 1);
+  set_enable(1);
+  watch_qp = 9;
+  watch_starts.delete();
+  wait_core_cycles(30000);
+  stop_and_drain();
+  minimum_spacing = 1000000;
+  for (int i = 1; i < watch_starts.size(); i++)
+    if (watch_starts[i] - watch_starts[i - 1] < minimum_spacing)
+      minimum_spacing = watch_starts[i] - watch_starts[i - 1];
+  count = watch_starts.size();
+  $display("overload: QP 9 at %0d Mb/s, gap %0d cycles: %0d packets, closest %0d cycles apart", rate, gap, count,
+           minimum_spacing);
+  if (count < 2)
+    fail("slow QP 9 sent fewer than two packets");
+  else begin
+    first_start = watch_starts[0];
+    if (minimum_spacing < gap - sweep_period)
+      fail($sformatf("QP 9 packets %0d cycles apart, gap %0d", minimum_spacing, gap));
+    if ((count - 1) * gap > watch_starts[count - 1] - first_start + gap)
+      fail($sformatf("QP 9 sent %0d packets in %0d cycles at a gap of %0d", count,
+                     watch_starts[count - 1] - first_start, gap));
+  end
+  check_peer_complete(0, 72);
+endtask
