@@ -41,6 +41,10 @@ Ports
      - in
      - 1
      - ``core_clk`` and the builder's branch of the reset tree
+   * - ``scan_enable``
+     - in
+     - 1
+     - Test enable of the clock gates, from ``scan_en``
    * - ``configuration``
      - in
      - ``config_t``
@@ -245,6 +249,35 @@ bubble appears. The pin ready reaches no enable in its own cycle; the
 registered copy drives the output select, a 2-bit counter and ``advance``.
 The skid buffer asserts that it is never written when full.
 
+Clock gates
+-----------
+
+Two ``rtg_clock_gate`` instances clock the registers that move only while a
+frame is built. Each enable is the load enable that those registers had
+before, and every assignment to them sat under it, so the gated registers
+hold exactly the values that the enabled ones did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+     - Flops
+   * - ``header_gate``
+     - ``pop``
+     - Header stage (QP, PSN, destination QPN, address, seed, tag bit,
+       length, checksum, beat count, lane group)
+     - 194
+   * - ``beat_gate``
+     - ``advance`` and a beat generated
+     - Beats left, lane group and tag of the open frame, PRBS window
+     - 44
+
+With no frame being built, neither gate opens. Stages B and B1 and the skid
+buffer stay on the free clock: the stages load on ``advance``, which is high
+whenever the skid buffer has room, and the skid buffer must hold its beat.
+
 Stop and idle
 -------------
 
@@ -265,8 +298,9 @@ writes a command file (``stimulus.py``), runs ``builder_tb`` in Verilator with
 assertions on, and compares every handshaken beat with ``model/packet.py``
 frame by frame (``check.py``): byte count, ``tkeep`` and ``tlast`` of every
 beat, and every kept byte. The testbench models the pin register of
-``tx_axis_tready`` and returns credits after 6 cycles, as the scheduler,
-tracker and merge would.
+``tx_axis_tready`` and the control unit's register of ``stop``, and returns
+credits after 6 cycles, as the scheduler, tracker and merge would. The clock
+gates are simulated with the kit's ICG model.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +333,9 @@ tracker and merge would.
        after reset
    * - Checker
      - One flipped header bit in the beat log must make ``check.py`` fail
+   * - Clock gate
+     - The run repeated with ``header_gate``'s enable forced low must make
+       ``check.py`` fail
 
 Results of ``tests/unit/builder/run``:
 
@@ -392,10 +429,16 @@ Open points
 -----------
 
 * Bytes above ``tkeep`` in the last beat carry sequence bits, not zeros.
-* The builder has no clock gate on its idle pipeline yet.
+* With ``stop`` driven by the testbench process itself instead of a
+  register, Verilator missed the beat gate's first edge after ``stop`` fell:
+  two frames of 738 came out with 257 beats. With ``stop`` from a register,
+  as in the block, every frame matches. We did not find the cause in the
+  ICG model's latch or in Verilator's scheduling, and have not run the test
+  on another simulator.
+* The timing and cell figures above predate the clock gates.
 * Configuration fields other than PAYLOAD_LENGTH and the tag are not
   snapshot per frame (see `Frame constants`_).
-* ``run`` took 50 s to 56 s here, about 45 s of it in the Verilator C++
-  build, close to the 60 s limit.
+* ``run`` took 56 s to 59 s here with the gate-off run, about 50 s of it in
+  the Verilator C++ build, at the edge of the 60 s limit.
 * Only the unit test above has run on this RTL; no mutation run, Icarus
   simulation, equivalence check or placement has.

@@ -75,7 +75,8 @@ Register behaviour
      - Behaviour
    * - CTRL
      - [0] enable takes effect at the ``core_clk`` units two ``core_clk``
-       cycles after the write. Writing 1 to [1] starts the soft reset; it is
+       cycles after the write, and at the scheduler's grant one cycle
+       later. Writing 1 to [1] starts the soft reset; it is
        ignored while one runs. [1] reads 1 from that write until the
        sequence ends. The next write executes no earlier than three
        ``cfg_clk`` cycles after a CTRL write, so that a PAYLOAD_LENGTH write
@@ -83,6 +84,7 @@ Register behaviour
        flight.
    * - STATUS
      - [0] ready, [1] soft reset busy, [2] TX idle, all live levels.
+       Ready is registered once in ``cfg_clk`` (below).
    * - IRQ_STATUS
      - Sticky bits in ``core_clk``. A write passes the mask (bits 2:0 of
        byte 0, honouring ``wstrb[0]``) to ``core_clk``, where it is applied
@@ -171,6 +173,41 @@ its own soft reset request is pending.
 
 Counters, sticky bits, ``now``, ``ready``, ``soft_reset_busy`` and the TX
 idle level are ``core_clk`` registers read as levels.
+
+``ready`` is registered once in ``cfg_clk`` before use, because it gates the
+execution of every write and comes from the control unit across the block.
+STATUS.ready and the SLVERR rule for core accesses use that one register,
+so they agree, and both follow the control unit's ``ready`` one ``cfg_clk``
+cycle later. The falling edge needs no care: a soft reset blocks core
+accesses through its own request from the CTRL write onwards, and the
+request is held until ``soft_reset_busy``, which rises after ``ready`` has
+fallen.
+
+Write path
+----------
+
+Each register merges the written bytes into its own value, so the write
+path has no read mux. The read mux is used by the read channel alone, and
+the write side takes only its mapped bit.
+
+.. list-table:: ``yosys`` ``synth -flatten; abc; stat`` of ``rtg_regs`` alone (generic cells)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Cells
+     - 8,499
+     - 6,223
+   * - Flops
+     - 1,159
+     - 1,160
+
+With ``ready`` passed straight through in place of its register, the new
+``rtg_regs`` is equivalent to the one before (yosys ``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2``, 1,205 equivalence cells,
+all proven). The same check fails on a copy whose VLAN[16] write takes
+``wstrb[1]``. The check is not part of any test script.
 
 ``irq`` is a ``cfg_clk`` register of ``|(IRQ_STATUS & IRQ_ENABLE)``.
 

@@ -130,7 +130,9 @@ After a reset
 * The RX parser discards beats until it has seen a ``tlast``, so a reset in
   the middle of a received frame never parses payload as a header.
 * No grant is made, no QP state fetch is served and RX events wait in the
-  event queue until STATUS.ready is high.
+  event queue until STATUS.ready is high. STATUS.ready follows the control
+  unit's ``ready`` one ``cfg_clk`` cycle later, and the first grant comes
+  two ``core_clk`` cycles after ``grant_enable`` rises.
 * The first access in the first ``cfg_clk`` cycle after ``reset_regs``
   falls is taken normally.
 
@@ -160,6 +162,13 @@ Tests
   drain step, and a soft reset requested in the first cycle after a
   hardware reset (it starts when the init ends);
 * all of it from two random flop states before the first reset.
+
+The branch registers of the reset tree all load the same signal, so
+synthesis merges them (yosys ``opt_merge``). In the first synthesis one
+flop, ``reset_gbn[0]``, drives every ``core_clk`` branch, and the placer
+buffers that net across the block. Separate branches need a flop that
+synthesis keeps, which the RTL alone does not give with the slang front
+end. This is open.
 
 Not covered here: resets in mid-traffic of the real units (TX frame cut,
 parser discard, banks in mid-pipeline), and resets in each cycle of a time base

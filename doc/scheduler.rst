@@ -121,6 +121,21 @@ earliest two cycles after its return pulse. The next count and the
 "credit available" flag of each counter are prepared from the return before
 the grant settles, and the grant selects between them.
 
+The request of QP ``q`` takes one mask bit, ``residue_open[q % 4]``. Each of
+the four bits is a register loaded with ``grant_enable`` and the next
+"credit available" flags of its rate bank, its tracker bank and the builder.
+The requests therefore see neither the control unit's register across the
+block nor an AND of three flags.
+
+Enable
+------
+
+``grant_enable`` is registered once in the scheduler, inside the mask bits.
+A grant is made in the second cycle after ``grant_enable`` rises, and the
+cycle after it falls can still make one grant. The extra cycle is harmless:
+the soft reset's stop step and the CTRL settle time of the Registers note
+both cover it, and a grant in that cycle is drained like any other.
+
 Updates
 -------
 
@@ -140,30 +155,46 @@ Depth and size
 We map the scheduler alone to ASAP7 with yosys and ABC's speed script (the
 flow's own ``abc_speed.script``), LVT cells at the slow corner, and time it
 with sta at 1,111 ps with 33 ps setup uncertainty. Clock and wires are
-ideal, and the rate update inputs get 300 ps of input delay for the path
-from the bank's register. The script is ``tests/unit/scheduler/timing``.
+ideal. The rate update inputs and ``grant_enable`` get 300 ps of input delay
+for the path from a register in another unit. The script is
+``tests/unit/scheduler/timing``.
 
-.. list-table:: Run ``tests/unit/scheduler/timing`` on the RTL of the unit test run below
+The first placement at the slow corner (four banks) failed on 979 scheduler
+endpoints. Its worst path started at ``grant_enable`` in the control unit,
+crossed the block through two buffers, met the credit flags in an AND3
+whose output fans out to 128 requests through three more buffers, and
+reached the grant tree at 446 ps, 25 cells before ``track_send_qp``
+(slack -134.2 ps). The builder, rate and tracker credit flags started paths
+of -86 ps to -41 ps through the same AND3 and buffers. We made the mask
+bits registers, as above.
+
+.. list-table:: Runs of ``tests/unit/scheduler/timing`` before and after the mask registers
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Before
+     - After
    * - Worst setup slack, register to register
-     - +188.6 ps (arrival 872.9 ps, required 1,061.6 ps)
-   * - Cells on that path, flop to flop
-     - 23, of which 5 buffers
+     - +188.6 ps
+     - +163.2 ps
+   * - Worst setup slack from ``grant_enable`` (300 ps input delay)
+     - -22.3 ps (into ``track_send_qp``)
+     - +644.1 ps (into a mask register)
    * - Worst setup slack from ``rate_update_*`` (300 ps input delay)
      - +492.9 ps
+     - +500.6 ps
    * - Cells after mapping
-     - 18,010, of which 2,667 flops
+     - 18,010
+     - 17,240
    * - Area of the cells other than flops
      - 453.1 um2
+     - 408.5 um2
 
-The worst path runs from the pointer offset register through the
-above-pointer decode, the group searches and the group choice, into a
-tracker credit register. Before the pointer-group search replaced the 16
-per-group searches above the pointer, the same run gave +177.5 ps, 18,226
-cells and 518.5 um2.
+The register-to-register figure of the second run ends in a credit flag,
+because each mask bit now ANDs three flags after the grant selects them.
+ABC's mapping moves by some tens of picoseconds between such runs, so we
+read the change as no loss. The placed figure is open until the next
+placement.
 
 Tests
 -----
@@ -183,7 +214,14 @@ and checks:
   visit's rate update, a write-back leaving it not eligible, and exactly one
   grant until the next sweep visit;
 * every cycle, a one-hot grant, matching rate and tracker sends, and no
-  eligible bit set with its pending bit.
+  eligible bit set with its pending bit;
+* the enable latency: the first send two cycles after ``grant_enable``
+  rises, and exactly one send after it falls.
+
+The scheduler of the first placement, with ``grant_enable`` used directly,
+fails the enable latency check (first send one cycle early, no send after
+the fall). With the grant one cycle earlier it also fails DR-7 at offset -6,
+which then lies outside the window that the test sweeps.
 
 Three copies of the scheduler with one rule broken were run against it.
 With rate sets acting while pending, the pending checks, the invariant and
@@ -199,5 +237,10 @@ Open points
 * The timing figure has no placement, wires or clock tree. The group
   any-bits and the pointer decode cross the whole vector, and the vector
   itself spans the middle band, so the placed figure will be lower.
+* Each mask bit still drives 128 requests. Copies of one register per group
+  would cut that, but synthesis merges flops with the same input (yosys
+  ``opt_merge``), and the slang front end does not pass a keep attribute to
+  the flop, so we made no copies. The same merge turns the control unit's
+  reset branches into one flop (see the Resets note).
 * The scheduler is a large share of the 50,000-cell plan (see the table
   above).

@@ -401,6 +401,7 @@ module rtg
   rtg_packet_builder packet_builder (
     .clock(core_clk),
     .reset(reset_packet_builder),
+    .scan_enable(scan_en),
     .configuration(configuration),
     .packet_valid(packet_valid),
     .packet_qp(packet_qp),

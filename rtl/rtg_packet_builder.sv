@@ -4,6 +4,7 @@ module rtg_packet_builder
 (
   input  logic clock,
   input  logic reset,
+  input  logic scan_enable,
   input  config_t configuration,
 
   // SEND MERGE
@@ -156,19 +157,28 @@ module rtg_packet_builder
 
   assign pop = advance && queue_valid && !stop && (!header_valid || header_release);
 
-  always_ff @(posedge clock) begin
-    if (pop) begin
-      header_qp <= queue_qp;
-      header_psn <= queue_psn;
-      header_qpn <= remote_qpn_base + 24'(queue_qp);
-      header_address <= address_base + {35'd0, queue_qp, queue_psn[7:0], 12'd0};
-      header_seed <= {1'b1, queue_qp, queue_psn[20:0]};
-      header_vlan <= frame_vlan;
-      header_length <= frame_length;
-      header_checksum <= frame_checksum;
-      header_beats <= frame_beats;
-      header_group <= frame_group;
-    end
+  // The header fields load on a pop and on no other edge, so their clock is
+  // gated with pop itself and they need no load enable of their own.
+  logic header_clock;
+
+  rtg_clock_gate header_gate (
+    .clock(clock),
+    .enable(pop),
+    .scan_enable(scan_enable),
+    .gated_clock(header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    header_qp <= queue_qp;
+    header_psn <= queue_psn;
+    header_qpn <= remote_qpn_base + 24'(queue_qp);
+    header_address <= address_base + {35'd0, queue_qp, queue_psn[7:0], 12'd0};
+    header_seed <= {1'b1, queue_qp, queue_psn[20:0]};
+    header_vlan <= frame_vlan;
+    header_length <= frame_length;
+    header_checksum <= frame_checksum;
+    header_beats <= frame_beats;
+    header_group <= frame_group;
   end
 
   always_ff @(posedge clock) begin
@@ -261,13 +271,22 @@ module rtg_packet_builder
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (advance && generate_beat) begin
-      frame_beats_left <= beats_left - BEAT_COUNT_WIDTH'(1);
-      frame_open_group <= group_now;
-      frame_open_vlan <= vlan_now;
-      prbs_state <= prbs_next;
-    end
+  // Same rule for the frame's own counters and PRBS window, which move only
+  // while a beat is generated.
+  logic beat_clock;
+
+  rtg_clock_gate beat_gate (
+    .clock(clock),
+    .enable(advance && generate_beat),
+    .scan_enable(scan_enable),
+    .gated_clock(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    frame_beats_left <= beats_left - BEAT_COUNT_WIDTH'(1);
+    frame_open_group <= group_now;
+    frame_open_vlan <= vlan_now;
+    prbs_state <= prbs_next;
   end
 
   always_ff @(posedge clock) begin

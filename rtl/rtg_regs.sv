@@ -143,9 +143,27 @@ module rtg_regs
   logic [15:0][31:0] qp_active_words;
   logic [QP_WIDTH-1:0] qp_select;
 
+  // CORE AVAILABILITY
+  // Core-side requests wait for ready and for no soft reset request, so no
+  // toggle is issued to logic that is about to enter or is in reset. ready is
+  // registered here first, because it gates every register write and the
+  // control unit sits across the block; STATUS.ready reads the same register.
+  logic ready_level;
+  logic core_available;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      ready_level <= 1'b0;
+    end else begin
+      ready_level <= ready;
+    end
+  end
+
+  assign core_available = ready_level & ~soft_reset_request;
+
   // READ VALUES
-  // Every readable word by address, shared by the read mux and the merge of
-  // partial writes.
+  // Every readable word by address. The write path uses only the mapped bit,
+  // so synthesis keeps a single copy of the wide read mux.
   function automatic logic [32:0] read_value(input logic [15:0] address);
     logic [31:0] value;
     logic mapped;
@@ -153,7 +171,7 @@ module rtg_regs
     mapped = 1'b1;
     case (address)
       CTRL: value = {30'd0, soft_reset_request | soft_reset_busy, enable};
-      STATUS: value = {29'd0, tx_quiet, soft_reset_request | soft_reset_busy, ready};
+      STATUS: value = {29'd0, tx_quiet, soft_reset_request | soft_reset_busy, ready_level};
       IRQ_STATUS: value = {29'd0, irq_status};
       IRQ_ENABLE: value = {29'd0, irq_enable};
       LOCAL_MAC_LOW: value = local_mac_low;
@@ -203,13 +221,6 @@ module rtg_regs
     return {mapped, value};
   endfunction
 
-  // CORE AVAILABILITY
-  // Core-side requests wait for ready and for no soft reset request, so no
-  // toggle is issued to logic that is about to enter or is in reset.
-  logic core_available;
-
-  assign core_available = ready & ~soft_reset_request;
-
   // WRITE CHANNELS
   logic aw_full;
   logic [15:0] aw_address;
@@ -219,14 +230,18 @@ module rtg_regs
   logic write_wait;
   logic [1:0] ctrl_settle;
   logic write_execute;
-  logic [32:0] write_old;
-  logic [31:0] write_value;
+  logic [32:0] write_decode;
+  logic write_mapped;
+  logic [31:0] payload_value;
+  logic [31:0] time_value;
   logic write_ctrl_settled;
 
   assign write_ctrl_settled = ctrl_settle == 2'd0;
   assign write_execute = aw_full & w_full & ~s_axil_bvalid & ~write_wait & write_ctrl_settled;
-  assign write_old = read_value(aw_address);
-  assign write_value = merge(write_old[31:0], w_data, w_strobe);
+  assign write_decode = read_value(aw_address);
+  assign write_mapped = write_decode[32];
+  assign payload_value = merge(32'(payload_length), w_data, w_strobe);
+  assign time_value = merge(32'(now), w_data, w_strobe);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -263,13 +278,13 @@ module rtg_regs
   logic write_error;
 
   always_comb begin
-    write_error = ~write_old[32];
+    write_error = ~write_mapped;
     case (aw_address)
       PAYLOAD_LENGTH: begin
         write_error = enable
                     | ~tx_quiet
-                    | ({write_value[12:2], 2'b00} < 13'd4)
-                    | ({write_value[12:2], 2'b00} > 13'd4096);
+                    | ({payload_value[12:2], 2'b00} < 13'd4)
+                    | ({payload_value[12:2], 2'b00} > 13'd4096);
       end
       TIME_BASE, IRQ_STATUS: begin
         write_error = ~core_available;
@@ -337,9 +352,12 @@ module rtg_regs
         s_axil_bresp <= write_error ? SLVERR : OKAY;
         s_axil_bvalid <= 1'b1;
         if (~write_error) begin
+          // Each register merges the written bytes into its own value.
           case (aw_address)
             CTRL: begin
-              enable <= write_value[0];
+              if (w_strobe[0]) begin
+                enable <= w_data[0];
+              end
               ctrl_settle <= 2'(CTRL_SETTLE_CYCLES);
               if (w_strobe[0] & w_data[1] & ~soft_reset_busy) begin
                 soft_reset_request <= 1'b1;
@@ -351,46 +369,52 @@ module rtg_regs
               write_wait <= 1'b1;
               s_axil_bvalid <= 1'b0;
             end
-            IRQ_ENABLE: irq_enable <= write_value[2:0];
-            LOCAL_MAC_LOW: local_mac_low <= write_value;
-            LOCAL_MAC_HIGH: local_mac_high <= write_value[15:0];
-            PEER_MAC_LOW: peer_mac_low <= write_value;
-            PEER_MAC_HIGH: peer_mac_high <= write_value[15:0];
-            LOCAL_IP: local_ip <= write_value;
-            PEER_IP: peer_ip <= write_value;
+            IRQ_ENABLE: irq_enable <= 3'(merge(32'(irq_enable), w_data, w_strobe));
+            LOCAL_MAC_LOW: local_mac_low <= merge(local_mac_low, w_data, w_strobe);
+            LOCAL_MAC_HIGH: local_mac_high <= 16'(merge(32'(local_mac_high), w_data, w_strobe));
+            PEER_MAC_LOW: peer_mac_low <= merge(peer_mac_low, w_data, w_strobe);
+            PEER_MAC_HIGH: peer_mac_high <= 16'(merge(32'(peer_mac_high), w_data, w_strobe));
+            LOCAL_IP: local_ip <= merge(local_ip, w_data, w_strobe);
+            PEER_IP: peer_ip <= merge(peer_ip, w_data, w_strobe);
             VLAN: begin
-              vlan_insert <= write_value[16];
-              vlan_tag <= write_value[14:0];
+              if (w_strobe[2]) begin
+                vlan_insert <= w_data[16];
+              end
+              vlan_tag <= 15'(merge(32'(vlan_tag), w_data, w_strobe));
             end
-            DSCP: dscp <= write_value[5:0];
-            UDP_SOURCE: udp_source_high <= write_value[15:9];
-            LOCAL_QPN_BASE: local_qpn_base <= write_value[23:0];
-            REMOTE_QPN_BASE: remote_qpn_base <= write_value[23:0];
-            RKEY: rkey <= write_value;
-            ADDRESS_BASE_LOW: address_base[31:0] <= write_value;
-            ADDRESS_BASE_HIGH: address_base[63:32] <= write_value;
-            PAYLOAD_LENGTH: payload_length <= {write_value[12:2], 2'b00};
-            DCQCN_G: dcqcn_g <= write_value[3:0];
-            DCQCN_PERIODS: dcqcn_periods <= write_value[15:0];
-            DCQCN_BYTES: dcqcn_bytes <= write_value[10:0];
-            DCQCN_F: dcqcn_f <= write_value[2:0];
-            RATE_AI: rate_ai <= write_value[RATE_WIDTH-1:0];
-            RATE_HAI: rate_hai <= write_value[RATE_WIDTH-1:0];
-            RATE_MIN: rate_min <= write_value[RATE_WIDTH-1:0];
-            RATE_MAX: rate_max <= write_value[RATE_WIDTH-1:0];
-            WINDOW: window <= write_value[OFFSET_WIDTH-1:0];
-            RETRY_TIMEOUT: retry_timeout <= write_value[RETRY_TIMER_WIDTH-1:0];
-            RETRY_LIMIT: retry_limit <= write_value[RETRY_COUNT_WIDTH-1:0];
+            DSCP: dscp <= 6'(merge(32'(dscp), w_data, w_strobe));
+            UDP_SOURCE: begin
+              if (w_strobe[1]) begin
+                udp_source_high <= w_data[15:9];
+              end
+            end
+            LOCAL_QPN_BASE: local_qpn_base <= 24'(merge(32'(local_qpn_base), w_data, w_strobe));
+            REMOTE_QPN_BASE: remote_qpn_base <= 24'(merge(32'(remote_qpn_base), w_data, w_strobe));
+            RKEY: rkey <= merge(rkey, w_data, w_strobe);
+            ADDRESS_BASE_LOW: address_base[31:0] <= merge(address_base[31:0], w_data, w_strobe);
+            ADDRESS_BASE_HIGH: address_base[63:32] <= merge(address_base[63:32], w_data, w_strobe);
+            PAYLOAD_LENGTH: payload_length <= {payload_value[12:2], 2'b00};
+            DCQCN_G: dcqcn_g <= 4'(merge(32'(dcqcn_g), w_data, w_strobe));
+            DCQCN_PERIODS: dcqcn_periods <= 16'(merge(32'(dcqcn_periods), w_data, w_strobe));
+            DCQCN_BYTES: dcqcn_bytes <= 11'(merge(32'(dcqcn_bytes), w_data, w_strobe));
+            DCQCN_F: dcqcn_f <= 3'(merge(32'(dcqcn_f), w_data, w_strobe));
+            RATE_AI: rate_ai <= RATE_WIDTH'(merge(32'(rate_ai), w_data, w_strobe));
+            RATE_HAI: rate_hai <= RATE_WIDTH'(merge(32'(rate_hai), w_data, w_strobe));
+            RATE_MIN: rate_min <= RATE_WIDTH'(merge(32'(rate_min), w_data, w_strobe));
+            RATE_MAX: rate_max <= RATE_WIDTH'(merge(32'(rate_max), w_data, w_strobe));
+            WINDOW: window <= OFFSET_WIDTH'(merge(32'(window), w_data, w_strobe));
+            RETRY_TIMEOUT: retry_timeout <= RETRY_TIMER_WIDTH'(merge(32'(retry_timeout), w_data, w_strobe));
+            RETRY_LIMIT: retry_limit <= RETRY_COUNT_WIDTH'(merge(32'(retry_limit), w_data, w_strobe));
             TIME_BASE: begin
-              time_load_value <= write_value[TIME_WIDTH-1:0];
+              time_load_value <= time_value[TIME_WIDTH-1:0];
               time_load_request <= ~time_load_request;
               write_wait <= 1'b1;
               s_axil_bvalid <= 1'b0;
             end
-            QP_SELECT: qp_select <= write_value[QP_WIDTH-1:0];
+            QP_SELECT: qp_select <= QP_WIDTH'(merge(32'(qp_select), w_data, w_strobe));
             default: begin
               if (aw_address[15:6] == QP_ACTIVE0[15:6]) begin
-                qp_active_words[aw_address[5:2]] <= write_value;
+                qp_active_words[aw_address[5:2]] <= merge(qp_active_words[aw_address[5:2]], w_data, w_strobe);
               end
             end
           endcase

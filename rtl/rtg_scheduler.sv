@@ -125,17 +125,10 @@ module rtg_scheduler
 
   // CREDIT MASK
   // QP q needs a credit at rate bank q % NUM_BANKS and tracker bank q % 4, so
-  // the two low QP bits select one of four masks.
-  logic [NUM_BANKS-1:0] rate_open;
-  logic [TRACK_BANKS-1:0] track_open;
-  logic builder_open;
+  // the two low QP bits select one of four masks. Each mask is one register
+  // that also holds grant_enable, so neither the control unit's register nor
+  // an AND of the credit flags sits in front of the 512 requests.
   logic [3:0] residue_open;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      residue_open[k] = grant_enable & rate_open[k % NUM_BANKS] & track_open[k] & builder_open;
-    end
-  end
 
   // REQUESTS
   logic [NUM_QPS-1:0] request;
@@ -258,15 +251,21 @@ module rtg_scheduler
   logic [NUM_BANKS-1:0][2:0] rate_returned;
   logic [TRACK_BANKS-1:0][2:0] track_returned;
   logic [3:0] builder_returned;
+  logic [NUM_BANKS-1:0] rate_open_next;
+  logic [TRACK_BANKS-1:0] track_open_next;
+  logic builder_open_next;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       rate_returned[b] = rate_credits[b] + 3'(send_credit_q[b]);
+      rate_open_next[b] = bank_grant[b] ? rate_returned[b] > 3'd1 : rate_returned[b] != 3'd0;
     end
     for (int t = 0; t < TRACK_BANKS; t++) begin
       track_returned[t] = track_credits[t] + 3'(track_credit_q[t]);
+      track_open_next[t] = grant_residue[t] ? track_returned[t] > 3'd1 : track_returned[t] != 3'd0;
     end
     builder_returned = builder_credits + 4'(packet_credit_q);
+    builder_open_next = grant_valid ? builder_returned > 4'd1 : builder_returned != 4'd0;
   end
 
   always_ff @(posedge clock) begin
@@ -278,34 +277,17 @@ module rtg_scheduler
         track_credits[t] <= 3'(TRACK_CREDITS);
       end
       builder_credits <= 4'(BUILDER_CREDITS);
-      rate_open <= '1;
-      track_open <= '1;
-      builder_open <= 1'b1;
+      residue_open <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (bank_grant[b]) begin
-          rate_credits[b] <= rate_returned[b] - 3'd1;
-          rate_open[b] <= rate_returned[b] > 3'd1;
-        end else begin
-          rate_credits[b] <= rate_returned[b];
-          rate_open[b] <= rate_returned[b] != 3'd0;
-        end
+        rate_credits[b] <= bank_grant[b] ? rate_returned[b] - 3'd1 : rate_returned[b];
       end
       for (int t = 0; t < TRACK_BANKS; t++) begin
-        if (grant_residue[t]) begin
-          track_credits[t] <= track_returned[t] - 3'd1;
-          track_open[t] <= track_returned[t] > 3'd1;
-        end else begin
-          track_credits[t] <= track_returned[t];
-          track_open[t] <= track_returned[t] != 3'd0;
-        end
+        track_credits[t] <= grant_residue[t] ? track_returned[t] - 3'd1 : track_returned[t];
       end
-      if (grant_valid) begin
-        builder_credits <= builder_returned - 4'd1;
-        builder_open <= builder_returned > 4'd1;
-      end else begin
-        builder_credits <= builder_returned;
-        builder_open <= builder_returned != 4'd0;
+      builder_credits <= grant_valid ? builder_returned - 4'd1 : builder_returned;
+      for (int k = 0; k < 4; k++) begin
+        residue_open[k] <= grant_enable & rate_open_next[k % NUM_BANKS] & track_open_next[k] & builder_open_next;
       end
     end
   end

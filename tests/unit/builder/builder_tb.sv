@@ -15,6 +15,7 @@ module builder_tb;
   logic [PSN_WIDTH-1:0] packet_psn = '0;
   logic packet_credit;
   logic stop = 1'b0;
+  logic stop_request = 1'b0;           // stop comes from a control unit register
   logic tx_idle;
   logic [511:0] tx_axis_tdata;
   logic [63:0] tx_axis_tkeep;
@@ -31,6 +32,7 @@ module builder_tb;
   rtg_packet_builder dut (
     .clock(clock),
     .reset(reset),
+    .scan_enable(1'b0),
     .configuration(configuration),
     .packet_valid(packet_valid),
     .packet_qp(packet_qp),
@@ -45,11 +47,23 @@ module builder_tb;
     .tx_axis_tready_registered(builder_ready)
   );
 
+  // A run with the header clock gate held off must fail the frame check.
+  initial begin
+    if ($test$plusargs("header_gate_off")) begin
+      force dut.header_gate.enable = 1'b0;
+    end
+  end
+
   always #1 clock = ~clock;
 
   // TOP PIN REGISTER
   always @(posedge clock) begin
     tx_axis_tready_registered <= reset ? 1'b0 : tx_axis_tready;
+  end
+
+  // CONTROL REGISTER
+  always @(posedge clock) begin
+    stop <= stop_request;
   end
 
   // STATE
@@ -270,7 +284,7 @@ module builder_tb;
         do begin
           @(posedge clock);
         end while (!(in_frame && tx_axis_tvalid && tx_axis_tready && !tx_axis_tlast));
-        stop <= 1'b1;
+        stop_request <= 1'b1;
         wait_cycles(count);
         if (!stop_idle_seen && !tx_idle) begin
           error($sformatf("tx_idle not set %0d cycles after stop", count));
@@ -279,7 +293,7 @@ module builder_tb;
           error("frame left open under stop");
         end
         $display("STOP held %0d cycles: %0d frames received, %0d packets waiting", count, frames_received, packets_sent - frames_received);
-        stop <= 1'b0;
+        stop_request <= 1'b0;
       end else if (command == "measure") begin
         status = $fscanf(command_file, "%s", command);
         if (command == "begin") begin

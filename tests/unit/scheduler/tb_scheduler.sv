@@ -423,8 +423,8 @@ module tb_scheduler
       wait_cycles(10);
       sweep_at = cycle + 10;
       rate_update(q, 1'b1, 1'b0, sweep_at);
-      // grant_enable set at the falling edge of cycle c gives a grant at c + 1
-      wait_cycles(10 + offset - 1);
+      // grant_enable set at the falling edge of cycle c gives a grant at c + 2
+      wait_cycles(10 + offset - 2);
       grant_enable <= 1'b1;
       wait_cycles(3);
       check(grants_of[q] == 1, $sformatf("offset %0d: %0d grants at first", offset, grants_of[q]));
@@ -445,9 +445,40 @@ module tb_scheduler
     $display("NUM_BANKS=%0d DR-7: grant at each offset -6 to 6 around a sweep visit, one grant per visit", NUM_BANKS);
   endtask
 
+  // ENABLE LATENCY
+  // grant_enable is registered once in the scheduler. Set at the falling edge
+  // of cycle c, the first send is seen at c + 2, one cycle later than with the
+  // enable used directly. Cleared there, exactly one more send is seen.
+  task automatic test_enable();
+    int enable_cycle;
+    int sends;
+    restart();
+    qp_active <= '1;
+    arm_all();
+    wait_cycles(4);
+    grant_enable <= 1'b1;
+    enable_cycle = cycle;
+    wait_cycles(6);
+    check(grant_cycle.size() > 0 && grant_cycle[0] == enable_cycle + 2,
+          $sformatf("enable at %0d, first send at %0d", enable_cycle, grant_cycle.size() > 0 ? grant_cycle[0] : -1));
+    wait_cycles(20);
+    grant_enable <= 1'b0;
+    enable_cycle = cycle;
+    wait_cycles(10);
+    sends = 0;
+    foreach (grant_cycle[i]) begin
+      if (grant_cycle[i] > enable_cycle) begin
+        sends++;
+      end
+    end
+    check(sends == 1, $sformatf("%0d sends after the enable fell, expected 1", sends));
+    $display("NUM_BANKS=%0d enable: first send 2 cycles after grant_enable rises, 1 send after it falls", NUM_BANKS);
+  endtask
+
   initial begin
     done = 1'b0;
     errors = 0;
+    test_enable();
     test_fairness();
     test_sparse();
     test_credits();
