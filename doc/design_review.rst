@@ -188,3 +188,33 @@ Findings while building
 -----------------------
 
 Findings raised during implementation are added here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - The first synthesis counted 143,801 cells at four banks, 2.9 times the planned 50,000; the core grew from 185 x 132 um to 260 x 186 um
+     - medium
+     - ``NUM_BANKS`` = 2 (118,450 cells with the same RTL); register write merging rebuilt per register. Still 2.5 times the plan, above the specification's ceiling of 100,000
+     - runs P1 and P2
+   * - B-2
+     - The scheduler registered the banks' rate updates, so a CNP that waits for the odd slot reached the grant in cycle 10
+     - high
+     - The scheduler decodes the update straight from the banks' output registers
+     - tests/unit/rate_bank (CNP latency), doc/scheduler.rst; not measured at the ports
+   * - B-3
+     - Synthesis merges the reset tree's equal registers, so one flop drives every core branch
+     - medium
+     - Open: needs a kept register cell or a synthesis setting
+     - none yet
+   * - B-4
+     - Alpha decay ``alpha - (alpha >> g)`` stops at 2^g - 1 (255 at g = 8), so every later CNP cuts by at least 12%; the truncating average recovers Rc only to RATE_MAX - 1
+     - low
+     - Open: both follow the rate law as the rate bank's note defines it
+     - tests/unit/model

@@ -41,15 +41,27 @@ detailed routing, which no run has reached yet.
      - not run
      - 18,633 at synthesis
      - 123,467 at synthesis, 121,418 placed
+   * - P3
+     - 0eb70dd, ``NUM_BANKS`` = 2
+     - detailed placement
+     - -37.7
+     - -0.419
+     - -6.9
+     - not run
+     - not run
+     - 18,751 at synthesis
+     - 123,764 at synthesis, 120,836 placed
 
 Records:
 
 * `P1: first placement at four banks <place_p1.rst>`__
 * `P2: placement at two banks with the retimed rate bank <place_p2.rst>`__
+* `P3: forwarding into the M1 registers <place_p3.rst>`__
 
-``place_banks4_timing.txt`` and ``place_banks2_timing.txt`` are copies of
+``place_banks4_timing.txt``, ``place_banks2_timing.txt`` and
+``place_p3_timing.txt`` are copies of
 ``build/flow/reports/place_timing.txt`` as ``flow/report_timing.tcl`` wrote
-them for P1 and P2. ``place_banks2.png`` is the placed P2 layout drawn by
+them for P1, P2 and P3. ``place_banks2.png`` is the placed P2 layout drawn by
 ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``, one colour
 per unit: rate banks red, tracker banks blue, scheduler green, packet builder
 orange, event queue brown, parser purple, registers pink, state port cyan,
