@@ -663,7 +663,10 @@ task automatic run_cnp();
   stop_and_drain();
 
   // Spacing on TX later a cut: one QP alone, average over many sweep periods
+  // A byte-stage threshold of one packet would make every visit of the sending QP an increase, which undoes
+  // the cut within a few visits, so we raise it to the largest value for this step.
   write_register(REG_DCQCN_PERIODS, 32'hFFFF);
+  write_register(REG_DCQCN_BYTES, 2047);
   set_payload_length(1024);
   frame_bytes = 74 + 1024;
   fetch_rate(50, earlier, fetch_cycle);
@@ -687,6 +690,8 @@ task automatic run_cnp();
   gap_new = frame_gap(later.cycles_per_byte, frame_bytes);
   $display("cnp: QP 50 gap %0d cycles before the cut, %0d after; %0d packets in %0d cycles after", gap_old, gap_new,
            count, span);
+  if (later.current_rate >= earlier.current_rate || gap_new <= gap_old)
+    fail($sformatf("QP 50 not cut by its CNP: %s before, %s after", rate_text(earlier), rate_text(later)));
   if (count > span / gap_new + 256 / gap_new + 2 || count < span / gap_new - 256 / gap_new - 2)
     fail($sformatf("QP 50 sent %0d packets in %0d cycles after the cut, gap %0d", count, span, gap_new));
   stop_and_drain();
@@ -705,7 +710,10 @@ task automatic run_cnp();
     send_rx(frame, 1);
   end
   wait_rx_idle();
-  wait_core_cycles(12000);
+  // While Rt climbs by RATE_AI every visit, Rc trails it by about RATE_AI. We set RATE_AI to 0 so that Rt
+  // holds and Rc closes on it by halving, and the reciprocal then catches up with a few QPs per visit.
+  write_register(REG_RATE_AI, 0);
+  wait_core_cycles(24000);
   for (int m = 0; m < 48; m++) begin
     fetch_rate(4 * m + 64, later, fetch_cycle);
     if (later.gap_stale || later.cycles_per_byte != reciprocal(later.current_rate)
@@ -1322,9 +1330,13 @@ task automatic run_resets();
     wait_core_cycles(20);
     frames_at_request = tx_frames_seen;
     psn_checks_enable = 0;
+    // The parser discards the first frame after the reset, which must be the flush frame below,
+    // so the responder stays silent from the request until the reset has ended.
+    for (int q = 200; q < 208; q++)
+      peer_silent[q] = 1;
+    write_register(REG_QP_SELECT, 201);
     fork
       begin
-        write_register(REG_QP_SELECT, 201);
         repeat (trial)
           @(cfg_drive_event);
         axil_read_full(REG_QP_RATE0, data, response);
@@ -1343,8 +1355,9 @@ task automatic run_resets();
     do
       read_register(REG_STATUS, data);
     while (data[1] || !data[0]);
-    if (tx_frames_seen > frames_at_request + 1)
-      fail($sformatf("%0d frames started after the soft reset request", tx_frames_seen - frames_at_request - 1));
+    // The frame held at the port and one frame whose beat 0 the builder built before the stop may both end.
+    if (tx_frames_seen > frames_at_request + 2)
+      fail($sformatf("%0d frames started after the soft reset request", tx_frames_seen - frames_at_request - 2));
     reset_peer();
     clear_counter_expectations();
     psn_checks_enable = 1;
@@ -1421,8 +1434,9 @@ task automatic run_overload();
   read_register(REG_STALE_ACKS, stale_before);
   read_register(REG_EVENTS_DROPPED, dropped_before);
   flood = 120;
+  // PSNs start at 1 because a NAK of the unacked PSN is in flight even with nothing sent.
   for (int i = 0; i < flood; i++)
-    send_rx(new_rx_frame(i % 5 == 0 ? KIND_NAK : KIND_ACK, 4 * (i % 128), 24'(i)), 1);
+    send_rx(new_rx_frame(i % 5 == 0 ? KIND_NAK : KIND_ACK, 4 * (i % 128), 24'(i + 1)), 1);
   wait_rx_idle();
   wait_core_cycles(300);
   read_register(REG_STALE_ACKS, stale_after);
