@@ -193,88 +193,55 @@ Not covered
 Results
 -------
 
-One local run of all eight entries, built as above in ``build/tb`` (Verilator
-5.046, one build job, 24 minutes of C++ build) from the RTL in the working tree on top of commit
-``b109952``. Seconds are wall time of one thread on the shared machine.
+Sign-off bench run on commit 7d17883 (``signoff run signoff/rtg.toml --only
+lock,design,bench``, 172 s with the Verilator build):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Cycles
-     - Seconds
      - Result
    * - ``+test=workload``
-     - 37,477
-     - 2.7
-     - pass; ``FIGURE tx_beat_pct 100.00`` (30,000 beats in cycles 5,219 to 35,219, 64 QPs, 4170-byte frames); 561 frames checked
+     - pass; ``FIGURE tx_beat_pct 100.00`` (64 QPs, 4,170-byte frames)
    * - ``+test=cnp``
-     - 45,747
-     - 2.7
-     - fail: 48 QPs of the increase case still moving (Rc 399,984 to 399,996 against Rt 400,000), most stale; see Misses
+     - pass
    * - ``+test=replay``
-     - 26,651
-     - 1.8
-     - pass; 4,314 frames, 101 resends
+     - pass
    * - ``+test=backpressure``
-     - 38,503
-     - 2.3
-     - pass; 2,253 frames
+     - pass
    * - ``+test=rxframes``
-     - 849
-     - 0.1
      - pass
    * - ``+test=registers``
-     - 10,113
-     - 0.6
      - pass
    * - ``+test=resets``
-     - 26,279
-     - 1.8
-     - fail, 21 errors; see Misses
+     - fail: an AXI write to 0x03C right after a two-cycle ``rst_n`` gets no write response
    * - ``+test=overload``
-     - 44,478
-     - 2.6
-     - fail, 7 errors; see Misses
-
-The eight runs took about 15 s together.
+     - pass
 
 Misses
 ------
 
-These are open. The bench changes listed under "after the run" were compiled
-against a port stub but not run on the RTL.
-
-* ``+test=cnp``, increase case. The check requires Rc within one of Rt
-  12,000 cycles after the second CNP round. With RATE_AI at 1000 and a rate
-  period of one visit, Rt climbs 1,000 a visit from about 200,000, so the
-  QPs are still increasing when they are read, which the arithmetic allows.
-  The expectation is the bench's own and is too early; the QPs read as fresh
-  (QP 64, 92, 120, 176) carry the exact reciprocal.
-* ``+test=cnp``, spacing after a cut. QP 50 shows a gap of 20 cycles before
-  and after its CNP and sends 246 packets in 5,000 cycles after it, so the
-  cut is not seen in the fetched word or on TX. Not diagnosed; the RX counter
-  lines of that run were cut off by the 30-line limit.
-* ``+test=cnp``, hyper increase. With a rate period of 16 visits the timer
-  stage reached only 1, so the QP took additive increases only; hyper
-  increase was not reached.
-* ``+test=resets``: the first AXI write after a two-cycle ``rst_n`` got no
-  write response (twice). Not diagnosed.
-* ``+test=resets``: frames with wrong lengths and a missing PSN 0 after each
-  hardware reset. The bench re-enabled its TX check right after ``rst_n``
-  rose, while the reset tree reaches the builder up to 8 cycles later, so the
-  tail of the cut frame joined the first new frame. Changed after the run:
-  the check now restarts 10 cycles after ``rst_n`` rises.
-* ``+test=resets``: two frames completed after a soft reset request where the
-  bench allows one; one frame too many in RX_FRAMES and RX_DROPPED after each
-  soft reset (the discard frame was counted). Not diagnosed.
-* ``+test=resets``: counters against stale expectations after the combined
-  reset; the bench did not clear its own counts. Changed after the run.
-* ``+test=overload``: 120 events to one tracker bank gave 96 stale and 23
-  dropped, one fewer than sent. Not diagnosed.
-* ``+test=overload``: window errors on QPs 4, 8 and 12. The bench counted the
-  flood's ACKs of unsent PSNs as delivered. Changed after the run: only ACKs
-  and NAKs of sent PSNs move the bench's acknowledged PSN.
+* ``+test=resets``: the write is taken at the ``cfg_clk`` edge that resets
+  ``rtg_regs``. The AW, W and AR readies are registers and are still high at
+  that edge, so the transfer is lost and no B response follows. This breaks
+  the rule that no port accepts a transfer while the logic behind it is in
+  reset. Gating the readies with the reset would put a ``core_clk``-launched
+  path onto a ``cfg_clk`` output with 1,000 ps of output delay, so the fix
+  is to clear the readies one ``cfg_clk`` edge before the reset reaches
+  ``rtg_regs``. It is listed in ``signoff/pending``.
+* Four earlier failures were bench stimulus errors, fixed in the bench: the
+  ``cnp`` spacing case ran with DCQCN_BYTES at 1, so every sweep visit
+  increased the rate again (the run now holds the byte stage off and checks
+  that the cut is seen); the ``cnp`` increase case expected Rc within one of
+  Rt while RATE_AI kept raising Rt (RATE_AI is now 0 for the wait); the
+  ``resets`` frame count did not allow the frame already started when stop
+  rose, which the packet builder note allows; the ``overload`` flood began
+  with a NAK of PSN 0 that acknowledges nothing and is not stale by the
+  tracker's rule.
+* ``+test=cnp``, hyper increase: with a rate period of 16 visits the timer
+  stage reached only 1, so hyper increase is not reached.
+* The fixed ``+1`` frame limit and the overload flood were not rerun as
+  seen-to-fail checks after the fixes.
 
 Self-checks seen to fail
 ------------------------
@@ -282,4 +249,6 @@ Self-checks seen to fail
 * A changed byte in ``tests/cases/tx_frame_vectors.txt`` and a changed byte
   in ``tests/cases/prbs_vectors.txt`` each made the run print ``BENCH FAIL``
   with the frame field or PRBS byte that differed.
+* The ``cnp`` cut check failed with DCQCN_BYTES left at 1 ("QP 50 not cut by
+  its CNP").
 * ``+corrupt_beat`` was not run on the RTL yet.

@@ -51,12 +51,39 @@ detailed routing, which no run has reached yet.
      - not run
      - 18,751 at synthesis
      - 123,764 at synthesis, 120,836 placed
+   * - G4
+     - bfe0b3e, ``NUM_BANKS`` = 2
+     - global placement
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - 19,933 um2 placed design area, macros included
+     - 119,030 placed
 
 Records:
 
 * `P1: first placement at four banks <place_p1.rst>`__
 * `P2: placement at two banks with the retimed rate bank <place_p2.rst>`__
 * `P3: forwarding into the M1 registers <place_p3.rst>`__
+
+G4 is the CI sequence run by hand from a clean export of bfe0b3e with an
+empty build folder: ``make early-global`` then ``make floorplan-check
+CHECK_ODB=build/flow/5_1_global_place.odb``. Both passed.
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF PARTIAL rtg (not signed off): 4 passed
+   PASS utilization: 49.3% of 40438 um2 (46% at the outline, at most 62% placed)
+   PASS clock_gates: 0 faults
+   PASS straps_M6: straps take 21.6% of M6 tracks
+   PASS straps_M7: straps take 20.1% of M7 tracks
+   CHECK FLOORPLAN PASS
 
 ``place_banks4_timing.txt``, ``place_banks2_timing.txt`` and
 ``place_p3_timing.txt`` are copies of
