@@ -72,6 +72,7 @@ module rtg
 
   // CONTROL
   logic reset_regs;
+  logic regs_reset_pending;
   logic reset_timebase;
   logic reset_rx_parser;
   logic reset_event_queue;
@@ -112,6 +113,7 @@ module rtg
     .builder_stop(builder_stop),
     .state_abort(state_abort),
     .reset_regs(reset_regs),
+    .regs_reset_pending(regs_reset_pending),
     .reset_timebase(reset_timebase),
     .reset_rx_parser(reset_rx_parser),
     .reset_event_queue(reset_event_queue),
@@ -144,6 +146,7 @@ module rtg
   rtg_regs regs (
     .clock(cfg_clk),
     .reset(reset_regs),
+    .reset_pending(regs_reset_pending),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

@@ -23,6 +23,7 @@ module rtg_control #(
 
   // RESET TREE
   output logic reset_regs,              // cfg_clk branch
+  output logic regs_reset_pending,      // rst_n low or on its way to reset_regs
   output logic reset_timebase,
   output logic reset_rx_parser,
   output logic reset_event_queue,
@@ -74,6 +75,12 @@ module rtg_control #(
   always_ff @(posedge clock) begin
     core_hardware_reset <= pin_reset | (core_extra_count != 2'd0);
   end
+
+  // rtg_regs holds its AXI readies low from the first edge that samples rst_n
+  // low until reset_regs takes over. rst_n enters combinationally because a
+  // handshake taken while the reset is still in the pin registers would be
+  // cleared by reset_regs a few edges later and never answered.
+  assign regs_reset_pending = ~rst_n | pin_reset | hardware_reset;
 
   // SOFT RESET SEQUENCE
   logic [2:0] state;

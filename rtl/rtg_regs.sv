@@ -4,6 +4,7 @@ module rtg_regs
 (
   input  logic clock,
   input  logic reset,
+  input  logic reset_pending,                 // readies low, reset_regs follows
 
   // AXI4-LITE
   input  logic [15:0] s_axil_awaddr,
@@ -256,9 +257,9 @@ module rtg_regs
         s_axil_awready <= 1'b0;
       end else if (write_execute) begin
         aw_full <= 1'b0;
-        s_axil_awready <= 1'b1;
+        s_axil_awready <= ~reset_pending;
       end else begin
-        s_axil_awready <= ~aw_full;
+        s_axil_awready <= ~aw_full & ~reset_pending;
       end
       if (s_axil_wvalid & s_axil_wready) begin
         w_full <= 1'b1;
@@ -267,9 +268,9 @@ module rtg_regs
         s_axil_wready <= 1'b0;
       end else if (write_execute) begin
         w_full <= 1'b0;
-        s_axil_wready <= 1'b1;
+        s_axil_wready <= ~reset_pending;
       end else begin
-        s_axil_wready <= ~w_full;
+        s_axil_wready <= ~w_full & ~reset_pending;
       end
     end
   end
@@ -452,9 +453,9 @@ module rtg_regs
         s_axil_arready <= 1'b0;
       end else if (read_execute) begin
         ar_full <= 1'b0;
-        s_axil_arready <= 1'b1;
+        s_axil_arready <= ~reset_pending;
       end else begin
-        s_axil_arready <= ~ar_full;
+        s_axil_arready <= ~ar_full & ~reset_pending;
       end
 
       if (s_axil_rvalid & s_axil_rready) begin

@@ -84,6 +84,7 @@ module tb_regs;
   logic builder_stop;
   logic state_abort;
   logic reset_regs;
+  logic regs_reset_pending;
   logic reset_timebase;
   logic reset_rx_parser;
   logic reset_event_queue;
@@ -122,14 +123,14 @@ module tb_regs;
     .rate_init_done(rate_init_done), .track_init_done(track_init_done),
     .tx_idle(tx_idle), .scheduler_idle(scheduler_idle),
     .grant_enable(grant_enable), .builder_stop(builder_stop), .state_abort(state_abort),
-    .reset_regs(reset_regs), .reset_timebase(reset_timebase), .reset_rx_parser(reset_rx_parser),
+    .reset_regs(reset_regs), .regs_reset_pending(regs_reset_pending), .reset_timebase(reset_timebase), .reset_rx_parser(reset_rx_parser),
     .reset_event_queue(reset_event_queue), .reset_rate_bank(reset_rate_bank), .reset_gbn(reset_gbn),
     .reset_send_merge(reset_send_merge), .reset_scheduler(reset_scheduler),
     .reset_packet_builder(reset_packet_builder), .reset_state_port(reset_state_port)
   );
 
   rtg_regs regs (
-    .clock(cfg_clk), .reset(reset_regs),
+    .clock(cfg_clk), .reset(reset_regs), .reset_pending(regs_reset_pending),
     .s_axil_awaddr(awaddr), .s_axil_awvalid(awvalid), .s_axil_awready(awready),
     .s_axil_wdata(wdata), .s_axil_wstrb(wstrb), .s_axil_wvalid(wvalid), .s_axil_wready(wready),
     .s_axil_bresp(bresp), .s_axil_bvalid(bvalid), .s_axil_bready(bready),
