@@ -220,8 +220,8 @@ middle of the south macro row, and with the core height near 132 um a ``VSS``
 row (at 16.8 + 20 + 40 j) runs within a few microns of the middle of the
 north row.
 
-Placement
----------
+Flow stages
+-----------
 
 The flow after synthesis runs these stages, each from the previous stage's
 database under ``build/flow/``:
@@ -247,6 +247,30 @@ database under ``build/flow/``:
    * - Setup repair, legalization
      - ``flow/detail_place.tcl``
      - ``5_2_detail_place.odb``
+   * - Scan stitch by location, lockup latch, chain-end buffering
+     - ``flow/scan_stitch.tcl``
+     - ``5_3_scan_stitch.odb``
+   * - Clock trees, macro clock pins, tree balance
+     - ``flow/cts.tcl``
+     - ``6_1_clock_tree.odb``
+   * - Setup and hold repair at SS and FF
+     - ``flow/cts_repair.tcl``
+     - ``6_2_cts_repair.odb``
+   * - Global route, repair on its parasitics
+     - ``flow/global_route.tcl``
+     - ``7_1_global_route.odb``
+   * - Detailed route
+     - ``flow/detail_route.tcl``
+     - ``7_2_detail_route.odb``
+   * - Fillers, DEF and netlist
+     - ``flow/final.tcl``
+     - ``6_final.odb``
+
+The GDS is streamed by KLayout from ``6_final.def`` with the M1 to M7
+technology LEF and the cells' GDS (``make gds``). The register file macros
+have no GDS and stay empty cells in it. ``flow/report_final.tcl`` times the
+final database in one session for each mode and corner (``make
+reports-final``).
 
 Placed results
 --------------

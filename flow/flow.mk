@@ -32,7 +32,7 @@ define run_stage
 endef
 
 .PHONY: tech synth synth-count floorplan pdn scan place timing-place floorplan-check \
-	flow-place floorplan-check-fault clean-flow
+	flow-place floorplan-check-fault stitch cts global-route route final gds reports-final clean-flow
 
 # TECHNOLOGY
 tech: $(TECH_DIR)/lef/asap7_tech_m7.lef
@@ -77,6 +77,64 @@ $(FLOW_DIR)/5_2_detail_place.odb: $(FLOW_DIR)/5_1_global_place.odb flow/detail_p
 
 timing-place: $(FLOW_DIR)/5_2_detail_place.odb
 	$(call run_stage,report_timing)
+
+stitch: $(FLOW_DIR)/5_3_scan_stitch.odb
+cts: $(FLOW_DIR)/6_2_cts_repair.odb
+global-route: $(FLOW_DIR)/7_1_global_route.odb
+route: $(FLOW_DIR)/7_2_detail_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/5_3_scan_stitch.odb: $(FLOW_DIR)/5_2_detail_place.odb flow/scan_stitch.tcl
+	$(call run_stage,scan_stitch)
+
+$(FLOW_DIR)/6_1_clock_tree.odb: $(FLOW_DIR)/5_3_scan_stitch.odb flow/cts.tcl
+	$(call run_stage,cts)
+
+$(FLOW_DIR)/6_2_cts_repair.odb: $(FLOW_DIR)/6_1_clock_tree.odb flow/cts_repair.tcl
+	$(call run_stage,cts_repair)
+
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_2_cts_repair.odb flow/global_route.tcl
+	$(call run_stage,global_route)
+
+$(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
+	$(call run_stage,detail_route)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_2_detail_route.odb flow/final.tcl
+	$(call run_stage,final)
+
+# FINAL REPORTS
+# One session for each mode and corner: timing, clock trees and clock-path slew.
+FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(FLOW_DIR)/reports/final_$(mode)_$(corner).txt))
+
+reports-final: $(FINAL_REPORTS)
+
+$(FLOW_DIR)/reports/final_%.txt: $(FLOW_DIR)/6_final.odb flow/report_final.tcl
+	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) \
+		$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
+		-log $(FLOW_DIR)/logs/report_final_$*.log flow/report_final.tcl
+
+# GDS
+# KLayout reads the DEF with the M1 to M7 technology LEF and the cell LEFs, and merges
+# the cells' GDS. The register file macros have no GDS and stay empty cells, which
+# GDS_ALLOW_EMPTY lets through.
+PLATFORM_HOME = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_HOME)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_HOME)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/klayout.lyt: $(TECH_DIR)/lef/asap7_tech_m7.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_HOME)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(CURDIR)/$(TECH_DIR)/lef/asap7_tech_m7.lef $(CELL_LEFS) \
+		$(PLATFORM_HOME)/lef/fakeregfile_128x64.lef \
+		--reference-dir $(CURDIR)/$(FLOW_DIR)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=rtg \
+		-rd in_def=$(CURDIR)/$(FLOW_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+		-rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+	! grep -q "^\[ERROR\]" $(FLOW_DIR)/logs/gds.log
 
 # CHECKS
 CHECK_ODB ?= $(PLACED_ODB)

@@ -128,15 +128,36 @@ foreach net [$block getNets] {
 result keepout_wires [expr {![llength $wires_inside]}] "[llength $wires_inside] wires other than M7 straps inside [lrange $wires_inside 0 4]"
 
 # UTILIZATION
-# Standard cells, taps and macros over the core less the keep-out's part of it.
+# Standard cells, taps and macros over the core less the keep-out's part of it;
+# fillers are left out.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set usable [expr {$core_width * $core_height - $side * $side}]
 set utilization [expr {100.0 * $cell_area / $usable}]
 result utilization [expr {$utilization >= 46.0 && $utilization <= 62.0}] [format "%.1f%% of %.0f um2 (46%% at the outline, at most 62%% placed)" $utilization $usable]
+
+# SLVT SHARE
+# Logic cells only: taps, fillers and macros are left out; at most 32%.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+result slvt_share [expr {$logic_cells > 0 && $slvt_share <= 32.0}] [format "%d of %d cells SLVT (%.1f%%, at most 32%%)" $slvt_cells $logic_cells $slvt_share]
 
 # MACROS
 # Rate-bank macros flush with the north edge, tracker macros flush with the south edge,

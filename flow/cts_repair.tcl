@@ -1,0 +1,32 @@
+set stage_corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_stage 6_1_clock_tree
+release_scan_enable
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+# Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set summary [open $flow_dir/reports/cts_summary.txt w]
+foreach corner {SS FF} {
+  foreach clock {core_clk cfg_clk} {
+    puts $summary [format "%s %s mean arrival %.1f ps" $corner $clock [mean_clock_arrival $clock $corner]]
+  }
+}
+puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+report_clock_skew > $flow_dir/reports/cts_skew.rpt
+puts [exec cat $flow_dir/reports/cts_summary.txt]
+
+global_connect
+report_design_area
+save_stage 6_2_cts_repair

@@ -1,0 +1,40 @@
+set stage_corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_stage 6_2_cts_repair
+release_scan_enable
+
+# GLOBAL ROUTE
+# Overflow stops the stage: detailed routing starts only from a clean global route.
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/congestion.rpt
+
+# REPAIR ON GLOBAL ROUTE PARASITICS
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+# Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+check_placement -verbose
+
+# ANTENNAS
+# The M1 to M7 technology LEF carries no antenna rules, so this check reads
+# nothing; it stays in the flow for a technology that has them.
+check_antennas -report_file $flow_dir/reports/global_route_antennas.txt
+
+# REPORTS
+estimate_parasitics -global_routing
+set summary [open $flow_dir/reports/global_route_summary.txt w]
+puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+puts [exec cat $flow_dir/reports/global_route_summary.txt]
+
+global_connect
+report_design_area
+save_stage 7_1_global_route
