@@ -62,7 +62,9 @@
       "+test=rxframes",
       "+test=registers",
       "+test=resets",
-      "+test=overload"
+      "+test=overload",
+      "+test=pacing",
+      "+test=incast"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,7 @@ Runs
 ----
 
 The sign-off command runs each entry below once, with ``+period_ns=1.111``
-added last. Cycles and seconds are from the local run listed under Results.
+added last. Cycles and seconds are those of the run listed under Results.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ added last. Cycles and seconds are from the local run listed under Results.
      - Cycles
      - Seconds
    * - ``+test=workload``
-     - 64 QPs at RATE_MAX, payload 4096 (4170-byte frames, 66 beats), ``tx_axis_tready`` high; beats moved over cycles in a 30,000-cycle window after 5,000 cycles of start-up (``FIGURE tx_beat_pct``, goal 99.0); QP 7 keeps RATE_MAX; every QP sends; counters
+     - 64 QPs (8i + i mod 8, four in each group of 32 and every residue) at RATE_MAX, payload 4096 (4170-byte frames, 66 beats), ``tx_axis_tready`` high; beats moved over cycles in a 30,000-cycle window after 5,000 cycles of start-up (``FIGURE tx_beat_pct``, goal 99.0); QP 7 keeps RATE_MAX; every QP sends, and the packet counts of the 64 QPs differ by at most 2 (round-robin share); counters
      - see Results
      - see Results
    * - ``+test=cnp``
@@ -102,11 +102,11 @@ added last. Cycles and seconds are from the local run listed under Results.
      - see Results
      - see Results
    * - ``+test=rxframes``
-     - Tagged and untagged ACK, NAK and CNP; every drop rule (MAC, ethertype, version, IHL, MF, offset, protocol, IP, port, opcode, syndrome, QP above the range and below the base); frames cut by ``tkeep``, a one-beat CNP, a padded ACK, ``tuser``, idle cycles inside a frame; IRQ_STATUS[2] and ``irq``; 128 back-to-back one-beat and two-beat events; counters, STALE_ACKS and EVENTS_DROPPED exact
+     - Tagged and untagged ACK, NAK and CNP; every drop rule (MAC, ethertype, version, IHL, MF, offset, protocol, IP, port, opcode, syndrome, QP above the range and below the base); frames cut by ``tkeep``, a one-beat CNP, a padded ACK, CNPs of three and four beats whose last beat is shorter than a two-beat CNP needs (accepted), ``tuser``, idle cycles inside a frame; IRQ_STATUS[2] and ``irq``; 128 back-to-back one-beat and two-beat events; counters, STALE_ACKS and EVENTS_DROPPED exact
      - see Results
      - see Results
    * - ``+test=registers``
-     - Reset values, RW fields, RO writes answered OKAY and dropped, every ``wstrb``, unmapped addresses with SLVERR, address bits 1:0, the three AW and W orders with late ``bready`` and ``rready``, PAYLOAD_LENGTH range and refusal while enabled, TIME_BASE load and wrap, dropped-frame counter and interrupt at 8 phases, W1C against a new event, IRQ_ENABLE masking, QP state after init in each bank
+     - Reset values, every RW field written with ones and then zeros in two halves by ``wstrb`` (0101 and 1010, so each byte lane is seen both written and held), RO writes answered OKAY and dropped, every ``wstrb``, unmapped addresses with SLVERR, address bits 1:0, the three AW and W orders with late ``bready`` and ``rready``, PAYLOAD_LENGTH range and refusal while enabled, TIME_BASE load and wrap, dropped-frame counter and interrupt at 8 phases, W1C against a new event, IRQ_ENABLE masking, QP state after init in each bank
      - see Results
      - see Results
    * - ``+test=resets``
@@ -114,7 +114,15 @@ added last. Cycles and seconds are from the local run listed under Results.
      - see Results
      - see Results
    * - ``+test=overload``
-     - 120 back-to-back ACK and NAK events to one tracker bank (stale plus dropped equals sent, IRQ_STATUS[1], ``irq``); an ACK flood under traffic with a lost packet recovered by timeout; 64 CNPs to one rate bank under 2-beat sends with a QP state read pending (all cut, read latency printed, TX keeps moving); QPs at 1,500 Mb/s after a soft reset with RATE_MAX lowered, packet spacing and count against the gap
+     - 120 back-to-back ACK and NAK events to one tracker bank (stale plus dropped equals sent, IRQ_STATUS[1], ``irq``); an ACK flood under traffic with a lost packet recovered by timeout; 64 CNPs to one rate bank under 2-beat sends with a QP state read pending (all cut, read latency printed, TX keeps moving); eight QPs of both rate banks at 1,500 Mb/s after a soft reset with RATE_MAX lowered, each with its closest spacing at least the gap less one sweep period and its span within one sweep period and one gap of the count times the gap
+     - see Results
+     - see Results
+   * - ``+test=pacing``
+     - WINDOW 1 with ACKs 3,000 cycles late: blocks of eight QPs of one tracker bank activated together, every one of the 512 QPs sends exactly one packet; then RATE_MAX 3,544 Mb/s (gap 256 cycles, 2-beat frames) with 64 QPs of one tracker bank active at a time for 4,000 cycles, every QP's count between (active cycles less one sweep period) / gap less 1 and (active cycles plus two sweep periods) / gap plus 2; STALE_ACKS and TIMEOUTS 0; counters
+     - see Results
+     - see Results
+   * - ``+test=incast``
+     - Same-QP distances (DR-1): alpha decayed to 1, then four rounds of four QPs (one in each macro pair of each rate bank) sending 2-beat frames back to back while 48 CNPs reach them 12 to 22 cycles apart; each QP's Rc, Rt, alpha, cycles per byte, stale bit and stages must equal its fetched state before the round with every cut applied. Then one CNP to each of the 512 QPs in a random order, back to back, one rate bank at a time while four QPs of that bank send 2-beat frames, every word bit-exact after one cut; then an increase on every visit with RATE_AI at 0, after which every QP must be fresh with the exact reciprocal, Rt at RATE_MAX and Rc within one of it
      - see Results
      - see Results
 
@@ -130,7 +138,7 @@ Review findings and their checks
      - Run and check
    * - DR-1
      - Same-QP operations 4 cycles apart
-     - Not targeted at the ports. The bench has no control of slot timing; ``+test=overload`` (incast under 2-beat sends) and ``+test=workload`` mix sends, CNPs and sweeps on one QP, and the exact step checks of ``+test=cnp`` would show a lost write, but no run counts the distances seen.
+     - ``+test=incast``: 192 CNPs to 16 QPs that send back to back, in every macro pair of both banks, with the final words bit-exact. The bench has no control of slot timing and does not count the distances seen, so the pairs are drawn by chance.
    * - DR-2
      - Late increase write over a younger cut
      - ``+test=cnp``: CNPs to 48 QPs at spread offsets while every visit increases; every word must end fresh with the exact reciprocal and Rc within one of Rt
@@ -148,7 +156,7 @@ Review findings and their checks
      - Not a bench check; ``+test=workload`` gives the activity for the sign-off ``ir`` check
    * - DR-7
      - Sweep re-arms a QP just granted
-     - ``+test=overload``: slow QPs, closest spacing must be at least the gap less one sweep period, count against the gap
+     - ``+test=overload``: eight slow QPs, closest spacing at least the gap less one sweep period, span against the count. The race needs a grant inside a sweep's few-cycle read-to-write window, so a run of about 50 packets per QP meets it by chance only.
    * - DR-8
      - Next-eligible time wraps on an idle QP
      - Not run by the bench (see Not covered)
@@ -182,7 +190,8 @@ Not covered
   the run budget. The bench sends stale ACK and NAK PSNs on both sides of the
   wrap boundary instead.
 * DR-8 (next-eligible floor after a long idle or a TIME_BASE load of half the
-  wrap) and the same-QP distances of DR-1 are not run by the bench.
+  wrap) is not run by the bench. The same-QP distances of DR-1 are drawn by
+  chance in ``+test=incast`` and not counted.
 * A hardware reset during a QP state fetch: the bench's AXI master cannot
   abandon a transfer, so the fetch cases are run with the soft reset only.
 * Soft reset with CTRL.enable kept at 1: the bench clears enable in the same
@@ -193,42 +202,71 @@ Not covered
 Results
 -------
 
-Sign-off bench run on commit 7d17883 (``signoff run signoff/rtg.toml --only
-lock,design,bench``, 172 s with the Verilator build):
+Sign-off bench run on the working tree after the mutant work (``signoff run
+signoff/rtg.toml --only lock,design,bench --out build/signoff/bench-mut -j
+4``). CPU seconds are Verilator's own figure for each run.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
+     - Cycles
+     - CPU seconds
    * - ``+test=workload``
-     - pass; ``FIGURE tx_beat_pct 100.00`` (64 QPs, 4,170-byte frames)
+     - pass; ``FIGURE tx_beat_pct 100.00`` (64 QPs, 4,170-byte frames); 8 to 9 packets per QP
+     - 37,589
+     - 2.03
    * - ``+test=cnp``
      - pass
+     - 57,867
+     - 2.77
    * - ``+test=replay``
      - pass
+     - 26,651
+     - 1.15
    * - ``+test=backpressure``
      - pass
+     - 38,503
+     - 1.91
    * - ``+test=rxframes``
      - pass
+     - 873
+     - 0.04
    * - ``+test=registers``
      - pass
+     - 11,981
+     - 0.31
    * - ``+test=resets``
-     - fail: an AXI write to 0x03C right after a two-cycle ``rst_n`` gets no write response
-   * - ``+test=overload``
      - pass
+     - 18,299
+     - 0.59
+   * - ``+test=overload``
+     - pass; eight slow QPs sent 50 packets each, closest 430 cycles apart at a gap of 605
+     - 44,498
+     - 2.24
+   * - ``+test=pacing``
+     - pass; 15 to 18 packets per QP in 4,000 cycles at a gap of 256
+     - 42,619
+     - 1.85
+   * - ``+test=incast``
+     - pass
+     - 93,893
+     - 2.72
+
+The ten runs took 15.6 CPU seconds together (the bench check's
+``rtl_simulation_s``), against the limit of 40. The bench step took 204 s
+with the Verilator build. The mutant and coverage runs below used the same
+bench with one more declaration, unused, in ``run_pacing``; it was removed
+before this bench run.
 
 Misses
 ------
 
-* ``+test=resets``: the write is taken at the ``cfg_clk`` edge that resets
-  ``rtg_regs``. The AW, W and AR readies are registers and are still high at
-  that edge, so the transfer is lost and no B response follows. This breaks
-  the rule that no port accepts a transfer while the logic behind it is in
-  reset. Gating the readies with the reset would put a ``core_clk``-launched
-  path onto a ``cfg_clk`` output with 1,000 ps of output delay, so the fix
-  is to clear the readies one ``cfg_clk`` edge before the reset reaches
-  ``rtg_regs``. It is listed in ``signoff/pending``.
+* ``+test=resets`` failed on commit 7d17883: an AXI write taken at the
+  ``cfg_clk`` edge that resets ``rtg_regs`` got no B response. The readies
+  are now held low from the first edge that samples ``rst_n`` low (commit
+  913ca92), and the run passes.
 * Four earlier failures were bench stimulus errors, fixed in the bench: the
   ``cnp`` spacing case ran with DCQCN_BYTES at 1, so every sweep visit
   increased the rate again (the run now holds the byte stage off and checks
@@ -238,10 +276,121 @@ Misses
   rose, which the packet builder note allows; the ``overload`` flood began
   with a NAK of PSN 0 that acknowledges nothing and is not stale by the
   tracker's rule.
+* Two later failures of ``+test=registers`` were stimulus errors of the
+  strobe pass: it leaves RATE_MAX and the DCQCN periods at other values for
+  some sweep visits, which moved alpha of QP 325 before the init check and
+  slowed QPs 40 to 43 in the PAYLOAD_LENGTH case. The init check now runs
+  before the strobe pass, and a soft reset restores the rate words before
+  the PAYLOAD_LENGTH case.
 * ``+test=cnp``, hyper increase: with a rate period of 16 visits the timer
   stage reached only 1, so hyper increase is not reached.
 * The fixed ``+1`` frame limit and the overload flood were not rerun as
   seen-to-fail checks after the fixes.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over the RTL and 20 more in
+control logic, and a run must fail or hang on each. The earlier bench of
+eight runs caught 18 of 30 and 9 of 20 (bars 26 and 14). The QP sets, CNP
+orders and strobe patterns of the runs above were added for its survivors,
+each from a rule of the specification rather than from the mutated line.
+
+The last run (``signoff run signoff/rtg.toml --only mutants --out
+build/signoff/mutants-mut -j 4``, 890 s, same draw) caught 26 of 30 (86.7%)
+and 15 of 20 in control logic (75%), with mutants 9, 96 and 108 proved
+equivalent by the tool. The verdicts below are that run's. The reasons
+given for the survivors come from reading the RTL and the runs, and none is
+a proof.
+
+.. list-table:: Survivors of the earlier mutant run
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 3
+     - ``rtg_event_queue.sv:135``, rate bank 0 loses QP 358 as the lowest pending CNP of its group
+     - Survives. It shows only when QP 358 is the lowest pending bit of its group of 16 at the moment the search enters that group from a lower one. The random incast of ``+test=incast`` queues CNPs under sends but did not make that case; an order that takes one offset of every group at a time, with ACKs held back, did not either (tried, not kept, and it lost mutant 21). No run makes a chosen QP the lowest pending bit of its group on demand.
+   * - 4
+     - ``rtg_scheduler.sv:322``, a send write-back never sets QP 171's rate bit
+     - Caught by ``+test=pacing``: QP 171 sent 0 packets in its WINDOW 1 block
+   * - 11
+     - ``rtg_control.sv:162``, ``state_abort`` high through a hardware reset
+     - Survives; not observable at the ports. The abort reaches the state port one cycle ahead of that branch's reset, but ``rtg_regs`` has entered its own reset by then and holds the AXI readies low, so no response can carry it.
+   * - 17
+     - ``rtg_reciprocal.sv:37``, rate bank 1 returns gaps with local QP bit 3 clear
+     - Caught by ``+test=incast``: QP 17 still stale after recovery
+   * - 18
+     - ``rtg_sram_128x64.sv:33``, no same-edge forwarding in the low macro of rate bank 0, pair 1
+     - Caught by ``+test=incast``: QP 262 lost a cut while sending (cycles per byte 589, expected 603)
+   * - 21
+     - ``rtg_event_queue.sv:57``, one bit of the wrap-around group search of rate bank 1
+     - Caught by ``+test=incast``: QP 1 cut twice by one CNP
+   * - 22
+     - ``rtg_scheduler.sv:305``, QP 224 takes the rate updates of every other QP of its bank
+     - Caught by ``+test=pacing``: QP 224 sent 76 packets in 4,062 cycles at a gap of 256
+   * - 24
+     - ``rtg_scheduler.sv:329``, a grant of QP 371 neither clears its window bit nor sets ``track_pending``
+     - Survives. The WINDOW 1 blocks of ``+test=pacing`` saw exactly one packet from QP 371, which suggests that the tracker's send update always reaches the window bit before the rate bank re-arms the rate bit. We found no stimulus that lets the QP request inside that gap.
+   * - 25
+     - ``rtg_rate_bank.sv:196``, one Booth digit of the frame length in rate bank 0, used by the CNP's new gap
+     - Survives. For frame lengths with that digit at zero, each cut moves ``next_time`` by a few percent of the new gap. The pacing checks allow a sweep period of jitter, and no run measures the first packet after a cut to the cycle.
+   * - 28
+     - ``rtg_scheduler.sv:203``, QP 116 is marked granted with every grant of its group
+     - Caught by ``+test=pacing``: QP 116 sent 0 packets in its WINDOW 1 block
+   * - 29
+     - ``rtg_scheduler.sv:233``, the pointer loses bit 3 of its group
+     - Caught by ``+test=workload``: QP 265 sent nothing
+   * - 30
+     - ``rtg_scheduler.sv:200``, QP 223's grant reaches no bank
+     - Caught by ``+test=pacing``: STATUS.tx_idle never set after enable was cleared
+   * - 91
+     - ``rtg_event_queue.sv:262``, ACK queue of tracker bank 2 always writes entry 0
+     - Caught by ``+test=pacing``: STALE_ACKS 1,078, expected 0
+   * - 95
+     - ``rtg_rx_parser.sv:147``, an idle cycle inside a frame sets ``awaiting_second``
+     - Caught by ``+test=rxframes``: RX_CNPS 6, expected 10 (three-beat CNPs with an idle cycle ahead of the last beat)
+   * - 100
+     - ``rtg_regs.sv:109``, RATE_AI byte 2 written with ``wstrb[2]`` clear
+     - Caught by ``+test=registers``: RATE_AI 0x0000_00FF, expected 0x0007_00FF after zeros with wstrb 1010
+   * - 101
+     - ``rtg_regs.sv:357``, TIME_BASE load value taken on a refused write
+     - Survives; not observable. The value is used only with the load request, which a refused write does not toggle, and the next accepted TIME_BASE write loads it again before toggling.
+   * - 102
+     - ``rtg_scheduler.sv:272``, tracker bank 1 starts with 6 credits instead of 4
+     - Survives. We found no run in which the two extra credits fill a queue; they only let a fifth and sixth grant to that bank go out earlier, and no port rule fixes that cycle.
+   * - 103
+     - ``rtg_scheduler.sv:325``, QP 335 takes rate-bit sets while send-pending (the DR-7 rule)
+     - Survives. The stale set needs a grant of QP 335 inside the few cycles between a sweep's read of that QP and its write-back; the bench does not steer grants against sweep slots, and the spacing check of ``+test=overload`` watches eight other QPs.
+   * - 104
+     - ``rtg_gbn.sv:117``, ``!initializing`` dropped from ``send_taken`` in tracker bank 2
+     - Survives; equivalent by reasoning. The slot counter is held at 0 through init, and slot 0 never takes a send.
+   * - 107
+     - ``rtg_scheduler.sv:325``, QP 430 ignores every rate-bit set but a send's
+     - Caught by ``+test=pacing``: QP 430 sent 0 packets in its WINDOW 1 block
+   * - 109
+     - ``rtg_gbn.sv:185``, tracker bank 1's send FIFO never moves entry 2 to entry 1
+     - Survives; not reachable by reasoning. With four credits per tracker bank and a send taken in three cycles of four, at most two sends wait when one is taken, so entry 2 never holds a send at a take.
+   * - 110
+     - ``rtg_rate_bank.sv:416``, bit 1 of rate bank 1's sweep index inverted at the register
+     - Caught by ``+test=pacing``: QPs 1 and 3 sent 0 packets in their WINDOW 1 block
+   * - 111
+     - ``rtg_rate_bank.sv:492``, rate bank 1 loses forwarding from M2 to the read data stage
+     - Caught by ``+test=incast``: QP 7 lost cuts while sending
+
+Coverage
+--------
+
+``signoff run signoff/rtg.toml --only coverage --out
+build/signoff/coverage-mut -j 4`` (230 s) over the ten runs: lines 99.3%
+(1,720 of 1,732) and branches 97.4% (594 of 610), against bars of 90%. No
+``[[coverage.exclude]]`` entry is used. The points not reached are listed in
+``coverage/uncovered.txt`` of that run; among them are the ICRC corrections
+for some last-beat lengths, the builder's spill of the ICRC into an extra
+beat, a QP state read answered with SLVERR by a soft reset, and the gap write
+refused because Rc moved.
 
 Self-checks seen to fail
 ------------------------
@@ -251,4 +400,14 @@ Self-checks seen to fail
   with the frame field or PRBS byte that differed.
 * The ``cnp`` cut check failed with DCQCN_BYTES left at 1 ("QP 50 not cut by
   its CNP").
+* The mutant run shows these new checks failing, with the messages in the
+  table above: the WINDOW 1 count per QP (too few packets), the upper bound
+  of the pacing count, STALE_ACKS after pacing, the bit-exact words of
+  ``+test=incast`` (after the same-QP rounds, after the incast and after
+  recovery), the three-beat CNPs of ``+test=rxframes`` and the strobe pass
+  of ``+test=registers``.
+* No failing case has been seen yet for the round-robin share of
+  ``+test=workload``, the lower bound of the pacing count, the WINDOW 1
+  count against an extra packet, TIMEOUTS after pacing, and the spacing and
+  span bounds of the eight slow QPs in ``+test=overload``.
 * ``+corrupt_beat`` was not run on the RTL yet.

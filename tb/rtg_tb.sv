@@ -411,8 +411,11 @@ module rtg_tb;
   int peer_ack_count [NUM_QPS];
   int allowed_length [$];
   bit allowed_tag [2];                    // untagged, tagged
-  int watch_qp;
-  longint watch_starts [$];
+  bit watch_enable [NUM_QPS];             // record frame starts of this QP
+  longint watch_count [NUM_QPS];
+  longint watch_first [NUM_QPS];
+  longint watch_last [NUM_QPS];
+  longint watch_closest [NUM_QPS];
   bit psn_checks_enable;
   bit quiet_qp_check;
 
@@ -545,8 +548,14 @@ module rtg_tb;
     if (!qp_ever_active[qp])
       fail($sformatf("TX frame of QP %0d, which was never active", qp));
     qp_tx_count[qp]++;
-    if (qp == watch_qp)
-      watch_starts.push_back(frame_start_cycle);
+    if (watch_enable[qp]) begin
+      if (watch_count[qp] == 0)
+        watch_first[qp] = frame_start_cycle;
+      else if (frame_start_cycle - watch_last[qp] < watch_closest[qp])
+        watch_closest[qp] = frame_start_cycle - watch_last[qp];
+      watch_last[qp] = frame_start_cycle;
+      watch_count[qp]++;
+    end
     qp_last_start[qp] = frame_start_cycle;
 
     // PSN order per QP
@@ -638,7 +647,6 @@ module rtg_tb;
     scan_in = '0;
     core_cycle = 0;
     corrupt_beat = -1;
-    watch_qp = -1;
     peer_latency = 100;
     peer_ack_every = 1;
     psn_checks_enable = 1;
@@ -656,6 +664,7 @@ module rtg_tb;
       last_cnp_cycle[q] = -1;
       qp_ever_active[q] = 0;
       qp_tx_count[q] = 0;
+      watch_enable[q] = 0;
     end
     check_bench_functions();
 
@@ -668,6 +677,8 @@ module rtg_tb;
       "registers": run_registers();
       "resets": run_resets();
       "overload": run_overload();
+      "pacing": run_pacing();
+      "incast": run_incast();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -246,6 +246,14 @@ task automatic activate_range(input int first, input int count);
       write_register(REG_QP_ACTIVE0 + 16'(4 * n), words[n]);
 endtask
 
+// Writes one QP_ACTIVE word as a whole.
+task automatic set_active_word(input int word, input logic [31:0] value);
+  for (int i = 0; i < 32; i++)
+    if (value[i])
+      qp_ever_active[32 * word + i] = 1;
+  write_register(REG_QP_ACTIVE0 + 16'(4 * word), value);
+endtask
+
 task automatic deactivate_all();
   for (int n = 0; n < 16; n++)
     if (register_value[(REG_QP_ACTIVE0 >> 2) + n] != 0)
@@ -367,6 +375,10 @@ task automatic run_workload();
   int length_bytes;
   int frame_bytes;
   real percent;
+  int qps [64];
+  logic [31:0] words [16];
+  longint fewest;
+  longint most;
   qp_count = 64;
   length_bytes = 4096;
   frame_bytes = 74 + length_bytes;
@@ -374,11 +386,20 @@ task automatic run_workload();
   watchdog_cycles = 80000;
   start_run(reset_length_cycles);
   set_payload_length(length_bytes);
-  activate_range(0, qp_count);
+
+  // Four QPs in each group of 32, every residue of the bank split
+  for (int n = 0; n < 16; n++)
+    words[n] = 0;
+  for (int i = 0; i < qp_count; i++) begin
+    qps[i] = 8 * i + i % 8;
+    words[qps[i] / 32][qps[i] % 32] = 1;
+  end
+  for (int n = 0; n < 16; n++)
+    set_active_word(n, words[n]);
   set_enable(1);
   window_start_cycle = core_cycle + 5000;
   window_end_cycle = window_start_cycle + 30000;
-  $display("workload: %0d QPs at RATE_MAX %0d Mb/s, payload %0d bytes, frame %0d bytes (%0d beats), tready high",
+  $display("workload: %0d QPs (8i + i mod 8) at RATE_MAX %0d Mb/s, payload %0d bytes, frame %0d bytes (%0d beats), tready high",
            qp_count, register_value[REG_RATE_MAX >> 2], length_bytes, frame_bytes, (frame_bytes + 63) / 64);
 
   // Rate state stays at RATE_MAX with no CNP
@@ -395,12 +416,24 @@ task automatic run_workload();
     fail($sformatf("tx_beat_pct %0.2f is below 99.0", percent));
 
   stop_and_drain();
-  check_peer_complete(0, qp_count);
+  check_peer_complete(0, NUM_QPS);
   check_tx_counters();
   check_rx_counters();
-  for (int q = 0; q < qp_count; q++)
-    if (qp_tx_count[q] == 0)
-      fail($sformatf("QP %0d sent nothing in the workload", q));
+
+  // Round-robin share: every QP is always eligible, so no QP falls more than one round behind another
+  fewest = qp_tx_count[qps[0]];
+  most = qp_tx_count[qps[0]];
+  for (int i = 0; i < qp_count; i++) begin
+    if (qp_tx_count[qps[i]] == 0)
+      fail($sformatf("QP %0d sent nothing in the workload", qps[i]));
+    if (qp_tx_count[qps[i]] < fewest)
+      fewest = qp_tx_count[qps[i]];
+    if (qp_tx_count[qps[i]] > most)
+      most = qp_tx_count[qps[i]];
+  end
+  $display("workload: %0d to %0d packets per QP", fewest, most);
+  if (most - fewest > 2)
+    fail($sformatf("round-robin share: QPs sent from %0d to %0d packets", fewest, most));
 endtask
 
 // CNP AND DCQCN
@@ -973,6 +1006,19 @@ task automatic run_rxframes();
     frame = new_rx_frame(KIND_ACK, 9, 24'h000100);
     frame.data = new[130](frame.data);
     send_rx(frame, 1);
+    // A CNP of three beats or more is long enough whatever its last beat holds, with or without an idle
+    // cycle ahead of that beat
+    frame = new_rx_frame(KIND_CNP, 10, 0);
+    frame.data = new[129 + frame.vlan_offset](frame.data);
+    send_rx(frame, 1);
+    frame = new_rx_frame(KIND_CNP, 11, 0);
+    frame.data = new[129 + frame.vlan_offset](frame.data);
+    frame.stall_beat = 2;
+    send_rx(frame, 1);
+    frame = new_rx_frame(KIND_CNP, 12, 0);
+    frame.data = new[200](frame.data);
+    frame.stall_beat = 3;
+    send_rx(frame, 1);
     frame = new_rx_frame(KIND_ACK, 3, 0);
     frame.tuser = 1;
     send_rx(frame, 0);
@@ -1033,6 +1079,8 @@ endtask
 
 // REGISTERS
 
+bit state_fetched;    // QP_RATE1 to QP_TRACK1 hold the last fetch, not their reset value
+
 task automatic check_reset_values(input string when);
   logic [31:0] data;
   logic [1:0] response;
@@ -1041,6 +1089,8 @@ task automatic check_reset_values(input string when);
     address = 16'(4 * i);
     if (register_access[i] == ACCESS_NONE || address == REG_STATUS || address == REG_TIME_BASE
         || address == REG_QP_RATE0)
+      continue;
+    if (state_fetched && address > REG_QP_RATE0 && address <= REG_QP_TRACK1)
       continue;
     axil_read_full(address, data, response);
     if (response != 2'b00)
@@ -1051,6 +1101,13 @@ task automatic check_reset_values(input string when);
   read_register(REG_STATUS, data);
   if (data !== 32'h5)
     fail($sformatf("%s: STATUS reads 0x%08h once ready, expected 0x5", when, data));
+endtask
+
+task automatic write_strobed(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+  logic [1:0] response;
+  axil_write_full(address, data, strobe, ORDER_TOGETHER, response);
+  if (response != 2'b00)
+    fail($sformatf("write of 0x%08h to 0x%03h with wstrb 0x%h answered %0d", data, address, strobe, response));
 endtask
 
 task automatic run_registers();
@@ -1066,16 +1123,34 @@ task automatic run_registers();
   // Reset values
   check_reset_values("after reset");
 
-  // RW fields: ones, zeros, then the reset value back
+  // QP state reads of QPs in each bank, before the DCQCN registers change
+  for (int q = 0; q < 8; q++) begin
+    fetch_qp_state(q * 65);
+    if (field_current_rate(fetched_rate) != int'(register_value[REG_RATE_MAX >> 2])
+        || field_target_rate(fetched_rate) != int'(register_value[REG_RATE_MAX >> 2])
+        || field_alpha(fetched_rate) != 1023)
+      fail($sformatf("QP %0d rate word 0x%032h after init", q * 65, fetched_rate));
+    if (fetched_track !== 64'h0)
+      fail($sformatf("QP %0d tracker word 0x%016h after init", q * 65, fetched_track));
+  end
+  state_fetched = 1;
+
+  // RW fields: ones and then zeros, each in two halves by wstrb, then the reset value back.
+  // Every byte lane is written once with its strobe set and once with it clear against a different value.
   for (int i = 0; i < 128; i++) begin
     address = 16'(4 * i);
     if (register_access[i] != ACCESS_RW || address == REG_CTRL || address == REG_TIME_BASE
         || address == REG_PAYLOAD_LENGTH)
       continue;
-    write_register(address, 32'hFFFFFFFF);
-    expect_register(address, register_mask[i], "all ones written");
     write_register(address, 32'h0);
-    expect_register(address, 32'h0, "zero written");
+    write_strobed(address, 32'hFFFFFFFF, 4'b0101);
+    expect_register(address, register_mask[i] & 32'h00FF00FF, "ones written with wstrb 0101");
+    write_strobed(address, 32'hFFFFFFFF, 4'b1010);
+    expect_register(address, register_mask[i], "ones written with wstrb 1010");
+    write_strobed(address, 32'h0, 4'b1010);
+    expect_register(address, register_mask[i] & 32'h00FF00FF, "zeros written with wstrb 1010");
+    write_strobed(address, 32'h0, 4'b0101);
+    expect_register(address, 32'h0, "zeros written with wstrb 0101");
     write_register(address, register_reset[i]);
   end
 
@@ -1230,18 +1305,12 @@ task automatic run_registers();
   write_register(REG_IRQ_STATUS, 32'h7);
   write_register(REG_IRQ_ENABLE, 32'h0);
 
-  // QP state reads of QPs in each bank
-  for (int q = 0; q < 8; q++) begin
-    fetch_qp_state(q * 65);
-    if (field_current_rate(fetched_rate) != int'(register_value[REG_RATE_MAX >> 2])
-        || field_target_rate(fetched_rate) != int'(register_value[REG_RATE_MAX >> 2])
-        || field_alpha(fetched_rate) != 1023)
-      fail($sformatf("QP %0d rate word 0x%032h after init", q * 65, fetched_rate));
-    if (fetched_track !== 64'h0)
-      fail($sformatf("QP %0d tracker word 0x%016h after init", q * 65, fetched_track));
-  end
-
-  // PAYLOAD_LENGTH while enabled: refused, frames keep their length
+  // PAYLOAD_LENGTH while enabled: refused, frames keep their length. The RW pass above left RATE_MAX and
+  // the DCQCN periods at other values for some sweep visits, so a soft reset first brings every rate word
+  // back to its init value.
+  soft_reset_and_wait(4000);
+  reset_peer();
+  clear_counter_expectations();
   set_payload_length(1024);
   activate_range(40, 4);
   set_enable(1);
@@ -1513,46 +1582,303 @@ task automatic run_overload();
 endtask
 
 // Soft reset re-initializes the rate words at a low RATE_MAX; the gap exceeds one sweep period.
+// Every send floors its time at now less one sweep period before adding the gap, so two packets of a QP
+// are at least the gap less one sweep period apart, and a QP that is granted within one sweep period of
+// its time keeps its schedule.
 task automatic check_slow_spacing();
   int rate;
   int gap;
   int sweep_period;
   int frame_bytes;
-  longint first_start;
-  longint minimum_spacing;
+  int qp;
+  longint span;
   longint count;
   rate = 1500;
   frame_bytes = 74 + 52;
-  gap = (frame_bytes * 7200 + rate / 2) / rate;
+  gap = frame_gap(reciprocal(rate), frame_bytes);
   sweep_period = 512;
   write_register(REG_RATE_MAX, rate);
   write_register(REG_RATE_MIN, 100);
   soft_reset_and_wait(4000);
   reset_peer();
   clear_counter_expectations();
-  for (int q = 0; q < 8; q++)
-    activate_qp(q * 9, 1);
+  for (int q = 0; q < 8; q++) begin
+    qp = 9 * q;
+    watch_enable[qp] = 1;
+    watch_count[qp] = 0;
+    watch_closest[qp] = 1000000;
+    activate_qp(qp, 1);
+  end
   set_enable(1);
-  watch_qp = 9;
-  watch_starts.delete();
   wait_core_cycles(30000);
   stop_and_drain();
-  minimum_spacing = 1000000;
-  for (int i = 1; i < watch_starts.size(); i++)
-    if (watch_starts[i] - watch_starts[i - 1] < minimum_spacing)
-      minimum_spacing = watch_starts[i] - watch_starts[i - 1];
-  count = watch_starts.size();
-  $display("overload: QP 9 at %0d Mb/s, gap %0d cycles: %0d packets, closest %0d cycles apart", rate, gap, count,
-           minimum_spacing);
-  if (count < 2)
-    fail("slow QP 9 sent fewer than two packets");
-  else begin
-    first_start = watch_starts[0];
-    if (minimum_spacing < gap - sweep_period)
-      fail($sformatf("QP 9 packets %0d cycles apart, gap %0d", minimum_spacing, gap));
-    if ((count - 1) * gap > watch_starts[count - 1] - first_start + gap)
-      fail($sformatf("QP 9 sent %0d packets in %0d cycles at a gap of %0d", count,
-                     watch_starts[count - 1] - first_start, gap));
+  for (int q = 0; q < 8; q++) begin
+    qp = 9 * q;
+    watch_enable[qp] = 0;
+    count = watch_count[qp];
+    span = watch_last[qp] - watch_first[qp];
+    $display("overload: QP %0d at %0d Mb/s, gap %0d cycles: %0d packets over %0d cycles, closest %0d cycles apart",
+             qp, rate, gap, count, span, watch_closest[qp]);
+    if (count < 30000 / gap - 3) begin
+      fail($sformatf("slow QP %0d sent %0d packets in 30000 cycles at a gap of %0d", qp, count, gap));
+      continue;
+    end
+    if (watch_closest[qp] < gap - sweep_period)
+      fail($sformatf("QP %0d packets %0d cycles apart, gap %0d", qp, watch_closest[qp], gap));
+    if ((count - 1) * gap > span + gap)
+      fail($sformatf("QP %0d sent %0d packets in %0d cycles at a gap of %0d", qp, count, span, gap));
+    if (span > (count - 1) * gap + sweep_period + gap)
+      fail($sformatf("QP %0d took %0d cycles for %0d packets at a gap of %0d", qp, span, count, gap));
   end
   check_peer_complete(0, 72);
+endtask
+
+// PACING
+
+// Sends counted per QP from a snapshot of qp_tx_count.
+longint sends_before [NUM_QPS];
+
+task automatic snapshot_sends();
+  for (int q = 0; q < NUM_QPS; q++)
+    sends_before[q] = qp_tx_count[q];
+endtask
+
+task automatic run_pacing();
+  longint word_on [16];
+  longint word_off [16];
+  longint window;
+  longint sent;
+  longint fewest;
+  longint most;
+  int rate;
+  int gap;
+  int sweep_period;
+  int frame_bytes;
+  int block_cycles;
+  int lowest;
+  int highest;
+  int word;
+  watchdog_cycles = 120000;
+  start_run(reset_length_cycles);
+  frame_bytes = 74 + 52;
+  set_payload_length(52);
+
+  // WINDOW of one with the ACKs held back: every QP sends exactly one packet. Blocks of eight QPs of one
+  // tracker bank are activated together, so four grants reach that bank back to back.
+  write_register(REG_WINDOW, 1);
+  peer_latency = 3000;
+  set_enable(1);
+  snapshot_sends();
+  for (int w = 0; w < 16; w++) begin
+    for (int r = 0; r < 4; r++) begin
+      set_active_word(w, 32'h11111111 << r);
+      wait_core_cycles(60);
+    end
+    set_active_word(w, 0);
+  end
+  stop_and_drain();
+  peer_latency = 100;
+  write_register(REG_WINDOW, 64);
+  for (int q = 0; q < NUM_QPS; q++)
+    if (qp_tx_count[q] - sends_before[q] != 1)
+      fail($sformatf("QP %0d sent %0d packets with WINDOW 1 and its ACK held back", q,
+                     qp_tx_count[q] - sends_before[q]));
+  check_peer_complete(0, NUM_QPS);
+  check_tx_counters();
+  check_rx_counters();
+  expect_counter(REG_STALE_ACKS, 0, "STALE_ACKS after the WINDOW 1 blocks");
+  $display("pacing: 512 QPs in blocks of 8 sent one packet each with WINDOW 1");
+
+  // Every QP at a gap below one sweep period: 64 QPs of one tracker bank at a time, half the line.
+  // A QP sends at its gap, with at most two sweep periods of backlog at the start and one of lag at the end.
+  rate = 3544;
+  gap = frame_gap(reciprocal(rate), frame_bytes);
+  sweep_period = 512;
+  block_cycles = 4000;
+  write_register(REG_RATE_MAX, rate);
+  soft_reset_and_wait(4000);
+  reset_peer();
+  clear_counter_expectations();
+  set_enable(1);
+  snapshot_sends();
+  for (int block = 0; block < 8; block++) begin
+    int r;
+    int half;
+    r = block % 4;
+    half = block / 4;
+    for (int w = 8 * half; w < 8 * half + 8; w++) begin
+      set_active_word(w, 32'h11111111 << r);
+      word_on[w] = core_cycle;
+    end
+    wait_core_cycles(block_cycles);
+    for (int w = 8 * half; w < 8 * half + 8; w++) begin
+      set_active_word(w, 0);
+      word_off[w] = core_cycle;
+    end
+    wait_core_cycles(200);
+    fewest = 1000000;
+    most = 0;
+    for (int i = 0; i < 64; i++) begin
+      int q;
+      q = 256 * half + 4 * i + r;
+      word = q / 32;
+      window = word_off[word] - word_on[word];
+      sent = qp_tx_count[q] - sends_before[q];
+      if (sent < fewest)
+        fewest = sent;
+      if (sent > most)
+        most = sent;
+      lowest = int'((window - sweep_period) / gap) - 1;
+      highest = int'((window + 2 * sweep_period) / gap) + 2;
+      if (sent < lowest || sent > highest)
+        fail($sformatf("QP %0d sent %0d packets in %0d cycles at a gap of %0d, expected %0d to %0d", q, sent,
+                       window, gap, lowest, highest));
+    end
+    $display("pacing: QPs %0d mod 4 of %0d to %0d, gap %0d cycles, %0d to %0d packets in %0d cycles", r,
+             256 * half, 256 * half + 255, gap, fewest, most, block_cycles);
+  end
+  stop_and_drain();
+  check_peer_complete(0, NUM_QPS);
+  check_tx_counters();
+  check_rx_counters();
+  // ACKs reach the tracker in order and each acknowledges a packet in flight
+  expect_counter(REG_STALE_ACKS, 0, "STALE_ACKS after pacing");
+  expect_counter(REG_TIMEOUTS, 0, "TIMEOUTS after pacing");
+endtask
+
+// INCAST AND SAME-QP DISTANCES
+
+function automatic bit rate_fields_equal(input rate_state_t a, input rate_state_t b);
+  return a.current_rate == b.current_rate && a.target_rate == b.target_rate && a.alpha == b.alpha
+         && a.cycles_per_byte == b.cycles_per_byte && a.gap_stale == b.gap_stale
+         && a.timer_stage == b.timer_stage && a.byte_stage == b.byte_stage;
+endfunction
+
+task automatic run_incast();
+  rate_state_t earlier [4];
+  rate_state_t expected;
+  rate_state_t later;
+  rate_state_t start_state;
+  longint fetch_cycle;
+  int qps [4];
+  int cuts [4];
+  int order [NUM_QPS];
+  int pick;
+  int swap;
+  watchdog_cycles = 300000;
+  start_run(reset_length_cycles);
+  set_payload_length(52);
+
+  // Alpha decays to 1 with DCQCN_G = 1, so that later cuts take off a fraction of a percent each
+  write_register(REG_DCQCN_G, 1);
+  write_register(REG_DCQCN_PERIODS, 32'h01FF);
+  wait_core_cycles(14 * 512);
+  write_register(REG_DCQCN_G, 8);
+  write_register(REG_DCQCN_PERIODS, 32'hFFFF);
+  write_register(REG_DCQCN_BYTES, 2047);
+
+  // CNPs to QPs that send 2-beat frames back to back, one QP in each macro pair of each rate bank.
+  // Reads of a QP's sends and cuts meet at every distance; each cut must survive the sends around it.
+  set_enable(1);
+  for (int round = 0; round < 4; round++) begin
+    qps[0] = 40 * round + 6;
+    qps[1] = 40 * round + 7;
+    qps[2] = 40 * round + 262;
+    qps[3] = 40 * round + 263;
+    for (int k = 0; k < 4; k++) begin
+      fetch_rate(qps[k], earlier[k], fetch_cycle);
+      cuts[k] = 0;
+      activate_qp(qps[k], 1);
+    end
+    wait_core_cycles(100);
+    for (int n = 0; n < 48; n++) begin
+      rx_frame frame;
+      pick = $urandom_range(3);
+      frame = new_rx_frame(KIND_CNP, qps[pick], 0);
+      frame.idle_before = $urandom_range(20, 10);
+      send_rx(frame, 1);
+      cuts[pick]++;
+    end
+    wait_rx_idle();
+    wait_core_cycles(40);
+    for (int k = 0; k < 4; k++)
+      activate_qp(qps[k], 0);
+    wait_core_cycles(200);
+    for (int k = 0; k < 4; k++) begin
+      fetch_rate(qps[k], later, fetch_cycle);
+      expected = earlier[k];
+      for (int c = 0; c < cuts[k]; c++)
+        expected = dcqcn_cut(expected);
+      if (!rate_fields_equal(later, expected))
+        fail($sformatf("QP %0d after %0d CNPs while sending: %s, expected %s", qps[k], cuts[k], rate_text(later),
+                       rate_text(expected)));
+    end
+    $display("incast: QPs %0d %0d %0d %0d took %0d %0d %0d %0d CNPs while sending", qps[0], qps[1], qps[2],
+             qps[3], cuts[0], cuts[1], cuts[2], cuts[3]);
+  end
+  stop_and_drain();
+  check_tx_counters();
+  check_rx_counters();
+
+  // One CNP to each of the 256 QPs of a rate bank in a random order, back to back, while four QPs of that
+  // bank send 2-beat frames, so that sends compete with the CNPs for odd slots; then the other bank. Every
+  // word is checked at the end.
+  soft_reset_and_wait(4000);
+  reset_peer();
+  clear_counter_expectations();
+  set_enable(1);
+  for (int bank = 0; bank < 2; bank++) begin
+    for (int i = 0; i < 256; i++)
+      order[i] = 2 * i + bank;
+    for (int i = 255; i > 0; i--) begin
+      pick = $urandom_range(i);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    for (int k = 0; k < 4; k++)
+      activate_qp(64 * k + 32 + bank, 1);
+    wait_core_cycles(100);
+    for (int i = 0; i < 256; i++)
+      send_rx(new_rx_frame(KIND_CNP, order[i], 0), 1);
+    wait_rx_idle();
+    wait_core_cycles(200);
+    for (int k = 0; k < 4; k++)
+      activate_qp(64 * k + 32 + bank, 0);
+  end
+  stop_and_drain();
+  check_peer_complete(0, NUM_QPS);
+  wait_core_cycles(1000);
+  start_state.current_rate = config_field(REG_RATE_MAX, 0, 19);
+  start_state.target_rate = start_state.current_rate;
+  start_state.alpha = 1023;
+  start_state.cycles_per_byte = reciprocal(start_state.current_rate);
+  start_state.packet_count = 0;
+  start_state.gap_stale = 0;
+  start_state.rate_timer = 0;
+  start_state.alpha_timer = 0;
+  start_state.timer_stage = 0;
+  start_state.byte_stage = 0;
+  expected = dcqcn_cut(start_state);
+  for (int q = 0; q < NUM_QPS; q++) begin
+    fetch_rate(q, later, fetch_cycle);
+    if (!rate_fields_equal(later, expected))
+      fail($sformatf("QP %0d after one CNP of the incast: %s, expected %s", q, rate_text(later),
+                     rate_text(expected)));
+  end
+  $display("incast: 512 QPs cut once, %s", rate_text(expected));
+
+  // Recovery: an increase on every visit with RATE_AI at 0, so Rc closes on Rt and every gap is recomputed
+  write_register(REG_RATE_AI, 0);
+  write_register(REG_DCQCN_PERIODS, 32'hFF01);
+  wait_core_cycles(24000);
+  for (int q = 0; q < NUM_QPS; q++) begin
+    fetch_rate(q, later, fetch_cycle);
+    if (later.gap_stale || later.cycles_per_byte != reciprocal(later.current_rate)
+        || later.current_rate + 1 < later.target_rate || later.current_rate > later.target_rate
+        || later.target_rate != expected.target_rate)
+      fail($sformatf("QP %0d after recovery from the incast: %s", q, rate_text(later)));
+  end
+  check_rx_counters();
+  check_tx_counters();
 endtask
