@@ -2,21 +2,36 @@ SHELL := /bin/bash
 THREADS ?= 8
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run))
 GLOBAL_PLACED_ODB = build/flow/5_1_global_place.odb
+# The Python that has the klayout module.
+PYTHON_EXE ?= python3
 
-.PHONY: test unit bench mutants early-global model signoff-place clean
+.PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean
 
 # CI
-test: unit bench early-global
+# Two lanes side by side: the RTL checks on 4 threads and the flow on the rest.
+test:
+	$(MAKE) -j2 test-rtl test-flow THREADS=$(THREADS)
+
+test-rtl:
+	$(MAKE) unit
+	$(MAKE) function SIGNOFF_JOBS=4
+	$(MAKE) reset-x gds-layers-fault
+
+test-flow: early-global
 	$(MAKE) floorplan-check CHECK_ODB=$(GLOBAL_PLACED_ODB) NUM_CORES=$(THREADS)
 
 unit:
 	@status=0; for t in $(UNIT_TESTS); do echo "== $$t"; $$t || status=1; done; exit $$status
 
-bench:
-	signoff run signoff/rtg.toml --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
 
-mutants:
-	signoff run signoff/rtg.toml --only mutants --out build/signoff/mutants -j $(THREADS)
+bench:
+	signoff run signoff/rtg.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+# Bench, coverage and mutants in one run, so that the bench is built once.
+function:
+	signoff run signoff/rtg.toml --only lock,design,bench,coverage,mutants --out build/signoff/function \
+		-j $(SIGNOFF_JOBS)
 
 early-global: $(GLOBAL_PLACED_ODB)
 	signoff run signoff/rtg.toml --early $(GLOBAL_PLACED_ODB) --out build/signoff/early -j $(THREADS)
@@ -25,10 +40,45 @@ early-global: $(GLOBAL_PLACED_ODB)
 model:
 	model/murphi/run
 
+# OWN CHECKS
+# What the sign-off does not measure, on the final database, netlist and GDS, and
+# each check once on a bad input.
+FINAL_ODB = build/flow/6_final.odb
+
+reset-x:
+	scripts/reset_x/run
+
+gds-layers: build/flow/6_final.gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py build/flow/6_final.gds
+
+gds-layers-fault:
+	python3 tests/cases/gds/make_m8_case.py
+	! $(PYTHON_EXE) scripts/check_gds_layers.py build/cases/gds/m8_case.gds > build/cases/gds/m8_case.txt
+	grep -q "^FAIL gds_layers:.*M8" build/cases/gds/m8_case.txt
+
+scan-check: $(FINAL_ODB)
+	CHECK_DATABASE=$(FINAL_ODB) SCAN_ORDER=build/flow/scan_order.txt $(OPENROAD) -no_init -no_splash -exit \
+		scripts/check_scan.tcl | tee build/flow/reports/check_scan.txt
+	grep -q "^CHECK SCAN PASS" build/flow/reports/check_scan.txt
+
+scan-shift: scan-check
+	scripts/scan_shift/run build/flow/6_final.v build/flow/scan_order.txt build/scan_shift/final
+
+scan-fault: $(FINAL_ODB)
+	mkdir -p build/flow/cases
+	SOURCE_DATABASE=$(FINAL_ODB) TARGET_DATABASE=build/flow/cases/broken_chain.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/scan/broken_chain.tcl
+	! CHECK_DATABASE=build/flow/cases/broken_chain.odb SCAN_ORDER=build/flow/cases/broken_order.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_scan.tcl > build/flow/cases/broken_chain.txt
+	grep -q "^FAIL" build/flow/cases/broken_chain.txt
+
+checks: reset-x gds-layers scan-check scan-shift
+	$(MAKE) floorplan-check CHECK_ODB=$(FINAL_ODB)
+
+check-faults: gds-layers-fault scan-fault floorplan-check-fault
+
 # SIGN-OFF
-# The flow stops at detailed placement for now, so this run reports the missing
-# routed database and GDS as failures.
-signoff-place: place timing-place floorplan-check
+signoff: gds reports-final checks check-faults
 	signoff run signoff/rtg.toml --out build/signoff/rtg -j $(THREADS)
 
 clean:

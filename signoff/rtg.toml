@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped before placement and stitched after it; the RTL leaves scan_in unread and holds scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch where a scan chain passes from a cfg_clk flop to a core_clk flop, open while cfg_clk is low"
