@@ -52,18 +52,22 @@ of fixed phase. ``rst_n`` is a synchronous input on ``core_clk``.
 Clock trees
 -----------
 
-* Both trees start at the west edge and use LVT buffers.
-* The ``cfg_clk`` tree is balanced to the ``core_clk`` tree: both aim at the
-  same insertion delay at their registers. The skew between the domains is
-  then of the same size as the skew inside ``core_clk``, which the
-  one-period timing of the crossing paths relies on.
-* Registers on port paths (the RX and ``tx_axis_tready`` pin registers, the
-  TX output registers, the AXI4-Lite registers) sit at the mean insertion
-  delay of their clock. Port budgets count from that mean, and the sign-off
-  ``clocks`` check holds these registers to it.
+* Both trees start at the west edge and use LVT buffers (``BUFx4``,
+  ``BUFx8`` and ``BUFx12f``), built by the flow's tree builder with clock
+  wires estimated on M5.
+* The ``cfg_clk`` tree is balanced to the ``core_clk`` tree: after both are
+  built, ``BUFx4_ASAP7_75t_L`` buffers go in at the root of the earlier tree
+  until the mean arrivals at the slow corner lie within 15 ps. The skew
+  between the domains is then of the same size as the skew inside
+  ``core_clk``, which the one-period timing of the crossing paths relies on.
+* Port budgets count from the mean insertion delay of each clock. Registers
+  on port paths (the RX and ``tx_axis_tready`` pin registers, the TX output
+  registers, the AXI4-Lite registers) are held near that mean by the
+  sign-off ``clocks`` check. The tree builder gives them no special
+  treatment; their spread about the mean is reported for each corner by
+  ``flow/report_final.tcl``.
 * Clock pin slew is at most 60 ps at the typical corner (the sign-off
-  ``clocks`` check for ASAP7). The tree is built to meet it at the slow
-  corner.
+  ``clocks`` check for ASAP7).
 
 Clock gates
 -----------
@@ -88,15 +92,16 @@ The macros' timing view is typical only: clock to read data 218 ps, setup and
 hold 50 ps, derated by 10%. Every macro input is driven by a register in the
 14 um channel beside it over a short wire. At the fast corner the hold of the
 960 driven macro inputs (80 a macro, with the write mask tied high) would
-fail if the macro clock arrived with the registers' clock. The macro clock
-pins are therefore hung on the register tree ahead of the channel registers,
-early enough that the hold at their inputs is met by the clock offset and not
-by hold buffers.
+fail if the macro clock arrived with the registers' clock. The clock tree
+stage (``flow/cts.tcl``) therefore takes the macro clock pins off the tree
+before it is built, and then gives each macro a ``BUFx8_ASAP7_75t_L`` of its
+own at its clock pins, driven from the ``core_clk`` tree three nets above the
+nearest ungated leaf buffer. The macros are clocked about two buffer stages
+before the registers, so the hold at their inputs is met by the clock offset
+and not by hold buffers, and no register's leaf net carries a macro pin.
 
-The offset is taken from the fast-corner hold shortfall at the macro pins
-after placement and is recorded in the clock tree run. It costs setup time
-on the short paths into the macros and gives the same amount to the read
-data paths, which start 218 ps late.
+The offset costs setup time on the short paths into the macros and gives
+the same amount to the read data paths, which start 218 ps late.
 
 Uncertainty, derates and corners
 --------------------------------

@@ -35,10 +35,14 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # MACROS ON THE REGISTER TREE
-# Each macro gets a buffer of its own at its clock pins, driven from the net above
-# the nearest ungated leaf buffer, so that it is clocked about when the registers
-# are and loads no register's leaf net. A leaf qualifies when only buffers lie
-# between it and the core_clk port, so the macros never see a gated clock.
+# Each macro gets a buffer of its own at its clock pins, driven from the tree
+# three nets above the nearest ungated leaf buffer. The macros are then clocked
+# about two buffer stages before the registers, which meets the 50 ps hold at
+# their inputs with the clock offset instead of hold buffers, and they load no
+# register's leaf net. A leaf qualifies when only buffers lie between it and the
+# core_clk port, so the macros never see a gated clock.
+set macro_clock_levels 3
+
 proc ungated_core_net {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -98,6 +102,18 @@ foreach inst [$block getInsts] {
     }
   }
   set parent_net [[$best findITerm A] getNet]
+  for {set level 1} {$level < $macro_clock_levels} {incr level} {
+    set driver ""
+    foreach iterm [$parent_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent_net [[$driver findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$macro_index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED

@@ -7,12 +7,15 @@ release_scan_enable
 # GLOBAL ROUTE
 # Overflow stops the stage: detailed routing starts only from a clean global route.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTE PARASITICS
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+# Setup repair works on the worst paths only here: the clock tree stage has
+# repaired every endpoint, and a pass over all of them on global route
+# parasitics takes most of the stage's time at this size.
+repair_timing -setup -repair_tns 0
 # Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
