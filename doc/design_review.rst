@@ -218,3 +218,8 @@ Findings raised during implementation are added here with the same columns.
      - low
      - Open: both follow the rate law as the rate bank's note defines it
      - tests/unit/model
+   * - B-5
+     - An AXI write issued in the first ``cfg_clk`` cycle after a minimum-length ``rst_n`` was taken while ``reset_regs`` was still on its way through the pin registers, then cleared by it, and never answered
+     - high
+     - ``rtg_regs`` holds its AW, W and AR readies low from the first edge that samples ``rst_n`` low until ``reset_regs`` takes over (commit 913ca92)
+     - bench ``+test=resets``, tests/unit/regs

@@ -535,9 +535,22 @@ units take:
      - 385
 
 At 46% utilization this netlist needs a core of about 260 x 185 um, against
-the 185 x 132 um of the plan. Whether ``NUM_BANKS = 2`` or changes to the
-largest units bring it back is open; the outline is fixed at RTL freeze
-from the netlist of that time.
+the 185 x 132 um of the plan. ``NUM_BANKS`` = 2 brought it to the outline
+below, which is fixed at RTL freeze (commit 913ca92, run P4) from that
+netlist: 15,110.1 um2 of standard cells and 3,370.8 um2 of macros at 46%,
+1.4:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 242.676 x 173.340 um
+   * - Die
+     - 246.996 x 177.660 um
+   * - Keep-out, a square in the south-east corner out to the die edge
+     - side 43.470 um
 
 Which of these have been run, and with what result, is kept in the runs
 table and in the `Verification plan <verification_plan.rst>`__.

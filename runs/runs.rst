@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is one flow run that decided something. Commits name the RTL that
-was synthesized. Timing is functional mode at the SS corner with scan flops,
-clock gates, 5% OCV and 33 ps uncertainty, from placement parasitics and
-ideal clocks (``flow/report_timing.tcl``). Hold before the clock tree is
-reported for completeness only. Overflow and DRC count need global and
-detailed routing, which no run has reached yet.
+was synthesized. Up to detailed placement, timing is functional mode at the
+SS corner with scan flops, clock gates, 5% OCV and 33 ps uncertainty, from
+placement parasitics and ideal clocks (``flow/report_timing.tcl``), and hold
+is reported for completeness only. After the clock tree, timing is the
+repair stage's own summary with propagated clocks at SS and FF, with
+``scan_en`` free and its setup cut (see ``flow/setup.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +62,53 @@ detailed routing, which no run has reached yet.
      - not run
      - 19,933 um2 placed design area, macros included
      - 119,030 placed
+   * - P4
+     - 913ca92, ``NUM_BANKS`` = 2
+     - detailed placement
+     - 0.7
+     - 0.0
+     - -6.9
+     - not run
+     - not run
+     - 19,785 um2 placed design area, macros included
+     - 120,816 at synthesis, 118,241 placed
+   * - R5
+     - 5717295, ``NUM_BANKS`` = 2
+     - detailed route started (see record)
+     - -0.2 at global route
+     - -0.0002 at global route
+     - 10.0 at global route (margin)
+     - none
+     - 50,061 markers in the first router iteration, not converged
+     - 21,416 um2 design area at global route
+     - 134,859 at global route
+   * - R6
+     - 913ca92, ``NUM_BANKS`` = 2
+     - clock tree (``6_1_clock_tree.odb``)
+     - -123.5 before repair
+     - -8.12 before repair
+     - not measured
+     - not run
+     - not run
+     - not reported
+     - not reported
 
 Records:
 
 * `P1: first placement at four banks <place_p1.rst>`__
 * `P2: placement at two banks with the retimed rate bank <place_p2.rst>`__
 * `P3: forwarding into the M1 registers <place_p3.rst>`__
+* `P4: the frozen RTL through detailed placement <place_p4.rst>`__
+* `R5: first pass of the stages after placement <backend_r5.rst>`__
+
+R6 runs the committed stages after placement on P4's database: the stitch
+gave 16 chains of 943 and 944 flops with one lockup latch, and the clock tree
+stage gave each macro its own buffer and four ``BUFx4`` at the ``cfg_clk``
+root (mean arrivals at SS 314.3 ps for ``core_clk`` and 321.4 ps for
+``cfg_clk``). Its repair stage started from a setup WNS of -123.5 ps over 206
+endpoints (worst ``rate_banks[1]`` ``m1_source[50]``). We stopped it after
+55 minutes, still in setup repair, to give the machine to the CI check and to
+R5's detailed route; it did not resume in this session.
 
 G4 is the CI sequence run by hand from a clean export of bfe0b3e with an
 empty build folder: ``make early-global`` then ``make floorplan-check

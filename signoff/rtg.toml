@@ -49,3 +49,13 @@ reason = "scan flops are swapped before placement and stitched after it; the RTL
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latch where a scan chain passes from a cfg_clk flop to a core_clk flop, open while cfg_clk is low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words at 4-byte addresses; the byte offset within a word is ignored"
