@@ -27,40 +27,31 @@ puts $summary [format "hold WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::wo
 # INSERTION DELAY AND SKEW
 # Mean arrival of each tree at its registers, the spread about it, and the
 # spread at the registers on port paths, which the port budgets count from.
-proc arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      lappend times [sta::time_sta_ui [$path arrival]]
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
-
 set port_register_pins {}
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  foreach register [concat [all_fanout -from $port -endpoints_only -only_cells] \
-      [all_fanin -to $port -startpoints_only -only_cells]] {
-    foreach pin [get_pins -quiet -of_objects $register -filter "is_clock==1"] {
-      lappend port_register_pins [get_full_name $pin]
-    }
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set inst [[$path pin] instance]
+  foreach pin [get_pins -quiet -of_objects [get_cells [get_full_name $inst]] -filter "is_clock==1"] {
+    lappend port_register_pins [get_full_name $pin]
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set start [[[$path path] start_path] pin]
+  if {[$start instance] ne "NULL"} {
+    lappend port_register_pins [get_full_name $start]
   }
 }
 set port_register_pins [lsort -unique $port_register_pins]
 
+# The sign-off's own measure of each register's latency, midway between early
+# and late, from the SDC's helper.
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach clock {core_clk cfg_clk} {
   set times [dict create]
-  foreach pin [sta::all_registers -clock_pins -clocks [sta::find_clock $clock]] {
-    set time [arrival $pin]
-    if {$time ne ""} {
-      dict set times [get_full_name $pin] $time
+  dict for {pin corners} [dict get $latencies $clock] {
+    dict for {corner_name seconds} $corners {
+      dict set times [get_full_name $pin] [sta::time_sta_ui $seconds]
     }
   }
   set values [dict values $times]
@@ -108,11 +99,11 @@ while {[llength $nets]} {
 }
 set worst_slew 0.0
 set worst_pin ""
-foreach name $clock_pins {
-  set slew [get_property [get_pins $name] slew_max]
+foreach pin_name $clock_pins {
+  set slew [get_property [get_pins $pin_name] slew_max]
   if {$slew > $worst_slew} {
     set worst_slew $slew
-    set worst_pin $name
+    set worst_pin $pin_name
   }
 }
 puts $summary [format "clock path: %d load pins, worst slew %.1f ps at %s" [llength $clock_pins] $worst_slew $worst_pin]
