@@ -131,19 +131,21 @@ frames on RX and reads the QP state through the registers. Each run prints
    * - ``+test=overload``
      - Full ACK and NAK queues, CNP incast to one bank under 2-beat sends with a QP state read pending, spacing around a sweep visit
 
-CI runs ``signoff run signoff/rtg.toml --only lock,design,bench`` on every
-landing. The runs' final list, their cycles and times, and the map from each
+CI runs ``signoff run signoff/rtg.toml --only lock,design,bench,coverage,mutants``
+on every landing (``make function``). The runs' final list, their cycles and times, and the map from each
 design review finding to a check are in `Testbench <testbench.rst>`__.
 
 Mutants and coverage
 --------------------
 
 The sign-off ``mutants`` check draws 30 mutants over all modules and 20 more
-in control logic; the runs must catch 26 and 14 of them. It runs in CI from
-the first landing whose testbench passes. A survivor gets a better test; the
-design is never changed to remove one. The ``coverage`` check (90% of lines
-and branches over all runs) joins CI at RTL freeze. Every coverage exclusion
-carries its reason.
+in control logic; the runs must catch 26 and 14 of them. Both checks run in
+CI. A survivor gets a better test; the design is never changed to remove
+one. The ``coverage`` check needs 90% of lines and branches over all runs;
+there is no exclusion. The last results (commit 61b0f61, CI sequence on a
+clean export): 26 of 30 and 15 of 20 mutants caught, 99.3% of lines and
+97.4% of branches. The survivors are discussed in
+`Testbench <testbench.rst>`__.
 
 Netlists
 --------
@@ -155,14 +157,34 @@ Netlists
   the synthesized one, and ``rtl`` proves it against the RTL. Scan is added
   after synthesis and is compared in functional mode. An undecided point in
   ``equiv`` is a failure.
-* Scan shift simulation: a script of our own shifts a pattern through every
-  one of the 16 chains of the final netlist in shift mode, lockup latches
-  included, and checks it at ``scan_out``. It fails on a chain whose length
-  or content differs from the stitch report.
-* Four-state reset simulation: a short Icarus run of the synthesized netlist
-  from an all-X state, in which no control output (``tx_axis_tvalid``,
-  ``tx_axis_tlast``, the AXI4-Lite ready, valid and response outputs and
-  ``irq``) is unknown once the minimum reset has ended.
+* Scan chain check: ``scripts/check_scan.tcl`` traces each chain in the
+  database from ``scan_out`` back to ``scan_in`` through buffers and
+  inverters and holds it to the rules of `Scan <scan.rst>`__: at most 16
+  chains, lengths within 10%, every scan flop in one chain, a ``DLLx1``
+  lockup wherever a chain changes clock, every ``SE`` on ``scan_en``. It
+  fails on ``tests/cases/scan/broken_chain.tcl``'s database, which skips one
+  flop.
+* Scan shift simulation: ``scripts/scan_shift/run`` shifts a pattern through
+  all 16 chains of a gate-level netlist in Icarus, with cell models that
+  yosys writes from the kit's Liberty, at aligned clocks and with each clock
+  1 ns late, and compares every ``scan_out`` bit. It fails on the
+  broken-chain netlist. Verilator gave wrong results on the same netlist
+  (15 of 16 chains), so the script uses Icarus.
+* Four-state reset simulation: ``scripts/reset_x/run`` elaborates the RTL
+  with the yosys slang front end and ``proc`` (Icarus 13 rejects four RTL
+  constructs) and simulates it in Icarus from an all-X state with both
+  clocks and ``rst_n`` low for two ``core_clk`` edges. From edge 10 to edge
+  400 no control output (``tx_axis_tvalid``, ``tx_axis_tlast``, the
+  AXI4-Lite ready and valid outputs, ``irq``, ``scan_out``) may be unknown.
+  It replays two planted faults (the builder's and the registers' reset
+  branch held low) and fails unless both are caught. An unknown condition
+  merges both branches of an ``if`` in the elaborated netlist, which is more
+  pessimistic than RTL simulation; a ``case`` takes its default, which can be
+  as optimistic. Soft reset and traffic are not covered.
+* GDS layers: ``scripts/check_gds_layers.py`` counts the shapes of the
+  flattened GDS by layer and fails on any shape on V7, M8, V8 or M9, and on
+  an unreadable file. ``tests/cases/gds/make_m8_case.py`` writes the failing
+  case, which CI runs.
 
 Each check that the project writes is shown once to fail on a bad input, and
 that input is kept as a test of the check.
@@ -239,23 +261,20 @@ Features against tests
 Misses and open items
 ---------------------
 
-* The testbench fails. In a copy of the checkout built with Verilator on one
-  thread (563 s), all eight runs end in BENCH FAIL: ``cnp`` and ``resets``
-  are not written yet; ``workload``, ``replay``, ``rxframes``, ``registers``
-  and ``overload`` hit the watchdog or a QP_RATE0 read that gets no response;
-  ``backpressure`` counts one RX frame and one ACK fewer than it sent.
-  Whether each failure lies in the RTL or in the testbench is not yet
-  decided. The ``workload`` run printed ``tx_beat_pct`` 100.00 (64 QPs at
-  RATE_MAX, 66-beat frames) before it failed, so the figure is not accepted.
 * tests/unit/gbn took 63 s in its last run, over the 60 s limit.
 * At ``NUM_BANKS = 2`` the rate bank test only elaborates the bank; the
   parser, event queue and scheduler tests simulate both sizes.
 * A TIME_BASE write that moves ``now`` by half the wrap or more at once is
   not covered. A QP's next-eligible time then reads as far in the future
   until it wraps.
-* The packet builder has no clock gate on its idle pipeline yet.
-* Mutants, coverage, gate-level runs and equivalence have not run: they need
-  a passing testbench and a netlist. The scan shift simulation and the
-  four-state reset simulation are not written yet.
-* The first full synthesis is 2.9 times the planned cell count (see the
-  specification's area section).
+* Gate-level runs and the two equivalence checks have run only on R5's
+  netlist (RTL of commit 5717295, before the reset-ready change): ``equiv``
+  passed; ``gatesim`` passed every run but ``resets``, which that RTL fails;
+  ``rtl`` failed with 317 RTL registers and 410 netlist registers left
+  without a partner and 9,909 next states unproved, while the netlist passes
+  the bench runs, so we suspect register naming in synthesis. Nothing has
+  run on the frozen RTL's final netlist.
+* The scan chain check and the shift simulation have run on R5's stitched
+  database only.
+* The frozen RTL synthesizes to 120,816 cells, 2.4 times the planned count
+  (see the specification's area section).
