@@ -144,7 +144,8 @@ floorplan-check: $(CHECK_ODB)
 		scripts/check_floorplan.tcl | tee $(FLOW_DIR)/reports/check_floorplan.txt
 	grep -q "^CHECK FLOORPLAN PASS" $(FLOW_DIR)/reports/check_floorplan.txt
 
-# The floorplan check must fail on a database with one macro moved out of its row.
+# The floorplan check must fail on a database with one macro moved out of its row,
+# and on one with every RVT cell swapped to SLVT.
 floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
 	mkdir -p $(FLOW_DIR)/cases
 	SOURCE_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb TARGET_DATABASE=$(FLOW_DIR)/cases/moved_macro.odb \
@@ -153,6 +154,11 @@ floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
 		scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/moved_macro.txt
 	grep -q "^FAIL macro_rows" $(FLOW_DIR)/cases/moved_macro.txt
 	grep -q "^FAIL macro_pairs" $(FLOW_DIR)/cases/moved_macro.txt
+	SOURCE_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb TARGET_DATABASE=$(FLOW_DIR)/cases/slvt_swap.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/slvt_swap.tcl
+	! CHECK_DATABASE=$(FLOW_DIR)/cases/slvt_swap.odb $(OPENROAD) -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/slvt_swap.txt
+	grep -q "^FAIL slvt_share" $(FLOW_DIR)/cases/slvt_swap.txt
 
 flow-place: place timing-place floorplan-check floorplan-check-fault
 
