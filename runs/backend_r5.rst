@@ -74,3 +74,31 @@ Global route
   worst paths only.
 * ``detailed_route`` refused ``-bottom_routing_layer`` (``DRT-0509``); the
   layers come from ``set_routing_layers`` in the stage setup.
+
+Detailed route
+--------------
+
+Six threads, with CI and other runs on the machine. Each full iteration took
+about 34 minutes.
+
+.. code-block:: text
+
+   iteration 0: 62,872 markers
+   iteration 1: 14,507 markers
+   iteration 2: 13,735 markers
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Corner Spacing      24    233      0   1895      0    277      0     59
+   EOL                  0    517      0    168      0     28      0      1
+   Metal Spacing        0    241      0    748      0      3      0      9
+   Short                0    349      9   5057      1     10      0      0
+   eolKeepOut           0   2835      0    480      0    105      0      3
+   wire length 964,188 um: M2 307,851, M3 329,928, M4 203,437,
+   M5 65,489, M6 51,396, M7 6,085
+
+* The markers sit on M2 and M3, which also carry two thirds of the wire;
+  M5 to M7 carry 13%. The global route's flat adjustment of 0.25 on every
+  layer leaves the lower layers as full as the upper ones look free. The next
+  run raises the adjustment on M2 and M3 so that global routing moves wire
+  up before detailed routing starts, and is judged at global route.
+* The router was still running at the third iteration when this record was
+  written; no routed database, GDS or final report of R5 exists yet.

@@ -110,6 +110,28 @@ endpoints (worst ``rate_banks[1]`` ``m1_source[50]``). We stopped it after
 55 minutes, still in setup repair, to give the machine to the CI check and to
 R5's detailed route; it did not resume in this session.
 
+On R6's clock tree database (``6_1_clock_tree.odb``) the own checks pass:
+
+.. code-block:: text
+
+   scripts/check_scan.tcl
+   PASS chain_count: 16 scan_out ports (at most 16), 16 traced to their scan_in
+   PASS chain_balance: longest 944, shortest 943 flops (within 10% of the longest)
+   PASS coverage: 15101 of 15101 scan flops in chains
+   PASS lockups: 1 clock changes, 1 with a correct lockup latch
+   PASS scan_enable: 15109 SE pins, 0 not on scan_en through buffers
+   CHECK SCAN PASS
+
+   scripts/scan_shift/run on its netlist (15 minutes, Icarus)
+   PASS chain 0 to chain 15, lengths 943 and 944, at aligned clocks and
+   with each clock 1 ns late: SCAN SHIFT PASS
+
+   scripts/check_floorplan.tcl
+   PASS utilization: 50.7% of 40188 um2
+   PASS slvt_share: 26438 of 121876 cells SLVT (21.7%, at most 32%)
+   PASS straps_M6: 21.7% of M6 tracks; PASS straps_M7: 19.9% of M7 tracks
+   CHECK FLOORPLAN PASS
+
 G4 is the CI sequence run by hand from a clean export of bfe0b3e with an
 empty build folder: ``make early-global`` then ``make floorplan-check
 CHECK_ODB=build/flow/5_1_global_place.odb``. Both passed.
