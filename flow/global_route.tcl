@@ -6,6 +6,13 @@ release_scan_enable
 
 # GLOBAL ROUTE
 # Overflow stops the stage: detailed routing starts only from a clean global route.
+# R5's detailed route left its markers on M2 and M3, which carried two thirds of
+# the wire at the flat 0.25 of placement, so routing here reserves more of the
+# lower layers and moves wire up.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 
