@@ -100,5 +100,77 @@ about 34 minutes.
   layer leaves the lower layers as full as the upper ones look free. The next
   run raises the adjustment on M2 and M3 so that global routing moves wire
   up before detailed routing starts, and is judged at global route.
-* The router was still running at the third iteration when this record was
-  written; no routed database, GDS or final report of R5 exists yet.
+* The third iteration took the markers from 13,735 to a few hundred, and
+  iteration 33 ended at 0 markers, 2 hours 24 minutes after the start of
+  the stage (13 hours 20 minutes of processor time, 25.7 GB peak). Wire
+  length 964,932 um, 1,531,585 vias. ``check_antennas`` found nothing (the
+  technology LEF has no antenna rules).
+
+Final stage and GDS
+-------------------
+
+* ``filler_placement`` with RVT fillers alone stopped with ``DPL-0050`` (no
+  filler for the LVT rows); the stage now lists the fillers of all three
+  threshold voltages, and placed 627,227 fillers.
+* KLayout streamed ``6_final.gds`` (247 MB) with the register file macros
+  left empty as allowed.
+
+Own checks on the final database, netlist and GDS:
+
+.. code-block:: text
+
+   scripts/check_gds_layers.py
+   PASS gds_layers: 41179820 shapes on 41 layers, none on V7, M8, V8 or M9
+   scripts/scan_shift/run on 6_final.v: SCAN SHIFT PASS, 16 of 16 chains,
+     at aligned clocks and with each clock 1 ns late
+   scripts/check_scan.tcl
+   PASS chain_count, chain_balance (944 and 943), coverage (15101 of 15101),
+     scan_enable (15109 SE pins)
+   FAIL lockups: chain 1: scan_lockup_1 is DLLx2_ASAP7_75t_R
+   scripts/check_floorplan.tcl
+   PASS outline, keep-out blockages, no cell and no row in the keep-out
+   Error: check_floorplan.tcl, 127 invalid command name
+     "_..._p_std__optionalT_odb__Rect_t"
+
+* The lockup fault is R5's own: its stitch ran before the flow barred
+  ``DLLx2``. R6's stitch keeps ``DLLx1`` and passes.
+* The floorplan check stops at ``keepout_wires`` on a routed database: the
+  bounding box of a routed wire comes back as a type that Tcl cannot read.
+  The check fails there, as a check that cannot run must; the wire item and
+  the items after it (utilization, SLVT share, macros, pins, scan, straps)
+  were not judged on R5's final database.
+* ``flow/report_final.tcl`` crashed (segmentation fault) in all six mode and
+  corner sessions on the final database, before writing a line; the crash is
+  not yet diagnosed. Its timing, insertion delay, skew and clock-path slew
+  figures therefore do not exist for R5.
+
+Sign-off on R5
+--------------
+
+We ran ``signoff run`` from a copy of commit 5717295 (R5's RTL and bench)
+with this commit's ``signoff/rtg.toml``, in three parts side by side:
+``--only size,equiv,rtl,structure,crossings`` on the global route database
+(the netlist is unchanged by detailed routing), ``--only gatesim``, and
+``--only`` every layout, timing and project check on the final database and
+GDS. The function checks of the current bench run in CI instead.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   FAIL  structure    5 of 7 items passed (constant_output: s_axil_bresp[0],
+                      s_axil_rresp[0]; unread_input: s_axil_awaddr[1:0],
+                      s_axil_araddr[1:0]; both now under [[allow]] with reasons)
+   PASS  equiv        6 of 6 items passed
+   FAIL  rtl          3 of 6 items passed (registers: 9909 of 14781 next states
+                      differ; outputs: tx_axis_tvalid, tx_axis_tlast; macros:
+                      96 of 1752 inputs; 317 RTL and 410 netlist registers
+                      without a partner)
+   PASS  crossings    2 of 2 items passed
+   FAIL  gatesim      14 of 16 items passed (run resets on both netlists, the
+                      bug that commit 913ca92 fixed)
+   PASS  grid         7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed (no device extraction on ASAP7)
+   N/A   antenna, frozen, rebuilt
+

@@ -74,12 +74,12 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 120,816 at synthesis, 118,241 placed
    * - R5
      - 5717295, ``NUM_BANKS`` = 2
-     - detailed route started (see record)
+     - GDS and a sign-off run in parts (see record)
      - -0.2 at global route
      - -0.0002 at global route
      - 10.0 at global route (margin)
      - none
-     - 50,061 markers in the first router iteration, not converged
+     - 0 router markers after 33 iterations
      - 21,416 um2 design area at global route
      - 134,859 at global route
    * - R6
@@ -99,7 +99,9 @@ Records:
 * `P2: placement at two banks with the retimed rate bank <place_p2.rst>`__
 * `P3: forwarding into the M1 registers <place_p3.rst>`__
 * `P4: the frozen RTL through detailed placement <place_p4.rst>`__
-* `R5: first pass of the stages after placement <backend_r5.rst>`__
+* `R5: first pass of the stages after placement <backend_r5.rst>`__;
+  ``route_r5.png`` is its final layout in the colours of P2, fillers and
+  repair buffers grey
 
 R6 runs the committed stages after placement on P4's database: the stitch
 gave 16 chains of 943 and 944 flops with one lockup latch, and the clock tree
