@@ -8,8 +8,8 @@ source flow/setup.tcl
 
 read_db $flow_dir/6_final.odb
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_sdc flow/rtg_$mode.sdc
 
 set block [ord::get_db_block]

@@ -139,10 +139,58 @@ Own checks on the final database, netlist and GDS:
   The check fails there, as a check that cannot run must; the wire item and
   the items after it (utilization, SLVT share, macros, pins, scan, straps)
   were not judged on R5's final database.
-* ``flow/report_final.tcl`` crashed (segmentation fault) in all six mode and
-  corner sessions on the final database, before writing a line; the crash is
-  not yet diagnosed. Its timing, insertion delay, skew and clock-path slew
-  figures therefore do not exist for R5.
+* ``flow/report_final.tcl`` first crashed in all six sessions: it gave the
+  rules file to ``define_process_corner`` instead of to
+  ``extract_parasitics`` (``RCX-0468``, then a segmentation fault). Fixed, it
+  ran in ``func`` at the three corners; ``shift`` was not reported before the
+  stop. Excerpts are in ``runs/r5/``.
+
+.. list-table:: ``func``, parasitics extracted from the routed database, one corner a session
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup WNS
+     - 120.8 ps
+     - 356.3 ps
+     - 432.1 ps
+   * - Hold WNS, TNS
+     - -78.8 ps, -595.4 ps
+     - -61.4 ps, -843.2 ps
+     - -48.7 ps, -2,094.3 ps
+   * - ``core_clk`` mean arrival, range
+     - 181.9 ps, 133.6 to 250.9
+     - 133.9 ps, 95.7 to 179.9
+     - 107.0 ps, 74.8 to 140.3
+   * - ``cfg_clk`` mean arrival, range
+     - 214.7 ps, 209.9 to 239.8
+     - 159.2 ps, 155.8 to 166.3
+     - 127.0 ps, 124.2 to 129.8
+   * - Port registers about the mean, ``core_clk``
+     - -23.6 to 6.7 ps
+     - -19.8 to 5.1 ps
+     - -17.5 to 4.2 ps
+   * - ``core_clk`` minus ``cfg_clk`` mean
+     - -32.8 ps
+     - -25.3 ps
+     - -20.0 ps
+   * - Worst clock-path slew
+     - 164.6 ps
+     - 110.2 ps
+     - 82.2 ps
+
+* Extracted clock latencies are about half of what the placement estimate
+  gave at the tree stage (``core_clk`` 133.9 against 297.5 ps at TT), so the
+  balance buffers at the ``cfg_clk`` root now make it 20 to 33 ps late, and
+  the hold repair done on estimates does not hold: the worst hold paths run
+  from ``scan_in`` and AXI4-Lite inputs into ``rtg_regs`` flops. The next
+  step is a scripted hold ECO on the routed database with extracted
+  parasitics, and a clock wire estimate that matches extraction.
+* The worst clock-path slew is at a dummy load the tree builder added
+  (``clkload1074``); clock pin slew at the registers is the sign-off
+  ``clocks`` check's, which had not reported.
 
 Sign-off on R5
 --------------
