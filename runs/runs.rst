@@ -110,7 +110,9 @@ root (mean arrivals at SS 314.3 ps for ``core_clk`` and 321.4 ps for
 ``cfg_clk``). Its repair stage started from a setup WNS of -123.5 ps over 206
 endpoints (worst ``rate_banks[1]`` ``m1_source[50]``). We stopped it after
 55 minutes, still in setup repair, to give the machine to the CI check and to
-R5's detailed route; it did not resume in this session.
+R5's detailed route. A second start of the same stage, at 8 threads beside
+R5's route and sign-off, was still in repair after 80 minutes, when the
+session's time ran out.
 
 On R6's clock tree database (``6_1_clock_tree.odb``) the own checks pass:
 
