@@ -181,13 +181,12 @@ Own checks on the final database, netlist and GDS:
      - 110.2 ps
      - 82.2 ps
 
-* Extracted clock latencies are about half of what the placement estimate
-  gave at the tree stage (``core_clk`` 133.9 against 297.5 ps at TT), so the
-  balance buffers at the ``cfg_clk`` root now make it 20 to 33 ps late, and
-  the hold repair done on estimates does not hold: the worst hold paths run
-  from ``scan_in`` and AXI4-Lite inputs into ``rtg_regs`` flops. The next
-  step is a scripted hold ECO on the routed database with extracted
-  parasitics, and a clock wire estimate that matches extraction.
+* These figures disagree with the sign-off's own timing below (setup
+  -26.5 ps and hold -2.0 ps at SS), so this script's extraction or its order
+  of reading the SDC is wrong, and its figures are not to be used until that
+  is found. Its clock latencies are about half of the placement estimate
+  (``core_clk`` 133.9 against 297.5 ps at TT), which points at the
+  extraction.
 * The worst clock-path slew is at a dummy load the tree builder added
   (``clkload1074``); clock pin slew at the registers is the sign-off
   ``clocks`` check's, which had not reported.
@@ -220,5 +219,21 @@ GDS. The function checks of the current bench run in CI instead.
    PASS  placement    4 of 4 items passed
    PASS  macros       7 of 7 items passed
    PASS  lvs          7 of 7 items passed (no device extraction on ASAP7)
+   FAIL  drc          3 of 4 items passed (V1.S.3: 136 markers, V1 corner to
+                      corner spacing; the deck ran on 90 of 450 windows)
+   FAIL  electrical   6 of 13 items passed (slew: 31 to 37 pins over 320 ps,
+                      worst 502 ps at rate_banks[0] _26255_; port_buffers:
+                      115 ports meet logic with no buffer)
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        29 of 36 items passed (setup func SS -26.5 ps, 10 of
+                      31,165 endpoints, scheduler pointer_group[0] to
+                      residue_open[3]; hold -2.0 ps at SS, -1.4 at TT, -0.7 at
+                      FF in both modes, one endpoint: scan_in[1] to
+                      regs/rate_min[4] SI)
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
    N/A   antenna, frozen, rebuilt
+
+The checks routing, clocks, ir, sdc, constrained, exceptions, goals, faults
+and record had not reported when the session ended.
 
