@@ -79,7 +79,7 @@ timing-place: $(FLOW_DIR)/5_2_detail_place.odb
 	$(call run_stage,report_timing)
 
 stitch: $(FLOW_DIR)/5_3_scan_stitch.odb
-cts: $(FLOW_DIR)/6_2_cts_repair.odb
+cts: $(FLOW_DIR)/6_3_cts_repair.odb
 global-route: $(FLOW_DIR)/7_1_global_route.odb
 route: $(FLOW_DIR)/7_2_detail_route.odb
 final: $(FLOW_DIR)/6_final.odb
@@ -91,10 +91,13 @@ $(FLOW_DIR)/5_3_scan_stitch.odb: $(FLOW_DIR)/5_2_detail_place.odb flow/scan_stit
 $(FLOW_DIR)/6_1_clock_tree.odb: $(FLOW_DIR)/5_3_scan_stitch.odb flow/cts.tcl
 	$(call run_stage,cts)
 
-$(FLOW_DIR)/6_2_cts_repair.odb: $(FLOW_DIR)/6_1_clock_tree.odb flow/cts_repair.tcl
+$(FLOW_DIR)/6_2_cts_setup.odb: $(FLOW_DIR)/6_1_clock_tree.odb flow/cts_setup.tcl
+	$(call run_stage,cts_setup)
+
+$(FLOW_DIR)/6_3_cts_repair.odb: $(FLOW_DIR)/6_2_cts_setup.odb flow/cts_repair.tcl
 	$(call run_stage,cts_repair)
 
-$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_2_cts_repair.odb flow/global_route.tcl
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb flow/global_route.tcl
 	$(call run_stage,global_route)
 
 $(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
@@ -145,7 +148,8 @@ floorplan-check: $(CHECK_ODB)
 	grep -q "^CHECK FLOORPLAN PASS" $(FLOW_DIR)/reports/check_floorplan.txt
 
 # The floorplan check must fail on a database with one macro moved out of its row,
-# and on one with every RVT cell swapped to SLVT.
+# on one with every RVT cell swapped to SLVT, and on one with a signal wire in the
+# keep-out.
 floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
 	mkdir -p $(FLOW_DIR)/cases
 	SOURCE_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb TARGET_DATABASE=$(FLOW_DIR)/cases/moved_macro.odb \
@@ -159,6 +163,11 @@ floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
 	! CHECK_DATABASE=$(FLOW_DIR)/cases/slvt_swap.odb $(OPENROAD) -no_init -no_splash -exit \
 		scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/slvt_swap.txt
 	grep -q "^FAIL slvt_share" $(FLOW_DIR)/cases/slvt_swap.txt
+	SOURCE_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb TARGET_DATABASE=$(FLOW_DIR)/cases/keepout_wire.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/keepout_wire.tcl
+	! CHECK_DATABASE=$(FLOW_DIR)/cases/keepout_wire.odb $(OPENROAD) -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/keepout_wire.txt
+	grep -q "^FAIL keepout_wires" $(FLOW_DIR)/cases/keepout_wire.txt
 
 flow-place: place timing-place floorplan-check floorplan-check-fault
 
