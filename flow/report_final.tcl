@@ -8,15 +8,29 @@ source flow/setup.tcl
 
 read_db $flow_dir/6_final.odb
 source $platform/setRC.tcl
+set name final_${mode}_[string tolower $corner]
+
+# PARASITICS
+# extract_parasitics fills only the database's RC network, and the timer sees none
+# of it: write it as SPEF and read that back. The SDC measures clock arrivals for
+# its port budgets, so the SPEF is read before it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/$name.spef
+read_spef $flow_dir/$name.spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "report_parasitic_annotation gave no count of unannotated drivers"
+}
 read_sdc flow/rtg_$mode.sdc
 
 set block [ord::get_db_block]
 set report_dir $flow_dir/reports
-set name final_${mode}_[string tolower $corner]
 set summary [open $report_dir/$name.txt w]
 puts $summary "mode $mode, corner $corner, parasitics extracted from the routed database"
+puts $summary "parasitics: $unannotated drivers unannotated"
 
 # SLACK
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
