@@ -145,51 +145,29 @@ Own checks on the final database, netlist and GDS:
   ran in ``func`` at the three corners; ``shift`` was not reported before the
   stop. Excerpts are in ``runs/r5/``.
 
-.. list-table:: ``func``, parasitics extracted from the routed database, one corner a session
-   :header-rows: 1
+.. code-block:: text
 
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - Setup WNS
-     - 120.8 ps
-     - 356.3 ps
-     - 432.1 ps
-   * - Hold WNS, TNS
-     - -78.8 ps, -595.4 ps
-     - -61.4 ps, -843.2 ps
-     - -48.7 ps, -2,094.3 ps
-   * - ``core_clk`` mean arrival, range
-     - 181.9 ps, 133.6 to 250.9
-     - 133.9 ps, 95.7 to 179.9
-     - 107.0 ps, 74.8 to 140.3
-   * - ``cfg_clk`` mean arrival, range
-     - 214.7 ps, 209.9 to 239.8
-     - 159.2 ps, 155.8 to 166.3
-     - 127.0 ps, 124.2 to 129.8
-   * - Port registers about the mean, ``core_clk``
-     - -23.6 to 6.7 ps
-     - -19.8 to 5.1 ps
-     - -17.5 to 4.2 ps
-   * - ``core_clk`` minus ``cfg_clk`` mean
-     - -32.8 ps
-     - -25.3 ps
-     - -20.0 ps
-   * - Worst clock-path slew
-     - 164.6 ps
-     - 110.2 ps
-     - 82.2 ps
+   flow/report_final.tcl, func at SS, after its SPEF fix (6210d9c)
+   setup WNS -26.5 ps, TNS -112.7 ps
+   hold WNS -2.0 ps, TNS -2.0 ps
+   core_clk: 13941 register clock pins, mean arrival 297.3 ps, from 249.4 to 383.3 ps
+   core_clk: 595 registers on port paths, from -1.7 to 16.6 ps about the mean
+   cfg_clk: 1161 register clock pins, mean arrival 302.1 ps, from 291.6 to 339.5 ps
+   cfg_clk: 74 registers on port paths, from -9.0 to 11.8 ps about the mean
+   tree skew: core_clk mean minus cfg_clk mean -4.9 ps
+   clock path: worst slew 182.5 ps at rate_banks[1].rate_bank/m1_scale_digits[2] CLK
 
-* These figures disagree with the sign-off's own timing below (setup
-  -26.5 ps and hold -2.0 ps at SS), so this script's extraction or its order
-  of reading the SDC is wrong, and its figures are not to be used until that
-  is found. Its clock latencies are about half of the placement estimate
-  (``core_clk`` 133.9 against 297.5 ps at TT), which points at the
-  extraction.
-* The worst clock-path slew is at a dummy load the tree builder added
-  (``clkload1074``); clock pin slew at the registers is the sign-off
-  ``clocks`` check's, which had not reported.
+* The script's first figures (setup +120.8 ps, hold -78.8 ps at SS) came
+  from timing with no wire parasitics: ``extract_parasitics`` fills only the
+  database's RC network, and the timer read none of it (136,300
+  unannotated drivers). The script now writes the extraction as SPEF and
+  reads it back before the SDC, and its func SS figures then equal the
+  sign-off's slack check (setup -26.5 ps, hold -2.0 ps) and its mean
+  arrivals (297.25 and 302.12 ps). Its SPEF equals the sign-off's line for
+  line but for the header and the escaping of about 500 net names.
+* TT, FF and shift were not run again on R5; their first figures were wrong
+  for the same reason and are withdrawn. Excerpts of the SS run are in
+  ``runs/r5/``.
 
 Sign-off on R5
 --------------
