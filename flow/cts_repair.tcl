@@ -1,15 +1,30 @@
 set stage_corners {SS FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage 6_1_clock_tree
+load_stage 6_2_cts_setup
 release_scan_enable
 
-# TIMING REPAIR
+# PORT BUFFERS
+# Each data port meets one buffer, so that the chip sees one load and one drive
+# at every pin. buffer_ports leaves the clock ports to the tree. The port nets are
+# kept from repair, which would otherwise fold the buffers back into the logic.
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+detailed_placement
+
+# HOLD REPAIR
+# Both corners: the fast one sets hold. The margin covers the sign-off's
+# extraction, which read hold 12 ps worse than the global route estimate on R5.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
 # Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 
@@ -29,4 +44,4 @@ puts [exec cat $flow_dir/reports/cts_summary.txt]
 
 global_connect
 report_design_area
-save_stage 6_2_cts_repair
+save_stage 6_3_cts_repair
