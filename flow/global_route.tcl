@@ -1,8 +1,10 @@
 set stage_corners {SS FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage 6_2_cts_repair
+load_stage 6_3_cts_repair
 release_scan_enable
+
+source flow/grid_end_caps.tcl
 
 # GLOBAL ROUTE
 # Overflow stops the stage: detailed routing starts only from a clean global route.
