@@ -32,7 +32,7 @@ define run_stage
 endef
 
 .PHONY: tech synth synth-count floorplan pdn scan place timing-place floorplan-check \
-	flow-place floorplan-check-fault stitch cts global-route route final gds reports-final clean-flow
+	flow-place floorplan-check-fault stitch cts global-route route eco final gds reports-final clean-flow
 
 # TECHNOLOGY
 tech: $(TECH_DIR)/lef/asap7_tech_m7.lef
@@ -82,6 +82,7 @@ stitch: $(FLOW_DIR)/5_3_scan_stitch.odb
 cts: $(FLOW_DIR)/6_3_cts_repair.odb
 global-route: $(FLOW_DIR)/7_1_global_route.odb
 route: $(FLOW_DIR)/7_2_detail_route.odb
+eco: $(FLOW_DIR)/7_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -103,7 +104,10 @@ $(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb flow/global_rou
 $(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
 	$(call run_stage,detail_route)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_2_detail_route.odb flow/final.tcl
+$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/7_2_detail_route.odb flow/eco.tcl
+	$(call run_stage,eco)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_3_eco.odb flow/final.tcl
 	$(call run_stage,final)
 
 # FINAL REPORTS

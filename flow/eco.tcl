@@ -1,0 +1,72 @@
+set stage_corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+load_stage 7_2_detail_route
+release_scan_enable
+
+set block [ord::get_db_block]
+
+# PARASITICS
+# extract_parasitics fills only the database's RC network: the timer reads the
+# SPEF written from it, once per corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/7_3_eco.spef
+foreach corner $stage_corners {
+  read_spef -corner $corner $flow_dir/7_3_eco.spef
+}
+# The port budgets count from the clock arrivals that the SDC measures, so it is
+# read again over the extracted wires.
+read_sdc flow/rtg_func.sdc
+release_scan_enable
+
+# The resizer marks each swapped cell's nets for the global router, which stops
+# with a segmentation fault unless an incremental global route is open. It is
+# opened on the saved guides and never closed, so no net is routed again; the
+# marked nets get placement estimates.
+global_route -start_incremental
+est::set_parasitics_src placement
+
+proc timing_line {label} {
+  return [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, max slew misses %d" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count]]
+}
+set summary [open $flow_dir/reports/eco_summary.txt w]
+puts $summary [timing_line "routed"]
+
+# THRESHOLD SWAPS
+# Only threshold swaps: the R, L and SL cells share their footprint and pins, so
+# the routed wires stay as they are. A new session's detailed_route redid the
+# whole design (2 million markers in its first pass on R5), so this stage adds
+# no cell and moves none.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_last_gasp -verbose
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "ECO added $name"
+  }
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if {$after ne $before} {
+    if {[regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $after {}]} {
+      error "ECO changed $name from $before to $after, not a threshold swap"
+    }
+    incr swapped
+  }
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "ECO removed cells"
+}
+puts $summary "threshold swaps: $swapped cells"
+puts $summary [timing_line "after swaps"]
+close $summary
+puts [exec cat $flow_dir/reports/eco_summary.txt]
+
+save_stage 7_3_eco
