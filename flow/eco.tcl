@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
 repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_last_gasp -verbose
 
 set swapped 0
+set swaps [open $flow_dir/eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -58,9 +59,11 @@ foreach inst [$block getInsts] {
     if {[regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $after {}]} {
       error "ECO changed $name from $before to $after, not a threshold swap"
     }
+    puts $swaps "$name $after"
     incr swapped
   }
 }
+close $swaps
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "ECO removed cells"
 }
@@ -69,4 +72,6 @@ puts $summary [timing_line "after swaps"]
 close $summary
 puts [exec cat $flow_dir/reports/eco_summary.txt]
 
-save_stage 7_3_eco
+# This session's database is not saved: with the incremental global route open,
+# the resizer dropped the routed wires of every net on a swapped cell (304 nets
+# on R6). flow/eco_apply.tcl makes the swaps on the routed database instead.

@@ -104,8 +104,13 @@ $(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb flow/global_rou
 $(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
 	$(call run_stage,detail_route)
 
-$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/7_2_detail_route.odb flow/eco.tcl
+# The ECO session chooses threshold swaps; a second session makes them on the
+# routed database.
+$(FLOW_DIR)/eco_swaps.txt: $(FLOW_DIR)/7_2_detail_route.odb flow/eco.tcl
 	$(call run_stage,eco)
+
+$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco_swaps.txt flow/eco_apply.tcl
+	$(call run_stage,eco_apply)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_3_eco.odb flow/final.tcl
 	$(call run_stage,final)
