@@ -84,14 +84,14 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 134,859 at global route
    * - R6
      - 913ca92, ``NUM_BANKS`` = 2
-     - clock tree (``6_1_clock_tree.odb``)
-     - -123.5 before repair
-     - -8.12 before repair
-     - not measured
-     - not run
-     - not run
-     - not reported
-     - not reported
+     - GDS and a whole sign-off run (see record)
+     - 5.3 after the ECO (-25.8 at global route)
+     - 0.0 after the ECO
+     - 2.4 at SS after the ECO
+     - none
+     - 0 router markers after 43 iterations; sign-off drc passes
+     - 21,150 um2 design area at global route
+     - 129,539 final, without taps and fillers
 
 Records:
 
@@ -102,39 +102,9 @@ Records:
 * `R5: first pass of the stages after placement <backend_r5.rst>`__;
   ``route_r5.png`` is its final layout in the colours of P2, fillers and
   repair buffers grey
-
-R6 runs the committed stages after placement on P4's database: the stitch
-gave 16 chains of 943 and 944 flops with one lockup latch, and the clock tree
-stage gave each macro its own buffer and four ``BUFx4`` at the ``cfg_clk``
-root (mean arrivals at SS 314.3 ps for ``core_clk`` and 321.4 ps for
-``cfg_clk``). Its repair stage started from a setup WNS of -123.5 ps over 206
-endpoints (worst ``rate_banks[1]`` ``m1_source[50]``). We stopped it after
-55 minutes, still in setup repair, to give the machine to the CI check and to
-R5's detailed route. A second start of the same stage, at 8 threads beside
-R5's route and sign-off, was still in repair after 80 minutes, when the
-session's time ran out.
-
-On R6's clock tree database (``6_1_clock_tree.odb``) the own checks pass:
-
-.. code-block:: text
-
-   scripts/check_scan.tcl
-   PASS chain_count: 16 scan_out ports (at most 16), 16 traced to their scan_in
-   PASS chain_balance: longest 944, shortest 943 flops (within 10% of the longest)
-   PASS coverage: 15101 of 15101 scan flops in chains
-   PASS lockups: 1 clock changes, 1 with a correct lockup latch
-   PASS scan_enable: 15109 SE pins, 0 not on scan_en through buffers
-   CHECK SCAN PASS
-
-   scripts/scan_shift/run on its netlist (15 minutes, Icarus)
-   PASS chain 0 to chain 15, lengths 943 and 944, at aligned clocks and
-   with each clock 1 ns late: SCAN SHIFT PASS
-
-   scripts/check_floorplan.tcl
-   PASS utilization: 50.7% of 40188 um2
-   PASS slvt_share: 26438 of 121876 cells SLVT (21.7%, at most 32%)
-   PASS straps_M6: 21.7% of M6 tracks; PASS straps_M7: 19.9% of M7 tracks
-   CHECK FLOORPLAN PASS
+* `R6: the frozen RTL from placement to GDS and sign-off <backend_r6.rst>`__;
+  ``route_r6.png`` is its final layout in the same colours, and ``r6/``
+  holds its stage summaries and final timing reports
 
 G4 is the CI sequence run by hand from a clean export of bfe0b3e with an
 empty build folder: ``make early-global`` then ``make floorplan-check
