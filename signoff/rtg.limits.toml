@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 cells
+# twice the estimate of about 50,000 cells
 cells = 100000
 
 [limits]
@@ -89,3 +89,15 @@ load_ff = 10
 [[goal]]
 figure = "bench_tx_beat_pct"
 min = 99.0
+
+# CNP REACTION
+# From the first beat of a CNP at the RX port to the new rate in force at the scheduler.
+[[goal]]
+figure = "bench_cnp_cycles"
+max = 9
+
+# OUTLINE AT RTL FREEZE
+# 246.996 x 177.660 um: 46% utilization at 1.4:1 on the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 43882
