@@ -4,7 +4,7 @@ module rtg_regs
 (
   input  logic clock,
   input  logic reset,
-  input  logic reset_pending,                 // readies low, reset_regs follows
+  input  logic reset_pending,                 // readies and valids low, reset_regs follows
 
   // AXI4-LITE
   input  logic [15:0] s_axil_awaddr,
@@ -421,6 +421,12 @@ module rtg_regs
           endcase
         end
       end
+
+      // A response open when a reset starts is withdrawn at once, as the
+      // readies are, since reset_regs clears it only some edges later.
+      if (reset_pending) begin
+        s_axil_bvalid <= 1'b0;
+      end
     end
   end
 
@@ -483,6 +489,10 @@ module rtg_regs
         s_axil_rdata <= state_error ? 32'd0 : rate_word[31:0];
         s_axil_rresp <= state_error ? SLVERR : OKAY;
         s_axil_rvalid <= 1'b1;
+      end
+
+      if (reset_pending) begin
+        s_axil_rvalid <= 1'b0;
       end
     end
   end

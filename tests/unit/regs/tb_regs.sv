@@ -897,8 +897,63 @@ module tb_regs;
     $display("reset blocks AXI: no ready or response after a cfg_clk edge in reset");
   endtask
 
+  // RESPONSES WHILE A RESET IS ON ITS WAY
+  // An unanswered B or R response is withdrawn at the first cfg_clk edge
+  // that samples rst_n low, before reset_regs applies.
+  task automatic test_reset_withdraws_responses();
+    for (int parity = 0; parity < 2; parity++) begin
+      @(negedge cfg_clk);
+      fork
+        begin
+          awaddr = 16'h024;
+          wdata = 32'h05060708;
+          wstrb = 4'hF;
+          awvalid = 1'b1;
+          wvalid = 1'b1;
+          while (!(awready && wready)) @(negedge cfg_clk);
+          @(negedge cfg_clk);
+          awvalid = 1'b0;
+          wvalid = 1'b0;
+        end
+        begin
+          araddr = 16'h020;
+          arvalid = 1'b1;
+          while (!arready) @(negedge cfg_clk);
+          @(negedge cfg_clk);
+          arvalid = 1'b0;
+        end
+      join
+      while (!(bvalid && rvalid)) @(negedge cfg_clk);
+      repeat (2) @(negedge cfg_clk);
+      check(bvalid && rvalid, "open responses dropped before their readies");
+      wait_parity(parity);
+      fork
+        begin
+          rst_n = 1'b0;
+          repeat (2) @(negedge core_clk);
+          rst_n = 1'b1;
+        end
+        begin
+          @(posedge cfg_clk);
+          @(negedge cfg_clk);
+          check(!regs_reset_applied, "reset_regs already applied at the first edge of the reset");
+          check(!bvalid && !rvalid, $sformatf("response still valid after the first edge of a reset (phase %0d)", parity));
+        end
+      join
+      while (!reset_regs) @(negedge core_clk);
+      while (reset_regs) @(negedge core_clk);
+      wait_ready();
+      expect_read(16'h024, 32'h0A000002, OKAY);
+    end
+    $display("reset withdraws responses: open B and R responses cleared at the first edge, at both phases");
+  endtask
+
   initial begin
-    repeat (4) @(negedge core_clk);
+    // From a random start the first cfg_clk edge in reset withdraws any response.
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    check(!bvalid && !rvalid, "B or R response valid after the first cfg_clk edge in reset");
+    repeat (2) @(negedge core_clk);
     rst_n = 1'b1;
     wait_ready();
     first_reset_done = 1'b1;
@@ -915,6 +970,7 @@ module tb_regs;
     test_reset_during_fetch(1'b1);
     test_both_resets();
     test_reset_blocks_axi();
+    test_reset_withdraws_responses();
     if (errors == 0) begin
       $display("PASS");
     end else begin
