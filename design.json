@@ -15,6 +15,7 @@
     "rtl/rtg_rate_bank.sv",
     "rtl/rtg_reciprocal.sv",
     "rtl/rtg_regs.sv",
+    "rtl/rtg_reset_branch.sv",
     "rtl/rtg_rx_parser.sv",
     "rtl/rtg_scheduler.sv",
     "rtl/rtg_send_merge.sv",

@@ -29,3 +29,4 @@ export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(RTG_ROOT)/flow/synth_canonicalize.tcl

@@ -43,7 +43,8 @@ $(TECH_DIR)/lef/asap7_tech_m7.lef: scripts/tech_setup.py
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(TECH_DIR)/lef/asap7_tech_m7.lef flow/config.mk flow/rtg_func.sdc $(wildcard rtl/*.sv)
+$(SYNTH_NETLIST): $(TECH_DIR)/lef/asap7_tech_m7.lef flow/config.mk flow/synth_canonicalize.tcl flow/rtg_func.sdc \
+		$(wildcard rtl/*.sv)
 	$(ORFS_MAKE) synth
 	python3 scripts/count_cells.py $(ORFS_WORK)/reports/asap7/rtg/$(FLOW_VARIANT)/synth_stat.txt \
 		| tee $(ORFS_WORK)/reports/asap7/rtg/$(FLOW_VARIANT)/cell_count.txt

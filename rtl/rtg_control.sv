@@ -177,23 +177,29 @@ module rtg_control #(
   end
 
   // RESET TREE
+  // Each branch register is a kept module, since synthesis merges equal
+  // registers and the tree has one branch per unit.
   logic core_reset;
 
   always_ff @(posedge clock) begin
     core_reset <= core_hardware_reset | core_soft_reset;
   end
 
-  always_ff @(posedge clock) begin
-    reset_regs <= hardware_reset;
-    reset_timebase <= core_reset;
-    reset_rx_parser <= core_reset;
-    reset_event_queue <= core_reset;
-    reset_rate_bank <= {NUM_BANKS{core_reset}};
-    reset_gbn <= {4{core_reset}};
-    reset_send_merge <= core_reset;
-    reset_scheduler <= core_reset;
-    reset_packet_builder <= core_reset;
-    reset_state_port <= core_reset;
+  rtg_reset_branch regs_branch (.clock, .reset_in(hardware_reset), .reset_out(reset_regs));
+  rtg_reset_branch timebase_branch (.clock, .reset_in(core_reset), .reset_out(reset_timebase));
+  rtg_reset_branch rx_parser_branch (.clock, .reset_in(core_reset), .reset_out(reset_rx_parser));
+  rtg_reset_branch event_queue_branch (.clock, .reset_in(core_reset), .reset_out(reset_event_queue));
+  rtg_reset_branch send_merge_branch (.clock, .reset_in(core_reset), .reset_out(reset_send_merge));
+  rtg_reset_branch scheduler_branch (.clock, .reset_in(core_reset), .reset_out(reset_scheduler));
+  rtg_reset_branch packet_builder_branch (.clock, .reset_in(core_reset), .reset_out(reset_packet_builder));
+  rtg_reset_branch state_port_branch (.clock, .reset_in(core_reset), .reset_out(reset_state_port));
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : rate_bank_branches
+    rtg_reset_branch branch (.clock, .reset_in(core_reset), .reset_out(reset_rate_bank[bank]));
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gbn_branches
+    rtg_reset_branch branch (.clock, .reset_in(core_reset), .reset_out(reset_gbn[bank]));
   end
 
 endmodule
