@@ -496,9 +496,12 @@ The first synthesis of the whole design at ``NUM_BANKS = 4`` (flow synthesis
 with ``SYNTH_ARGS = -noabc``, before scan) gives 143,801 standard cells,
 17,171 of them flops, in 17,793 um2, plus 3,371 um2 of macros. That is 2.9
 times the planned 50,000 cells and 2.4 times the planned 7,400 um2, beyond
-the 2x that the estimate allowed. Part of the cell count is the mapping
-without ABC (one inverter beside most flops), but the area is real. The
-units take:
+the 2x that the estimate allowed. ABC maps the logic with or without
+``-noabc``, which only skips Yosys's generic ABC pass ahead of the mapping to
+cells. On the RTL of run R7 (``NUM_BANKS = 2``), synthesis without it gave
+119,043 cells in 18,305 um2 against 121,376 in 18,526 um2, with 143 ps of worst
+``core_clk`` slack at synthesis against 200 ps, so the setting stays and
+explains under 2% of the count. The units take:
 
 .. list-table::
    :header-rows: 1

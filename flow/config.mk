@@ -21,12 +21,22 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # SYNTHESIS
+# WC Liberty for mapping. LVT comes first, so flops and clock buffers are LVT.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+
+# Skips Yosys's generic ABC pass ahead of the flow's own mapping to cells. On the
+# RTL of run R7, synthesis without it gave 2,333 fewer cells (119,043) but 143 ps of
+# worst core_clk slack against 200 ps, unplaced at SS.
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+
+# Adders come from the flow's parallel-prefix map, not from the platform's full
+# and half adder cells.
 export ADDER_MAP_FILE =
+
+# Every module stays a level of the netlist, however small. Flat synthesis merges
+# equal registers across units.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(RTG_ROOT)/flow/synth_canonicalize.tcl
