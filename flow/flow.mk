@@ -25,6 +25,20 @@ ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) \
 
 STAGE_ENV = PLATFORM_DIR=$(CURDIR)/$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST)
 
+# CONTENT STAMPS
+# A stage depends on a stamp of each script it reads, rewritten only when the
+# script's content changes. A new checkout over a kept build folder then reruns
+# only the stages whose scripts changed, whatever the files' dates.
+STAMP_DIR = build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: FORCE
+FORCE:
+
 define run_stage
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
@@ -37,14 +51,14 @@ endef
 # TECHNOLOGY
 tech: $(TECH_DIR)/lef/asap7_tech_m7.lef
 
-$(TECH_DIR)/lef/asap7_tech_m7.lef: scripts/tech_setup.py
+$(TECH_DIR)/lef/asap7_tech_m7.lef: $(call stamp,scripts/tech_setup.py)
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/tech_setup.py --out build/tech
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(TECH_DIR)/lef/asap7_tech_m7.lef flow/config.mk flow/synth_canonicalize.tcl flow/rtg_func.sdc \
-		$(wildcard rtl/*.sv)
+$(SYNTH_NETLIST): $(TECH_DIR)/lef/asap7_tech_m7.lef \
+		$(call stamp,flow/config.mk flow/synth_canonicalize.tcl flow/rtg_func.sdc $(wildcard rtl/*.sv))
 	$(ORFS_MAKE) synth
 	python3 scripts/count_cells.py $(ORFS_WORK)/reports/asap7/rtg/$(FLOW_VARIANT)/synth_stat.txt \
 		| tee $(ORFS_WORK)/reports/asap7/rtg/$(FLOW_VARIANT)/cell_count.txt
@@ -61,19 +75,20 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 scan: $(FLOW_DIR)/4_scan.odb
 place: $(FLOW_DIR)/5_2_detail_place.odb
 
-$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/setup.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) \
+		$(call stamp,flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/setup.tcl)
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,flow/pdn.tcl)
 	$(call run_stage,pdn)
 
-$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb flow/scan.tcl
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb $(call stamp,flow/scan.tcl)
 	$(call run_stage,scan)
 
-$(FLOW_DIR)/5_1_global_place.odb: $(FLOW_DIR)/4_scan.odb flow/global_place.tcl
+$(FLOW_DIR)/5_1_global_place.odb: $(FLOW_DIR)/4_scan.odb $(call stamp,flow/global_place.tcl)
 	$(call run_stage,global_place)
 
-$(FLOW_DIR)/5_2_detail_place.odb: $(FLOW_DIR)/5_1_global_place.odb flow/detail_place.tcl
+$(FLOW_DIR)/5_2_detail_place.odb: $(FLOW_DIR)/5_1_global_place.odb $(call stamp,flow/detail_place.tcl)
 	$(call run_stage,detail_place)
 
 timing-place: $(FLOW_DIR)/5_2_detail_place.odb
@@ -87,33 +102,33 @@ eco: $(FLOW_DIR)/7_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/5_3_scan_stitch.odb: $(FLOW_DIR)/5_2_detail_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/5_3_scan_stitch.odb: $(FLOW_DIR)/5_2_detail_place.odb $(call stamp,flow/scan_stitch.tcl)
 	$(call run_stage,scan_stitch)
 
-$(FLOW_DIR)/6_1_clock_tree.odb: $(FLOW_DIR)/5_3_scan_stitch.odb flow/cts.tcl
+$(FLOW_DIR)/6_1_clock_tree.odb: $(FLOW_DIR)/5_3_scan_stitch.odb $(call stamp,flow/cts.tcl)
 	$(call run_stage,cts)
 
-$(FLOW_DIR)/6_2_cts_setup.odb: $(FLOW_DIR)/6_1_clock_tree.odb flow/cts_setup.tcl
+$(FLOW_DIR)/6_2_cts_setup.odb: $(FLOW_DIR)/6_1_clock_tree.odb $(call stamp,flow/cts_setup.tcl)
 	$(call run_stage,cts_setup)
 
-$(FLOW_DIR)/6_3_cts_repair.odb: $(FLOW_DIR)/6_2_cts_setup.odb flow/cts_repair.tcl
+$(FLOW_DIR)/6_3_cts_repair.odb: $(FLOW_DIR)/6_2_cts_setup.odb $(call stamp,flow/cts_repair.tcl)
 	$(call run_stage,cts_repair)
 
-$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb flow/global_route.tcl
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb $(call stamp,flow/global_route.tcl flow/grid_end_caps.tcl)
 	$(call run_stage,global_route)
 
-$(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
+$(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb $(call stamp,flow/detail_route.tcl)
 	$(call run_stage,detail_route)
 
 # The ECO session chooses threshold swaps; a second session makes them on the
 # routed database.
-$(FLOW_DIR)/eco_swaps.txt: $(FLOW_DIR)/7_2_detail_route.odb flow/eco.tcl
+$(FLOW_DIR)/eco_swaps.txt: $(FLOW_DIR)/7_2_detail_route.odb $(call stamp,flow/eco.tcl)
 	$(call run_stage,eco)
 
-$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco_swaps.txt flow/eco_apply.tcl
+$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco_swaps.txt $(call stamp,flow/eco_apply.tcl)
 	$(call run_stage,eco_apply)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_3_eco.odb flow/final.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_3_eco.odb $(call stamp,flow/final.tcl)
 	$(call run_stage,final)
 
 # FINAL REPORTS
@@ -122,7 +137,7 @@ FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(FLOW_DIR)/
 
 reports-final: $(FINAL_REPORTS)
 
-$(FLOW_DIR)/reports/final_%.txt: $(FLOW_DIR)/6_final.odb flow/report_final.tcl
+$(FLOW_DIR)/reports/final_%.txt: $(FLOW_DIR)/6_final.odb $(call stamp,flow/report_final.tcl)
 	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) \
 		$(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
 		-log $(FLOW_DIR)/logs/report_final_$*.log flow/report_final.tcl
