@@ -85,3 +85,4 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include flow/handoff.mk
