@@ -5,7 +5,8 @@ GLOBAL_PLACED_ODB = build/flow/5_1_global_place.odb
 # The Python that has the klayout module.
 PYTHON_EXE ?= python3
 
-.PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean
+.PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean \
+	bump-sources bump-sources-check bump-sources-fault
 
 # CI
 # Two lanes side by side: the RTL checks on 4 threads and the flow on the rest.
@@ -72,10 +73,32 @@ scan-fault: $(FINAL_ODB)
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_scan.tcl > build/flow/cases/broken_chain.txt
 	grep -q "^FAIL" build/flow/cases/broken_chain.txt
 
-checks: reset-x gds-layers scan-check scan-shift
+# BUMP FEED POINTS
+# signoff/rtg.bumps.toml is generated from the grid. The check writes it again from
+# the final database and compares all but the first line, which names the database.
+bump-sources: $(FLOW_DIR)/3_pdn.odb
+	SOURCE_DATABASE=$< SOURCE_FILE=signoff/rtg.bumps.toml $(OPENROAD) -no_init -no_splash -exit \
+		scripts/bump_sources.tcl
+
+bump-sources-check: $(FINAL_ODB)
+	mkdir -p $(FLOW_DIR)/reports
+	SOURCE_DATABASE=$(FINAL_ODB) SOURCE_FILE=$(FLOW_DIR)/reports/rtg.bumps.toml $(OPENROAD) -no_init -no_splash \
+		-exit scripts/bump_sources.tcl > $(FLOW_DIR)/reports/bump_sources.txt
+	diff <(tail -n +2 signoff/rtg.bumps.toml) <(tail -n +2 $(FLOW_DIR)/reports/rtg.bumps.toml)
+
+# The comparison must fail on a copy with one feed point moved.
+bump-sources-fault: $(FLOW_DIR)/reports/rtg.bumps.toml
+	mkdir -p $(FLOW_DIR)/cases
+	sed '5s/, [0-9.]*\]/, 0.000]/' signoff/rtg.bumps.toml > $(FLOW_DIR)/cases/moved_source.toml
+	! diff <(tail -n +2 $(FLOW_DIR)/cases/moved_source.toml) <(tail -n +2 $(FLOW_DIR)/reports/rtg.bumps.toml) \
+		> $(FLOW_DIR)/cases/moved_source.txt
+
+$(FLOW_DIR)/reports/rtg.bumps.toml: bump-sources-check
+
+checks: reset-x gds-layers scan-check scan-shift bump-sources-check
 	$(MAKE) floorplan-check CHECK_ODB=$(FINAL_ODB)
 
-check-faults: gds-layers-fault scan-fault floorplan-check-fault
+check-faults: gds-layers-fault scan-fault floorplan-check-fault bump-sources-fault
 
 # SIGN-OFF
 signoff: gds reports-final checks check-faults

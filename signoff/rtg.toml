@@ -1,4 +1,4 @@
-include = "signoff/rtg.limits.toml"
+include = ["signoff/rtg.limits.toml", "signoff/rtg.bumps.toml"]
 design = "design.json"
 
 # cfg_clk is core_clk divided by two at the chip clock generator, rising edges aligned.
