@@ -28,12 +28,9 @@ foreach inst [$block getInsts] {
 # platform's default resistance per micron.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Leaf clusters of at most 20 sinks within 30 um. The builder's own choice on R6,
-# 30 sinks within 50 um, left one register clock pin at 68.8 ps at TT, over the
-# 60 ps limit, at the end of the longest leaf net.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
+source flow/cts_far_sinks.tcl
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -105,7 +105,7 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/5_3_scan_stitch.odb: $(FLOW_DIR)/5_2_detail_place.odb $(call stamp,flow/scan_stitch.tcl)
 	$(call run_stage,scan_stitch)
 
-$(FLOW_DIR)/6_1_clock_tree.odb: $(FLOW_DIR)/5_3_scan_stitch.odb $(call stamp,flow/cts.tcl)
+$(FLOW_DIR)/6_1_clock_tree.odb: $(FLOW_DIR)/5_3_scan_stitch.odb $(call stamp,flow/cts.tcl flow/cts_far_sinks.tcl)
 	$(call run_stage,cts)
 
 $(FLOW_DIR)/6_2_cts_setup.odb: $(FLOW_DIR)/6_1_clock_tree.odb $(call stamp,flow/cts_setup.tcl)
