@@ -1,128 +1,400 @@
 Integration notes
 =================
 
-Bluethroat-RTG is handed to chip integration as one hard block, placed eight
-times on the traffic ASIC, one per 400GbE port. The block is routed on M1 to
-M7, the whole stack of the die, so the chip cannot route over it and the
-block has no feedthroughs. Its ports, registers and packets are as the
-`Bluethroat-RTG ports and registers <interface.rst>`__ and
-`Packet formats <packets.rst>`__ documents give them.
+Bluethroat-RTG is one hard block, placed eight times on the traffic ASIC, one
+per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
+ports, registers and packets are given in *Bluethroat-RTG ports and
+registers* and *Packet formats*.
 
-Views
+Every measured figure in this note comes from run R6, the frozen RTL taken from
+placement to a routed GDS, and will be replaced by the run that is handed
+off. R6 is not signed off: its whole sign-off run ended in SIGNOFF FAIL, and
+the misses that matter to the chip are listed under Open points.
+
+Clocks
+------
+
+``core_clk`` (1.111 ns, 900 MHz) clocks every unit but the register slave,
+and the read and write clocks of the 12 macros. ``cfg_clk`` (2.222 ns) clocks
+``rtg_regs`` alone, with the AXI4-Lite ports and ``irq``.
+
+* The chip clock generator makes ``cfg_clk`` by dividing ``core_clk`` by two.
+  The rising edges of the two must be aligned at the block's clock pins.
+* Every path between the two domains is timed at one ``core_clk`` period,
+  with no exception and no synchronizer. The block's uncertainty (33 ps
+  setup, 8 ps hold) covers jitter only, so any offset between the two clock
+  pins must be carried in chip-level timing.
+* Both trees start at the west edge and are balanced to each other, so the
+  two clocks reach their registers with the insertion delays below.
+* In scan shift both clock pins run at 10 ns (100 MHz) with aligned rising
+  edges.
+
+The insertion delay is the mean clock arrival at the block's registers
+(macro clock pins excluded), from the clock edge at the block's pin, in
+``func`` with parasitics extracted from the routed database. They were taken
+with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
+
+.. list-table:: Insertion delay, run R6
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean (range)
+     - ``cfg_clk`` mean (range)
+     - ``core_clk`` minus ``cfg_clk``
+     - Port registers about their mean, ``core_clk`` / ``cfg_clk``
+   * - SS
+     - 289.5 ps (242.4 to 335.4)
+     - 301.0 ps (266.9 to 335.1)
+     - -11.5 ps
+     - -16.6 to 20.2 ps / -34.1 to 8.1 ps
+   * - TT
+     - 220.5 ps (183.1 to 261.0)
+     - 228.0 ps (202.2 to 249.8)
+     - -7.5 ps
+     - -13.9 to 18.4 ps / -25.8 to 9.1 ps
+   * - FF
+     - 183.3 ps (151.0 to 221.2)
+     - 186.4 ps (165.5 to 203.3)
+     - -3.0 ps
+     - -12.7 to 17.9 ps / -20.8 to 9.6 ps
+
+These are R6's final reports. The sign-off's ``clocks`` check of R6 gives the
+same means, and passes the port register skew at every corner in both modes.
+Tree construction is described in *Clocking*, section Clock trees.
+
+Resets
+------
+
+``rst_n`` is active low and synchronous to ``core_clk``. The chip's reset
+synchronizer drives it from ``core_clk``. It resets both domains, so both
+clocks must run while it is low. No flop of the block has an asynchronous
+reset.
+
+* Minimum length: low at two consecutive rising edges of ``core_clk``. That
+  keeps the ``cfg_clk`` reset branch high across exactly one ``cfg_clk``
+  rising edge. A shorter pulse is outside the specification.
+* At the minimum length the ``cfg_clk`` logic is reset at ``core_clk`` edge 3
+  or 4 (counted from the first edge that samples ``rst_n`` low), the
+  ``core_clk`` units at edges 4 to 8. The banks then initialize their
+  memories, and STATUS.ready rises about 151 cycles later. Until then no
+  grant is made and no QP state read is served.
+* The AXI4-Lite readies stay low from the first edge that samples ``rst_n``
+  low until the ``cfg_clk`` logic leaves reset.
+* The MAC and the AXI master are reset with the block. A hardware reset cuts
+  a TX frame in flight (``tx_axis_tvalid`` falls without ``tlast``) and
+  loses any AXI transfer in flight. After any reset the RX parser drops beats
+  up to and including the next ``tlast``.
+* The soft reset (CTRL bit 1) resets the ``core_clk`` logic alone and needs
+  nothing from the chip. It waits for the open TX frame to drain, so while
+  ``tx_axis_tready`` stays low only ``rst_n`` ends it.
+
+The cycle of each branch and the soft reset's steps are in *Resets*,
+sections Hardware reset and Soft reset.
+
+Port budgets
+------------
+
+The budgets are the specification's. Each mode's SDC applies them, and the
+sign-off holds both SDCs to them. Delays count from the mean clock arrival at
+the block's registers (the insertion delay under Clocks), not from the clock
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``func``, max
+   * - ``rx_axis_*``, ``tx_axis_tready``
+     - in
+     - ``core_clk``
+     - 500 ps
+   * - ``tx_axis_tdata``, ``tkeep``, ``tvalid``, ``tlast``
+     - out
+     - ``core_clk``
+     - 445 ps
+   * - ``rst_n``
+     - in
+     - ``core_clk``
+     - 500 ps
+   * - ``scan_en``, ``scan_in``
+     - in
+     - ``core_clk``
+     - 500 ps
+   * - ``scan_out``
+     - out
+     - ``core_clk``
+     - 500 ps
+   * - ``s_axil_*``
+     - in and out
+     - ``cfg_clk``
+     - 1,000 ps
+   * - ``irq``
+     - out
+     - ``cfg_clk``
+     - 1,000 ps
+
+* In shift every port has 3,000 ps on its clock.
+* Minimum delays are 0 ps in both modes.
+* The block was closed with a ``BUFx4_ASAP7_75t_R`` driving every input,
+  clock pins included, and a 10 fF load on every output.
+* Timing used 5% on-chip variation on cells and nets, and 10% on the macros.
+* ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant 0, since the slave
+  answers OKAY or SLVERR only. ``s_axil_awaddr[1:0]`` and
+  ``s_axil_araddr[1:0]`` are not read.
+
+Placement and routing over the block
+------------------------------------
+
+The die of the block is 246.996 x 177.660 um, fixed at RTL freeze, with the
+core inset 2.16 um on every side. Pins lie in that margin, 0.5 um deep.
+Signals are routed on M2 to M7 and the grid uses M1, M5 over the macros, M6
+and M7. M7 is the top layer of the die, so the chip places no cell and routes
+no wire over the block on any layer, and the block has no feedthroughs. The
+only chip geometry over the block outside the keep-out is the package bump
+pads (see Power).
+
+The south-east corner is kept out for the die's process and thermal monitor.
+The figures are die coordinates of R6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Extent
+   * - Placement blockage (no cell, no row, no M1 rail)
+     - x 201.366 to 246.996 um, y 0 to 45.630 um
+   * - Routing blockage, M1 to M7
+     - x 201.366 to 246.996 um, y 0 to 45.576 um
+   * - Block's M7 straps across it
+     - 6 ``VDD`` at x = 201.96 + 7.2 k um and 6 ``VSS`` at
+       x = 205.56 + 7.2 k um (k = 0 to 5), 0.544 um wide, full core height
+
+The routing blockage ends 54 nm below the placement blockage, where the rail
+of the first row above it runs. R6's floorplan check found no shape in the
+keep-out other than these straps. The monitor and its wiring are the chip's.
+They may use M1 to M6 inside the keep-out, and reach it across the south or
+east edge of the block, which the keep-out touches. They must not use M7
+there.
+
+Power
 -----
 
-The views are built into ``build/`` from a clean checkout and none is
-committed. The flow reaches detailed placement so far; no make target builds
-the views below yet.
+``VDD`` and ``VSS`` have their pins on M7 only. Each pin is a whole M7 strap,
+0.544 um wide, from y = 2.151 um to 175.509 um (``VSS`` to 175.527 um):
+
+* ``VDD``: 33 straps at x = 7.56 + 7.2 k um (k = 0 to 32).
+* ``VSS``: 34 straps at x = 3.96 + 7.2 k um (k = 0 to 33).
+
+The specification feeds the block from the package bumps, which land on M7 as
+8 um pads on a 40 um array for each net, with ``VSS`` offset from ``VDD`` by
+20 um in x and in y. The phase is fixed to the core origin (*Floorplan*,
+section Bump array). In die coordinates 24 pads of each net land on the block:
+
+* ``VDD`` pads centred at (22.16 + 40 i, 18.96 + 40 j) um.
+* ``VSS`` pads centred at (42.16 + 40 i, 38.96 + 40 j) um.
+* i = 0 to 5, j = 0 to 3.
+
+Three of these pads lie wholly or partly over the keep-out: ``VDD`` at
+(222.16, 18.96) um and ``VSS`` at (202.16, 38.96) and (242.16, 38.96) um.
+
+The specification's static IR limit is 3% per rail on the sustained workload.
+The chip's drop from the package to the pads adds to the block's, so the
+limit is shared between the levels.
+
+.. list-table:: Static IR drop at TT, 0.7 V, run R6
+   :header-rows: 1
+
+   * - Net
+     - Fed at
+     - Worst drop
+     - Where (um)
+   * - ``VDD``
+     - its 33 M7 pins, whole length
+     - 17.8 mV, 2.55%
+     - ``macro_clock_buffer_7`` (186.6, 173.6)
+   * - ``VSS``
+     - its 34 M7 pins, whole length
+     - 20.3 mV, 2.91%
+     - ``macro_clock_buffer_10`` (113.3, 34.0)
+   * - ``VDD``
+     - its 24 pad footprints
+     - 71.2 mV, 10.2%
+     - north edge (146.2, 173.6)
+   * - ``VSS``
+     - its 24 pad footprints
+     - 41.5 mV, 5.9%
+     - tracker bank 1 macro (97.9, 18.7)
+
+The first two rows are the sign-off's ``ir`` check, which passes. The
+sign-off configuration names no feed points, so the check fed each net along
+the whole length of every strap, not at the pads. The last two rows are a
+probe on R6's final database with the same power, layer resistances and
+solver, fed only where each pad covers a strap of its own net. Fed at the
+whole pins, the same probe gives the sign-off's 2.55% and 2.91%. At the
+specification's feed points R6 misses the IR limit on both nets.
+
+The power behind these figures is 142.4 mW per block at TT (about 203 mA),
+from the bench run ``+test=workload`` on R6's final netlist:
+
+* 64 QPs at RATE_MAX with a 4,096-byte payload (66-beat frames) and
+  ``tx_axis_tready`` held high. The TX stream carried a beat in 100% of the
+  cycles of the measured window.
+* 37,589 ``core_clk`` cycles at 1.111 ns, ``cfg_clk`` at 2.222 ns, ``func``
+  mode. The activity covers 100% of 458,354 pins.
+* Macros 95.8 mW (7.98 mW each), logic 46.6 mW (clock 16.5 mW, sequential
+  17.4 mW, combinational 12.6 mW).
+
+Scan
+----
+
+Every flop is a rising-edge scan flop (``SDFH``). After placement the flops
+are stitched into 16 chains by location, ``cfg_clk`` flops first. Chain ``k``
+runs from ``scan_in[k]`` to ``scan_out[k]``, and the scan ports sit on the
+south edge west of the keep-out.
+
+.. list-table:: Chains, run R6
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clocks
+   * - 0
+     - 943
+     - ``cfg_clk``
+   * - 1
+     - 944
+     - 217 ``cfg_clk`` flops, lockup latch ``scan_lockup_1``, 727
+       ``core_clk`` flops
+   * - 5, 10
+     - 943
+     - ``core_clk``
+   * - 2 to 4, 6 to 9, 11 to 15
+     - 944
+     - ``core_clk``
+
+* 15,101 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
+  ``cfg_clk``, open while ``cfg_clk`` is low. It adds no shift cycle.
+* ``SDFH`` has only ``QN``, so every flop inverts the shifted bit. A chain of
+  943 flops (0, 5 and 10) delivers the inverted bit at ``scan_out``, a chain
+  of 944 the true bit.
+* In shift ``scan_en`` is 1. It is also the test enable of every clock
+  gate, so every gated clock runs in shift.
+* In functional use the chip must hold ``scan_en`` at 0. The ``func`` SDC
+  holds it there by case analysis.
+* On R6's final database the chain check passes (16 chains, 15,101 of 15,101
+  flops, one correct lockup, 15,109 ``SE`` pins on ``scan_en``), and the
+  shift simulation of the final netlist passes every chain with the clocks
+  aligned and with each clock 1 ns late.
+
+The scan order file lists every chain's cells from ``scan_in`` to
+``scan_out``, with the lockup latch and each chain's inversion count. Rules
+and checks are in *Scan*.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff/`` from the final
+database. The physical views come from ``make handoff-physical`` and the
+timing views from ``make handoff-timing``. Each group's own checks run in
+``make handoff-physical-checks`` and ``make handoff-timing-checks``, and each
+check's bad input in the matching ``-faults`` target. None of these targets
+has yet run on R6.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-     - Status
-   * - GDS
-     - Routed block, M1 to M7; no geometry on V7, M8, V8 or M9
-     - not yet built
-   * - LEF abstract
-     - Outline, pins with their layers, obstructions on M1 to M7, the keep-out
-     - not yet built
-   * - Liberty timing model
-     - Functional mode at SS, FF and TT, from the routed block with extracted parasitics
-     - not yet built
-   * - Netlist
-     - Scan-inserted Verilog of the final layout, macros as ``fakeregfile_128x64`` instances
-     - not yet built
-   * - SPEF
-     - Parasitics of the final layout
-     - not yet built
-   * - SDC
-     - One file per mode, ``func`` and ``shift``
-     - written (``flow/rtg_func.sdc``, ``flow/rtg_shift.sdc``), not yet signed off
+     - Target
+     - Made by
+     - Checked by
+   * - GDS, M1 to M7, no geometry on V7, M8, V8 or M9
+     - ``handoff-physical``
+     - KLayout stream of the final DEF with the kit's cell GDS, macros left
+       as empty cells
+     - the project's layer check, and the sign-off's ``drc`` and ``lvs``
+   * - LEF abstract: size, pins, obstructions, keep-out
+     - ``handoff-physical``
+     - written from the final database
+     - read back beside the M1 to M7 technology LEF and compared with the
+       database
+   * - Netlist with physical cells, netlist without them, scan order
+     - ``handoff-physical``
+     - written from the final database and the chain check
+     - port list compared with the RTL's
    * - Pin order
-     - Edge, layer and order of every port
-     - not yet built
+     - ``handoff-physical``
+     - written from the final database
+     - compared with the database's pins
+   * - Liberty timing model, ``func`` at SS, TT and FF
+     - ``handoff-timing``
+     - written from the routed block with extracted parasitics
+     - timed against the flat block
+   * - SPEF, one per corner
+     - ``handoff-timing``
+     - extracted from the final database
+     - read back and checked for annotation
+   * - SDC, one per mode, self-contained
+     - ``handoff-timing``
+     - the project's SDC of each mode with every computed value resolved
+     - same slack as the project's SDC on the final database
 
-As of this version no synthesis, placement or routing of the full design has
-finished, so none of the physical views exists. The timing model's arcs
-through the macros rest on their typical-only view, derated by 10%, and are
-estimates.
+The project's own SDCs take their reference clock pin from a helper of the
+sign-off installation, which the chip team does not have. The hand-off SDCs
+carry the resolved values instead.
 
-Clocks and reset at the boundary
---------------------------------
+Estimates
+---------
 
-* ``core_clk`` is 900 MHz. ``cfg_clk`` must be ``core_clk`` divided by two
-  at the chip clock generator, with its rising edges aligned to rising edges
-  of ``core_clk`` at the block's pins. The block times every path between the
-  two at one ``core_clk`` period. Its uncertainty (33 ps setup, 8 ps hold)
-  covers jitter only, so any offset between the two pins must be carried in
-  chip-level timing with the timing model.
-* ``rst_n`` is active low and synchronous to ``core_clk``: the chip's reset
-  synchronizer drives it from ``core_clk``, and its budget is 500 ps after
-  the mean clock arrival. It resets both domains, so both clocks must run
-  while it is low. Its minimum length is given in `Resets <resets.rst>`__.
-* The MAC is reset with the block. A hardware reset in mid-packet cuts the TX
-  frame.
-* The RX stream has no ``tready``: the block takes a beat in every cycle
-  that the MAC offers one. The TX stream honours ``tx_axis_tready``.
-* In scan shift both clock ports run at 10 ns with aligned edges and
-  ``scan_en`` is 1. There are 16 chains between ``scan_in`` and
-  ``scan_out``.
+* The macro ``fakeregfile_128x64`` has a typical-only timing view (clock to
+  read data 218 ps, setup and hold 50 ps). It is read at every corner and
+  derated by 10% early and late. Every slack and timing arc through a macro
+  is an estimate.
+* For power and IR each macro counts its Liberty power on the workload
+  (4.98 mW in R6) plus the specification's 3 mW, which the sign-off adds on
+  top. Power and IR drop are estimates.
+* The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out.
+* One set of RC rules serves SS, TT and FF. R6's wire capacitance is
+  144.6 pF at every corner, and its three SPEF files are the same apart from
+  the date in their header.
 
-Clocking detail is in `Clocking <clocking.rst>`__.
+Open points
+-----------
 
-Pins
-----
+* R6's sign-off failed ``gatesim``, ``clocks`` and ``electrical``, and left
+  ``rtl`` open:
 
-.. list-table::
-   :header-rows: 1
+  * ``gatesim``: from random power-up states, ``s_axil_bvalid`` and
+    ``s_axil_rvalid`` can be high in the first cycles of the first reset and
+    fall before their readies. The RTL now clears both while a reset is on
+    its way, but R6 was built before that change.
+  * ``clocks``: one clock pin of 15,102 has 68.8 ps of slew at TT, over the
+    60 ps limit.
+  * ``electrical``: 5 pins exceed the 320 ps slew limit, worst 443 ps at FF,
+    all on the tie net that drives ``s_axil_bresp[0]``.
+  * ``rtl``: the comparison of the final netlist with the RTL leaves 9,815
+    of 14,781 register next states unproved, because synthesis merges the
+    reset branch registers of ``rtg_control`` and recodes its state machine.
+    The sign-off's ``equiv`` check passes.
 
-   * - Edge
-     - Ports
-   * - West
-     - ``rx_axis_*``, ``core_clk``, ``cfg_clk``, ``rst_n`` (M4 and M6)
-   * - East, north of the keep-out
-     - ``tx_axis_*`` (M4 and M6)
-   * - North
-     - ``s_axil_*``, ``irq`` (M5 and M7)
-   * - South, west of the keep-out
-     - ``scan_en``, ``scan_in``, ``scan_out`` (M5 and M7)
-
-The order along each edge is the project's own and follows the data flow:
-the RX pins face the MAC's receive side, the TX pins its transmit side. The
-pin order view gives every position.
-
-Power
------
-
-* Nets ``VDD`` and ``VSS``. The grid is M1 rails with M6 horizontal and M7
-  vertical straps, each at most 25% of its layer's tracks.
-* The package bumps land on M7: 8 um pads on a square array of 40 um pitch
-  for each net, with ``VSS`` offset from ``VDD`` by 20 um in x and in y. The
-  array's phase is fixed to the core origin at RTL freeze so that bump rows
-  lie over the macro rows. `Floorplan <floorplan.rst>`__ gives the phase.
-* The block's static IR drop of at most 3% per rail is measured from those
-  pads, fed at every M7 strap point under each pad, on the sustained
-  workload with 3 mW per macro. The drop from the package to the pads is the
-  chip's share and adds to the block's.
-* The design review's estimate of the block's current is 80 mA at TT (12
-  macros at 3 mW and about 20 mW of logic). The first full synthesis has 2.4
-  times the planned logic area, so the logic's share will be higher. The
-  block's measured power is not yet available.
-
-Keep-out
---------
-
-The south-east corner of the block is kept out for the die's process and
-thermal monitor: a square whose side is one quarter of the block height. The
-block places no cells and no rows there and routes no signal on M1 to M7;
-only its M7 power straps cross the square. The monitor and its wiring are the
-chip's, and reach it from outside the block's outline.
-
-Not yet delivered
------------------
-
-* Every view in the table above but the SDC.
-* The measured power, IR drop and timing figures, which come from the first
-  full sign-off run.
-* The bump array phase, which is fixed at RTL freeze.
+* At the bump pads R6's static drop is 10.2% on ``VDD`` and 5.9% on
+  ``VSS``, over the 3% limit. That figure is a probe, not a sign-off
+  result. The sign-off configuration needs the pads as its feed points
+  before the ``ir`` check can judge the drop that the chip will see.
+* ``VDD`` and ``VSS`` straps alternate every 3.6 um on M7, so an 8 um pad
+  footprint covers one strap of its own net and one or two of the other. A
+  pad drawn as plain M7 would short the two nets. How each bump contacts
+  only its own net on a stack that ends at M7 is not settled.
+* The LEF abstract must leave M1 to M6 open inside the keep-out, or the chip
+  cannot place the monitor there from the abstract.
+* The ``func`` SDC holds ``scan_en`` at 0, so no path from ``scan_en`` is
+  timed at 1.111 ns and an at-speed capture that switches ``scan_en`` is not
+  covered. *Clocking*, section Scan shift mode, says the opposite, and the
+  two must be made to agree.
+* The RTL has changed since R6 in ``rtg_control`` (each reset branch kept as
+  its own register) and ``rtg_regs`` (the valid fix above). Views built from
+  R6 do not carry either change.
+* R6's final reports count 1,742 drivers without parasitics. The insertion
+  delays above agree with the sign-off's, which annotates every loaded net.
