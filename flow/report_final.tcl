@@ -18,19 +18,94 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/$name.spef
 read_spef $flow_dir/$name.spef
+
+# UNANNOTATED DRIVERS
+# A driver may stay unannotated only where its net has no wire by construction: a
+# cell output on no net (the clock tree's dummy loads) or a net with no load. Any
+# other unannotated driver, and any partly annotated one, stops the report. The
+# timer lists each driver indented by one space and, under a partly annotated
+# driver, its loads without parasitics indented by two.
 sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "report_parasitic_annotation gave no count of unannotated drivers"
+report_parasitic_annotation -report_unannotated
+set annotation [split [string trim [sta::redirect_string_end]] \n]
+set listed [dict create]
+set missed [dict create]
+set section ""
+foreach line $annotation {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+    dict set expected $section $count
+    dict set listed $section {}
+    set driver ""
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+    dict lappend listed $section $driver
+  } elseif {$section eq "partially unannotated" && $driver ne "" && [regexp {^  +(\S+)$} $line -> load]} {
+    dict lappend missed $driver $load
+  } else {
+    error "report_parasitic_annotation: cannot read \"$line\""
+  }
 }
-read_sdc flow/rtg_$mode.sdc
+foreach section {unannotated {partially unannotated}} {
+  if {![dict exists $listed $section]} {
+    error "report_parasitic_annotation gave no count of $section drivers"
+  }
+  if {[llength [dict get $listed $section]] != [dict get $expected $section]} {
+    error "report_parasitic_annotation counts [dict get $expected $section] $section drivers and lists\
+      [llength [dict get $listed $section]]"
+  }
+}
+set partial [dict get $listed {partially unannotated}]
+if {[llength $partial]} {
+  set driver [lindex $partial 0]
+  set loads [expr {[dict exists $missed $driver] ? [join [dict get $missed $driver] {, }] : "no listed load"}]
+  error "[llength $partial] drivers partially annotated, the first $driver with no parasitics to $loads"
+}
 
 set block [ord::get_db_block]
 set report_dir $flow_dir/reports
+set reasons [dict create]
+set faults {}
+set listing [open $report_dir/${name}_unannotated.txt w]
+foreach pin_name [dict get $listed unannotated] {
+  if {[string first / $pin_name] < 0} {
+    set term [$block findBTerm $pin_name]
+    set kind "input port"
+  } else {
+    set term [$block findITerm $pin_name]
+    set kind "cell output"
+  }
+  if {$term eq "NULL"} {
+    error "unannotated driver $pin_name is not in the database"
+  }
+  set cell [expr {$kind eq "input port" ? "port" : [[[$term getInst] getMaster] getName]}]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set reason "$kind on no net"
+  } elseif {[$net getWire] ne "NULL"} {
+    set reason "$kind with a routed wire"
+    lappend faults $pin_name
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set reason "$kind with loads and no wire"
+    lappend faults $pin_name
+  } else {
+    set reason "$kind driving no load"
+  }
+  puts $listing "$pin_name $cell: $reason"
+  dict incr reasons $reason
+}
+close $listing
+if {[llength $faults]} {
+  error "[llength $faults] unannotated drivers have a wire or a load, the first [lindex $faults 0]\
+    (all in $report_dir/${name}_unannotated.txt)"
+}
+
+read_sdc flow/rtg_$mode.sdc
+
 set summary [open $report_dir/$name.txt w]
 puts $summary "mode $mode, corner $corner, parasitics extracted from the routed database"
-puts $summary "parasitics: $unannotated drivers unannotated"
+puts $summary "parasitics: [llength [dict get $listed unannotated]] drivers unannotated, none with a wire or a load"
+dict for {reason count} $reasons {
+  puts $summary "parasitics: $count unannotated, $reason"
+}
 
 # SLACK
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
