@@ -186,16 +186,31 @@ while {[llength $nets]} {
     }
   }
 }
+# Register and latch clock pins are also given on their own: the clock tree
+# targets 60 ps there at TT.
 set worst_slew 0.0
 set worst_pin ""
+set worst_register_slew 0.0
+set worst_register_pin ""
+set register_pins 0
 foreach pin_name $clock_pins {
   set slew [get_property [get_pins $pin_name] slew_max]
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_pin $pin_name
   }
+  set master [[[$block findITerm $pin_name] getInst] getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    incr register_pins
+    if {$slew > $worst_register_slew} {
+      set worst_register_slew $slew
+      set worst_register_pin $pin_name
+    }
+  }
 }
 puts $summary [format "clock path: %d load pins, worst slew %.1f ps at %s" [llength $clock_pins] $worst_slew $worst_pin]
+puts $summary [format "clock path: %d register clock pins, worst slew %.1f ps at %s" $register_pins \
+  $worst_register_slew $worst_register_pin]
 close $summary
 
 # WORST PATHS
