@@ -6,7 +6,7 @@ GLOBAL_PLACED_ODB = build/flow/5_1_global_place.odb
 PYTHON_EXE ?= python3
 
 .PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean \
-	bump-sources bump-sources-check bump-sources-fault
+	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults
 
 # CI
 # Two lanes side by side: the RTL checks on 4 threads and the flow on the rest.
@@ -100,8 +100,16 @@ checks: reset-x gds-layers scan-check scan-shift bump-sources-check
 
 check-faults: gds-layers-fault scan-fault floorplan-check-fault bump-sources-fault
 
+# HAND-OFF
+# The views for chip integration, each with its own check, and each check once on
+# a bad input.
+handoff: handoff-physical handoff-timing
+	$(MAKE) handoff-physical-checks handoff-timing-checks
+
+handoff-faults: handoff-physical-faults handoff-timing-faults
+
 # SIGN-OFF
-signoff: gds reports-final checks check-faults
+signoff: gds reports-final checks check-faults handoff handoff-faults
 	signoff run signoff/rtg.toml --out build/signoff/rtg -j $(THREADS)
 
 clean:
@@ -109,3 +117,4 @@ clean:
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/handoff_timing.mk
