@@ -110,7 +110,7 @@ handoff-faults: handoff-physical-faults handoff-timing-faults
 
 # SIGN-OFF
 signoff: gds reports-final checks check-faults handoff handoff-faults
-	signoff run signoff/rtg.toml --out build/signoff/rtg -j $(THREADS)
+	signoff run signoff/rtg.toml --record --out build/signoff/rtg -j $(THREADS)
 
 clean:
 	rm -rf build/*
