@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cnp",
+      "+test=reaction",
       "+test=replay",
       "+test=backpressure",
       "+test=rxframes",

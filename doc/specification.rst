@@ -454,8 +454,8 @@ Figures and where they are measured
      - 100.00 printed by a run that then failed, not accepted (see the `Verification plan <verification_plan.rst>`__)
    * - CNP at the RX pins to new rate at the scheduler
      - 9 cycles or fewer without contention
-     - tests/unit/rx (cycles 0 to 3), tests/unit/rate_bank (``cnp_valid`` to ``rate_update_valid``), the assertions in parser and bank, bench run ``+test=cnp`` (end to end)
-     - 3 cycles to ``cnp_valid`` (tests/unit/rx); 4 or 5 cycles in the bank (tests/unit/rate_bank); 8 or 9 cycles end to end by the stage count above; end to end not yet run
+     - tests/unit/rx (cycles 0 to 3), tests/unit/rate_bank (``cnp_valid`` to ``rate_update_valid``), the assertions in parser and bank, bench run ``+test=reaction`` (end to end from the RX port, ``FIGURE cnp_cycles``)
+     - 3 cycles to ``cnp_valid`` (tests/unit/rx); 4 or 5 cycles in the bank (tests/unit/rate_bank); 8 or 9 cycles from the pin registers by the stage count above; 10 cycles from the RX port with the odd-slot wait and 9 without, measured by the bench run ``+test=reaction``, which therefore fails (see the `Verification plan <verification_plan.rst>`__)
    * - Grant
      - one per cycle, from registered state
      - tests/unit/scheduler; tests/unit/scheduler/timing (unplaced); setup slack of the grant paths in the placement timing report

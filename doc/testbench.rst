@@ -93,6 +93,10 @@ added last. Cycles and seconds are those of the run listed under Results.
      - Three cuts on each of four idle QPs, bit-exact (Rc, Rt, alpha, cycles per byte, stages, count, stale bit, floor at RATE_MIN); alpha decay, fast recovery and additive increase followed fetch by fetch against the arithmetic; hyper increase after sends raised the byte stage; packet count on TX before and after a cut against the gap of the fetched cycles per byte; two rounds of CNPs to 48 QPs of bank 0 at spread offsets while they increase every visit, after which every QP must be fresh with the exact reciprocal
      - see Results
      - see Results
+   * - ``+test=reaction``
+     - CNP reaction without contention in both rate banks: QPs 40 to 47 (four in each bank) cut four times to a gap of 36 cycles for 126-byte frames, then each sends alone and gets one CNP in its wait after a burst, the first beats falling in each phase of the cycle count modulo 4. The grant is taken as the QP's next TX frame less the send path of 12 cycles, and of the two phases of one parity the smaller is kept, since only one of them can meet the tracker's sweep slot. Prints ``FIGURE cnp_cycles`` (the worst over banks and parities) and fails above 9; counters
+     - see Results
+     - see Results
    * - ``+test=replay``
      - Lost packets answered by NAK, three lost in a row, lost ACKs and a silent responder recovered by timeout, duplicates answered with the newest PSN, WINDOW reached exactly, retry limit with IRQ_STATUS[0], ``irq``, QPS_STOPPED and the stopped bit, healthy QPs not stopped, W1C, stale ACK and NAK PSNs at the 24-bit wrap boundary leave the tracker word unchanged
      - see Results
@@ -177,15 +181,24 @@ Review findings and their checks
      - ``+test=cnp``, as DR-2
    * - R2-4
      - Two-beat CNP latency
-     - Not measured at the ports (see Not covered)
+     - ``+test=reaction``: 74-byte CNPs to a QP of each rate bank at every phase, timed from the RX port to the grant (``FIGURE cnp_cycles``)
 
 Not covered
 -----------
 
-* CNP latency of 9 cycles. The bench checks that the rate changes and that
-  the spacing on TX follows the new gap, but it does not time the cut
-  against a grant. The rate bank note states that a CNP that waits for the
-  odd slot reaches the grant in cycle 10.
+* The grant that follows a CNP is not visible at the ports, and the bench
+  may not reach inside ``dut``. ``+test=reaction`` therefore counts back the
+  send path of 12 cycles from the specification's Send path table, which has
+  not been measured at the ports on its own. A send path longer by more than
+  the tracker's sweep slot would make the pair check fail; one shorter by the
+  same amount in every phase would lower the figure unseen. A scratch copy of
+  the bench with probes inside the design, run once at RTL and not kept
+  because the bench rules forbid such probes, saw the same grant cycles as
+  the run and send paths of 12 and 13 cycles.
+* The CNP reaction is timed without contention only: no send, QP state read,
+  gap write or other CNP waits in the bank. The bench's ``RATE_BANKS`` is set
+  by hand to the ``NUM_BANKS`` of ``rtg`` as built (2), since the bench
+  cannot read the design's parameters.
 * PSN wrap at 2^24. No register loads a PSN, and 2^24 packets do not fit in
   the run budget. The bench sends stale ACK and NAK PSNs on both sides of the
   wrap boundary instead.
@@ -260,9 +273,43 @@ with the Verilator build. The mutant and coverage runs below used the same
 bench with one more declaration, unused, in ``run_pacing``; it was removed
 before this bench run.
 
+``+test=reaction`` was added after that run. In the bench run on the working
+tree with it (``signoff run signoff/rtg.toml --only lock,design,bench -j
+4``, 213 s with the build), the other ten runs passed with the cycle counts
+above, and ``+test=reaction`` failed on its limit after 9,615 cycles (0.40
+CPU seconds; ``rtl_simulation_s`` 13.5 for the eleven runs). Its values, in
+cycles from the first beat on ``rx_axis``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate bank
+     - Phases 0 and 2
+     - Phases 1 and 3
+   * - 0
+     - QPs 40 and 44: 11 and 10, kept 10
+     - QPs 42 and 46: 10 and 9, kept 9
+   * - 1
+     - QPs 41 and 45: 11 and 10, kept 10
+     - QPs 43 and 47: 10 and 9, kept 9
+
+The run printed ``FIGURE cnp_cycles 10``. The bench check takes no figure
+from a run that fails, so ``bench_cnp_cycles`` stays unset. The probe copy
+named under Not covered showed the CNPs of phases 0 and 2 waiting one cycle
+for the odd slot. Built by hand against R6's final netlist as the gatesim
+check flattens it, the bench compiled and ``+test=reaction`` gave the same
+values from a random start (seed 2) and from all ones, failing the same way.
+
 Misses
 ------
 
+* ``+test=reaction`` fails. A CNP that waits for the rate bank's odd slot is
+  granted 10 cycles after its first beat is presented on ``rx_axis``, one
+  over the limit of 9; without the wait it takes 9. The specification's CNP
+  path table starts its cycle 0 with the beat already in the RX pin
+  registers, one cycle after the port, so its grant in cycle 9 is cycle 10
+  from the port. The run stays in as a miss. Closing it needs an RTL change
+  or a decision on where the budget starts; neither is made here.
 * ``+test=resets`` failed on commit 7d17883: an AXI write taken at the
   ``cfg_clk`` edge that resets ``rtg_regs`` got no B response. The readies
   are now held low from the first edge that samples ``rst_n`` low (commit
@@ -336,7 +383,7 @@ a proof.
      - Survives. The WINDOW 1 blocks of ``+test=pacing`` saw exactly one packet from QP 371, which suggests that the tracker's send update always reaches the window bit before the rate bank re-arms the rate bit. We found no stimulus that lets the QP request inside that gap.
    * - 25
      - ``rtg_rate_bank.sv:196``, one Booth digit of the frame length in rate bank 0, used by the CNP's new gap
-     - Survives. For frame lengths with that digit at zero, each cut moves ``next_time`` by a few percent of the new gap. The pacing checks allow a sweep period of jitter, and no run measures the first packet after a cut to the cycle.
+     - Survives. For frame lengths with that digit at zero, each cut moves ``next_time`` by a few percent of the new gap. The pacing checks allow a sweep period of jitter. ``+test=reaction`` times the first packet after a cut to the cycle, but only where the cut leaves the next-eligible time passed by about 100 cycles or more, so a few percent of the new gap does not move that packet.
    * - 28
      - ``rtg_scheduler.sv:203``, QP 116 is marked granted with every grant of its group
      - Caught by ``+test=pacing``: QP 116 sent 0 packets in its WINDOW 1 block
@@ -380,6 +427,14 @@ a proof.
      - ``rtg_rate_bank.sv:492``, rate bank 1 loses forwarding from M2 to the read data stage
      - Caught by ``+test=incast``: QP 7 lost cuts while sending
 
+Every run must pass with no mutant on, so while ``+test=reaction`` fails
+the mutants check ends in ERROR, and so does the coverage check (``signoff
+run signoff/rtg.toml --only design,bench,coverage,mutants -j 4`` on the
+working tree with the run). A scratch copy with the run's limit at 10, not
+kept, caught 26 of 30 and 15 of 20, with the nine survivors above at the
+same lines (numbered one higher from 24 on); ``+test=reaction`` was the
+first run to fail on two of the caught mutants.
+
 Coverage
 --------
 
@@ -390,7 +445,9 @@ build/signoff/coverage-mut -j 4`` (230 s) over the ten runs: lines 99.3%
 ``coverage/uncovered.txt`` of that run; among them are the ICRC corrections
 for some last-beat lengths, the builder's spill of the ICRC into an extra
 beat, a QP state read answered with SLVERR by a soft reset, and the gap write
-refused because Rc moved.
+refused because Rc moved. The scratch copy named under Mutants, with the
+eleven runs, reached 99.3% of lines (1,715 of 1,727) and 97.4% of branches
+(598 of 614).
 
 Self-checks seen to fail
 ------------------------
@@ -406,6 +463,15 @@ Self-checks seen to fail
   ``+test=incast`` (after the same-QP rounds, after the incast and after
   recovery), the three-beat CNPs of ``+test=rxframes`` and the strobe pass
   of ``+test=registers``.
+* The limit of ``+test=reaction`` fails on the design itself (above). In a
+  scratch copy of the bench, the run passed with the limit at 10, and with
+  the pair check allowing no difference it failed on all four pairs. With
+  the CNP 120 to 180 cycles after the burst's first frame instead of 300,
+  the copy failed with "still sending ahead of its CNP", "sent no frame
+  within 64 cycles of its CNP" (the cut left the next-eligible time ahead of
+  now, so no grant followed) and "CNP presented in cycle -1" (the CNP
+  queued behind an ACK). The check for a burst not found has not been seen
+  to fail.
 * No failing case has been seen yet for the round-robin share of
   ``+test=workload``, the lower bound of the pacing count, the WINDOW 1
   count against an extra packet, TIMEOUTS after pacing, and the spacing and

@@ -117,7 +117,9 @@ frames on RX and reads the QP state through the registers. Each run prints
    * - ``+test=workload``
      - Sustained line-rate workload, many QPs at RATE_MAX, payload 4096; prints ``FIGURE tx_beat_pct``; gives the activity for power
    * - ``+test=cnp``
-     - CNP latency, every DCQCN step through QP_RATE reads, spacing after a cut, a CNP at each offset around an increase
+     - Every DCQCN step through QP_RATE reads, spacing after a cut, a CNP at each offset around an increase
+   * - ``+test=reaction``
+     - CNP at the RX port to the grant on its new rate, without contention, in both rate banks and at every phase of the first beat; prints ``FIGURE cnp_cycles`` and fails above 9
    * - ``+test=replay``
      - NAK and timeout replay, bit-identical resends, duplicates answered with the newest PSN, PSN wrap, window, retry limit and interrupt
    * - ``+test=backpressure``
@@ -222,7 +224,7 @@ Features against tests
    * - Odd-slot rotation and send buffer back-pressure
      - tests/unit/rate_bank, ``+test=overload``
    * - CNP latency of 9 cycles
-     - tests/unit/rx, tests/unit/rate_bank, their assertions, ``+test=cnp``
+     - tests/unit/rx, tests/unit/rate_bank, their assertions, ``+test=reaction`` (end to end from the RX port)
    * - ACK, stale ACK, NAK, timeout, PSN wrap, window, retry limit
      - tests/unit/gbn, ``+test=replay``, message model
    * - ACK above the next PSN after a rewind
@@ -261,6 +263,13 @@ Features against tests
 Misses and open items
 ---------------------
 
+* CNP at the RX port to the new rate at the scheduler: 10 cycles when the
+  CNP waits for the rate bank's odd slot, 9 without, measured by the bench
+  run ``+test=reaction`` (``FIGURE cnp_cycles 10``), against 9. The run fails
+  and stays in, so the sign-off bench, gatesim, coverage and mutants checks
+  cannot pass until it is closed. The specification's CNP path table counts
+  from the RX pin registers, one cycle after the port. The grant is inferred at the ports
+  from the QP's next TX frame, as `Testbench <testbench.rst>`__ explains.
 * tests/unit/gbn took 63 s in its last run, over the 60 s limit.
 * At ``NUM_BANKS = 2`` the rate bank test only elaborates the bank; the
   parser, event queue and scheduler tests simulate both sizes.

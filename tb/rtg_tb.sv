@@ -671,6 +671,7 @@ module rtg_tb;
     case (test_name)
       "workload": run_workload();
       "cnp": run_cnp();
+      "reaction": run_reaction();
       "replay": run_replay();
       "backpressure": run_backpressure();
       "rxframes": run_rxframes();

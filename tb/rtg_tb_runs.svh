@@ -757,6 +757,165 @@ task automatic run_cnp();
   check_tx_counters();
 endtask
 
+// CNP REACTION
+
+localparam int RATE_BANKS = 2;                   // NUM_BANKS of rtg as built
+localparam int RATE_SWEEP_PERIOD = 1024 / RATE_BANKS;
+localparam int SEND_PATH_CYCLES = 12;            // grant to first TX beat, no tracker sweep slot in the way
+localparam int CNP_REACTION_LIMIT = 9;
+localparam int REACTION_FIRST_QP = 40;
+localparam int REACTION_OFFSET = 300;            // CNP first beat after the first frame of a burst
+
+int reaction_qp = -1;
+bit reaction_in_frame = 0;
+longint reaction_cnp_cycle;
+
+// CNP to reaction_qp on rx_axis, untagged, recorded in the cycle in which its first beat is presented
+always @(posedge core_clk) begin
+  if (rx_axis_tvalid) begin
+    if (!reaction_in_frame && reaction_qp >= 0 && rx_axis_tdata[8 * 42 +: 8] == 8'h81
+        && {rx_axis_tdata[8 * 47 +: 8], rx_axis_tdata[8 * 48 +: 8], rx_axis_tdata[8 * 49 +: 8]}
+           == register_value[REG_LOCAL_QPN_BASE >> 2][23:0] + 24'(reaction_qp))
+      reaction_cnp_cycle = core_cycle;
+    reaction_in_frame = !rx_axis_tlast;
+  end
+end
+
+// Cycle 0 is the cycle in which the CNP's first beat is presented on rx_axis. The pin registers take it
+// at the end of that cycle, so cycle 0 of the specification's CNP path table is our cycle 1. The end is
+// the cycle of the first grant made on the rate bit that the CNP's update wrote.
+//
+// The grant is not visible at the ports. We take the start of the QP's first TX frame after the CNP and
+// count back the send path of the specification, 12 cycles, or 13 when the tracker's sweep owns the read
+// slot. The caller removes that extra cycle by pairing CNPs two cycles apart.
+//
+// The QP sends 2-beat frames alone at a gap of about 36 cycles. After each sweep visit it sends a burst
+// until its next-eligible time passes now, then waits with its rate bit clear for the next visit. The CNP
+// comes in that wait, late enough that the cut leaves the time passed, so its update sets the rate bit
+// and the next grant is the QP's.
+task automatic time_cnp_reaction(input int qp, input int phase, output int cycles);
+  longint seen;
+  longint previous;
+  longint burst_start;
+  longint due;
+  longint deadline;
+  cycles = -1;
+  reaction_qp = qp;
+  reaction_cnp_cycle = -1;
+  activate_qp(qp, 1);
+
+  // First frame of a burst after a quiet stretch
+  seen = qp_tx_count[qp];
+  previous = -1;
+  burst_start = -1;
+  deadline = core_cycle + 4 * RATE_SWEEP_PERIOD;
+  while (burst_start < 0 && core_cycle < deadline) begin
+    @(posedge core_clk);
+    if (qp_tx_count[qp] != seen) begin
+      seen = qp_tx_count[qp];
+      if (previous >= 0 && qp_last_start[qp] - previous > RATE_SWEEP_PERIOD / 2)
+        burst_start = qp_last_start[qp];
+      previous = qp_last_start[qp];
+    end
+  end
+
+  if (burst_start < 0) begin
+    fail($sformatf("reaction: QP %0d sent no burst after a quiet stretch", qp));
+  end else begin
+    // First beat in a cycle of the given phase modulo 4
+    due = burst_start + REACTION_OFFSET;
+    while (due % 4 != longint'(phase))
+      due++;
+    while (core_cycle < due - 1)
+      @(core_drive_event);
+    if (qp_last_start[qp] > due - 100)
+      fail($sformatf("reaction: QP %0d still sending in cycle %0d, ahead of its CNP", qp, qp_last_start[qp]));
+    seen = qp_tx_count[qp];
+    send_rx(new_rx_frame(KIND_CNP, qp, 0), 1);
+
+    deadline = due + 64;
+    while (qp_tx_count[qp] == seen && core_cycle < deadline)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    if (reaction_cnp_cycle != due)
+      fail($sformatf("reaction: QP %0d CNP presented in cycle %0d, planned for %0d", qp, reaction_cnp_cycle,
+                     due));
+    else if (qp_tx_count[qp] == seen)
+      fail($sformatf("reaction: QP %0d sent no frame within 64 cycles of its CNP", qp));
+    else
+      cycles = int'(qp_last_start[qp] - SEND_PATH_CYCLES - reaction_cnp_cycle);
+  end
+
+  activate_qp(qp, 0);
+  wait_core_cycles(200);
+  reaction_qp = -1;
+endtask
+
+// Each rate bank has one QP for each phase of the first beat modulo 4. Two CNPs two cycles apart meet
+// the same odd-slot parity in the rate bank, and their grants are two cycles apart, so at most one of the
+// two sends finds its tracker read slot taken by the sweep (one slot in four). The smaller of the two is
+// the reaction of that parity.
+task automatic run_reaction();
+  int cycles [RATE_BANKS][4];
+  int pair;
+  int worst;
+  bit timed;
+  watchdog_cycles = 40000;
+  start_run(reset_length_cycles);
+  rx_vlan = 0;
+
+  // Responses 8 cycles after each frame, so that a burst's ACKs have left the RX port before the CNP
+  peer_latency = 8;
+
+  // Four cuts take Rc from RATE_MAX to about 25,000 Mb/s, a gap of 36 cycles for 126-byte frames
+  for (int qp = REACTION_FIRST_QP; qp < REACTION_FIRST_QP + 4 * RATE_BANKS; qp++)
+    for (int cut = 0; cut < 4; cut++) begin
+      send_rx(new_rx_frame(KIND_CNP, qp, 0), 1);
+      wait_rx_idle();
+      wait_core_cycles(20);
+    end
+  set_payload_length(52);
+  set_enable(1);
+
+  for (int phase = 0; phase < 4; phase++)
+    for (int bank = 0; bank < RATE_BANKS; bank++) begin
+      int qp;
+      qp = REACTION_FIRST_QP + RATE_BANKS * phase + bank;
+      time_cnp_reaction(qp, phase, cycles[bank][phase]);
+      $display("reaction: QP %0d, rate bank %0d, CNP in cycle %0d (phase %0d), next frame less the send path %0d",
+               qp, bank, reaction_cnp_cycle, phase, cycles[bank][phase]);
+    end
+
+  // A phase that was not timed leaves no figure
+  worst = -1;
+  timed = 1;
+  foreach (cycles[bank, phase])
+    if (cycles[bank][phase] < 0)
+      timed = 0;
+  for (int bank = 0; bank < RATE_BANKS && timed; bank++)
+    for (int parity = 0; parity < 2; parity++) begin
+      pair = (cycles[bank][parity] < cycles[bank][parity + 2]) ? cycles[bank][parity] : cycles[bank][parity + 2];
+      if (cycles[bank][parity] - cycles[bank][parity + 2] > 1
+          || cycles[bank][parity + 2] - cycles[bank][parity] > 1)
+        fail($sformatf("reaction: rate bank %0d phases %0d and %0d differ by more than the tracker's sweep slot",
+                       bank, parity, parity + 2));
+      $display("reaction: rate bank %0d, first beat in phases %0d and %0d: %0d cycles", bank, parity, parity + 2,
+               pair);
+      if (pair > worst)
+        worst = pair;
+    end
+  if (timed)
+    $display("FIGURE cnp_cycles %0d", worst);
+  if (worst > CNP_REACTION_LIMIT)
+    fail($sformatf("reaction: %0d cycles from the CNP at the RX port to the grant on its new rate, limit %0d",
+                   worst, CNP_REACTION_LIMIT));
+
+  stop_and_drain();
+  check_peer_complete(REACTION_FIRST_QP, 4 * RATE_BANKS);
+  check_tx_counters();
+  check_rx_counters();
+endtask
+
 // REPLAY
 
 function automatic logic [23:0] track_unacked(input logic [63:0] word);
