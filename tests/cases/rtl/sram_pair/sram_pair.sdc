@@ -1,0 +1,2 @@
+# CLOCKS
+create_clock -name clock -period 1111 [get_ports clock]
