@@ -28,6 +28,9 @@ repair_timing -setup -repair_tns 0
 # Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
+# Delay cells drive weakly, and on R7 the routed block had 9 pins over the 320 ps
+# slew limit behind hold buffers, so slew and capacitance are repaired again.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
@@ -44,6 +47,7 @@ set summary [open $flow_dir/reports/global_route_summary.txt w]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "max slew misses %d" [sta::max_slew_violation_count]]
 close $summary
 puts [exec cat $flow_dir/reports/global_route_summary.txt]
 
