@@ -86,7 +86,7 @@ cases R2-1 to R2-4. A run marked
      - A 74-byte CNP takes two beats; parsing at ``tlast`` puts the new rate at cycle 10
      - high
      - First beat parsed as it arrives; the second adds only ``tlast`` and ``tuser``
-     - tests/unit/rx (event in cycle 2 for 74-byte and 78-byte CNPs), the parser's assertion, bench run ``+test=cnp``
+     - tests/unit/rx (event in cycle 2 for 74-byte and 78-byte CNPs), the parser's assertion; bench run ``+test=reaction`` measures 10 cycles from the RX port (row B-6)
 
 Findings
 --------
@@ -207,12 +207,12 @@ Findings raised during implementation are added here with the same columns.
      - The scheduler registered the banks' rate updates, so a CNP that waits for the odd slot reached the grant in cycle 10
      - high
      - The scheduler decodes the update straight from the banks' output registers
-     - tests/unit/rate_bank (CNP latency), doc/scheduler.rst; not measured at the ports
+     - tests/unit/rate_bank (CNP latency); at the ports, bench run ``+test=reaction`` (row B-6)
    * - B-3
      - Synthesis merges the reset tree's equal registers, so one flop drives every core branch
      - medium
-     - Open: needs a kept register cell or a synthesis setting
-     - none yet
+     - Each branch register is a kept module (``rtg_reset_branch``); no state register is recoded in synthesis
+     - run R7's synthesis: 14 branch registers and ``rtg_control``'s 3 state flops in the netlist; sign-off ``rtl`` outputs pass
    * - B-4
      - Alpha decay ``alpha - (alpha >> g)`` stops at 2^g - 1 (255 at g = 8), so every later CNP cuts by at least 12%; the truncating average recovers Rc only to RATE_MAX - 1
      - low
@@ -221,5 +221,20 @@ Findings raised during implementation are added here with the same columns.
    * - B-5
      - An AXI write issued in the first ``cfg_clk`` cycle after a minimum-length ``rst_n`` was taken while ``reset_regs`` was still on its way through the pin registers, then cleared by it, and never answered
      - high
-     - ``rtg_regs`` holds its AW, W and AR readies low from the first edge that samples ``rst_n`` low until ``reset_regs`` takes over (commit 913ca92)
-     - bench ``+test=resets``, tests/unit/regs
+     - ``rtg_regs`` holds its AW, W and AR readies low from the first edge that samples ``rst_n`` low until ``reset_regs`` takes over (commit 913ca92), and withdraws an open B or R response at that edge (commit 0b47141, after R6's gatesim resets miss from random starts)
+     - bench ``+test=resets``, tests/unit/regs (open responses at a reset of each phase, and a random start)
+   * - B-6
+     - A CNP that waits for its rate bank's odd slot is granted on its new rate 10 cycles after its first beat is at ``rx_axis``, against 9; the CNP path table counted from the RX pin registers
+     - high
+     - Open: one cycle out of the CNP path needs an RTL change
+     - bench run ``+test=reaction`` (fails, listed in ``signoff/pending``)
+   * - B-7
+     - Fed at the bump pads, the static drop is 10.2% on ``VDD`` and 5.9% on ``VSS`` on R6's power (142 mW, 8 mW a macro with the 3 mW added); the north macro row draws about 91 mA and its nearest ``VDD`` pad row lies at its south edge
+     - high
+     - Open: the sign-off is now fed at the pads; within straps of at most 25% of M6 and M7 tracks, grid probes reached 6.7% on ``VDD`` at best
+     - sign-off ``ir`` fed at the pads (run R7)
+   * - B-8
+     - Each 8 um bump pad covers M7 straps of the other net as well as its own, so a bump landing on M7 would short the nets
+     - high
+     - Open: cutting the other net's straps under each pad left short rails between macros without a via stack; needs a grid drawn around the pads
+     - ``scripts/bump_sources.tcl`` lists 28 and 32 such straps

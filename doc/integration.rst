@@ -296,53 +296,89 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff/`` from the final
-database. The physical views come from ``make handoff-physical`` and the
-timing views from ``make handoff-timing``. Each group's own checks run in
-``make handoff-physical-checks`` and ``make handoff-timing-checks``, and each
-check's bad input in the matching ``-faults`` target. None of these targets
-has yet run on R6.
+database and runs each view's own check; ``make handoff-faults`` runs each
+check once on a bad input, which it must fail. ``make signoff`` runs both. The
+scripts were tried on R6's database; the released views come from the run
+that is handed off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Target
+     - Files
      - Made by
      - Checked by
-   * - GDS, M1 to M7, no geometry on V7, M8, V8 or M9
-     - ``handoff-physical``
-     - KLayout stream of the final DEF with the kit's cell GDS, macros left
-       as empty cells
-     - the project's layer check, and the sign-off's ``drc`` and ``lvs``
-   * - LEF abstract: size, pins, obstructions, keep-out
-     - ``handoff-physical``
-     - written from the final database
-     - read back beside the M1 to M7 technology LEF and compared with the
-       database
-   * - Netlist with physical cells, netlist without them, scan order
-     - ``handoff-physical``
-     - written from the final database and the chain check
-     - port list compared with the RTL's
+   * - GDS
+     - ``rtg.gds``
+     - the final GDS: KLayout streams the final DEF with the M1 to M7
+       technology LEF and the cells' GDS; the register file macros stay
+       empty cells
+     - no shape on V7, M8, V8 or M9; the sign-off's ``drc`` and ``lvs``
+   * - LEF abstract
+     - ``rtg.lef``
+     - OpenROAD's ``write_abstract_lef`` on the final database, then the
+       supply pins replaced by the M7 strap segments under each bump pad and
+       the obstructions by one rectangle over the whole die on each of M1 to
+       M7, the keep-out included
+     - read back beside the technology LEF: one block of the die's size,
+       every signal port with its direction, side and layer, supply shapes
+       on M7 straps of their own net, M1 to M7 obstructed
+   * - Netlists
+     - ``rtg.v``, ``rtg_physical.v``
+     - ``write_verilog`` of the final database, without and with the
+       physical-only cells (LEF classes CORE SPACER and CORE WELLTAP:
+       fillers and taps); the second adds the supply pins
+     - ports equal to the RTL's; the two netlists differ by exactly the
+       physical-only cells
+   * - Scan chain order
+     - ``rtg_scan_chains.txt``
+     - the chain check's trace of the final database: for each chain its
+       scan in and out, length, inversions, each cell in shift order and the
+       lockup latch
+     - every chain ends on its own ports and names only cells of ``rtg.v``
    * - Pin order
-     - ``handoff-physical``
-     - written from the final database
-     - compared with the database's pins
-   * - Liberty timing model, ``func`` at SS, TT and FF
-     - ``handoff-timing``
-     - written from the routed block with extracted parasitics
-     - timed against the flat block
-   * - SPEF, one per corner
-     - ``handoff-timing``
-     - extracted from the final database
-     - read back and checked for annotation
-   * - SDC, one per mode, self-contained
-     - ``handoff-timing``
-     - the project's SDC of each mode with every computed value resolved
-     - same slack as the project's SDC on the final database
+     - ``rtg_pins.txt``
+     - one line per signal pin (name, edge, layer, position along the
+       edge), edges west, east, north, south, each in order along it
+     - equal to the database's pins, and to the pin table of *Bluethroat-RTG
+       ports and registers*, which is generated from it
+   * - SPEF
+     - ``rtg_ss.spef``, ``rtg_tt.spef``, ``rtg_ff.spef``
+     - extracted from the final database in one session a corner
+     - read back: every driver with a wire annotated, each driver left out
+       listed with its reason (clock tree dummy loads, cells and ports with
+       no load)
+   * - SDC
+     - ``rtg_func.sdc``, ``rtg_shift.sdc``
+     - the project's SDC of each mode read on the final database at SS and
+       written back by ``write_sdc``: every port delay names the register
+       clock pin that the project's budget counts from as its reference pin
+     - the same setup and hold slack at every port (within 0.01 ps) as the
+       project's SDC; no ``source`` and no reference outside the hand-off
+   * - Liberty timing model
+     - ``rtg_<corner>.lib``, ``rtg_<corner>_min.lib``
+     - ``write_timing_model`` in ``func``, one session a corner, from the SPEF
+       and the hand-off SDC without drivers, loads or derates; the second
+       file holds the earliest clock-to-output, since the tool writes only
+       the latest; leakage from ``report_power``
+     - timed in OpenSTA at SS against the flat block for every input and
+       output group, with the same delays and loads: within 2 ps without
+       port drivers, and within 2 ps plus the clock driver's offset plus
+       0.4 times the input ramp with them
 
-The project's own SDCs take their reference clock pin from a helper of the
-sign-off installation, which the chip team does not have. The hand-off SDCs
-carry the resolved values instead.
+Notes on the timing model:
+
+* Write a top's timing with ``rtg_<corner>.lib`` for setup and
+  ``rtg_<corner>_min.lib`` for hold. On R6 the earliest clock-to-output was
+  up to 417 ps (SS) before the latest, mostly on the TX skid buffer's bypass.
+* The model leaves the block's 5% on-chip variation out: its setup and hold
+  arcs at the inputs need a ``-cell_check`` derate or a margin at the top.
+  On R6 the flat setup slack of the RX inputs at SS is 217.7 ps with the
+  derates against 260.6 ps without.
+* It is written in ``func`` only. ``scan_en`` has no arc and must be held low
+  in functional use.
+* The kit has one set of extraction rules, so the three SPEF files carry the
+  same parasitics.
 
 Estimates
 ---------
