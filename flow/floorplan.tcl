@@ -14,8 +14,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core is sized so that standard cells plus macros fill 46% of it, less the
-# keep-out, at 1.4:1. With height H the usable area is 1.4 H^2 - (H/4)^2.
+# The outline was fixed at RTL freeze: standard cells plus macros filled 46% of
+# the core less the keep-out, at 1.4:1, on the frozen netlist. It stays as it is
+# when the netlist changes; R7 sized it afresh from its own netlist and grew the
+# die to 44,149 um2, over the 43,882 um2 of the freeze.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,15 +29,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.46
-set aspect 1.4
-set usable_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height_raw [expr {sqrt($usable_area / ($aspect - 1.0 / 16))}]
 
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {round($core_height_raw / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set core_height 173.340
+set core_width 242.676
 set keepout_side [expr {round($core_height / 4 / $row_height) * $row_height}]
 
 # Pins sit in the margin, clear of the straps, which end at the core edge.
