@@ -92,6 +92,26 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 0 router markers after 43 iterations; sign-off drc passes
      - 21,150 um2 design area at global route
      - 129,539 final, without taps and fillers
+   * - R7
+     - 0b47141 and b76cfef, ``NUM_BANKS`` = 2
+     - GDS and a whole sign-off run (see record)
+     - 21.0 after the ECO (0.0 at global route)
+     - 0.0 after the ECO
+     - 9.9 at SS, 3.5 at FF, after the ECO
+     - none
+     - 3 router markers after 60 iterations
+     - 21,232 um2 design area at global route
+     - 121,376 at synthesis
+   * - R8
+     - the same RTL as R7
+     - global route, then stopped
+     - 0.0 at global route
+     - 0.0 at global route
+     - 10.0 at global route
+     - none
+     - not run
+     - 21,232 um2 design area at global route
+     - 121,376 at synthesis
 
 Records:
 
@@ -105,6 +125,11 @@ Records:
 * `R6: the frozen RTL from placement to GDS and sign-off <backend_r6.rst>`__;
   ``route_r6.png`` is its final layout in the same colours, and ``r6/``
   holds its stage summaries and final timing reports
+* `R7: R6's misses fixed at their causes, synthesis to sign-off
+  <backend_r7.rst>`__; ``route_r7.png`` is its final layout in the same
+  colours, and ``r7/`` holds its stage summaries, final reports and sign-off
+  lines. R8 repeated R7 to global route from a clean clone through ``make
+  signoff`` and was stopped there; its summaries equal R7's.
 
 G4 is the CI sequence run by hand from a clean export of bfe0b3e with an
 empty build folder: ``make early-global`` then ``make floorplan-check
