@@ -399,26 +399,18 @@ Estimates
 Open points
 -----------
 
-* R6's sign-off failed ``gatesim``, ``clocks`` and ``electrical``, and left
-  ``rtl`` open:
+* The block is not signed off. Run R7, which has R6's fixes, ended in
+  SIGNOFF FAIL; *README*, section Status, lists each miss with its cause.
+  Those that matter to the chip:
 
-  * ``gatesim``: from random power-up states, ``s_axil_bvalid`` and
-    ``s_axil_rvalid`` can be high in the first cycles of the first reset and
-    fall before their readies. The RTL now clears both while a reset is on
-    its way, but R6 was built before that change.
-  * ``clocks``: one clock pin of 15,102 has 68.8 ps of slew at TT, over the
-    60 ps limit.
-  * ``electrical``: 5 pins exceed the 320 ps slew limit, worst 443 ps at FF,
-    all on the tie net that drives ``s_axil_bresp[0]``.
-  * ``rtl``: the comparison of the final netlist with the RTL leaves 9,815
-    of 14,781 register next states unproved, because synthesis merges the
-    reset branch registers of ``rtg_control`` and recodes its state machine.
-    The sign-off's ``equiv`` check passes.
+  * The CNP reaction is 10 cycles from the RX port when the CNP waits for
+    its rate bank's odd slot, against 9.
+  * The static drop fed at the bump pads is 10.19% on ``VDD`` and 6.54% on
+    ``VSS`` (R7), over the 3% limit. The sign-off now feeds each net at the
+    M7 strap points under its pads.
+  * R7's die grew to 44,149 um2; the flow keeps the frozen outline of
+    246.996 x 177.660 um since.
 
-* At the bump pads R6's static drop is 10.2% on ``VDD`` and 5.9% on
-  ``VSS``, over the 3% limit. That figure is a probe, not a sign-off
-  result. The sign-off configuration needs the pads as its feed points
-  before the ``ir`` check can judge the drop that the chip will see.
 * ``VDD`` and ``VSS`` straps alternate every 3.6 um on M7, so an 8 um pad
   footprint covers one strap of its own net and one or two of the other. A
   pad drawn as plain M7 would short the two nets. How each bump contacts
