@@ -6,7 +6,7 @@ GLOBAL_PLACED_ODB = build/flow/5_1_global_place.odb
 PYTHON_EXE ?= python3
 
 .PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean \
-	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults
+	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults signoff-run
 
 # CI
 # Two lanes side by side: the RTL checks on 4 threads and the flow on the rest.
@@ -101,7 +101,7 @@ $(FLOW_DIR)/reports/rtg.bumps.toml: bump-sources-check
 checks: reset-x gds-layers scan-check scan-shift bump-sources-check
 	$(MAKE) floorplan-check CHECK_ODB=$(FINAL_ODB)
 
-check-faults: gds-layers-fault scan-fault floorplan-check-fault bump-sources-fault
+check-faults: gds-layers-fault scan-fault floorplan-check-fault bump-sources-fault detail-route-stacks-fault
 
 # HAND-OFF
 # The views for chip integration, each with its own check, and each check once on
@@ -112,7 +112,11 @@ handoff: handoff-physical handoff-timing
 handoff-faults: handoff-physical-faults handoff-timing-faults
 
 # SIGN-OFF
-signoff: gds reports-final checks check-faults handoff handoff-faults
+# The sign-off run reads the synthesized netlist, the final database and the GDS
+# only, so that make -j2 runs it beside the own checks and the hand-off views.
+signoff: signoff-run reports-final checks check-faults handoff handoff-faults
+
+signoff-run: gds
 	signoff run signoff/rtg.toml --record --out build/signoff/rtg -j $(THREADS)
 
 clean:

@@ -46,7 +46,7 @@ define run_stage
 endef
 
 .PHONY: tech synth synth-count floorplan pdn scan place timing-place floorplan-check \
-	flow-place floorplan-check-fault stitch cts global-route route eco final gds reports-final clean-flow
+	flow-place floorplan-check-fault detail-route-stacks-fault stitch cts global-route route eco final gds reports-final clean-flow
 
 # TECHNOLOGY
 tech: $(TECH_DIR)/lef/asap7_tech_m7.lef
@@ -117,8 +117,21 @@ $(FLOW_DIR)/6_3_cts_repair.odb: $(FLOW_DIR)/6_2_cts_setup.odb $(call stamp,flow/
 $(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb $(call stamp,flow/global_route.tcl flow/grid_end_caps.tcl)
 	$(call run_stage,global_route)
 
-$(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb $(call stamp,flow/detail_route.tcl)
+$(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb \
+		$(call stamp,flow/detail_route.tcl flow/detail_route_stacks.tcl)
 	$(call run_stage,detail_route)
+	$(call run_stage,detail_route_stacks)
+
+# The stack check must fail on the routed database from before the removal. With
+# no stack removed, there is neither a check nor a bad input, and the case says so.
+detail-route-stacks-fault: $(FLOW_DIR)/7_2_detail_route.odb
+	if [ -s $(FLOW_DIR)/reports/detail_route_stacks.txt ]; then \
+		! CHECK_DATABASE=$(FLOW_DIR)/7_2_routed.odb $(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit \
+			-threads $(NUM_CORES) flow/detail_route_stacks.tcl > $(FLOW_DIR)/reports/detail_route_stacks_fault.txt 2>&1 \
+		&& grep -q "the check shows" $(FLOW_DIR)/reports/detail_route_stacks_fault.txt; \
+	else \
+		echo "SKIPPED detail route stacks: no stack removed in this run"; \
+	fi
 
 # The ECO session chooses threshold swaps; a second session makes them on the
 # routed database.
