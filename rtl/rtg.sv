@@ -203,6 +203,8 @@ module rtg
   logic [1:0] event_kind;
   logic [QP_WIDTH-1:0] event_qp;
   logic [PSN_WIDTH-1:0] event_psn;
+  logic cnp_early_valid;
+  logic [QP_WIDTH-1:0] cnp_early_qp;
   logic frame_seen;
   logic frame_dropped;
 
@@ -219,6 +221,8 @@ module rtg
     .event_kind(event_kind),
     .event_qp(event_qp),
     .event_psn(event_psn),
+    .cnp_early_valid(cnp_early_valid),
+    .cnp_early_qp(cnp_early_qp),
     .frame_seen(frame_seen),
     .frame_dropped(frame_dropped)
   );
@@ -243,6 +247,8 @@ module rtg
     .event_kind(event_kind),
     .event_qp(event_qp),
     .event_psn(event_psn),
+    .cnp_early_valid(cnp_early_valid),
+    .cnp_early_qp(cnp_early_qp),
     .cnp_valid(cnp_valid),
     .cnp_qp(cnp_qp),
     .cnp_ready(cnp_ready),

@@ -13,6 +13,8 @@ module rtg_event_queue
   input  logic [1:0] event_kind,
   input  logic [QP_WIDTH-1:0] event_qp,
   input  logic [PSN_WIDTH-1:0] event_psn,
+  input  logic cnp_early_valid,
+  input  logic [QP_WIDTH-1:0] cnp_early_qp,
 
   // RATE BANKS
   output logic [NUM_BANKS-1:0] cnp_valid,
@@ -60,6 +62,9 @@ module rtg_event_queue
   endfunction
 
   // EVENT ROUTING
+  // A CNP comes from the parser's stage 2, one cycle ahead of the event
+  // register, so that its output register is loaded on the same edge as the
+  // event register would be. The CNP in the event register is not used here.
   logic event_cnp;
   logic event_ack;
   logic [BANK_WIDTH-1:0] event_rate_bank;
@@ -67,10 +72,10 @@ module rtg_event_queue
   logic [1:0] event_track_bank;
   logic [TRACK_LOCAL_WIDTH-1:0] event_track_local;
 
-  assign event_cnp = event_valid & (event_kind == EVENT_CNP);
+  assign event_cnp = cnp_early_valid;
   assign event_ack = event_valid & (event_kind != EVENT_CNP);
-  assign event_rate_bank = event_qp[BANK_WIDTH-1:0];
-  assign event_rate_local = event_qp[QP_WIDTH-1:BANK_WIDTH];
+  assign event_rate_bank = cnp_early_qp[BANK_WIDTH-1:0];
+  assign event_rate_local = cnp_early_qp[QP_WIDTH-1:BANK_WIDTH];
   assign event_track_bank = event_qp[1:0];
   assign event_track_local = event_qp[QP_WIDTH-1:2];
 

@@ -19,6 +19,10 @@ module rtg_rx_parser
   output logic [QP_WIDTH-1:0] event_qp,
   output logic [PSN_WIDTH-1:0] event_psn,
 
+  // CNP AHEAD OF THE EVENT REGISTER
+  output logic cnp_early_valid,
+  output logic [QP_WIDTH-1:0] cnp_early_qp,
+
   // COUNTERS
   output logic frame_seen,
   output logic frame_dropped
@@ -210,6 +214,28 @@ module rtg_rx_parser
       event_kind <= parse_kind;
       event_qp <= parse_qpn_difference[QP_WIDTH-1:0];
       event_psn <= parse_psn;
+    end
+  end
+
+  // CNP AHEAD OF THE EVENT REGISTER
+  // The event queue takes a CNP from stage 2, in the cycle before the event
+  // register holds it, to keep the CNP path within its budget. It is held low
+  // in a reset cycle, in which the event register is cleared instead of loaded.
+  assign cnp_early_valid = frame_complete & accept & (parse_kind == EVENT_CNP) & ~reset;
+  assign cnp_early_qp = parse_qpn_difference[QP_WIDTH-1:0];
+
+  logic cnp_early_seen;
+  logic [QP_WIDTH-1:0] cnp_early_seen_qp;
+
+  always_ff @(posedge clock) begin
+    cnp_early_seen <= cnp_early_valid;
+    cnp_early_seen_qp <= cnp_early_qp;
+  end
+
+  always_ff @(posedge clock) begin
+    if (cnp_early_seen) begin
+      cnp_early_matches_event : assert (event_valid && (event_kind == EVENT_CNP)
+                                        && (event_qp == cnp_early_seen_qp));
     end
   end
 

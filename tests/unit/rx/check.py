@@ -139,9 +139,11 @@ def expected_queue(cycles, events, num_banks):
             dropped = 0
             continue
         valid, kind, qp, psn = events[index][:4]
+        # A CNP reaches its bank's queue one cycle ahead of the event register.
+        cnp_valid, cnp_kind, cnp_qp = events[index + 1][:3] if index + 1 < len(events) else (0, 0, 0)
         lost = False
         for b, bank in enumerate(cnp_banks):
-            arrival = qp // num_banks if (valid and kind == 2 and qp % num_banks == b) else None
+            arrival = cnp_qp // num_banks if (cnp_valid and cnp_kind == 2 and cnp_qp % num_banks == b) else None
             served = bank.step((c["cnp_ready"] >> b) & 1, arrival)
             if served is not None:
                 services.append((index, b, served))
@@ -232,8 +234,8 @@ def measure(data, trace, num_banks):
         figures["cnp_event_cycle"] = max(x[0] for x in latencies)
         figures["cnp_valid_cycle"] = max(x[1] for x in latencies)
         figures["cnp_lengths"] = sorted({x[2] for x in latencies})
-        if figures["cnp_event_cycle"] > 2 or figures["cnp_valid_cycle"] > 3:
-            messages.append(f"latency: {latencies} over cycle 2 (event) or 3 (cnp_valid)")
+        if figures["cnp_event_cycle"] > 2 or figures["cnp_valid_cycle"] > 2:
+            messages.append(f"latency: {latencies} over cycle 2 (event and cnp_valid)")
     else:
         messages.append("latency: no CNP measured")
 
@@ -265,9 +267,11 @@ def measure(data, trace, num_banks):
                     del waiting[b][qp]
                 for other in served_since[b]:
                     served_since[b][other] += 1
-        if event[0] and event[1] == 2:
-            b = event[2] % num_banks
-            local = event[2] // num_banks
+        # A CNP reaches its bank's queue one cycle ahead of the event register.
+        ahead = trace[index + 1][1] if index + 1 < len(trace) else (0, 0, 0)
+        if ahead[0] and ahead[1] == 2:
+            b = ahead[2] % num_banks
+            local = ahead[2] // num_banks
             if local not in waiting[b]:
                 waiting[b][local] = index
                 served_since[b][local] = 0

@@ -21,6 +21,8 @@ module rx_tb;
   logic [1:0] event_kind;
   logic [QP_WIDTH-1:0] event_qp;
   logic [PSN_WIDTH-1:0] event_psn;
+  logic cnp_early_valid;
+  logic [QP_WIDTH-1:0] cnp_early_qp;
   logic frame_seen;
   logic frame_dropped;
 
@@ -46,12 +48,14 @@ module rx_tb;
     .clock, .reset, .configuration,
     .rx_data, .rx_keep, .rx_valid, .rx_last, .rx_user,
     .event_valid, .event_kind, .event_qp, .event_psn,
+    .cnp_early_valid, .cnp_early_qp,
     .frame_seen, .frame_dropped
   );
 
   rtg_event_queue #(.NUM_BANKS(NUM_BANKS)) queue (
     .clock, .reset,
     .event_valid, .event_kind, .event_qp, .event_psn,
+    .cnp_early_valid, .cnp_early_qp,
     .cnp_valid, .cnp_qp, .cnp_ready,
     .ack_valid, .ack_nak, .ack_qp, .ack_psn, .ack_ready,
     .event_dropped
@@ -62,6 +66,7 @@ module rx_tb;
   rtg_event_queue #(.NUM_BANKS(SMALL_BANKS)) small_queue (
     .clock, .reset,
     .event_valid, .event_kind, .event_qp, .event_psn,
+    .cnp_early_valid, .cnp_early_qp,
     .cnp_valid (small_cnp_valid),
     .cnp_qp (small_cnp_qp),
     .cnp_ready (cnp_ready[SMALL_BANKS-1:0]),
