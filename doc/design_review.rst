@@ -86,7 +86,7 @@ cases R2-1 to R2-4. A run marked
      - A 74-byte CNP takes two beats; parsing at ``tlast`` puts the new rate at cycle 10
      - high
      - First beat parsed as it arrives; the second adds only ``tlast`` and ``tuser``
-     - tests/unit/rx (event in cycle 2 for 74-byte and 78-byte CNPs), the parser's assertion; bench run ``+test=reaction`` measures 10 cycles from the RX port (row B-6)
+     - tests/unit/rx (event in cycle 2 for 74-byte and 78-byte CNPs), the parser's assertion; bench run ``+test=reaction`` from the RX port (row B-6)
 
 Findings
 --------
@@ -226,8 +226,8 @@ Findings raised during implementation are added here with the same columns.
    * - B-6
      - A CNP that waits for its rate bank's odd slot is granted on its new rate 10 cycles after its first beat is at ``rx_axis``, against 9; the CNP path table counted from the RX pin registers
      - high
-     - Open: one cycle out of the CNP path needs an RTL change
-     - bench run ``+test=reaction`` (fails, listed in ``signoff/pending``)
+     - The event queue takes a CNP from the parser's stage 2 and loads the bank's output register on the edge that loads the event register, so ``cnp_valid`` comes one cycle earlier; the specification's CNP path table counts from the RX port
+     - tests/unit/rx (``cnp_valid`` 2 cycles after the first beat is in the pin registers; 3 on the earlier RTL fails), the parser's assertion ``cnp_early_matches_event``, bench run ``+test=reaction`` (``FIGURE cnp_cycles 9``)
    * - B-7
      - Fed at the bump pads, the static drop is 10.2% on ``VDD`` and 5.9% on ``VSS`` on R6's power (142 mW, 8 mW a macro with the 3 mW added); the north macro row draws about 91 mA and its nearest ``VDD`` pad row lies at its south edge
      - high

@@ -122,10 +122,10 @@ assertions in the bank hold this: ``cnp_pipeline_latency`` (the update leaves
 4 cycles after the issue) and ``cnp_wait_bound`` (the wait is at most one
 cycle plus two per odd slot lost to another kind).
 
-Note that ``rtg_scheduler`` registers ``rate_update_*`` before it updates the
-rate bit. With that register, a CNP that waits for the odd slot is seen by
-the grant in cycle 10 of the CNP path table of the specification, one cycle
-after its budget. Without the wait it is seen in cycle 9.
+``rtg_scheduler`` decodes ``rate_update_*`` straight from the bank's output
+registers into the rate bit, so a CNP that waits for the odd slot is seen by
+the grant in cycle 9 of the CNP path table of the specification, counted from
+the RX port. Without the wait it is seen in cycle 8.
 
 State word
 ----------

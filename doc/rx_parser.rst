@@ -35,6 +35,10 @@ Ports
      - out
      - 1, 2, 9, 24
      - Event register
+   * - ``cnp_early_valid``, ``cnp_early_qp``
+     - out
+     - 1, 9
+     - Accepted CNP from stage 2, in the cycle before the event register holds it; low in a reset cycle
    * - ``frame_seen``, ``frame_dropped``
      - out
      - 1, 1
@@ -47,10 +51,10 @@ Ports
      - Dir
      - Width
      - Meaning
-   * - ``event_*``
+   * - ``event_*``, ``cnp_early_*``
      - in
      - as above
-     - From the parser
+     - From the parser; the CNP part of the event register is not used
    * - ``cnp_valid[b]``, ``cnp_qp[b]``
      - out
      - 1, 9 - log2(``NUM_BANKS``)
@@ -219,7 +223,9 @@ register, so ``cnp_*`` and ``ack_*`` come straight from flops.
    * - Round-robin pointer (last QP taken from the pending bits), held decoded as the groups of 16 above it, its group and the offsets above it in its group
      - 8 + 8 + 16 bits
 
-Rules for a CNP event to bank ``b`` in cycle ``n``:
+A CNP event in cycle ``n`` is ``cnp_early_valid`` in that cycle, one cycle
+before the event register holds the CNP. Rules for a CNP event to bank ``b``
+in cycle ``n``:
 
 * The output register is free in cycle ``n`` when it is empty or the bank
   raises ``cnp_ready`` in that cycle.
@@ -283,20 +289,26 @@ CNP latency
      - Stage 1 registers; second beat in the pin registers
    * - 2
      - ``event_valid`` with ``event_kind`` = CNP
-   * - 3
+   * - 2
      - ``cnp_valid`` of the QP's bank (bypass, no pending bit set)
 
-The parser and the event queue take cycles 0 to 3 of the 9-cycle budget of the
-specification. The parser carries an assertion that the event register of a
-one-beat frame, and of a two-beat frame with back-to-back beats, is valid in
-cycle 2. Under load, a CNP waits in its pending bit as bounded above.
+The parser and the event queue take cycles 0 to 2 after the first beat is in
+the pin registers, which are cycles 1 to 3 of the 9-cycle budget of the
+specification counted from the RX port. The parser carries two assertions:
+the event register of a one-beat frame, and of a two-beat frame with
+back-to-back beats, is valid in cycle 2, and every ``cnp_early_valid`` is
+followed by that CNP in the event register. Under load, a CNP waits in its
+pending bit as bounded above.
 
 Timing
 ------
 
 Stage 1 of the parser is a 24-bit subtraction behind the tag test, beside
 the 48-bit MAC compare. Stage 2 has a 15-bit zero test, a 2:1 ``tkeep`` mux
-and the accept AND.
+and the accept AND. An accepted CNP then goes on in the same cycle to the
+event queue's bank select, bypass and pending-bit set logic, so the queue's
+CNP registers are timed from the RX pin registers and the stage 1
+registers.
 
 The event queue's longest path runs from the pending bits through the
 round-robin search to the pending bits, the pointer and the output register.
@@ -393,8 +405,8 @@ Results of ``tests/unit/rx/run``, the same at both bank counts:
      - 2
      - 2
    * - ``cnp_valid``, cycles after the first beat
-     - 3
-     - 3
+     - 2
+     - 2
    * - Events from 32 back-to-back one-beat frames
      - 32 in 32 cycles
      - one per cycle

@@ -103,8 +103,9 @@ tag, IPv4, UDP port 4791, BTH, AETH) and matches it against LOCAL_MAC,
 LOCAL_IP and LOCAL_QPN_BASE. It yields ACK, NAK or CNP with the local QP and
 the BTH PSN, and counts and drops everything else. A CNP is 74 bytes and
 always takes two beats, so its first beat is parsed as it arrives and the
-second beat only adds ``tlast`` and ``tuser``. The event queue keeps one CNP
-pending bit per QP in each rate bank, so a CNP is never dropped, and a queue
+second beat only adds ``tlast`` and ``tuser``. The event queue takes a CNP
+from the parser's second stage, in the cycle before the event register holds
+it, and keeps one CNP pending bit per QP in each rate bank, so a CNP is never dropped, and a queue
 of 8 ACK and NAK events per tracker bank, which drops and counts on overflow.
 
 **Rate bank.** ``NUM_BANKS`` banks (4 planned, 2 if the first synthesis
@@ -216,12 +217,12 @@ grant.
 CNP path
 --------
 
-Cycle 0 is the cycle in which the first beat of a 74-byte CNP is in the RX pin
-registers. The budget is 9 cycles without contention: the scheduler's grant
-in cycle 9 uses the new rate. The table gives the case in which
-``cnp_valid`` reaches the bank in an even cycle and waits one cycle for the
-odd slot. Without the wait every stage from the read on is one cycle
-earlier.
+Cycle 0 is the cycle in which the first beat of a 74-byte CNP is presented
+at ``rx_axis``. The budget is 9 cycles without contention: the scheduler's
+grant in cycle 9 uses the new rate. The unit documents count from the RX pin
+registers, one cycle later. The table gives the case in which ``cnp_valid``
+reaches the bank in an even cycle and waits one cycle for the odd slot.
+Without the wait every stage from the read on is one cycle earlier.
 
 .. list-table::
    :header-rows: 1
@@ -230,17 +231,17 @@ earlier.
      - Unit
      - Stage
    * - 0
-     - RX parser
-     - First beat in the RX pin registers; stage 1 field compares on it
+     - RX port
+     - First beat on ``rx_axis``, taken by the RX pin registers at the end of the cycle
    * - 1
      - RX parser
-     - Stage 1 registers; second beat in the pin registers, stage 2 reads its ``tlast``, ``tuser`` and one ``tkeep`` bit
+     - First beat in the RX pin registers; stage 1 field compares on it
    * - 2
-     - RX parser
-     - Event register valid
+     - RX parser, event queue
+     - Stage 1 registers; second beat in the pin registers, stage 2 reads its ``tlast``, ``tuser`` and one ``tkeep`` bit; the accepted CNP loads the bank's output register (bypass, no pending bit waiting) on the edge that loads the event register
    * - 3
      - Event queue
-     - ``cnp_valid`` from the bank's output register (bypass, no pending bit waiting)
+     - ``cnp_valid`` from the bank's output register
    * - 4
      - Rate bank
      - Read issued on the odd slot (in cycle 3 when cycle 3 is odd)
@@ -260,7 +261,9 @@ earlier.
      - Scheduler
      - The grant uses the new rate bit
 
-The parser asserts its part (event register in cycle 2) and the rate bank
+The parser asserts its part (event register two cycles after the first beat
+is in the pin registers, and every CNP that the event queue took in that
+register one cycle later) and the rate bank
 its part (update 4 cycles after the read issue, with at most one cycle of
 wait plus two for each odd slot lost to another kind). Under load a CNP waits
 in its pending bit for at most ``512 / NUM_BANKS - 1`` other CNPs of its bank
@@ -452,10 +455,10 @@ Figures and where they are measured
      - 99.0% or more
      - bench run ``+test=workload`` (``FIGURE tx_beat_pct``)
      - 100.00 printed by a run that then failed, not accepted (see the `Verification plan <verification_plan.rst>`__)
-   * - CNP at the RX pins to new rate at the scheduler
+   * - CNP at the RX port to new rate at the scheduler
      - 9 cycles or fewer without contention
-     - tests/unit/rx (cycles 0 to 3), tests/unit/rate_bank (``cnp_valid`` to ``rate_update_valid``), the assertions in parser and bank, bench run ``+test=reaction`` (end to end from the RX port, ``FIGURE cnp_cycles``)
-     - 3 cycles to ``cnp_valid`` (tests/unit/rx); 4 or 5 cycles in the bank (tests/unit/rate_bank); 8 or 9 cycles from the pin registers by the stage count above; 10 cycles from the RX port with the odd-slot wait and 9 without, measured by the bench run ``+test=reaction``, which therefore fails (see the `Verification plan <verification_plan.rst>`__)
+     - tests/unit/rx (pin registers to ``cnp_valid``), tests/unit/rate_bank (``cnp_valid`` to ``rate_update_valid``), the assertions in parser and bank, bench run ``+test=reaction`` (end to end from the RX port, ``FIGURE cnp_cycles``)
+     - 2 cycles from the pin registers to ``cnp_valid`` (tests/unit/rx); 4 or 5 cycles in the bank (tests/unit/rate_bank); 9 cycles from the RX port with the odd-slot wait and 8 without, printed by the bench run ``+test=reaction`` of ``make function`` on the change that takes CNPs from the parser's stage 2 (``FIGURE cnp_cycles 9``); the sign-off rows of the earlier miss are still in ``signoff/pending``
    * - Grant
      - one per cycle, from registered state
      - tests/unit/scheduler; tests/unit/scheduler/timing (unplaced); setup slack of the grant paths in the placement timing report

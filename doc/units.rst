@@ -106,6 +106,9 @@ RX parser to event queue
    * - ``event_psn``
      - 24
      - BTH PSN (ACK, NAK)
+   * - ``cnp_early_valid``, ``cnp_early_qp``
+     - 1, 9
+     - Accepted CNP and its local QP from stage 2, one cycle ahead of the event register
    * - ``frame_seen``, ``frame_dropped``
      - 1 each
      - Counter pulses
@@ -114,8 +117,11 @@ Event queue to rate bank ``b`` (handshake): ``cnp_valid[b]``,
 ``cnp_qp[b]`` (local index), ``cnp_ready[b]``. The bank raises
 ``cnp_ready`` in the cycle in which it issues the CNP's read. The pending bit
 is cleared in that cycle; a CNP for the same QP in that cycle sets it again.
-When the bank has no pending bit and is ready, the event passes straight
-through in the cycle after the event register (bypass).
+The queue takes CNPs from ``cnp_early_*`` and ACK and NAK events from the
+event register. When the bank has no pending bit and its output register is
+free, a CNP loads the output register on the edge that loads the event
+register (bypass), so ``cnp_valid`` is high in the cycle in which
+``event_valid`` is.
 
 Event queue to tracker bank ``t`` (handshake): ``ack_valid[t]``,
 ``ack_nak[t]``, ``ack_qp[t]`` (local index), ``ack_psn[t]``,
