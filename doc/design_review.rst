@@ -238,3 +238,8 @@ Findings raised during implementation are added here with the same columns.
      - high
      - Open: cutting the other net's straps under each pad left short rails between macros without a via stack; needs a grid drawn around the pads
      - ``scripts/bump_sources.tcl`` lists 28 and 32 such straps
+   * - B-9
+     - The detailed route of R7 ended with 3 M3 spacing markers between signal wires and ``VSS`` via stacks from M1 rails to M7 straps, after all its iterations; routing those nets again on the routed database stopped with DRT-1231 on pins of untouched nets
+     - medium
+     - The detailed route stage removes the supply stack under each such marker; the rail keeps its stacks at the neighbouring straps. The router's own check of the area around each stack, before the removal and again in a fresh session, must show the marker gone and no new one
+     - on R7's routed database: the 3 stacks (18 vias) removed, the 3 markers gone, none added; the check fails on the database from before the removal. Run R9 routed with no marker, so it removed nothing
