@@ -6,10 +6,11 @@ per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
 ports, registers and packets are given in *Bluethroat-RTG ports and
 registers* and *Packet formats*.
 
-Every measured figure in this note comes from run R6, the frozen RTL taken from
-placement to a routed GDS, and will be replaced by the run that is handed
-off. R6 is not signed off: its whole sign-off run ended in SIGNOFF FAIL, and
-the misses that matter to the chip are listed under Open points.
+The clock, IR and scan figures in this note come from run R9, the first
+``make signoff`` from a clean checkout; the rest come from run R6, as each
+table says, and all will be replaced by the run that is handed off. Neither
+run is signed off: R9's whole sign-off run ended in SIGNOFF FAIL, and the
+misses that matter to the chip are listed under Open points.
 
 Clocks
 ------
@@ -34,7 +35,7 @@ The insertion delay is the mean clock arrival at the block's registers
 ``func`` with parasitics extracted from the routed database. They were taken
 with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Insertion delay, run R6
+.. list-table:: Insertion delay, run R9
    :header-rows: 1
 
    * - Corner
@@ -43,24 +44,24 @@ with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
      - ``core_clk`` minus ``cfg_clk``
      - Port registers about their mean, ``core_clk`` / ``cfg_clk``
    * - SS
-     - 289.5 ps (242.4 to 335.4)
-     - 301.0 ps (266.9 to 335.1)
-     - -11.5 ps
-     - -16.6 to 20.2 ps / -34.1 to 8.1 ps
+     - 305.3 ps (272.4 to 352.7)
+     - 300.6 ps (292.4 to 345.0)
+     - 4.7 ps
+     - -14.5 to 6.2 ps / -8.1 to 16.8 ps
    * - TT
-     - 220.5 ps (183.1 to 261.0)
-     - 228.0 ps (202.2 to 249.8)
-     - -7.5 ps
-     - -13.9 to 18.4 ps / -25.8 to 9.1 ps
+     - 228.3 ps (199.8 to 267.2)
+     - 227.6 ps (220.0 to 258.2)
+     - 0.7 ps
+     - -10.8 to 5.5 ps / -7.5 to 15.7 ps
    * - FF
-     - 183.3 ps (151.0 to 221.2)
-     - 186.4 ps (165.5 to 203.3)
-     - -3.0 ps
-     - -12.7 to 17.9 ps / -20.8 to 9.6 ps
+     - 186.5 ps (160.1 to 219.6)
+     - 186.1 ps (178.8 to 210.3)
+     - 0.4 ps
+     - -8.8 to 5.6 ps / -7.3 to 14.6 ps
 
-These are R6's final reports. The sign-off's ``clocks`` check of R6 gives the
-same means, and passes the port register skew at every corner in both modes.
-Tree construction is described in *Clocking*, section Clock trees.
+These are R9's final reports. The sign-off's ``clocks`` check of R9 passes
+16 of 16 items, the port register skew at every corner in both modes among
+them. Tree construction is described in *Clocking*, section Clock trees.
 
 Resets
 ------
@@ -203,7 +204,7 @@ The specification's static IR limit is 3% per rail on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 
-.. list-table:: Static IR drop at TT, 0.7 V, run R6
+.. list-table:: Static IR drop at TT, 0.7 V, runs R6 and R9
    :header-rows: 1
 
    * - Net
@@ -226,14 +227,24 @@ limit is shared between the levels.
      - its 24 pad footprints
      - 41.5 mV, 5.9%
      - tracker bank 1 macro (97.9, 18.7)
+   * - ``VDD``, R9
+     - 336 M7 strap points under its 24 pads
+     - 73.2 mV, 10.45%
+     - ``macro_clock_buffer_4`` (146.6, 173.6)
+   * - ``VSS``, R9
+     - 336 M7 strap points under its 24 pads
+     - 45.5 mV, 6.49%
+     - tracker bank 1 macro (97.9, 18.7)
 
-The first two rows are the sign-off's ``ir`` check, which passes. The
+The last two rows are R9's sign-off ``ir`` check, fed at the pads as the
+floorplan places them (142.8 mW), which misses the limit on both nets. The
+first four rows are R6's. The first two are its sign-off ``ir`` check, which passed. The
 sign-off configuration names no feed points, so the check fed each net along
 the whole length of every strap, not at the pads. The last two rows are a
 probe on R6's final database with the same power, layer resistances and
 solver, fed only where each pad covers a strap of its own net. Fed at the
 whole pins, the same probe gives the sign-off's 2.55% and 2.91%. At the
-specification's feed points R6 misses the IR limit on both nets.
+specification's feed points R6 missed the IR limit on both nets.
 
 The power behind these figures is 142.4 mW per block at TT (about 203 mA),
 from the bench run ``+test=workload`` on R6's final netlist:
@@ -254,37 +265,37 @@ are stitched into 16 chains by location, ``cfg_clk`` flops first. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``, and the scan ports sit on the
 south edge west of the keep-out.
 
-.. list-table:: Chains, run R6
+.. list-table:: Chains, run R9
    :header-rows: 1
 
    * - Chain
      - Flops
      - Clocks
    * - 0
-     - 943
+     - 953
      - ``cfg_clk``
    * - 1
-     - 944
-     - 217 ``cfg_clk`` flops, lockup latch ``scan_lockup_1``, 727
+     - 953
+     - 207 ``cfg_clk`` flops, lockup latch ``scan_lockup_1``, 746
        ``core_clk`` flops
-   * - 5, 10
-     - 943
+   * - 2, 4 to 6, 8 to 10, 12 to 14
+     - 953
      - ``core_clk``
-   * - 2 to 4, 6 to 9, 11 to 15
-     - 944
+   * - 3, 7, 11, 15
+     - 954
      - ``core_clk``
 
-* 15,101 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
+* 15,252 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
   ``cfg_clk``, open while ``cfg_clk`` is low. It adds no shift cycle.
 * ``SDFH`` has only ``QN``, so every flop inverts the shifted bit. A chain of
-  943 flops (0, 5 and 10) delivers the inverted bit at ``scan_out``, a chain
-  of 944 the true bit.
+  953 flops delivers the inverted bit at ``scan_out``, a chain of 954 the
+  true bit.
 * In shift ``scan_en`` is 1. It is also the test enable of every clock
   gate, so every gated clock runs in shift.
 * In functional use the chip must hold ``scan_en`` at 0. The ``func`` SDC
   holds it there by case analysis.
-* On R6's final database the chain check passes (16 chains, 15,101 of 15,101
-  flops, one correct lockup, 15,109 ``SE`` pins on ``scan_en``), and the
+* On R9's final database the chain check passes (16 chains, 15,252 of 15,252
+  flops, one correct lockup, 15,260 ``SE`` pins on ``scan_en``), and the
   shift simulation of the final netlist passes every chain with the clocks
   aligned and with each clock 1 ns late.
 
@@ -399,17 +410,17 @@ Estimates
 Open points
 -----------
 
-* The block is not signed off. Run R7, which has R6's fixes, ended in
-  SIGNOFF FAIL; *README*, section Status, lists each miss with its cause.
-  Those that matter to the chip:
+* The block is not signed off. Run R9 ended in SIGNOFF FAIL; *README*,
+  section Status, lists each miss with its cause. Those that matter to the
+  chip:
 
-  * The CNP reaction is 10 cycles from the RX port when the CNP waits for
-    its rate bank's odd slot, against 9.
-  * The static drop fed at the bump pads is 10.19% on ``VDD`` and 6.54% on
-    ``VSS`` (R7), over the 3% limit. The sign-off now feeds each net at the
-    M7 strap points under its pads.
-  * R7's die grew to 44,149 um2; the flow keeps the frozen outline of
-    246.996 x 177.660 um since.
+  * Setup in ``func`` at SS misses by 6.2 ps inside the block (scheduler),
+    and 14 pins are over the 320 ps slew limit at SS.
+  * The static drop fed at the bump pads is 10.45% on ``VDD`` and 6.49% on
+    ``VSS``, over the 3% limit.
+  * R9 carries the RTL before commit 4e906f5, whose CNP reaction is 10
+    cycles from the RX port. The RTL since gives 9, and has not been laid
+    out.
 
 * ``VDD`` and ``VSS`` straps alternate every 3.6 um on M7, so an 8 um pad
   footprint covers one strap of its own net and one or two of the other. A
@@ -421,8 +432,8 @@ Open points
   timed at 1.111 ns and an at-speed capture that switches ``scan_en`` is not
   covered. *Clocking*, section Scan shift mode, says the opposite, and the
   two must be made to agree.
-* The RTL has changed since R6 in ``rtg_control`` (each reset branch kept as
-  its own register) and ``rtg_regs`` (the valid fix above). Views built from
-  R6 do not carry either change.
-* R6's final reports count 1,742 drivers without parasitics. The insertion
-  delays above agree with the sign-off's, which annotates every loaded net.
+* The RTL has changed since R9 in the parser and the event queue (the CNP
+  path, commit 4e906f5). Views built from R9 do not carry that change.
+* R9's final reports count 1,799 drivers without parasitics, none with a
+  wire or a load. The insertion delays above agree with the sign-off's,
+  which annotates every loaded net.

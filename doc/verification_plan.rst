@@ -144,10 +144,12 @@ The sign-off ``mutants`` check draws 30 mutants over all modules and 20 more
 in control logic; the runs must catch 26 and 14 of them. Both checks run in
 CI. A survivor gets a better test; the design is never changed to remove
 one. The ``coverage`` check needs 90% of lines and branches over all runs;
-there is no exclusion. The last results (commit 61b0f61, CI sequence on a
-clean export): 26 of 30 and 15 of 20 mutants caught, 99.3% of lines and
-97.4% of branches. The survivors are discussed in
-`Testbench <testbench.rst>`__.
+there is no exclusion. The last results, on the RTL of commit 4e906f5 in a clean clone (``make
+function``): 26 of 30 and 16 of 20 mutants caught, 99.31% of lines and
+97.40% of branches. The survivors are discussed in
+`Testbench <testbench.rst>`__. Run R9's whole sign-off ran on the RTL before
+that commit, whose reaction run failed, so its coverage and mutants checks
+did not run.
 
 Netlists
 --------
@@ -190,6 +192,55 @@ Netlists
 
 Each check that the project writes is shown once to fail on a bad input, and
 that input is kept as a test of the check.
+
+State of the checks
+-------------------
+
+Run R9 is the last whole run (``make signoff`` from a clean clone, RTL of
+commit e15a26b). The RTL of commit 4e906f5, which takes one cycle out of the
+CNP path, has run the RTL checks only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R9
+     - RTL of 4e906f5
+   * - Unit tests
+     - not part of the sign-off run
+     - all 8 pass
+   * - Bench (sign-off ``bench``)
+     - 14 of 15 runs; ``+test=reaction`` fails at 10 cycles
+     - every run passes, ``FIGURE cnp_cycles 9``
+   * - Coverage
+     - not run, since the reaction run failed
+     - 99.31% of lines, 97.40% of branches
+   * - Mutants
+     - not run, since the reaction run failed
+     - 26 of 30, 16 of 20 in control logic
+   * - Gate-level simulation
+     - 20 of 22: every run passes on both netlists from every start but
+       ``+test=reaction``
+     - not run
+   * - ``equiv``
+     - passes
+     - not run
+   * - ``rtl``
+     - every item passes; 48 of 47,402 compare points (the ICRC state) rest
+       on 20,000 random cycles, not on a proof
+     - not run
+   * - Scan chain check, scan shift simulation
+     - pass
+     - not run
+   * - Four-state reset simulation
+     - passes
+     - passes
+   * - GDS layers
+     - passes
+     - not run
+   * - Protocol models (``make model``)
+     - not part of the sign-off run; pass on commit e15a26b
+     - models unchanged
 
 Features against tests
 ----------------------
@@ -263,27 +314,18 @@ Features against tests
 Misses and open items
 ---------------------
 
-* CNP at the RX port to the new rate at the scheduler: 10 cycles when the
-  CNP waits for the rate bank's odd slot, 9 without, measured by the bench
-  run ``+test=reaction`` (``FIGURE cnp_cycles 10``), against 9. The run fails
-  and stays in, so the sign-off bench, gatesim, coverage and mutants checks
-  cannot pass until it is closed. The specification's CNP path table counts
-  from the RX pin registers, one cycle after the port. The grant is inferred at the ports
-  from the QP's next TX frame, as `Testbench <testbench.rst>`__ explains.
+* The CNP reaction is at its bound of 9 cycles on the RTL of commit
+  4e906f5, with no margin; a register added to the CNP path breaks it. R9
+  ran the RTL before it and measured 10.
+* Gate level, ``equiv``, ``rtl`` and the scan checks have not run on the RTL
+  of commit 4e906f5.
+* ``rtl`` passes 48 compare points of the ICRC state on 20,000 random cycles
+  only.
 * tests/unit/gbn took 63 s in its last run, over the 60 s limit.
 * At ``NUM_BANKS = 2`` the rate bank test only elaborates the bank; the
   parser, event queue and scheduler tests simulate both sizes.
 * A TIME_BASE write that moves ``now`` by half the wrap or more at once is
   not covered. A QP's next-eligible time then reads as far in the future
   until it wraps.
-* Gate-level runs and the two equivalence checks have run only on R5's
-  netlist (RTL of commit 5717295, before the reset-ready change): ``equiv``
-  passed; ``gatesim`` passed every run but ``resets``, which that RTL fails;
-  ``rtl`` failed with 317 RTL registers and 410 netlist registers left
-  without a partner and 9,909 next states unproved, while the netlist passes
-  the bench runs, so we suspect register naming in synthesis. Nothing has
-  run on the frozen RTL's final netlist.
-* The scan chain check and the shift simulation have run on R5's stitched
-  database only.
-* The frozen RTL synthesizes to 120,816 cells, 2.4 times the planned count
-  (see the specification's area section).
+* The RTL synthesizes to 122,089 cells (commit 4e906f5), 2.4 times the
+  planned count (see the specification's area section).

@@ -112,6 +112,16 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - not run
      - 21,232 um2 design area at global route
      - 121,376 at synthesis
+   * - R9
+     - 0b47141 and b76cfef, synthesis of 4aee620, ``NUM_BANKS`` = 2
+     - ``make signoff`` from a clean clone, whole sign-off run
+     - -6.2 after the ECO (-8.0 at global route)
+     - -0.023 after the ECO
+     - 4.6 at SS, 4.1 at FF, after the ECO
+     - none
+     - 0 router markers after 49 iterations; sign-off drc passes
+     - 21,388 um2 design area at global route
+     - 121,276 at synthesis
 
 Records:
 
@@ -130,6 +140,9 @@ Records:
   colours, and ``r7/`` holds its stage summaries, final reports and sign-off
   lines. R8 repeated R7 to global route from a clean clone through ``make
   signoff`` and was stopped there; its summaries equal R7's.
+* `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
+  ``route_r9.png`` is its final layout in the same colours, and ``r9/``
+  holds its stage summaries, final reports and sign-off lines
 
 G4 is the CI sequence run by hand from a clean export of bfe0b3e with an
 empty build folder: ``make early-global`` then ``make floorplan-check
