@@ -194,7 +194,8 @@ Not covered
   same amount in every phase would lower the figure unseen. A scratch copy of
   the bench with probes inside the design, run once at RTL and not kept
   because the bench rules forbid such probes, saw the same grant cycles as
-  the run and send paths of 12 and 13 cycles.
+  the run and send paths of 12 and 13 cycles. That copy ran on the RTL before
+  commit 4e906f5 and has not been run since.
 * The CNP reaction is timed without contention only: no send, QP state read,
   gap write or other CNP waits in the bank. The bench's ``RATE_BANKS`` is set
   by hand to the ``NUM_BANKS`` of ``rtg`` as built (2), since the bench
@@ -277,39 +278,83 @@ before this bench run.
 tree with it (``signoff run signoff/rtg.toml --only lock,design,bench -j
 4``, 213 s with the build), the other ten runs passed with the cycle counts
 above, and ``+test=reaction`` failed on its limit after 9,615 cycles (0.40
-CPU seconds; ``rtl_simulation_s`` 13.5 for the eleven runs). Its values, in
-cycles from the first beat on ``rx_axis``:
+CPU seconds; ``rtl_simulation_s`` 13.5 for the eleven runs). It printed
+``FIGURE cnp_cycles 10``. The bench check takes no figure from a run that
+fails, so ``bench_cnp_cycles`` stayed unset. The probe copy named under Not
+covered showed the CNPs of phases 0 and 2 waiting one cycle for the odd
+slot. Built by hand against R6's final netlist as the gatesim check flattens
+it, the bench compiled and ``+test=reaction`` gave the same values from a
+random start (seed 2) and from all ones, failing the same way.
+
+Run R9, the whole sign-off run on commit e15a26b, still had that RTL. Its
+``+test=reaction`` printed ``FIGURE cnp_cycles 10`` with the same values and
+failed, so its bench check failed on that run alone and its coverage and
+mutants checks stopped on it. Its gatesim check passed 20 of 22 items and
+failed only ``+test=reaction``, on the synthesized and on the final netlist
+from every start (seeds 1 to 3 and all ones), with 10 cycles.
+
+Commit 4e906f5 takes a CNP into the event queue from the parser's stage 2,
+so ``cnp_valid`` reaches the rate bank one cycle earlier. On that RTL, ``make
+bench SIGNOFF_JOBS=4`` in a clean clone passed all eleven runs (bench check
+184 s, ``rtl_simulation_s`` 17.7) with ``bench_cnp_cycles`` 9 and
+``bench_tx_beat_pct`` 100. The cycle counts equal those of the table above
+except ``+test=overload`` (44,496) and ``+test=incast`` (93,883), and
+``+test=reaction`` took 9,615 cycles. The bench check, and in ``make
+function`` (below) the coverage and mutants checks as well, each failed on
+one item alone: its ``signoff/pending`` row from the reaction miss, which no
+longer failed and had to be removed. Commit fb342dd removed those rows
+after these runs.
+
+The values of ``+test=reaction`` in the working tree run (the same in R9) and
+in that ``make bench`` run, in cycles from the first beat on ``rx_axis``:
 
 .. list-table::
    :header-rows: 1
 
    * - Rate bank
-     - Phases 0 and 2
-     - Phases 1 and 3
+     - Phases
+     - QPs
+     - Before commit 4e906f5
+     - Commit 4e906f5
    * - 0
-     - QPs 40 and 44: 11 and 10, kept 10
-     - QPs 42 and 46: 10 and 9, kept 9
+     - 0 and 2
+     - 40 and 44
+     - 11 and 10, kept 10
+     - 8 and 9, kept 8
+   * - 0
+     - 1 and 3
+     - 42 and 46
+     - 10 and 9, kept 9
+     - 10 and 9, kept 9
    * - 1
-     - QPs 41 and 45: 11 and 10, kept 10
-     - QPs 43 and 47: 10 and 9, kept 9
+     - 0 and 2
+     - 41 and 45
+     - 11 and 10, kept 10
+     - 8 and 9, kept 8
+   * - 1
+     - 1 and 3
+     - 43 and 47
+     - 10 and 9, kept 9
+     - 10 and 9, kept 9
 
-The run printed ``FIGURE cnp_cycles 10``. The bench check takes no figure
-from a run that fails, so ``bench_cnp_cycles`` stays unset. The probe copy
-named under Not covered showed the CNPs of phases 0 and 2 waiting one cycle
-for the odd slot. Built by hand against R6's final netlist as the gatesim
-check flattens it, the bench compiled and ``+test=reaction`` gave the same
-values from a random start (seed 2) and from all ones, failing the same way.
+The worst case is now 9, and 8 without the odd-slot wait.
 
 Misses
 ------
 
-* ``+test=reaction`` fails. A CNP that waits for the rate bank's odd slot is
-  granted 10 cycles after its first beat is presented on ``rx_axis``, one
-  over the limit of 9; without the wait it takes 9. The specification's CNP
-  path table starts its cycle 0 with the beat already in the RX pin
-  registers, one cycle after the port, so its grant in cycle 9 is cycle 10
-  from the port. The run stays in as a miss. Closing it needs an RTL change
-  or a decision on where the budget starts; neither is made here.
+* ``+test=reaction`` failed on the RTL before commit 4e906f5, in the working
+  tree run and in R9 (Results). A CNP that waited for the rate bank's odd
+  slot was granted 10 cycles after its first beat was presented on
+  ``rx_axis``, one over the limit of 9, and 9 without the wait. The
+  specification's CNP path table then started its cycle 0 with the beat
+  already in the RX pin registers, one cycle after the port. Since commit
+  4e906f5 the run passes with ``FIGURE cnp_cycles 9`` (``make bench``,
+  Results), and since commit 68840c5 that table counts from the port.
+* The CNP reaction has no margin. Its worst case is exactly the limit of 9,
+  so one more cycle anywhere from the RX port to the grant fails the run.
+* Gate-level simulation of the RTL of commit 4e906f5 has not run, because it
+  needs a new layout run. R9's netlists carry the previous RTL and fail
+  ``+test=reaction`` with 10 cycles.
 * ``+test=resets`` failed on commit 7d17883: an AXI write taken at the
   ``cfg_clk`` edge that resets ``rtg_regs`` got no B response. The readies
   are now held low from the first edge that samples ``rst_n`` low (commit
@@ -427,13 +472,24 @@ a proof.
      - ``rtg_rate_bank.sv:492``, rate bank 1 loses forwarding from M2 to the read data stage
      - Caught by ``+test=incast``: QP 7 lost cuts while sending
 
-Every run must pass with no mutant on, so while ``+test=reaction`` fails
-the mutants check ends in ERROR, and so does the coverage check (``signoff
-run signoff/rtg.toml --only design,bench,coverage,mutants -j 4`` on the
-working tree with the run). A scratch copy with the run's limit at 10, not
-kept, caught 26 of 30 and 15 of 20, with the nine survivors above at the
-same lines (numbered one higher from 24 on); ``+test=reaction`` was the
-first run to fail on two of the caught mutants.
+Every run must pass with no mutant on, so while ``+test=reaction`` failed on
+the RTL before commit 4e906f5 the mutants check stopped with an error, and
+so did the coverage check (``signoff run signoff/rtg.toml --only
+design,bench,coverage,mutants -j 4`` on the working tree with the run, and
+in R9). A scratch copy with the run's limit at 10, not kept, caught 26 of 30
+and 15 of 20, with the nine survivors above at the same lines (numbered one
+higher from 24 on); ``+test=reaction`` was the first run to fail on two of
+the caught mutants.
+
+On the RTL of commit 4e906f5, ``make function SIGNOFF_JOBS=4`` in a clean
+clone (mutants check 1,109 s) caught 26 of 30 (86.7%) and 16 of 20 in
+control logic (80%). The survivors are mutants 3, 11, 25 and 26, and 102,
+103, 104 and 110 in control logic, on the lines of the table's 3, 11, 24 and
+25, and 101, 102, 103 and 109. Mutant 3's line is now
+``rtg_event_queue.sv:140``, moved by the change. No mutant was drawn in the
+changed code. The table's mutant 104 (``rtg_gbn.sv:117``) was drawn as 105
+and set aside by the tool's rule, without proof, and redrawn, which gives 16
+of 20 against 15. Mutants 9, 97 and 109 were proved equivalent by the tool.
 
 Coverage
 --------
@@ -447,7 +503,13 @@ for some last-beat lengths, the builder's spill of the ICRC into an extra
 beat, a QP state read answered with SLVERR by a soft reset, and the gap write
 refused because Rc moved. The scratch copy named under Mutants, with the
 eleven runs, reached 99.3% of lines (1,715 of 1,727) and 97.4% of branches
-(598 of 614).
+(598 of 614). On the RTL before commit 4e906f5 the coverage check itself
+stopped on the failing ``+test=reaction`` (Mutants).
+
+On the RTL of commit 4e906f5, ``make function SIGNOFF_JOBS=4`` in a clean
+clone (coverage check 431 s) over the eleven runs reached 99.31% of lines
+(1,722 of 1,734) and 97.40% of branches (600 of 616). Its points not reached
+are at the same 16 statements as those of the run above.
 
 Self-checks seen to fail
 ------------------------
@@ -463,15 +525,15 @@ Self-checks seen to fail
   ``+test=incast`` (after the same-QP rounds, after the incast and after
   recovery), the three-beat CNPs of ``+test=rxframes`` and the strobe pass
   of ``+test=registers``.
-* The limit of ``+test=reaction`` fails on the design itself (above). In a
-  scratch copy of the bench, the run passed with the limit at 10, and with
-  the pair check allowing no difference it failed on all four pairs. With
-  the CNP 120 to 180 cycles after the burst's first frame instead of 300,
-  the copy failed with "still sending ahead of its CNP", "sent no frame
-  within 64 cycles of its CNP" (the cut left the next-eligible time ahead of
-  now, so no grant followed) and "CNP presented in cycle -1" (the CNP
-  queued behind an ACK). The check for a burst not found has not been seen
-  to fail.
+* The limit of ``+test=reaction`` failed on the RTL before commit 4e906f5,
+  with 10 cycles (Results). In a scratch copy of the bench, the run passed
+  with the limit at 10, and with the pair check allowing no difference it
+  failed on all four pairs. With the CNP 120 to 180 cycles after the burst's
+  first frame instead of 300, the copy failed with "still sending ahead of
+  its CNP", "sent no frame within 64 cycles of its CNP" (the cut left the
+  next-eligible time ahead of now, so no grant followed) and "CNP presented
+  in cycle -1" (the CNP queued behind an ACK). The check for a burst not
+  found has not been seen to fail.
 * No failing case has been seen yet for the round-robin share of
   ``+test=workload``, the lower bound of the pacing count, the WINDOW 1
   count against an extra packet, TIMEOUTS after pacing, and the spacing and
