@@ -212,7 +212,7 @@ Findings raised during implementation are added here with the same columns.
      - Synthesis merges the reset tree's equal registers, so one flop drives every core branch
      - medium
      - Each branch register is a kept module (``rtg_reset_branch``); no state register is recoded in synthesis
-     - run R7's synthesis: 14 branch registers and ``rtg_control``'s 3 state flops in the netlist; sign-off ``rtl`` outputs pass
+     - run R7's synthesis: 14 branch registers and ``rtg_control``'s 3 state flops in the netlist; run R9: sign-off ``rtl`` passes every register, macro input and output
    * - B-4
      - Alpha decay ``alpha - (alpha >> g)`` stops at 2^g - 1 (255 at g = 8), so every later CNP cuts by at least 12%; the truncating average recovers Rc only to RATE_MAX - 1
      - low

@@ -79,7 +79,7 @@ tests/unit/gbn. ``model/murphi/run`` also runs four broken variants (no
 ``sent_offset``, and each forward path removed) and fails unless each gives a
 counterexample.
 
-.. list-table:: Last run of ``model/murphi/run`` (one thread, same copy)
+.. list-table:: Last run of ``make model`` (one thread, commit fb342dd)
    :header-rows: 1
 
    * - Model
@@ -88,11 +88,11 @@ counterexample.
      - Result
    * - Messages
      - 178,339
-     - 10 s
+     - 7 s
      - no error
    * - Pipeline
      - 2,343,168
-     - 112 s
+     - 81 s
      - no error
    * - Four broken variants
      - 2,350 to 108,461
@@ -239,8 +239,8 @@ CNP path, has run the RTL checks only.
      - passes
      - not run
    * - Protocol models (``make model``)
-     - not part of the sign-off run; pass on commit e15a26b
-     - models unchanged
+     - not part of the sign-off run
+     - pass (commit fb342dd)
 
 Features against tests
 ----------------------
