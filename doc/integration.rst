@@ -309,8 +309,9 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 database and runs each view's own check; ``make handoff-faults`` runs each
 check once on a bad input, which it must fail. ``make signoff`` runs both. The
-scripts were tried on R6's database; the released views come from the run
-that is handed off.
+views were built from R9's final database, and each view's check passed; the
+released views come from the run that is handed off. The figures in this
+section are R6's unless they name R9.
 
 .. list-table::
    :header-rows: 1

@@ -106,3 +106,15 @@ in R9's clone, beside the sign-off:
 * Bad-input cases: the GDS layers, scan chain, floorplan and feed point
   checks each fail on theirs; the supply stack check has no case in R9,
   since nothing was removed.
+* Hand-off views from R9's final database (``make handoff``): GDS, LEF
+  abstract, netlists with and without physical cells, scan chain order,
+  pin order, SPEF at SS, TT and FF, SDC for ``func`` and ``shift``, and the
+  Liberty models at SS, TT and FF. Every view's own check passes. The timing
+  model against the flat block at SS is within 2.0 ps for every port group
+  with no port drivers (worst 1.73 ps, ``scan_out`` hold), and within the
+  stated tolerance with the SDC's drivers. The models list 634
+  clock-to-output arcs each; leakage is 3,841.1, 1,876.5 and 1,752.6 uW at
+  SS, TT and FF, of which the 12 macros' typical-only view gives 1,546.8 uW.
+* ``make handoff-faults``: each view's check fails on its bad input (M8 in
+  the GDS, the LEF, the netlists' ports, the pin order, a dropped SPEF net,
+  the SDCs, and a timing model written with the port drivers).
