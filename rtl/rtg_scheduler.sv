@@ -125,10 +125,12 @@ module rtg_scheduler
 
   // CREDIT MASK
   // QP q needs a credit at rate bank q % NUM_BANKS and tracker bank q % 4, so
-  // the two low QP bits select one of four masks. Each mask is one register
+  // the two low QP bits select one of four masks. Each mask is a register
   // that also holds grant_enable, so neither the control unit's register nor
-  // an AND of the credit flags sits in front of the 512 requests.
-  logic [3:0] residue_open;
+  // an AND of the credit flags sits in front of the 512 requests. Each group
+  // of 32 requests reads its own copy of the four masks: a single register
+  // drove 128 requests through four buffer levels on the worst setup path.
+  logic [GROUPS-1:0][3:0] residue_open;
 
   // REQUESTS
   logic [NUM_QPS-1:0] request;
@@ -151,7 +153,7 @@ module rtg_scheduler
       request[q] = active[q]
                  & rate_eligible[q]
                  & window_eligible[q]
-                 & residue_open[q % 4];
+                 & residue_open[q / GROUP_SIZE][q % 4];
       above_pointer[q] = group_above[q / GROUP_SIZE]
                        | (group_at[q / GROUP_SIZE] & offset_above[q % GROUP_SIZE]);
     end
@@ -286,8 +288,10 @@ module rtg_scheduler
         track_credits[t] <= grant_residue[t] ? track_returned[t] - 3'd1 : track_returned[t];
       end
       builder_credits <= grant_valid ? builder_returned - 4'd1 : builder_returned;
-      for (int k = 0; k < 4; k++) begin
-        residue_open[k] <= grant_enable & rate_open_next[k % NUM_BANKS] & track_open_next[k] & builder_open_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < 4; k++) begin
+          residue_open[g][k] <= grant_enable & rate_open_next[k % NUM_BANKS] & track_open_next[k] & builder_open_next;
+        end
       end
     end
   end
