@@ -6,7 +6,7 @@ GLOBAL_PLACED_ODB = build/flow/5_1_global_place.odb
 PYTHON_EXE ?= python3
 
 .PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean \
-	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults signoff-run
+	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults signoff-run signoff-own release
 
 # CI
 # Two lanes side by side: the RTL checks on 4 threads and the flow on the rest.
@@ -113,11 +113,21 @@ handoff-faults: handoff-physical-faults handoff-timing-faults
 
 # SIGN-OFF
 # The sign-off run reads the synthesized netlist, the final database and the GDS
-# only, so that make -j2 runs it beside the own checks and the hand-off views.
-signoff: signoff-run reports-final checks check-faults handoff handoff-faults
+# only, so it runs beside the own checks and the hand-off views once the GDS is
+# built. A sub-make with two slots starts it first: with both sets as prerequisites
+# of one rule, make -j2 gave both slots to the final reports (run R9).
+signoff: gds
+	$(MAKE) -j2 signoff-run signoff-own THREADS=$(THREADS)
+
+signoff-own: reports-final checks check-faults handoff handoff-faults
 
 signoff-run: gds
 	signoff run signoff/rtg.toml --record --out build/signoff/rtg -j $(THREADS)
+
+# The release bars on the same build, after the recorded run: its record check
+# compares the figures with runs/signoff.csv as that run wrote it.
+release: gds
+	signoff run signoff/rtg.toml --release --out build/signoff/release -j $(THREADS)
 
 clean:
 	rm -rf build/*
