@@ -121,11 +121,15 @@ earliest two cycles after its return pulse. The next count and the
 "credit available" flag of each counter are prepared from the return before
 the grant settles, and the grant selects between them.
 
-The request of QP ``q`` takes one mask bit, ``residue_open[q % 4]``. Each of
-the four bits is a register loaded with ``grant_enable`` and the next
-"credit available" flags of its rate bank, its tracker bank and the builder.
-The requests therefore see neither the control unit's register across the
-block nor an AND of three flags.
+The request of QP ``q`` takes one mask bit, ``residue_open[q / 32][q % 4]``.
+Each of the four masks is a register loaded with ``grant_enable`` and the
+next "credit available" flags of its rate bank, its tracker bank and the
+builder. The requests therefore see neither the control unit's register
+across the block nor an AND of three flags.
+
+Each group of 32 requests reads its own copy of the four masks, 64 equal
+registers in all. With one register a mask, each drove 128 requests through
+four buffer levels, 169 ps of the worst setup path in run R9.
 
 Enable
 ------
