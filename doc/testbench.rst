@@ -491,6 +491,15 @@ changed code. The table's mutant 104 (``rtg_gbn.sv:117``) was drawn as 105
 and set aside by the tool's rule, without proof, and redrawn, which gives 16
 of 20 against 15. Mutants 9, 97 and 109 were proved equivalent by the tool.
 
+On the RTL of commit 566af8d (one copy of the scheduler's credit masks per
+request group), ``make function SIGNOFF_JOBS=4`` in a clean clone (mutants
+check 1,202 s) caught 26 of 30 (86.7%) and 15 of 20 in control logic (75%).
+The survivors are mutants 3, 11, 25 and 26, and 102, 103, 104, 105 and 110
+in control logic, on the lines of the table's 3, 11, 24 and 25, and 101, 102,
+103, 104 and 109. This time the table's mutant 104 (``rtg_gbn.sv:117``) was
+drawn as 105 and kept, and survived as before. Mutants 9, 97 and 109 were
+proved equivalent by the tool.
+
 Coverage
 --------
 
@@ -510,6 +519,10 @@ On the RTL of commit 4e906f5, ``make function SIGNOFF_JOBS=4`` in a clean
 clone (coverage check 431 s) over the eleven runs reached 99.31% of lines
 (1,722 of 1,734) and 97.40% of branches (600 of 616). Its points not reached
 are at the same 16 statements as those of the run above.
+
+On the RTL of commit 566af8d, ``make function SIGNOFF_JOBS=4`` in a clean
+clone (coverage check 513 s) reached 99.31% of lines (1,723 of 1,735) and
+97.40% of branches (600 of 616), with the same statements not reached.
 
 Self-checks seen to fail
 ------------------------
