@@ -114,7 +114,7 @@ $(FLOW_DIR)/6_2_cts_setup.odb: $(FLOW_DIR)/6_1_clock_tree.odb $(call stamp,flow/
 $(FLOW_DIR)/6_3_cts_repair.odb: $(FLOW_DIR)/6_2_cts_setup.odb $(call stamp,flow/cts_repair.tcl)
 	$(call run_stage,cts_repair)
 
-$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb $(call stamp,flow/global_route.tcl flow/grid_end_caps.tcl)
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_3_cts_repair.odb $(call stamp,flow/global_route.tcl flow/grid_end_caps.tcl flow/scheduler_mask_clocks.tcl)
 	$(call run_stage,global_route)
 
 $(FLOW_DIR)/7_2_detail_route.odb: $(FLOW_DIR)/7_1_global_route.odb \

@@ -6,6 +6,9 @@ release_scan_enable
 
 source flow/grid_end_caps.tcl
 
+source flow/scheduler_mask_clocks.tcl
+detailed_placement
+
 # GLOBAL ROUTE
 # Overflow stops the stage: detailed routing starts only from a clean global route.
 # R5's detailed route left its markers on M2 and M3, which carried two thirds of
@@ -53,6 +56,7 @@ puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::w
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "max slew misses %d" [sta::max_slew_violation_count]]
+puts $summary [format "scheduler mask clock buffers %d" $mask_skew_count]
 close $summary
 puts [exec cat $flow_dir/reports/global_route_summary.txt]
 
