@@ -69,6 +69,20 @@ Clock trees
 * Clock pin slew is at most 60 ps at the typical corner (the sign-off
   ``clocks`` check for ASAP7).
 
+Scheduler mask clocks
+---------------------
+
+The scheduler's 64 credit mask registers (``residue_open``) sit in a loop:
+a grant sets the next masks, and the masks gate the next grant. Once the
+tree is built, the masks of one residue pair tend to miss at their inputs
+while their outputs have slack, and the other pair the other way round.
+Before global routing, each mask register whose input misses and whose
+output has over 20 ps more slack than its input gets a ``BUFx2_ASAP7_75t_L``
+of its own on its clock pin, a second one where the first moved too little
+(``flow/scheduler_mask_clocks.tcl``). The buffers hang on the register's
+leaf net, so each register stays on its own tree and gated state; only
+these registers are skewed on purpose.
+
 Clock gates
 -----------
 

@@ -79,7 +79,7 @@ tests/unit/gbn. ``model/murphi/run`` also runs four broken variants (no
 ``sent_offset``, and each forward path removed) and fails unless each gives a
 counterexample.
 
-.. list-table:: Last run of ``make model`` (one thread, commit fb342dd)
+.. list-table:: Last run of ``make model`` (one thread, commit c52140d)
    :header-rows: 1
 
    * - Model
@@ -88,11 +88,11 @@ counterexample.
      - Result
    * - Messages
      - 178,339
-     - 7 s
+     - 6 s
      - no error
    * - Pipeline
      - 2,343,168
-     - 81 s
+     - 85 s
      - no error
    * - Four broken variants
      - 2,350 to 108,461
