@@ -22,7 +22,11 @@ set unrouted_before [unrouted_nets $block]
 set swapped 0
 set swaps [open $flow_dir/eco_swaps.txt]
 while {[gets $swaps line] >= 0} {
-  lassign $line name master_name
+  # Read the two fields as text: instance names keep their escaped brackets
+  # (rate_banks\[0\]), which reading the line as a Tcl list would drop.
+  if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+    error "ECO swap line not read: $line"
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
