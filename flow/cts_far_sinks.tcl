@@ -38,6 +38,25 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# A leaf net drives registers only. The builder can also hang a register on a
+# net that drives further clock buffers: on R10 a register on such a net, with
+# 16 fF of wire, saw 114 ps at TT. Such a register counts as far from its leaf
+# and moves to a leaf net.
+# The builder's dummy loads are buffers with no net on their output, and they
+# sit on leaf nets, so only a buffer that drives a net counts.
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set leaves [dict create]
 set sinks {}
 foreach inst [$block getInsts] {
@@ -49,9 +68,10 @@ foreach inst [$block getInsts] {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  lappend sinks [list $inst $driver]
+  set on_leaf [expr {![drives_buffer [$clock_pin getNet]]}]
+  lappend sinks [list $inst $driver $on_leaf]
   set root [clock_root [$clock_pin getNet]]
-  if {![dict exists $leaves $root [$driver getName]]} {
+  if {$on_leaf && ![dict exists $leaves $root [$driver getName]]} {
     dict set leaves $root [$driver getName] $driver
   }
 }
@@ -60,16 +80,23 @@ set moved 0
 set added 0
 set worst_before 0
 set worst_after 0
+set off_leaf 0
 foreach sink $sinks {
-  lassign $sink inst driver
+  lassign $sink inst driver on_leaf
   set here [centre $inst]
   set length [distance $here [centre $driver]]
   set worst_before [expr {max($worst_before, $length)}]
-  if {$length > $far_sink_limit} {
+  if {!$on_leaf} {
+    incr off_leaf
+  }
+  if {$length > $far_sink_limit || !$on_leaf} {
     set clock_pin [$inst findITerm CLK]
     set root [clock_root [$clock_pin getNet]]
     set best $driver
-    set best_length $length
+    set best_length [expr {$on_leaf ? $length : 1e18}]
+    if {![dict exists $leaves $root]} {
+      dict set leaves $root [dict create]
+    }
     dict for {name buffer} [dict get $leaves $root] {
       set candidate [distance $here [centre $buffer]]
       if {$candidate < $best_length} {
@@ -96,5 +123,5 @@ foreach sink $sinks {
   }
   set worst_after [expr {max($worst_after, $length)}]
 }
-puts [format "FAR SINKS %d registers moved, %d leaf buffers added; longest register to leaf buffer %.1f um before, %.1f um after" \
-  $moved $added [expr {$worst_before / 1000.0}] [expr {$worst_after / 1000.0}]]
+puts [format "FAR SINKS %d registers moved (%d off a leaf net), %d leaf buffers added; longest register to leaf buffer %.1f um before, %.1f um after" \
+  $moved $off_leaf $added [expr {$worst_before / 1000.0}] [expr {$worst_after / 1000.0}]]
