@@ -115,9 +115,11 @@ handoff-faults: handoff-physical-faults handoff-timing-faults
 # The sign-off run reads the synthesized netlist, the final database and the GDS
 # only, so it runs beside the own checks and the hand-off views once the GDS is
 # built. A sub-make with two slots starts it first: with both sets as prerequisites
-# of one rule, make -j2 gave both slots to the final reports (run R9).
+# of one rule, make -j2 gave both slots to the final reports (run R9). It keeps
+# going past a failed verdict, which stopped the own checks in run R10; make
+# still exits with the failure.
 signoff: gds
-	$(MAKE) -j2 signoff-run signoff-own THREADS=$(THREADS)
+	$(MAKE) -k -j2 signoff-run signoff-own THREADS=$(THREADS)
 
 signoff-own: reports-final checks check-faults handoff handoff-faults
 
