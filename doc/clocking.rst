@@ -69,6 +69,34 @@ Clock trees
 * Clock pin slew is at most 60 ps at the typical corner (the sign-off
   ``clocks`` check for ASAP7).
 
+Run R10's trees, from its final reports in ``func`` with extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` register pins, mean (range)
+     - ``cfg_clk`` register pins, mean (range)
+     - Worst register clock pin slew
+   * - SS
+     - 304.2 ps (269.7 to 356.2)
+     - 301.6 ps (274.0 to 342.6)
+     - 116.1 ps
+   * - TT
+     - 228.6 ps (202.6 to 277.7)
+     - 226.7 ps (206.8 to 255.2)
+     - 114.4 ps
+   * - FF
+     - 187.7 ps (163.7 to 235.4)
+     - 183.7 ps (168.4 to 206.8)
+     - 116.5 ps
+
+The worst clock pin slew is one register that the tree builder left on a net
+driving nine leaf buffers, which misses the 60 ps at TT. The clock tree stage
+now moves such registers to a leaf net (*Design review*, B-11); on R9's tree,
+where none was left there, the worst pin was 43.2 ps at TT.
+
 Scheduler mask clocks
 ---------------------
 

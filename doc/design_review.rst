@@ -227,7 +227,7 @@ Findings raised during implementation are added here with the same columns.
      - A CNP that waits for its rate bank's odd slot is granted on its new rate 10 cycles after its first beat is at ``rx_axis``, against 9; the CNP path table counted from the RX pin registers
      - high
      - The event queue takes a CNP from the parser's stage 2 and loads the bank's output register on the edge that loads the event register, so ``cnp_valid`` comes one cycle earlier; the specification's CNP path table counts from the RX port
-     - tests/unit/rx (``cnp_valid`` 2 cycles after the first beat is in the pin registers; 3 on the earlier RTL fails), the parser's assertion ``cnp_early_matches_event``, bench run ``+test=reaction`` (``FIGURE cnp_cycles 9``)
+     - tests/unit/rx (``cnp_valid`` 2 cycles after the first beat is in the pin registers; 3 on the earlier RTL fails), the parser's assertion ``cnp_early_matches_event``, bench run ``+test=reaction`` (``FIGURE cnp_cycles 9``); run R10: sign-off ``gatesim`` passes the reaction run on both netlists and the ``bench_cnp_cycles`` goal reads 9
    * - B-7
      - Fed at the bump pads, the static drop is 10.2% on ``VDD`` and 5.9% on ``VSS`` on R6's power (142 mW, 8 mW a macro with the 3 mW added); the north macro row draws about 91 mA and its nearest ``VDD`` pad row lies at its south edge
      - high
@@ -243,3 +243,13 @@ Findings raised during implementation are added here with the same columns.
      - medium
      - The detailed route stage removes the supply stack under each such marker; the rail keeps its stacks at the neighbouring straps. The router's own check of the area around each stack, before the removal and again in a fresh session, must show the marker gone and no new one
      - on R7's routed database: the 3 stacks (18 vias) removed, the 3 markers gone, none added; the check fails on the database from before the removal. Run R9 routed with no marker, so it removed nothing
+   * - B-10
+     - The scheduler's credit masks sit in a one-cycle loop through the 512-request grant; with one register a mask, each drove 128 requests through four buffer levels, and run R9 missed setup at SS by 6.2 ps on that loop
+     - high
+     - One copy of the masks per group of 32 requests (commit 566af8d); mask registers whose inputs miss get a clock buffer of their own before global routing; the ECO stage swaps the registers at both ends of each failing path to SLVT. The loop keeps no margin at SS
+     - run R10 at sign-off: -1.855 ps before the register swaps; run R11 sign-off ``slack``
+   * - B-11
+     - Run R10's tree left two registers on clock nets that also drive leaf buffers; one saw 114.4 ps of clock pin slew at TT against 60
+     - medium
+     - The clock tree stage's far sink step moves a register off any net that drives a clock buffer onto the nearest leaf of its clock root
+     - on R10's scan stitch database the clock tree stage leaves no register off a leaf net (R10: 2); not yet through a whole run

@@ -6,11 +6,11 @@ per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
 ports, registers and packets are given in *Bluethroat-RTG ports and
 registers* and *Packet formats*.
 
-The clock, IR and scan figures in this note come from run R9, the first
-``make signoff`` from a clean checkout; the rest come from run R6, as each
-table says, and all will be replaced by the run that is handed off. Neither
-run is signed off: R9's whole sign-off run ended in SIGNOFF FAIL, and the
-misses that matter to the chip are listed under Open points.
+The clock, IR and scan figures in this note come from runs R10 and R11
+(R10's build with the ECO stage run again); the rest come from runs R9 and
+R6, as each table says, and all will be replaced by the run that is handed
+off. None of them is signed off, and the misses that matter to the chip are
+listed under Open points.
 
 Clocks
 ------
@@ -35,7 +35,7 @@ The insertion delay is the mean clock arrival at the block's registers
 ``func`` with parasitics extracted from the routed database. They were taken
 with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Insertion delay, run R9
+.. list-table:: Insertion delay, run R10
    :header-rows: 1
 
    * - Corner
@@ -44,24 +44,27 @@ with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
      - ``core_clk`` minus ``cfg_clk``
      - Port registers about their mean, ``core_clk`` / ``cfg_clk``
    * - SS
-     - 305.3 ps (272.4 to 352.7)
-     - 300.6 ps (292.4 to 345.0)
-     - 4.7 ps
-     - -14.5 to 6.2 ps / -8.1 to 16.8 ps
+     - 304.2 ps (269.7 to 356.2)
+     - 301.6 ps (274.0 to 342.6)
+     - 2.6 ps
+     - -18.6 to 27.2 ps / -8.1 to 13.0 ps
    * - TT
-     - 228.3 ps (199.8 to 267.2)
-     - 227.6 ps (220.0 to 258.2)
-     - 0.7 ps
-     - -10.8 to 5.5 ps / -7.5 to 15.7 ps
+     - 228.6 ps (202.6 to 277.7)
+     - 226.7 ps (206.8 to 255.2)
+     - 2.0 ps
+     - -16.3 to 23.6 ps / -7.6 to 13.2 ps
    * - FF
-     - 186.5 ps (160.1 to 219.6)
-     - 186.1 ps (178.8 to 210.3)
-     - 0.4 ps
-     - -8.8 to 5.6 ps / -7.3 to 14.6 ps
+     - 187.7 ps (163.7 to 235.4)
+     - 183.7 ps (168.4 to 206.8)
+     - 4.0 ps
+     - -15.4 to 21.8 ps / -7.5 to 13.0 ps
 
-These are R9's final reports. The sign-off's ``clocks`` check of R9 passes
-16 of 16 items, the port register skew at every corner in both modes among
-them. Tree construction is described in *Clocking*, section Clock trees.
+These are R10's final reports; R11 changed no clock cell. The sign-off's
+``clocks`` check of R10 passes 14 of 16 items, the port register skew at
+every corner in both modes among them. It fails the clock pin slew at TT in
+both modes on one register (Open points). The 64 scheduler mask registers
+are skewed on purpose by up to two buffers (*Clocking*, section Scheduler
+mask clocks); none of them is on a port path. Tree construction is described in *Clocking*, section Clock trees.
 
 Resets
 ------
@@ -204,7 +207,7 @@ The specification's static IR limit is 3% per rail on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 
-.. list-table:: Static IR drop at TT, 0.7 V, runs R6 and R9
+.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9 and R10
    :header-rows: 1
 
    * - Net
@@ -235,9 +238,18 @@ limit is shared between the levels.
      - 336 M7 strap points under its 24 pads
      - 45.5 mV, 6.49%
      - tracker bank 1 macro (97.9, 18.7)
+   * - ``VDD``, R10
+     - 336 M7 strap points under its 24 pads
+     - 72.6 mV, 10.37%
+     - ``macro_clock_buffer_4`` (146.6, 173.6)
+   * - ``VSS``, R10
+     - 336 M7 strap points under its 24 pads
+     - 45.9 mV, 6.55%
+     - ``clkload343`` (113.8, 5.4)
 
-The last two rows are R9's sign-off ``ir`` check, fed at the pads as the
-floorplan places them (142.8 mW), which misses the limit on both nets. The
+The last four rows are the sign-off ``ir`` checks of R9 (142.8 mW) and R10
+(143.0 mW), fed at the pads as the floorplan places them; both miss the
+limit on both nets. The
 first four rows are R6's. The first two are its sign-off ``ir`` check, which passed. The
 sign-off configuration names no feed points, so the check fed each net along
 the whole length of every strap, not at the pads. The last two rows are a
@@ -265,39 +277,35 @@ are stitched into 16 chains by location, ``cfg_clk`` flops first. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``, and the scan ports sit on the
 south edge west of the keep-out.
 
-.. list-table:: Chains, run R9
+.. list-table:: Chains, run R10
    :header-rows: 1
 
    * - Chain
      - Flops
      - Clocks
    * - 0
-     - 953
+     - 957
      - ``cfg_clk``
    * - 1
-     - 953
-     - 207 ``cfg_clk`` flops, lockup latch ``scan_lockup_1``, 746
+     - 957
+     - 204 ``cfg_clk`` flops, lockup latch ``scan_lockup_1``, 753
        ``core_clk`` flops
-   * - 2, 4 to 6, 8 to 10, 12 to 14
-     - 953
-     - ``core_clk``
-   * - 3, 7, 11, 15
-     - 954
+   * - 2 to 15
+     - 957
      - ``core_clk``
 
-* 15,252 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
+* 15,312 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
   ``cfg_clk``, open while ``cfg_clk`` is low. It adds no shift cycle.
-* ``SDFH`` has only ``QN``, so every flop inverts the shifted bit. A chain of
-  953 flops delivers the inverted bit at ``scan_out``, a chain of 954 the
-  true bit.
+* ``SDFH`` has only ``QN``, so every flop inverts the shifted bit. Every
+  chain has 957 flops and delivers the inverted bit at ``scan_out``.
 * In shift ``scan_en`` is 1. It is also the test enable of every clock
   gate, so every gated clock runs in shift.
 * In functional use the chip must hold ``scan_en`` at 0. The ``func`` SDC
   holds it there by case analysis.
-* On R9's final database the chain check passes (16 chains, 15,252 of 15,252
-  flops, one correct lockup, 15,260 ``SE`` pins on ``scan_en``), and the
-  shift simulation of the final netlist passes every chain with the clocks
-  aligned and with each clock 1 ns late.
+* On R10's final database the chain check passes (16 chains, 15,312 of
+  15,312 flops, one correct lockup, 15,320 ``SE`` pins on ``scan_en``), and
+  the shift simulation of the final netlist passes every chain with the
+  clocks aligned and with each clock 1 ns late.
 
 The scan order file lists every chain's cells from ``scan_in`` to
 ``scan_out``, with the lockup latch and each chain's inversion count. Rules
@@ -411,17 +419,18 @@ Estimates
 Open points
 -----------
 
-* The block is not signed off. Run R9 ended in SIGNOFF FAIL; *README*,
-  section Status, lists each miss with its cause. Those that matter to the
+* The block is not signed off. Runs R10 and R11 list their misses in
+  *README*, section Status, each with its cause. Those that matter to the
   chip:
 
-  * Setup in ``func`` at SS misses by 6.2 ps inside the block (scheduler),
-    and 14 pins are over the 320 ps slew limit at SS.
-  * The static drop fed at the bump pads is 10.45% on ``VDD`` and 6.49% on
-    ``VSS``, over the 3% limit.
-  * R9 carries the RTL before commit 4e906f5, whose CNP reaction is 10
-    cycles from the RX port. The RTL since gives 9, and has not been laid
-    out.
+  * The static drop fed at the bump pads is 10.37% on ``VDD`` and 6.55% on
+    ``VSS`` in R10, over the 3% limit.
+  * One register clock pin has 114.4 ps of slew at TT against 60; the clock
+    tree stage now moves such registers to a leaf net, not yet through a
+    whole run. A rebuilt tree changes the insertion delays above by a few
+    picoseconds.
+  * The scheduler's credit loop passes setup at SS with no more than a few
+    picoseconds to spare (R11), with its mask registers skewed on purpose.
 
 * ``VDD`` and ``VSS`` straps alternate every 3.6 um on M7, so an 8 um pad
   footprint covers one strap of its own net and one or two of the other. A
@@ -433,8 +442,6 @@ Open points
   timed at 1.111 ns and an at-speed capture that switches ``scan_en`` is not
   covered. *Clocking*, section Scan shift mode, says the opposite, and the
   two must be made to agree.
-* The RTL has changed since R9 in the parser and the event queue (the CNP
-  path, commit 4e906f5). Views built from R9 do not carry that change.
-* R9's final reports count 1,799 drivers without parasitics, none with a
+* R10's final reports count 1,841 drivers without parasitics, none with a
   wire or a load. The insertion delays above agree with the sign-off's,
   which annotates every loaded net.
