@@ -346,15 +346,44 @@ a WNS of -626.6 ps and no slew, capacitance or fanout miss but four
 to 172 ps. The committed detailed placement stage, with setup repair, has not
 yet run on that database.
 
+Final figures
+-------------
+
+Run R10 (``NUM_BANKS`` = 2) is the last run laid out from synthesis; the
+figures come from its stage logs and from the floorplan check on its final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R10
+   * - Die, the outline frozen at RTL freeze
+     - 246.996 x 177.660 um (43,881.3 um2)
+   * - Core
+     - 242.676 x 173.340 um, aspect 1.400
+   * - Standard cells at synthesis
+     - 121,145 cells, 18,510.5 um2, 15,312 flops
+   * - Design area (cells and macros), placement to global route
+     - 19,936 um2 (47%) to 21,421 um2 (51%)
+   * - Utilization at the final database (floorplan check)
+     - 53.3% of the 40,188 um2 free core area (at most 62%)
+   * - SLVT share at the final database
+     - 20.5% (27,078 of 131,909 cells); run R11 swaps 3 more registers
+   * - Straps, M6 and M7 tracks
+     - 21.7% and 19.9%
+   * - Keep-out
+     - no cell, row or wire but M7 straps inside
+
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+``make floorplan-check`` runs ``scripts/check_floorplan.tcl`` on the placed
 database. It holds the layout to this note: outline aspect, keep-out
 (blockages on every layer, no cell, no row, no wire but M7 straps),
 utilization, macro rows and facing pairs, each pin's edge and layer, scan flop
 share and scan enables, a stack that ends at M7, signal routing on M2 to M7,
-and the strap track shares. ``make check-floorplan-fault`` moves one rate-bank
+and the strap track shares. ``make floorplan-check-fault`` moves one rate-bank
 macro 20 um south (``tests/cases/floorplan/moved_macro.tcl``) and passes only
 if the check then fails on the macro rows and pairs.
 

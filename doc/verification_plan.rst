@@ -196,51 +196,38 @@ that input is kept as a test of the check.
 State of the checks
 -------------------
 
-Run R9 is the last whole run (``make signoff`` from a clean clone, RTL of
-commit e15a26b). The RTL of commit 4e906f5, which takes one cycle out of the
-CNP path, has run the RTL checks only.
+Run R11 is the last whole sign-off: run R10's build (a clean clone through
+make, RTL of commit 566af8d) with the ECO stage and what follows it run
+again. The own checks below ran on R10's final database, which differs from
+R11's in three registers' threshold.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - R9
-     - RTL of 4e906f5
+     - R11 sign-off, R10 own checks
    * - Unit tests
-     - not part of the sign-off run
-     - all 8 pass
+     - all 8 pass on 566af8d (not part of the sign-off run)
    * - Bench (sign-off ``bench``)
-     - 14 of 15 runs; ``+test=reaction`` fails at 10 cycles
-     - every run passes, ``FIGURE cnp_cycles 9``
+     - 15 of 15 runs, ``FIGURE cnp_cycles 9``
    * - Coverage
-     - not run, since the reaction run failed
      - 99.31% of lines, 97.40% of branches
    * - Mutants
-     - not run, since the reaction run failed
-     - 26 of 30, 16 of 20 in control logic
+     - 26 of 30, 15 of 20 in control logic
    * - Gate-level simulation
-     - 20 of 22: every run passes on both netlists from every start but
-       ``+test=reaction``
-     - not run
+     - 22 of 22 on both netlists, ``+test=reaction`` among them
    * - ``equiv``
      - passes
-     - not run
    * - ``rtl``
-     - every item passes; 48 of 47,402 compare points (the ICRC state) rest
-       on 20,000 random cycles, not on a proof
-     - not run
+     - every item passes; 48 of 47,588 compare points (the ICRC state) rest on 20,000 random cycles, not on a proof (R10)
    * - Scan chain check, scan shift simulation
-     - pass
-     - not run
+     - pass (R10 own checks)
    * - Four-state reset simulation
-     - passes
      - passes
    * - GDS layers
      - passes
-     - not run
    * - Protocol models (``make model``)
-     - not part of the sign-off run
-     - pass (commit fb342dd)
+     - pass (commit c52140d; not part of the sign-off run)
 
 Features against tests
 ----------------------
