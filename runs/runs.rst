@@ -122,6 +122,26 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 0 router markers after 49 iterations; sign-off drc passes
      - 21,388 um2 design area at global route
      - 121,276 at synthesis
+   * - R10
+     - 566af8d, ``NUM_BANKS`` = 2
+     - ``make signoff`` from a clean clone, whole sign-off run
+     - -1.9 after the ECO (-15.8 at global route)
+     - -0.003 after the ECO
+     - 10.9 at SS, 4.4 at FF, after the ECO
+     - none
+     - 0 router markers after 12 iterations; sign-off drc passes
+     - 21,421 um2 design area at global route
+     - 121,145 at synthesis
+   * - R11
+     - 566af8d, ``NUM_BANKS`` = 2
+     - R10's build, the ECO stage onwards again, whole sign-off run
+     - +3.6 after the ECO
+     - 0 after the ECO
+     - 4.4 after the ECO
+     - none (R10)
+     - as R10; sign-off drc passes
+     - as R10
+     - as R10
 
 Records:
 
@@ -140,6 +160,10 @@ Records:
   colours, and ``r7/`` holds its stage summaries, final reports and sign-off
   lines. R8 repeated R7 to global route from a clean clone through ``make
   signoff`` and was stopped there; its summaries equal R7's.
+* `R10 and R11: the mask copies, slew margin and register swaps
+  <backend_r10.rst>`__; ``route_r10.png`` is R10's final layout in the same
+  colours, and ``r10/`` and ``r11/`` hold the stage summaries, final reports
+  and sign-off lines
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines

@@ -1,15 +1,16 @@
 name,figure,value
+rtg,bench_cnp_cycles,9
 rtg,bench_cycles,37589
 rtg,bench_tx_beat_pct,100
-rtg,cell_area_um2,17855.7
+rtg,cell_area_um2,17888.9
 rtg,core_area_um2,42065.5
 rtg,die_area_um2,43881.3
 rtg,excepted_endpoints,0
 rtg,exceptions,2
-rtg,hold_slack_ns,0.004102
+rtg,hold_slack_ns,0.00437
 rtg,period_ns,1.111
-rtg,power_mw,142.773
-rtg,setup_slack_ns,-0.006162
-rtg,synth_cells,121276
-rtg,timed_endpoints,64192
-rtg,wire_length_um,922322
+rtg,power_mw,143.002
+rtg,setup_slack_ns,0.00356
+rtg,synth_cells,121145
+rtg,timed_endpoints,64432
+rtg,wire_length_um,912132
