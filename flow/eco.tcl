@@ -44,43 +44,65 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_last_gasp -verbose
 
 # REGISTER THRESHOLD SWAPS
 # The resizer's swaps leave registers at LVT. On R10 the last setup misses ran
 # from an LVT register through SLVT logic only into an LVT register, so the
 # registers at both ends of each failing path go to SLVT. A swap that leaves any
 # pin of the register under the hold margin at either corner is undone.
+proc swap_path_registers {hold_margin} {
+  set swaps 0
+  # Cells first: a swap invalidates the timer's paths, but not its cells.
+  set path_registers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        dict set path_registers [get_full_name $cell] $cell
+      }
+    }
+  }
+  foreach cell [dict values $path_registers] {
+    set before [get_property $cell ref_name]
+    if {![regexp {^(SDFH.*_ASAP7_75t_)L$} $before -> base]} {
+      continue
+    }
+    replace_cell $cell ${base}SL
+    set hold_ok 1
+    foreach cell_pin [get_pins -of_objects $cell] {
+      set slack [get_property $cell_pin slack_min]
+      if {$slack ne "" && $slack < $hold_margin} {
+        set hold_ok 0
+      }
+    }
+    if {$hold_ok} {
+      incr swaps
+    } else {
+      replace_cell $cell $before
+    }
+  }
+  return $swaps
+}
+
+# ROUNDS
+# Cell swaps, then register swaps on the paths that still fail. A register swap
+# can leave the worst path on logic that the cell swaps had no reason to touch,
+# so the two repeat while a setup miss remains and a register was swapped.
 set register_hold_margin 5.0
 set register_swaps 0
-# Cells first: a swap invalidates the timer's paths, but not its cells.
-set path_registers [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} {
-      dict set path_registers [get_full_name $cell] $cell
-    }
+set round 1
+repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_last_gasp -verbose
+puts $summary [timing_line "round $round cell swaps"]
+while {[sta::worst_slack_cmd max] < 0.0 && $round < 3} {
+  set swapped_registers [swap_path_registers $register_hold_margin]
+  incr register_swaps $swapped_registers
+  puts $summary [timing_line "round $round register swaps ($swapped_registers)"]
+  if {!$swapped_registers || [sta::worst_slack_cmd max] >= 0.0} {
+    break
   }
-}
-foreach cell [dict values $path_registers] {
-  set before [get_property $cell ref_name]
-  if {![regexp {^(SDFH.*_ASAP7_75t_)L$} $before -> base]} {
-    continue
-  }
-  replace_cell $cell ${base}SL
-  set hold_ok 1
-  foreach cell_pin [get_pins -of_objects $cell] {
-    set slack [get_property $cell_pin slack_min]
-    if {$slack ne "" && $slack < $register_hold_margin} {
-      set hold_ok 0
-    }
-  }
-  if {$hold_ok} {
-    incr register_swaps
-  } else {
-    replace_cell $cell $before
-  }
+  incr round
+  repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_last_gasp -verbose
+  puts $summary [timing_line "round $round cell swaps"]
 }
 puts "REGISTER SWAPS $register_swaps"
 
