@@ -84,6 +84,23 @@ proc swap_path_registers {hold_margin} {
   return $swaps
 }
 
+# The resizer's threshold sequence may also take a cell of another family with
+# the same footprint (run R12: a hold buffer HB4xp67 to BUFx4 in the second
+# round), which would undo hold repair: such a change is put back.
+proc restore_other_families {masters} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set before [dict get $masters $name]
+    set after [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $after {}]} {
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      incr restored
+    }
+  }
+  return $restored
+}
+
 # ROUNDS
 # Cell swaps, then register swaps on the paths that still fail. A register swap
 # can leave the worst path on logic that the cell swaps had no reason to touch,
@@ -92,7 +109,8 @@ set register_hold_margin 5.0
 set register_swaps 0
 set round 1
 repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_last_gasp -verbose
-puts $summary [timing_line "round $round cell swaps"]
+set restored [restore_other_families $masters]
+puts $summary [timing_line "round $round cell swaps ($restored put back)"]
 while {[sta::worst_slack_cmd max] < 0.0 && $round < 3} {
   set swapped_registers [swap_path_registers $register_hold_margin]
   incr register_swaps $swapped_registers
@@ -102,7 +120,8 @@ while {[sta::worst_slack_cmd max] < 0.0 && $round < 3} {
   }
   incr round
   repair_timing -setup -sequence vt_swap -setup_margin 20 -skip_last_gasp -verbose
-  puts $summary [timing_line "round $round cell swaps"]
+  set restored [restore_other_families $masters]
+  puts $summary [timing_line "round $round cell swaps ($restored put back)"]
 }
 puts "REGISTER SWAPS $register_swaps"
 
