@@ -142,6 +142,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - as R10; sign-off drc passes
      - as R10
      - as R10
+   * - R12
+     - 566af8d, ``NUM_BANKS`` = 2
+     - ``make signoff`` from a clean clone, whole sign-off run, and the
+       release run on its build
+     - +6.1 after the ECO (-22.6 at global route)
+     - 0 after the ECO
+     - 8.1 at SS, 2.7 at FF, after the ECO
+     - none
+     - 0 router markers after 16 iterations; sign-off drc passes
+     - as R10 up to scan stitch
+     - 121,145 at synthesis
 
 Records:
 
@@ -164,6 +175,9 @@ Records:
   <backend_r10.rst>`__; ``route_r10.png`` is R10's final layout in the same
   colours, and ``r10/`` and ``r11/`` hold the stage summaries, final reports
   and sign-off lines
+* `R12: the clock tree fix through a whole run <backend_r12.rst>`__;
+  ``route_r12.png`` is its final layout in the same colours, and ``r12/``
+  holds its stage summaries, final reports and sign-off lines
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
