@@ -69,7 +69,7 @@ Clock trees
 * Clock pin slew is at most 60 ps at the typical corner (the sign-off
   ``clocks`` check for ASAP7).
 
-Run R10's trees, from its final reports in ``func`` with extracted
+Run R12's trees, from its final reports in ``func`` with extracted
 parasitics:
 
 .. list-table::
@@ -80,22 +80,21 @@ parasitics:
      - ``cfg_clk`` register pins, mean (range)
      - Worst register clock pin slew
    * - SS
-     - 304.2 ps (269.7 to 356.2)
-     - 301.6 ps (274.0 to 342.6)
-     - 116.1 ps
+     - 304.6 ps (276.6 to 342.3)
+     - 302.0 ps (292.6 to 342.8)
+     - 33.0 ps
    * - TT
-     - 228.6 ps (202.6 to 277.7)
-     - 226.7 ps (206.8 to 255.2)
-     - 114.4 ps
+     - 228.9 ps (203.9 to 261.8)
+     - 227.0 ps (218.5 to 255.4)
+     - 26.7 ps
    * - FF
-     - 187.7 ps (163.7 to 235.4)
-     - 183.7 ps (168.4 to 206.8)
-     - 116.5 ps
+     - 187.9 ps (165.0 to 218.4)
+     - 184.0 ps (175.8 to 206.9)
+     - 25.7 ps
 
-The worst clock pin slew is one register that the tree builder left on a net
-driving nine leaf buffers, which misses the 60 ps at TT. The clock tree stage
-now moves such registers to a leaf net (*Design review*, B-11); on R9's tree,
-where none was left there, the worst pin was 43.2 ps at TT.
+In run R10 one register sat on a net that drove nine leaf buffers and saw
+114.4 ps at TT. The clock tree stage now moves such registers to a leaf net
+(*Design review*, B-11), and R12 left none there.
 
 Scheduler mask clocks
 ---------------------

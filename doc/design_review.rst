@@ -232,7 +232,7 @@ Findings raised during implementation are added here with the same columns.
      - Fed at the bump pads, the static drop is 10.2% on ``VDD`` and 5.9% on ``VSS`` on R6's power (142 mW, 8 mW a macro with the 3 mW added); the north macro row draws about 91 mA and its nearest ``VDD`` pad row lies at its south edge
      - high
      - Open: the sign-off is now fed at the pads; within straps of at most 25% of M6 and M7 tracks, grid probes reached 6.7% on ``VDD`` at best
-     - sign-off ``ir`` fed at the pads (run R7)
+     - sign-off ``ir`` fed at the pads (runs R7 to R12; R12: 10.37% on ``VDD``, 6.53% on ``VSS``)
    * - B-8
      - Each 8 um bump pad covers M7 straps of the other net as well as its own, so a bump landing on M7 would short the nets
      - high
@@ -246,10 +246,10 @@ Findings raised during implementation are added here with the same columns.
    * - B-10
      - The scheduler's credit masks sit in a one-cycle loop through the 512-request grant; with one register a mask, each drove 128 requests through four buffer levels, and run R9 missed setup at SS by 6.2 ps on that loop
      - high
-     - One copy of the masks per group of 32 requests (commit 566af8d); mask registers whose inputs miss get a clock buffer of their own before global routing; the ECO stage swaps the registers at both ends of each failing path to SLVT. The loop keeps no margin at SS
-     - run R10 at sign-off: -1.855 ps before the register swaps; run R11 sign-off ``slack``
+     - One copy of the masks per group of 32 requests (commit 566af8d); mask registers whose inputs miss get a clock buffer of their own before global routing; the ECO stage swaps the registers at both ends of each failing path to SLVT, and repeats cell and register swaps while setup fails. The loop keeps only a few picoseconds at SS
+     - run R10 at sign-off: -1.855 ps before the register swaps; run R11 sign-off ``slack``; run R12: -21.8 ps routed, +6.1 ps after two ECO rounds
    * - B-11
      - Run R10's tree left two registers on clock nets that also drive leaf buffers; one saw 114.4 ps of clock pin slew at TT against 60
      - medium
      - The clock tree stage's far sink step moves a register off any net that drives a clock buffer onto the nearest leaf of its clock root
-     - on R10's scan stitch database the clock tree stage leaves no register off a leaf net (R10: 2); not yet through a whole run
+     - run R12, a whole run: no register left off a leaf net (R10: 2); sign-off ``clocks`` passes 16 of 16, worst register clock pin 26.7 ps at TT

@@ -349,7 +349,7 @@ yet run on that database.
 Final figures
 -------------
 
-Run R10 (``NUM_BANKS`` = 2) is the last run laid out from synthesis; the
+Run R12 (``NUM_BANKS`` = 2) is the last run laid out from synthesis; the
 figures come from its stage logs and from the floorplan check on its final
 database.
 
@@ -357,19 +357,17 @@ database.
    :header-rows: 1
 
    * - Figure
-     - R10
+     - R12
    * - Die, the outline frozen at RTL freeze
      - 246.996 x 177.660 um (43,881.3 um2)
    * - Core
      - 242.676 x 173.340 um, aspect 1.400
    * - Standard cells at synthesis
      - 121,145 cells, 18,510.5 um2, 15,312 flops
-   * - Design area (cells and macros), placement to global route
-     - 19,936 um2 (47%) to 21,421 um2 (51%)
    * - Utilization at the final database (floorplan check)
      - 53.3% of the 40,188 um2 free core area (at most 62%)
    * - SLVT share at the final database
-     - 20.5% (27,078 of 131,909 cells); run R11 swaps 3 more registers
+     - 20.6% (27,210 of 131,901 cells)
    * - Straps, M6 and M7 tracks
      - 21.7% and 19.9%
    * - Keep-out

@@ -196,18 +196,17 @@ that input is kept as a test of the check.
 State of the checks
 -------------------
 
-Run R11 is the last whole sign-off: run R10's build (a clean clone through
-make, RTL of commit 566af8d) with the ECO stage and what follows it run
-again. The own checks below ran on R10's final database, which differs from
-R11's in three registers' threshold.
+Run R12 is the last whole sign-off: a clean clone through make at 10
+threads, RTL of commit 566af8d, the ECO stage and what follows it on commit
+f77b517. Its own checks ran in the same make, on its final database.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - R11 sign-off, R10 own checks
+     - R12
    * - Unit tests
-     - all 8 pass on 566af8d (not part of the sign-off run)
+     - all 8 pass in CI on each landing (not part of the sign-off run)
    * - Bench (sign-off ``bench``)
      - 15 of 15 runs, ``FIGURE cnp_cycles 9``
    * - Coverage
@@ -219,15 +218,15 @@ R11's in three registers' threshold.
    * - ``equiv``
      - passes
    * - ``rtl``
-     - every item passes; 48 of 47,588 compare points (the ICRC state) rest on 20,000 random cycles, not on a proof (R10)
+     - every item passes; 48 of 47,588 compare points (the ICRC state) rest on 20,000 random cycles, not on a proof
    * - Scan chain check, scan shift simulation
-     - pass (R10 own checks)
+     - pass
    * - Four-state reset simulation
      - passes
    * - GDS layers
      - passes
    * - Protocol models (``make model``)
-     - pass (commit c52140d; not part of the sign-off run)
+     - pass (commit f77b517; not part of the sign-off run)
 
 Features against tests
 ----------------------
