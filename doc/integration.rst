@@ -6,11 +6,10 @@ per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
 ports, registers and packets are given in *Bluethroat-RTG ports and
 registers* and *Packet formats*.
 
-The clock, IR and scan figures in this note come from runs R10 and R11
-(R10's build with the ECO stage run again); the rest come from runs R9 and
-R6, as each table says, and all will be replaced by the run that is handed
-off. None of them is signed off, and the misses that matter to the chip are
-listed under Open points.
+The clock, IR and scan figures in this note come from run R12, the run from
+which release 1.0 is made; the rest come from runs R9 and R6, as each table
+says. The block is not signed off, and the misses that matter to the chip
+are listed under Open points.
 
 Clocks
 ------
@@ -35,7 +34,7 @@ The insertion delay is the mean clock arrival at the block's registers
 ``func`` with parasitics extracted from the routed database. They were taken
 with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Insertion delay, run R10
+.. list-table:: Insertion delay, run R12
    :header-rows: 1
 
    * - Corner
@@ -44,27 +43,27 @@ with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
      - ``core_clk`` minus ``cfg_clk``
      - Port registers about their mean, ``core_clk`` / ``cfg_clk``
    * - SS
-     - 304.2 ps (269.7 to 356.2)
-     - 301.6 ps (274.0 to 342.6)
+     - 304.6 ps (276.6 to 342.3)
+     - 302.0 ps (292.6 to 342.8)
      - 2.6 ps
-     - -18.6 to 27.2 ps / -8.1 to 13.0 ps
+     - -18.1 to 26.7 ps / -9.5 to 12.8 ps
    * - TT
-     - 228.6 ps (202.6 to 277.7)
-     - 226.7 ps (206.8 to 255.2)
-     - 2.0 ps
-     - -16.3 to 23.6 ps / -7.6 to 13.2 ps
+     - 228.9 ps (203.9 to 261.8)
+     - 227.0 ps (218.5 to 255.4)
+     - 1.9 ps
+     - -15.7 to 23.3 ps / -8.6 to 13.0 ps
    * - FF
-     - 187.7 ps (163.7 to 235.4)
-     - 183.7 ps (168.4 to 206.8)
-     - 4.0 ps
-     - -15.4 to 21.8 ps / -7.5 to 13.0 ps
+     - 187.9 ps (165.0 to 218.4)
+     - 184.0 ps (175.8 to 206.9)
+     - 3.9 ps
+     - -14.6 to 21.6 ps / -8.2 to 12.8 ps
 
-These are R10's final reports; R11 changed no clock cell. The sign-off's
-``clocks`` check of R10 passes 14 of 16 items, the port register skew at
-every corner in both modes among them. It fails the clock pin slew at TT in
-both modes on one register (Open points). The 64 scheduler mask registers
-are skewed on purpose by up to two buffers (*Clocking*, section Scheduler
-mask clocks); none of them is on a port path. Tree construction is described in *Clocking*, section Clock trees.
+These are R12's final reports. The sign-off's ``clocks`` check of R12
+passes 16 of 16 items: the port register skew at every corner in
+both modes, and the clock pin slew at TT (26.7 ps at worst against 60). The 64 scheduler mask registers are skewed on purpose by up to
+two buffers (*Clocking*, section Scheduler mask clocks); none of them is on
+a port path. Tree construction is described in *Clocking*, section Clock
+trees.
 
 Resets
 ------
@@ -207,7 +206,7 @@ The specification's static IR limit is 3% per rail on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 
-.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9 and R10
+.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10 and R12
    :header-rows: 1
 
    * - Net
@@ -246,10 +245,18 @@ limit is shared between the levels.
      - 336 M7 strap points under its 24 pads
      - 45.9 mV, 6.55%
      - ``clkload343`` (113.8, 5.4)
+   * - ``VDD``, R12
+     - 336 M7 strap points under its 24 pads
+     - 72.6 mV, 10.37%
+     - ``macro_clock_buffer_4`` (146.6, 173.6)
+   * - ``VSS``, R12
+     - 336 M7 strap points under its 24 pads
+     - 45.7 mV, 6.53%
+     - ``place18960`` (113.1, 5.4)
 
-The last four rows are the sign-off ``ir`` checks of R9 (142.8 mW) and R10
-(143.0 mW), fed at the pads as the floorplan places them; both miss the
-limit on both nets. The
+The last six rows are the sign-off ``ir`` checks of R9 (142.8 mW), R10
+(143.0 mW) and R12 (143.0 mW), fed at the pads as the floorplan places them;
+each misses the limit on both nets. The
 first four rows are R6's. The first two are its sign-off ``ir`` check, which passed. The
 sign-off configuration names no feed points, so the check fed each net along
 the whole length of every strap, not at the pads. The last two rows are a
@@ -277,7 +284,7 @@ are stitched into 16 chains by location, ``cfg_clk`` flops first. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``, and the scan ports sit on the
 south edge west of the keep-out.
 
-.. list-table:: Chains, run R10
+.. list-table:: Chains, run R12
    :header-rows: 1
 
    * - Chain
@@ -302,7 +309,7 @@ south edge west of the keep-out.
   gate, so every gated clock runs in shift.
 * In functional use the chip must hold ``scan_en`` at 0. The ``func`` SDC
   holds it there by case analysis.
-* On R10's final database the chain check passes (16 chains, 15,312 of
+* On R12's final database the chain check passes (16 chains, 15,312 of
   15,312 flops, one correct lockup, 15,320 ``SE`` pins on ``scan_en``), and
   the shift simulation of the final netlist passes every chain with the
   clocks aligned and with each clock 1 ns late.
@@ -316,10 +323,10 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 database and runs each view's own check; ``make handoff-faults`` runs each
-check once on a bad input, which it must fail. ``make signoff`` runs both. The
-views were built from R9's final database, and each view's check passed; the
-released views come from the run that is handed off. The figures in this
-section are R6's unless they name R9.
+check once on a bad input, which it must fail. ``make signoff`` runs both.
+Release 1.0's views were built from R12's final database; each view's check
+passed and failed on its bad input. The figures in this section are R6's
+unless they name R9 or R12.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +396,9 @@ section are R6's unless they name R9.
 Notes on the timing model:
 
 * Write a top's timing with ``rtg_<corner>.lib`` for setup and
-  ``rtg_<corner>_min.lib`` for hold. On R6 the earliest clock-to-output was
-  up to 417 ps (SS) before the latest, mostly on the TX skid buffer's bypass.
+  ``rtg_<corner>_min.lib`` for hold. On R12 the earliest clock-to-output was
+  up to 396.7, 303.7 and 272.7 ps before the latest at SS, TT and FF (R6:
+  417 ps at SS), mostly on the TX skid buffer's bypass.
 * The model leaves the block's 5% on-chip variation out: its setup and hold
   arcs at the inputs need a ``-cell_check`` derate or a margin at the top.
   On R6 the flat setup slack of the RX inputs at SS is 217.7 ps with the
@@ -419,18 +427,16 @@ Estimates
 Open points
 -----------
 
-* The block is not signed off. Runs R10 and R11 list their misses in
-  *README*, section Status, each with its cause. Those that matter to the
-  chip:
+* The block is not signed off. Run R12 lists its misses in *README*,
+  section Status, each with its cause. Those that matter to the chip:
 
-  * The static drop fed at the bump pads is 10.37% on ``VDD`` and 6.55% on
-    ``VSS`` in R10, over the 3% limit.
-  * One register clock pin has 114.4 ps of slew at TT against 60; the clock
-    tree stage now moves such registers to a leaf net, not yet through a
-    whole run. A rebuilt tree changes the insertion delays above by a few
-    picoseconds.
-  * The scheduler's credit loop passes setup at SS with no more than a few
-    picoseconds to spare (R11), with its mask registers skewed on purpose.
+  * The static drop fed at the bump pads is 10.37% on ``VDD`` and 6.53% on
+    ``VSS`` in R12, over the 3% limit.
+  * The scheduler's credit loop passes setup at SS with 6.1 ps to spare
+    (R12), with its mask registers skewed on purpose.
+  * Hold at FF has 2.7 ps inside the block (R12). The timing model holds no
+    on-chip variation, so hold at the block's ports is best checked flat at
+    the chip level too.
 
 * ``VDD`` and ``VSS`` straps alternate every 3.6 um on M7, so an 8 um pad
   footprint covers one strap of its own net and one or two of the other. A
@@ -442,6 +448,6 @@ Open points
   timed at 1.111 ns and an at-speed capture that switches ``scan_en`` is not
   covered. *Clocking*, section Scan shift mode, says the opposite, and the
   two must be made to agree.
-* R10's final reports count 1,841 drivers without parasitics, none with a
+* R12's final reports count 1,841 drivers without parasitics, none with a
   wire or a load. The insertion delays above agree with the sign-off's,
   which annotates every loaded net.
