@@ -54,16 +54,33 @@ module rtg
   assign scan_out = '0;
 
   // PIN REGISTERS
-  logic [511:0] rx_data;
-  logic [63:0] rx_keep;
+  // Only the rx_axis_tdata and rx_axis_tkeep bits that the parser reads are
+  // registered. The other bits of those ports are left unread.
+  logic [RX_DATA_READ_WIDTH-1:0] rx_data_pins;
+  logic [RX_KEEP_READ_WIDTH-1:0] rx_keep_pins;
+
+  for (genvar i = 0; i < 512; i++) begin : rx_data_pick
+    if (RX_DATA_READ[i]) begin : read
+      assign rx_data_pins[read_position(RX_DATA_READ, i)] = rx_axis_tdata[i];
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : rx_keep_pick
+    if (RX_KEEP_READ[i]) begin : read
+      assign rx_keep_pins[read_position(512'(RX_KEEP_READ), i)] = rx_axis_tkeep[i];
+    end
+  end
+
+  logic [RX_DATA_READ_WIDTH-1:0] rx_data_read;
+  logic [RX_KEEP_READ_WIDTH-1:0] rx_keep_read;
   logic rx_valid;
   logic rx_last;
   logic rx_user;
   logic tx_ready;
 
   always_ff @(posedge core_clk) begin
-    rx_data <= rx_axis_tdata;
-    rx_keep <= rx_axis_tkeep;
+    rx_data_read <= rx_data_pins;
+    rx_keep_read <= rx_keep_pins;
     rx_valid <= rx_axis_tvalid;
     rx_last <= rx_axis_tlast;
     rx_user <= rx_axis_tuser;
@@ -212,8 +229,8 @@ module rtg
     .clock(core_clk),
     .reset(reset_rx_parser),
     .configuration(configuration),
-    .rx_data(rx_data),
-    .rx_keep(rx_keep),
+    .rx_data_read(rx_data_read),
+    .rx_keep_read(rx_keep_read),
     .rx_valid(rx_valid),
     .rx_last(rx_last),
     .rx_user(rx_user),

@@ -81,4 +81,39 @@ package rtg_pkg;
     logic [RETRY_COUNT_WIDTH-1:0] retry_limit;
   } config_t;
 
+  // RX PIN REGISTERS
+  // The parser reads these first-beat bits and tkeep bits, at tag offsets 0
+  // and 4. Only they are registered at the pins, and they reach the parser
+  // packed in ascending bit order.
+  function automatic logic [511:0] rx_data_read_mask();
+    logic [511:0] mask;
+    mask = '0;
+    mask[47:0] = '1;                  // destination MAC
+    for (int v = 0; v <= 4; v += 4) begin
+      mask[8*(12+v) +: 16] = '1;      // tag protocol or ethertype
+      mask[8*(14+v) +: 8] = '1;       // version and IHL
+      mask[8*(20+v) +: 6] = '1;       // MF and fragment offset
+      mask[8*(21+v) +: 8] = '1;
+      mask[8*(23+v) +: 8] = '1;       // protocol
+      mask[8*(30+v) +: 32] = '1;      // destination IP
+      mask[8*(36+v) +: 16] = '1;      // UDP destination port
+      mask[8*(42+v) +: 8] = '1;       // BTH opcode
+      mask[8*(47+v) +: 24] = '1;      // destination QPN
+      mask[8*(51+v) +: 24] = '1;      // PSN
+      mask[8*(54+v) +: 8] = '1;       // AETH syndrome
+    end
+    return mask;
+  endfunction
+
+  localparam logic [511:0] RX_DATA_READ = rx_data_read_mask();
+  // Last byte of a one-beat ACK or NAK, and of the second beat of a CNP
+  localparam logic [63:0] RX_KEEP_READ = (64'd1 << 9) | (64'd1 << 13) | (64'd1 << 57) | (64'd1 << 61);
+  localparam int RX_DATA_READ_WIDTH = $countones(RX_DATA_READ);  // 324
+  localparam int RX_KEEP_READ_WIDTH = $countones(RX_KEEP_READ);  // 4
+
+  // Position of beat bit index among the packed bits of mask
+  function automatic int read_position(logic [511:0] mask, int index);
+    return $countones(mask & ~({512{1'b1}} << index));
+  endfunction
+
 endpackage

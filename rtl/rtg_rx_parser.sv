@@ -7,8 +7,8 @@ module rtg_rx_parser
   input  config_t configuration,
 
   // RX PIN REGISTERS
-  input  logic [511:0] rx_data,
-  input  logic [63:0] rx_keep,
+  input  logic [RX_DATA_READ_WIDTH-1:0] rx_data_read,
+  input  logic [RX_KEEP_READ_WIDTH-1:0] rx_keep_read,
   input  logic rx_valid,
   input  logic rx_last,
   input  logic rx_user,
@@ -59,6 +59,28 @@ module rtg_rx_parser
       end else if (first_beat) begin
         in_frame <= 1'b1;
       end
+    end
+  end
+
+  // BEAT
+  // The pin registers hold only the bits that the decode below reads. The
+  // others are zero here, and no logic reads them.
+  logic [511:0] rx_data;
+  logic [63:0] rx_keep;
+
+  for (genvar i = 0; i < 512; i++) begin : data_bits
+    if (RX_DATA_READ[i]) begin : read
+      assign rx_data[i] = rx_data_read[read_position(RX_DATA_READ, i)];
+    end else begin : unread
+      assign rx_data[i] = 1'b0;
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : keep_bits
+    if (RX_KEEP_READ[i]) begin : read
+      assign rx_keep[i] = rx_keep_read[read_position(512'(RX_KEEP_READ), i)];
+    end else begin : unread
+      assign rx_keep[i] = 1'b0;
     end
   end
 

@@ -44,9 +44,25 @@ module rx_tb;
   logic [TRACK_BANKS-1:0][PSN_WIDTH-1:0] small_ack_psn;
   logic small_event_dropped;
 
+  // BITS THAT THE PIN REGISTERS KEEP
+  logic [RX_DATA_READ_WIDTH-1:0] rx_data_read;
+  logic [RX_KEEP_READ_WIDTH-1:0] rx_keep_read;
+
+  for (genvar i = 0; i < 512; i++) begin : data_pick
+    if (RX_DATA_READ[i]) begin : read
+      assign rx_data_read[read_position(RX_DATA_READ, i)] = rx_data[i];
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : keep_pick
+    if (RX_KEEP_READ[i]) begin : read
+      assign rx_keep_read[read_position(512'(RX_KEEP_READ), i)] = rx_keep[i];
+    end
+  end
+
   rtg_rx_parser parser (
     .clock, .reset, .configuration,
-    .rx_data, .rx_keep, .rx_valid, .rx_last, .rx_user,
+    .rx_data_read, .rx_keep_read, .rx_valid, .rx_last, .rx_user,
     .event_valid, .event_kind, .event_qp, .event_psn,
     .cnp_early_valid, .cnp_early_qp,
     .frame_seen, .frame_dropped
