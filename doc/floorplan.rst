@@ -373,6 +373,36 @@ database.
    * - Keep-out
      - no cell, row or wire but M7 straps inside
 
+Since R12 the RX pin registers hold only the bits that the parser reads
+(*RX parser and event dispatch*, section Pin registers). The synthesis of
+commit 3f70fb6, which has not been laid out, gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - R12
+     - Commit 3f70fb6
+   * - Standard cells
+     - 121,145
+     - 122,174
+   * - Flip-flops
+     - 15,312
+     - 15,064
+   * - Cell area
+     - 18,510.5 um2
+     - 18,620.3 um2
+   * - Top level ``rtg``
+     - 1,177 cells, 580 flops
+     - 681 cells, 332 flops
+
+The top level lost the 248 unread flops and the 248 inverters on their
+outputs. The parser grew by 47 cells, and the units whose RTL did not change
+by 1,478. Their canonical netlists hold the same cells as R12's in another
+order, and ABC maps them differently, so the total is not a measure of the
+change. The 248 flops were clock sinks in every cycle; what their removal
+gives in power and static IR drop has not been measured.
+
 Checks
 ------
 

@@ -146,6 +146,10 @@ pin.
 * ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant 0, since the slave
   answers OKAY or SLVERR only. ``s_axil_awaddr[1:0]`` and
   ``s_axil_araddr[1:0]`` are not read.
+* Of ``rx_axis_tdata`` and ``rx_axis_tkeep`` only the 324 and 4 bits that
+  the parser reads have a pin register. The other 188 and 60 bits are not
+  read and have no timing path (*RX parser and event dispatch*, section Pin
+  registers). R12's netlist and views still register them.
 
 Placement and routing over the block
 ------------------------------------
@@ -303,6 +307,8 @@ south edge west of the keep-out.
 
 * 15,312 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
   ``cfg_clk``, open while ``cfg_clk`` is low. It adds no shift cycle.
+* The RTL since R12 has 248 fewer flops (15,064 at the synthesis of commit
+  3f70fb6), so the next layout run stitches chains of 941 or 942 flops.
 * ``SDFH`` has only ``QN``, so every flop inverts the shifted bit. Every
   chain has 957 flops and delivers the inverted bit at ``scan_out``.
 * In shift ``scan_en`` is 1. It is also the test enable of every clock

@@ -40,13 +40,13 @@ divided by two outside the block with rising edges aligned.
      - 512
      - west
      - core_clk
-     - RX bytes, byte 0 of the beat on bits 7:0
+     - RX bytes, byte 0 of the beat on bits 7:0; only the 324 header bits of `RX parser and event dispatch <rx_parser.rst>`__, section "Pin registers", are read
    * - ``rx_axis_tkeep``
      - in
      - 64
      - west
      - core_clk
-     - RX byte enables, contiguous from bit 0
+     - RX byte enables, contiguous from bit 0; only bits 9, 13, 57 and 61 are read
    * - ``rx_axis_tvalid``
      - in
      - 1

@@ -27,10 +27,14 @@ Ports
      - in
      - ``config_t``
      - Only LOCAL_MAC, LOCAL_IP and LOCAL_QPN_BASE are read, through one register stage
-   * - ``rx_data``, ``rx_keep``, ``rx_valid``, ``rx_last``, ``rx_user``
+   * - ``rx_data_read``, ``rx_keep_read``
      - in
-     - 512, 64, 1, 1, 1
-     - The RX beat from the pin registers
+     - 324, 4
+     - The ``tdata`` and ``tkeep`` bits of the RX beat that the parser reads, from the pin registers, in ascending bit order
+   * - ``rx_valid``, ``rx_last``, ``rx_user``
+     - in
+     - 1, 1, 1
+     - ``tvalid``, ``tlast`` and ``tuser`` of the RX beat, from the pin registers
    * - ``event_valid``, ``event_kind``, ``event_qp``, ``event_psn``
      - out
      - 1, 2, 9, 24
@@ -121,7 +125,7 @@ Field offsets
 -------------
 
 ``V`` is 4 when bytes 12 and 13 of the first beat are 0x8100 and 0 otherwise.
-Byte ``j`` is ``rx_data[8j+7:8j]``.
+Byte ``j`` is ``rx_axis_tdata[8j+7:8j]``.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +169,30 @@ Byte ``j`` is ``rx_data[8j+7:8j]``.
    * - 54+V
      - AETH syndrome
      - 0b000xxxxx (ACK) or 0x60 (NAK)
+
+Pin registers
+-------------
+
+``rtg`` registers ``rx_axis_tvalid``, ``rx_axis_tlast`` and ``rx_axis_tuser``
+and, of ``rx_axis_tdata`` and ``rx_axis_tkeep``, only the bits that the
+parser reads: the fields of the table above at both values of ``V``, and the
+four ``tkeep`` bits of the length rules below. Every such bit has one flop on
+``core_clk`` with no reset, loaded in every cycle, and the parser takes them
+packed in ascending bit order. The other bits of the two ports have no
+register and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Registered
+     - Not read
+   * - ``rx_axis_tdata``
+     - 324 bits: bytes 0-5, 12-14, 16-18, 21, 23, 25, 27, 30-37, 40-42, 46-49 and 51-58, and bits 5:0 of bytes 20 and 24
+     - 188 bits: bytes 6-11, 15, 19, 22, 26, 28, 29, 38, 39, 43-45, 50 and 59-63, and bits 7:6 of bytes 20 and 24
+   * - ``rx_axis_tkeep``
+     - 4 bits: 9, 13, 57 and 61
+     - 60 bits
 
 Drop rules
 ----------
@@ -420,6 +448,14 @@ Results of ``tests/unit/rx/run``, the same at both bank counts:
 The latency assertion was seen to fail once: with ``frame_seen`` cut for
 frames of more than one beat, the simulation stops at the first two-beat
 frame with "Assertion failed in rx_tb.parser".
+
+The testbench drives whole beats and hands the parser the bits that the pin
+registers keep, packed as ``rtg`` packs them. A bit left out of the
+registered set reads as zero in the parser, which the unit test sees. We
+tried it once each on commit 3f70fb6, without keeping the change: with MF
+(bit 5 of bytes 20 and 24) left out, the checker reports 4 mismatches, the
+first an ACK event among the drop-rule frames where none is due, and with
+``tkeep`` bit 9 left out, 1,346 mismatches, the first a CNP dropped.
 
 We also ran 28 hand-made mutants of the two RTL files through the same
 stimulus and checker, one Verilator build each, outside the unit test. 26

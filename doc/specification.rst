@@ -97,8 +97,9 @@ Units
      - ``rtg_control``, ``rtg_timebase``
      - `Resets <resets.rst>`__
 
-**RX parser and event dispatch.** Every RX port is registered at the pins.
-The parser reads only the first beat of a frame (Ethernet, optional 802.1Q
+**RX parser and event dispatch.** The RX ports are registered at the pins,
+``tdata`` and ``tkeep`` only in the bits that the parser reads. The parser
+reads only the first beat of a frame (Ethernet, optional 802.1Q
 tag, IPv4, UDP port 4791, BTH, AETH) and matches it against LOCAL_MAC,
 LOCAL_IP and LOCAL_QPN_BASE. It yields ACK, NAK or CNP with the local QP and
 the BTH PSN, and counts and drops everything else. A CNP is 74 bytes and
