@@ -7,6 +7,11 @@ set stage_corners {SS}
 set ::clock_tree_built 1
 source flow/setup.tcl
 load_stage 6_1_clock_tree
+# Clock wires on M5, as the tree was built. load_stage reads the platform's clock
+# resistance, 2.7 times M5's, which made the repair see the core_clk tree 73 ps
+# later at FF than the routed tree of run R12 and insert hold buffers for skew
+# that the routed tree does not have.
+set_wire_rc -clock -layer M5
 release_scan_enable
 
 # SETUP REPAIR
