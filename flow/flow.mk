@@ -76,10 +76,10 @@ scan: $(FLOW_DIR)/4_scan.odb
 place: $(FLOW_DIR)/5_2_detail_place.odb
 
 $(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) \
-		$(call stamp,flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/setup.tcl)
+		$(call stamp,flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/bumps.tcl flow/setup.tcl)
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,flow/pdn.tcl)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,flow/pdn.tcl flow/bumps.tcl)
 	$(call run_stage,pdn)
 
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb $(call stamp,flow/scan.tcl)
@@ -186,8 +186,8 @@ floorplan-check: $(CHECK_ODB)
 	grep -q "^CHECK FLOORPLAN PASS" $(FLOW_DIR)/reports/check_floorplan.txt
 
 # The floorplan check must fail on a database with one macro moved out of its row,
-# on one with every RVT cell swapped to SLVT, and on one with a signal wire in the
-# keep-out.
+# on one with every RVT cell swapped to SLVT, on one with a signal wire in the
+# keep-out, and on one with the grid faults of tests/cases/floorplan/grid_faults.tcl.
 floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
 	mkdir -p $(FLOW_DIR)/cases
 	SOURCE_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb TARGET_DATABASE=$(FLOW_DIR)/cases/moved_macro.odb \
@@ -206,6 +206,15 @@ floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
 	! CHECK_DATABASE=$(FLOW_DIR)/cases/keepout_wire.odb $(OPENROAD) -no_init -no_splash -exit \
 		scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/keepout_wire.txt
 	grep -q "^FAIL keepout_wires" $(FLOW_DIR)/cases/keepout_wire.txt
+	SOURCE_DATABASE=$(FLOW_DIR)/5_2_detail_place.odb TARGET_DATABASE=$(FLOW_DIR)/cases/grid_faults.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/grid_faults.tcl
+	! CHECK_DATABASE=$(FLOW_DIR)/cases/grid_faults.odb $(OPENROAD) -no_init -no_splash -exit \
+		scripts/check_floorplan.tcl > $(FLOW_DIR)/cases/grid_faults.txt
+	grep -q "^FAIL macro_channels" $(FLOW_DIR)/cases/grid_faults.txt
+	grep -q "^FAIL pad_landings" $(FLOW_DIR)/cases/grid_faults.txt
+	grep -q "^FAIL bump_map" $(FLOW_DIR)/cases/grid_faults.txt
+	grep -q "^FAIL grid_stacks" $(FLOW_DIR)/cases/grid_faults.txt
+	grep -q "^FAIL straps_M7" $(FLOW_DIR)/cases/grid_faults.txt
 
 flow-place: place timing-place floorplan-check floorplan-check-fault
 

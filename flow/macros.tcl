@@ -1,10 +1,8 @@
 # Macro rows. Rate-bank macros line the north edge, tracker macros the south edge west
 # of the keep-out. In each pair the west macro is mirrored so that both pin edges face
-# one channel, which holds the read capture, forwarding and write registers. Pairs
-# abut back to back so no narrow channel is left between them.
+# one channel, which holds the read capture, forwarding and write registers.
 
 set channel_width 14.0
-set register_gap_share 0.2
 set macro_grid 0.432
 set macro_y_grid 0.048
 
@@ -50,36 +48,43 @@ set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 set pair_width [expr {2 * $macro_width + $channel_width}]
 
-proc place_pairs {macros row_x0 row_y} {
-  global macro_width pair_width channel_width macro_grid
-  set x $row_x0
-  foreach {west east} $macros {
-    set west_x [snap_up $x $macro_grid]
+# Each pair is centred on its channel, which lies midway between a VDD and a VSS
+# pad of the bump row over the macros, so both nets land within about 14 um of
+# the pair and no landing covers the channel.
+proc place_pairs {macros channel_centres row_y} {
+  global macro_width channel_width macro_grid
+  foreach {west east} $macros centre $channel_centres {
+    set west_x [expr {round(($centre - $channel_width / 2 - $macro_width) / $macro_grid) * $macro_grid}]
     set east_x [snap_up [expr {$west_x + $macro_width + $channel_width}] $macro_grid]
     place_macro -macro_name [[lindex $west 1] getName] -location [list $west_x $row_y] -orientation MY
     place_macro -macro_name [[lindex $east 1] getName] -location [list $east_x $row_y] -orientation R0
-    set x [expr {$east_x + $macro_width}]
   }
 }
 
+source flow/bumps.tcl
+
 # NORTH ROW
-# Flush with the north edge; the north-east gap holds the registers under the AXI pins.
-# On a narrow core the row starts at the west edge and the gap takes what is left.
-set north_width [expr {4 * $pair_width}]
-set register_gap [expr {min($register_gap_share * $core_width, $core_width - $north_width)}]
-if {$register_gap < 10.0} {
-  error [format "north row of %.1f um leaves %.1f um for the registers in a %.1f um core" $north_width $register_gap $core_width]
+# Flush with the north edge, on the channel centres between pad columns 0 and 1,
+# 2 and 3, 4 and 5, 6 and 7; the north-east gap holds the registers under the
+# AXI pins.
+set north_centres [lmap column {0 2 4 6} {bump_channel_x $core_x0 $column}]
+set north_x1 [expr {[lindex $north_centres end] + $pair_width / 2}]
+set register_gap [expr {$core_x1 - $north_x1}]
+if {[lindex $north_centres 0] - $pair_width / 2 < $core_x0 || $register_gap < 30.0} {
+  error [format "north row ends %.1f um from the east edge of a %.1f um core" $register_gap $core_width]
 }
-set north_x0 [expr {$core_x1 - $register_gap - $north_width}]
 set north_y [snap_down [expr {$core_y1 - $macro_height}] $macro_y_grid]
-place_pairs $rate_macros $north_x0 $north_y
+place_pairs $rate_macros $north_centres $north_y
 
 # SOUTH ROW
-# Flush with the south edge, centred between the west edge and the keep-out.
-set south_width [expr {2 * $pair_width}]
-set south_x0 [expr {$core_x0 + ($keepout_x0 - $core_x0 - $south_width) / 2}]
+# Flush with the south edge west of the keep-out, on the channel centres between
+# pad columns 2 and 3, and 4 and 5.
+set south_centres [lmap column {2 4} {bump_channel_x $core_x0 $column}]
+if {[lindex $south_centres end] + $pair_width / 2 > $keepout_x0} {
+  error "south row reaches the keep-out"
+}
 set south_y [snap_up $core_y0 $macro_y_grid]
-place_pairs $tracker_macros $south_x0 $south_y
+place_pairs $tracker_macros $south_centres $south_y
 
 foreach entry [concat $rate_macros $tracker_macros] {
   set inst [lindex $entry 1]
