@@ -389,6 +389,310 @@ check {macro_rows macro_pairs} {
   result macro_pairs [expr {[llength $macros] == 12 && ![llength $unpaired]}] "[llength $macros] macros, without a facing partner 14 um away: [expr {[llength $unpaired] ? [lrange $unpaired 0 3] : {none}}]"
 }
 
+# BUMP MAP AND LANDINGS
+# Pads are found from their M7 signal obstructions, each one pad square. The rules
+# are the floorplan's: pads 28.3 um apart on a square grid, nets
+# alternating as on a chessboard, every grid place over the core filled except over
+# the keep-out, a pad row over each macro row, each pad on its own net only, and
+# each macro pair's channel centred between a VDD and a VSS pad of the row over it.
+check {bump_map pad_landings macro_channels} {
+  set pad_size 8.0
+  set pad_pitch 28.3
+  set wide_spacing 0.072
+  set x_tolerance 0.05
+  set m7_shapes {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+          lappend m7_shapes [list $name [microns [$sbox xMin]] [microns [$sbox yMin]] [microns [$sbox xMax]] [microns [$sbox yMax]]]
+        }
+      }
+    }
+  }
+
+  # Each pad is marked by the M7 signal obstruction over its square; its net is the
+  # net of the M7 strips one pad high inside it.
+  set pads {}
+  set unowned {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M7"} {
+      continue
+    }
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    if {abs($x1 - $x0 - $pad_size) > 0.001 || abs($y1 - $y0 - $pad_size) > 0.001} {
+      continue
+    }
+    set owners {}
+    set strip_count 0
+    foreach shape $m7_shapes {
+      lassign $shape name sx0 sy0 sx1 sy1
+      if {$sx0 >= $x0 && $sx1 <= $x1 && abs($sy0 - $y0) < 0.001 && abs($sy1 - $y1) < 0.001} {
+        incr strip_count
+        if {$name ni $owners} {
+          lappend owners $name
+        }
+      }
+    }
+    if {[llength $owners] != 1} {
+      lappend unowned [format "pad at (%.2f, %.2f) has strips of %s" [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [expr {[llength $owners] ? $owners : "no net"}]]
+      continue
+    }
+    lappend pads [list [lindex $owners 0] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $strip_count]
+  }
+
+  set map_faults $unowned
+  if {[llength $pads] < 2} {
+    lappend map_faults "[llength $pads] pads found"
+  } else {
+    # The grid's origin is fitted to every pad's place, so no single pad sets it.
+    set first_x [tcl::mathfunc::min {*}[lmap pad $pads {lindex $pad 1}]]
+    set origin_y [tcl::mathfunc::min {*}[lmap pad $pads {lindex $pad 2}]]
+    set offsets [lmap pad $pads {
+      set x [lindex $pad 1]
+      expr {$x - round(($x - $first_x) / $pad_pitch) * $pad_pitch}
+    }]
+    set origin_x [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    array set at {}
+    foreach pad $pads {
+      lassign $pad name x y
+      set column [expr {($x - $origin_x) / $pad_pitch}]
+      set row [expr {($y - $origin_y) / $pad_pitch}]
+      if {abs($column - round($column)) * $pad_pitch > $x_tolerance || abs($row - round($row)) * $pad_pitch > 0.05} {
+        lappend map_faults [format "%s pad at (%.2f, %.2f) off the %.1f um grid" $name $x $y $pad_pitch]
+        continue
+      }
+      set at([expr {round($column)}],[expr {round($row)}]) $pad
+    }
+    # The origin's net sets the chessboard's phase.
+    set origin_net ""
+    foreach key [array names at] {
+      lassign [split $key ,] column row
+      set expected_parity [expr {($column + $row) % 2}]
+      set name [lindex $at($key) 0]
+      if {$origin_net eq ""} {
+        set origin_net [expr {$expected_parity ? ($name eq "VDD" ? "VSS" : "VDD") : $name}]
+      }
+      set expected_net [expr {$expected_parity ? ($origin_net eq "VDD" ? "VSS" : "VDD") : $origin_net}]
+      if {$name ne $expected_net} {
+        lappend map_faults "$name pad at column $column row $row breaks the chessboard"
+      }
+      set x [lindex $at($key) 1]
+      set y [lindex $at($key) 2]
+      if {$x + $pad_size / 2 > $keepout_x0 && $y - $pad_size / 2 < $keepout_y1} {
+        lappend map_faults [format "pad at (%.2f, %.2f) over the keep-out" $x $y]
+      }
+    }
+    # Every grid place whose pad lies on the core and off the keep-out holds a pad.
+    for {set column [expr {-int(($origin_x - $core_x0) / $pad_pitch)}]} {$origin_x + $column * $pad_pitch + $pad_size / 2 <= $core_x1} {incr column} {
+      for {set row [expr {-int(($origin_y - $core_y0) / $pad_pitch)}]} {$origin_y + $row * $pad_pitch + $pad_size / 2 <= $core_y1} {incr row} {
+        set x [expr {$origin_x + $column * $pad_pitch}]
+        set y [expr {$origin_y + $row * $pad_pitch}]
+        if {$x - $pad_size / 2 < $core_x0 || $y - $pad_size / 2 < $core_y0} {
+          continue
+        }
+        if {$x + $pad_size / 2 > $keepout_x0 && $y - $pad_size / 2 < $keepout_y1} {
+          continue
+        }
+        if {![info exists at($column,$row)]} {
+          lappend map_faults [format "no pad at (%.2f, %.2f)" $x $y]
+        }
+      }
+    }
+    # A pad row over each macro row.
+    set macro_rows {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set band [list [microns [$box yMin]] [microns [$box yMax]]]
+        if {$band ni $macro_rows} {
+          lappend macro_rows $band
+        }
+      }
+    }
+    foreach band $macro_rows {
+      lassign $band band_y0 band_y1
+      set covered 0
+      foreach pad $pads {
+        set y [lindex $pad 2]
+        if {$y - $pad_size / 2 >= $band_y0 - 0.01 && $y + $pad_size / 2 <= $band_y1 + 0.01} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend map_faults [format "no pad row over the macro row at y %.2f" $band_y0]
+      }
+    }
+  }
+  set counts [lmap name {VDD VSS} {llength [lsearch -all -index 0 $pads $name]}]
+  set share_area [expr {2 * $pad_pitch * $pad_pitch}]
+  result bump_map [expr {![llength $map_faults]}] \
+    [format "%d VDD and %d VSS pads, one pad of a net per %.1f um2 of the grid, %d faults %s" \
+      {*}$counts $share_area [llength $map_faults] [lrange $map_faults 0 3]]
+
+  # Own net only under each pad (design review B-8), and a full landing of its net.
+  set landing_faults {}
+  foreach pad $pads {
+    lassign $pad name x y strip_count
+    set px0 [expr {$x - $pad_size / 2 - $wide_spacing}]
+    set px1 [expr {$x + $pad_size / 2 + $wide_spacing}]
+    set py0 [expr {$y - $pad_size / 2 - $wide_spacing}]
+    set py1 [expr {$y + $pad_size / 2 + $wide_spacing}]
+    set own_strips 0
+    foreach shape $m7_shapes {
+      lassign $shape shape_net x0 y0 x1 y1
+      if {$x0 >= $px1 - 0.001 || $x1 <= $px0 + 0.001 || $y0 >= $py1 - 0.001 || $y1 <= $py0 + 0.001} {
+        continue
+      }
+      if {$shape_net ne $name} {
+        lappend landing_faults [format "%s M7 at (%.2f, %.2f) under the %s pad at (%.2f, %.2f)" $shape_net $x0 $y0 $name $x $y]
+      } elseif {$x0 >= $px0 && $x1 <= $px1 && $y0 <= $y - $pad_size / 2 + 0.001 && $y1 >= $y + $pad_size / 2 - 0.001} {
+        incr own_strips
+      }
+    }
+    if {$own_strips < 10} {
+      lappend landing_faults [format "%s pad at (%.2f, %.2f) has %d strips of its net" $name $x $y $own_strips]
+    }
+  }
+  result pad_landings [expr {[llength $pads] && ![llength $landing_faults]}] \
+    "[llength $pads] landings, [llength $landing_faults] faults [lrange $landing_faults 0 3]"
+
+  # Channel centres between a VDD and a VSS pad 28.3 um apart in the row over the pair.
+  set channel_faults {}
+  set channels 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "MY"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set band_y0 [microns [$box yMin]]
+    set band_y1 [microns [$box yMax]]
+    set channel_x0 [microns [$box xMax]]
+    set partner ""
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[[$other getMaster] isBlock] && [$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin]
+          && [microns [$other_box xMin]] > $channel_x0 && [microns [$other_box xMin]] - $channel_x0 < 15.0} {
+        set partner $other
+      }
+    }
+    if {$partner eq ""} {
+      lappend channel_faults "[$inst getName] has no partner"
+      continue
+    }
+    incr channels
+    set centre [expr {($channel_x0 + [microns [[$partner getBBox] xMin]]) / 2}]
+    set centred 0
+    foreach pad $pads {
+      lassign $pad name x y
+      if {$y - $pad_size / 2 < $band_y0 - 0.01 || $y + $pad_size / 2 > $band_y1 + 0.01 || $x > $centre} {
+        continue
+      }
+      foreach neighbour $pads {
+        lassign $neighbour neighbour_name neighbour_x neighbour_y
+        if {$neighbour_name ne $name && abs($neighbour_y - $y) < 0.01 && abs($neighbour_x - $x - $pad_pitch) < 2 * $x_tolerance
+            && abs(($x + $neighbour_x) / 2 - $centre) <= 0.5} {
+          set centred 1
+        }
+      }
+    }
+    if {!$centred} {
+      lappend channel_faults [format "channel of %s centred at %.2f, not between a VDD and a VSS pad" [$inst getName] $centre]
+    }
+  }
+  result macro_channels [expr {$channels == 6 && ![llength $channel_faults]}] \
+    "$channels channels, [llength $channel_faults] faults [lrange $channel_faults 0 2]"
+}
+
+# GRID STACKS
+# Every M1 rail piece has a via to its net above it, and every M7 piece of a strap
+# has a via to M6 or below, so no piece of the grid hangs from one end.
+check {grid_stacks} {
+  set stack_faults {}
+  set pieces 0
+  foreach name {VDD VSS} {
+    set via_points {}
+    set m1 {}
+    set m7 {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          lappend via_points [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } elseif {[[$sbox getTechLayer] getName] eq "M1"} {
+          lappend m1 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } elseif {[[$sbox getTechLayer] getName] eq "M7"} {
+          lappend m7 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    array unset below_m1
+    array unset above_m7
+    foreach via $via_points {
+      lassign $via bottom top x0 y0 x1 y1
+      if {$bottom eq "M1"} {
+        lappend below_m1([expr {($y0 + $y1) / 2}]) [list $x0 $x1]
+      }
+      if {$top eq "M7"} {
+        lappend above_m7([expr {($x0 + $x1) / 2}]) [list $y0 $y1]
+      }
+    }
+    foreach rail $m1 {
+      lassign $rail x0 y0 x1 y1
+      incr pieces
+      set found 0
+      foreach key [array names below_m1] {
+        if {$key < $y0 || $key > $y1} {
+          continue
+        }
+        foreach span $below_m1($key) {
+          if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+      if {!$found} {
+        lappend stack_faults [format "%s M1 rail at (%.2f..%.2f, %.2f) has no via" $name [microns $x0] [microns $x1] [microns $y0]]
+      }
+    }
+    foreach strap $m7 {
+      lassign $strap x0 y0 x1 y1
+      incr pieces
+      set found 0
+      foreach key [array names above_m7] {
+        if {$key < $x0 || $key > $x1} {
+          continue
+        }
+        foreach span $above_m7($key) {
+          if {[lindex $span 0] < $y1 && [lindex $span 1] > $y0} {
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+      if {!$found} {
+        lappend stack_faults [format "%s M7 at (%.2f, %.2f..%.2f) has no via" $name [microns $x0] [microns $y0] [microns $y1]]
+      }
+    }
+  }
+  result grid_stacks [expr {$pieces && ![llength $stack_faults]}] \
+    "$pieces rail and strap pieces, [llength $stack_faults] without a via [lrange $stack_faults 0 3]"
+}
+
 # PINS
 # Each port's edge and layers, by its interface.
 check {pin_sides} {
@@ -485,70 +789,130 @@ check {routing_layers} {
 }
 
 # STRAP TRACK SHARE
-# Tracks whose centre line lies within a strap or within the wide-wire spacing of it,
-# across the core at five cuts, at most 25% on M6 and on M7. Via stack pads under
-# the M7 straps are shorter than 2 um and are left out.
+# Straps and pad landings together, as the share of M6 and M7 track length over
+# the core less the keep-out, at most 25% on each layer. A track is taken where its
+# centre line lies within a supply shape or within the wide-wire spacing of it.
+# Via stack pads under the straps are left out, since the straps cover them. The
+# worst single cut across the layer is reported beside the share.
 check {straps_M6 straps_M7} {
+  proc merged_length {intervals} {
+    set length 0.0
+    set end -1e9
+    foreach interval [lsort -real -index 0 $intervals] {
+      lassign $interval from to
+      if {$from > $end} {
+        set length [expr {$length + $to - $from}]
+        set end $to
+      } elseif {$to > $end} {
+        set length [expr {$length + $to - $end}]
+        set end $to
+      }
+    }
+    return $length
+  }
+
+  proc covers {intervals position} {
+    foreach interval $intervals {
+      if {$position >= [lindex $interval 0] && $position <= [lindex $interval 1]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   proc strap_share {layer_name} {
-    global block core_x0 core_y0 core_x1 core_y1
+    global block core_x0 core_y0 core_x1 core_y1 keepout_x0 keepout_y1
     set spacing 0.072
     set half_wire 0.016
     set pitch 0.064
+    set reach [expr {$spacing + $half_wire}]
     set horizontal [expr {$layer_name eq "M6"}]
+    # Tracks run along "along" and sit at positions across "across".
+    if {$horizontal} {
+      lassign [list $core_y0 $core_y1 $core_x0 $core_x1] across_low across_high along_low along_high
+    } else {
+      lassign [list $core_x0 $core_x1 $core_y0 $core_y1] across_low across_high along_low along_high
+    }
+    set tracks [expr {int(floor(($across_high - $across_low) / $pitch))}]
+    array set taken {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          set x0 [microns [$sbox xMin]]
+          set y0 [microns [$sbox yMin]]
+          set x1 [microns [$sbox xMax]]
+          set y1 [microns [$sbox yMax]]
+          if {$horizontal} {
+            lassign [list $y0 $y1 $x0 $x1] from to start end
+          } else {
+            lassign [list $x0 $x1 $y0 $y1] from to start end
+          }
+          if {$end - $start < 2.0 && $to - $from < 2.0} {
+            continue
+          }
+          set first [expr {max(0, int(ceil(($from - $reach - $across_low) / $pitch - 0.5)))}]
+          set last [expr {min($tracks - 1, int(floor(($to + $reach - $across_low) / $pitch - 0.5)))}]
+          for {set track $first} {$track <= $last} {incr track} {
+            lappend taken($track) [list [expr {max($along_low, $start - $spacing)}] [expr {min($along_high, $end + $spacing)}]]
+          }
+        }
+      }
+    }
+
+    # The keep-out's part of each track counts neither as taken nor as usable.
+    set usable 0.0
+    set blocked 0.0
+    for {set track 0} {$track < $tracks} {incr track} {
+      set position [expr {$across_low + ($track + 0.5) * $pitch}]
+      set in_keepout [expr {$horizontal ? $position < $keepout_y1 : $position > $keepout_x0}]
+      set keepout_interval [expr {$horizontal ? [list $keepout_x0 $along_high] : [list $along_low $keepout_y1]}]
+      set length [expr {$along_high - $along_low}]
+      set intervals [expr {[info exists taken($track)] ? $taken($track) : {}}]
+      if {$in_keepout} {
+        set length [expr {$length - ([lindex $keepout_interval 1] - [lindex $keepout_interval 0])}]
+        set with_keepout [merged_length [concat $intervals [list $keepout_interval]]]
+        set track_blocked [expr {$with_keepout - ([lindex $keepout_interval 1] - [lindex $keepout_interval 0])}]
+      } else {
+        set track_blocked [merged_length $intervals]
+      }
+      set usable [expr {$usable + $length}]
+      set blocked [expr {$blocked + $track_blocked}]
+    }
+
+    # Worst cut: the share of tracks taken across the layer, at every micron along it.
     set worst 0.0
-    foreach fraction {0.1 0.3 0.5 0.7 0.9} {
-      set intervals {}
-      foreach net [$block getNets] {
-        if {![$net isSpecial]} {
+    set worst_at 0.0
+    for {set cut [expr {$along_low + 0.5}]} {$cut < $along_high} {set cut [expr {$cut + 1.0}]} {
+      set count 0
+      set cut_taken 0
+      for {set track 0} {$track < $tracks} {incr track} {
+        set position [expr {$across_low + ($track + 0.5) * $pitch}]
+        if {$horizontal ? ($position < $keepout_y1 && $cut > $keepout_x0) : ($position > $keepout_x0 && $cut < $keepout_y1)} {
           continue
         }
-        foreach swire [$net getSWires] {
-          foreach sbox [$swire getWires] {
-            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
-              continue
-            }
-            set length [expr {$horizontal ? [$sbox getDX] : [$sbox getDY]}]
-            if {[microns $length] < 2.0} {
-              continue
-            }
-            if {$horizontal} {
-              set cut [expr {$core_x0 + $fraction * ($core_x1 - $core_x0)}]
-              if {[microns [$sbox xMin]] > $cut || [microns [$sbox xMax]] < $cut} { continue }
-              lappend intervals [list [microns [$sbox yMin]] [microns [$sbox yMax]]]
-            } else {
-              set cut [expr {$core_y0 + $fraction * ($core_y1 - $core_y0)}]
-              if {[microns [$sbox yMin]] > $cut || [microns [$sbox yMax]] < $cut} { continue }
-              lappend intervals [list [microns [$sbox xMin]] [microns [$sbox xMax]]]
-            }
-          }
+        incr count
+        if {[info exists taken($track)] && [covers $taken($track) $cut]} {
+          incr cut_taken
         }
       }
-      if {$horizontal} {
-        set low $core_y0
-        set high $core_y1
-      } else {
-        set low $core_x0
-        set high $core_x1
+      if {$count && 100.0 * $cut_taken / $count > $worst} {
+        set worst [expr {100.0 * $cut_taken / $count}]
+        set worst_at $cut
       }
-      set total 0
-      set taken 0
-      for {set track [expr {$low + $pitch / 2}]} {$track < $high} {set track [expr {$track + $pitch}]} {
-        incr total
-        foreach interval $intervals {
-          lassign $interval from to
-          if {$track > $from - $spacing - $half_wire && $track < $to + $spacing + $half_wire} {
-            incr taken
-            break
-          }
-        }
-      }
-      set worst [expr {max($worst, 100.0 * $taken / $total)}]
     }
-    return $worst
+    return [list [expr {100.0 * $blocked / $usable}] $worst $worst_at]
   }
   foreach layer {M6 M7} {
-    set share [strap_share $layer]
-    result straps_$layer [expr {$share > 0.0 && $share <= 25.0}] [format "straps take %.1f%% of %s tracks" $share $layer]
+    lassign [strap_share $layer] share worst worst_at
+    result straps_$layer [expr {$share > 0.0 && $share <= 25.0}] \
+      [format "straps and landings take %.1f%% of %s track length (at most 25%%); worst single cut %.1f%% at %.1f um" \
+        $share $layer $worst $worst_at]
   }
 }
 
