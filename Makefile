@@ -20,9 +20,10 @@ test-rtl:
 
 # The floorplan check reads the legalized placement: global placement may leave a
 # few cells over the keep-out's placement blockage (3 on the synthesis of commit
-# 4aee620), which detailed placement moves out.
-test-flow: early-global
-	$(MAKE) floorplan-check CHECK_ODB=$(PLACED_ODB) NUM_CORES=$(THREADS)
+# 4aee620), which detailed placement moves out. The early sign-off and detailed
+# placement both read the global placement alone, so they run side by side.
+test-flow: $(GLOBAL_PLACED_ODB)
+	$(MAKE) -j2 early-global floorplan-check CHECK_ODB=$(PLACED_ODB) NUM_CORES=$(THREADS)
 
 unit:
 	@status=0; for t in $(UNIT_TESTS); do echo "== $$t"; $$t || status=1; done; exit $$status
