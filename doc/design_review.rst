@@ -231,13 +231,13 @@ Findings raised during implementation are added here with the same columns.
    * - B-7
      - Fed at the bump pads, the static drop is 10.2% on ``VDD`` and 5.9% on ``VSS`` on R6's power (142 mW, 8 mW a macro with the 3 mW added); the north macro row draws about 91 mA and its nearest ``VDD`` pad row lies at its south edge
      - high
-     - Open: the sign-off is now fed at the pads; within straps of at most 25% of M6 and M7 tracks, grid probes reached 6.7% on ``VDD`` at best
-     - sign-off ``ir`` fed at the pads (runs R7 to R12; R12: 10.37% on ``VDD``, 6.53% on ``VSS``)
+     - The bump map, pad landings and grid of findings L-2 to L-5 and R3-1 to R3-3 below; the macro power counted once (L-1)
+     - sign-off ``ir`` fed at the pads (runs R7 to R12; R12: 10.37% on ``VDD``, 6.53% on ``VSS``); run R13 (planned)
    * - B-8
      - Each 8 um bump pad covers M7 straps of the other net as well as its own, so a bump landing on M7 would short the nets
      - high
-     - Open: cutting the other net's straps under each pad left short rails between macros without a via stack; needs a grid drawn around the pads
-     - ``scripts/bump_sources.tcl`` lists 28 and 32 such straps
+     - Each pad lands on an M7 landing of its own net; the other net's straps stop at the wide-wire spacing, and the macro channels lie between landings (L-5)
+     - the floorplan check's ``pad_landings`` and ``grid_stacks`` rules on the grid stage of commit 14515cc's successors; ``scripts/bump_sources.tcl`` stops on another net's M7 under a pad; run R13 (planned)
    * - B-9
      - The detailed route of R7 ended with 3 M3 spacing markers between signal wires and ``VSS`` via stacks from M1 rails to M7 straps, after all its iterations; routing those nets again on the routed database stopped with DRT-1231 on pins of untouched nets
      - medium
@@ -253,3 +253,79 @@ Findings raised during implementation are added here with the same columns.
      - medium
      - The clock tree stage's far sink step moves a register off any net that drives a clock buffer onto the nearest leaf of its clock root
      - run R12, a whole run: no register left off a leaf net (R10: 2); sign-off ``clocks`` passes 16 of 16, worst register clock pin 26.7 ps at TT
+
+IR drop at the feed points
+--------------------------
+
+Findings L-1 to L-5 were read from run R12's record and the requirements. The
+bump map, landing and grid written from them were then reviewed once by a
+reader who had no part in them and had only the requirements and the
+floorplan note; that review gave R3-1 to R3-6. The probe named below is
+``scripts/ir_probe.tcl`` on a placed database with R12's per-instance power,
+a working aid and not the sign-off; the record of each attempt is in
+``runs/ir_attempts.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The limits added 3 mW to each register file macro, whose Liberty already gives 4.98 mW at the workload; R12 counted 7.98 mW a macro, 95.8 of 143.0 mW
+     - high
+     - The limits add nothing to the macros; the macro clocks stay ungated, so each macro stays above the specification's 3 mW, and each record gives each macro's power
+     - run R13 (planned): sign-off ``power`` per instance
+   * - L-2
+     - On the 40 um array each pad row held one net; R12's worst points lay 36 um beyond the last pad row of their net, at the north and south edges
+     - high
+     - 8 um pads on a 28.3 um chessboard, both nets in every row and column, a pad row over each macro row (floorplan note, Bump map)
+     - floorplan check ``bump_map``; probe P4; run R13 (planned)
+   * - L-3
+     - The chessboard alone leaves the macro bands fed by one M7 and one or two M6 straps per pad
+     - high
+     - Each macro pair's channel centred between a ``VDD`` and a ``VSS`` pad of its row; M6 at 3.24 um per net over the macro rows
+     - floorplan check ``macro_channels``, failing on a pair moved 5 um; probes A3 and P4
+   * - L-4
+     - Landings left out of the strap share would add about 6.5 points of M7 unseen
+     - high
+     - Straps and landings counted together as the share of track length; M7 straps at twice the pitch in the middle band pay for the landings
+     - floorplan check ``straps_M6`` and ``straps_M7``, failing on added straps
+   * - L-5
+     - A landing over a 14 um channel would leave the other net's rails there without a stack
+     - medium
+     - Channels placed between landings; M1 joins a landing only at the regular strap positions
+     - floorplan check ``grid_stacks`` and ``macro_channels``; ``check_power_grid`` in the grid stage
+   * - R3-1
+     - Signal M7 fits in the 0.176 um gaps between landing strips, under the bump
+     - high
+     - An M7 routing obstruction over each pad square. The bump's placement tolerance on its pad is not known to us, so the 72 nm wire spacing stands as the clearance (listed as open)
+     - floorplan check ``bump_map`` (finds pads by their obstructions); run R13 (planned): sign-off ``routing``
+   * - R3-2
+     - A cut strap can leave rail pieces with no stack, for example the rows west of the first rate-bank pair under a ``VSS`` landing in column 0
+     - high
+     - Phase with ``VDD`` in column 0 of the north row; pieces without a via are found and removed; rails must keep a stack
+     - ``check_power_grid`` in the grid stage (it failed on the first phase); floorplan check ``grid_stacks``, failing on an added loose piece
+   * - R3-3
+     - Under a landing the other net's rails have stacks 14.4 um apart, 28.8 um in the middle band; the drop peaks in bands under each landing, worst beside the keep-out where the TX logic sits
+     - high
+     - Flank straps of the other net on both sides of every landing
+     - probes P3 (without flanks) and P4 (with them); run R13 (planned)
+   * - R3-4
+     - A cut through a pad row crosses nine landings: 47% of M7 tracks there, against a 23% share over the core
+     - medium
+     - The share rule stays on track length, as the plan states; the worst cut is reported beside it, and global route overflow on M7 near the pad rows is watched
+     - floorplan check ``straps_M7``; run R13 (planned): global route overflow
+   * - R3-5
+     - Pad columns sit 11.56 um from the west die edge and 9.04 um from the east; two blocks abutted would put same-net pads 20.6 um apart
+     - medium
+     - Open for chip integration: blocks stepped by a multiple of 28.3 um keep the grid; the integration notes say so
+     - integration notes, Bump map
+   * - R3-6
+     - The plan did not say whether pad places are centres, in which coordinates, or whether the pins are the landings
+     - medium
+     - The integration notes give each pad centre in die coordinates by net; the block's supply pins stay every M7 shape, landings included
+     - integration notes, Bump map

@@ -101,26 +101,34 @@ pairs. The west macro of each pair is mirrored (MY), so both pin edges face
 one 14 um channel, meant for the read capture, forwarding and write
 registers of the macros' wrapper, with the multiply and increase stages of
 each rate bank in the band south of their pair. No fence holds the logic
-there: the timing-driven placer puts it. Pairs abut back to back, so no
-narrow channel is left between them.
+there: the timing-driven placer puts it.
+
+Each pair follows the bump map (below): its channel is centred midway between
+two neighbouring pads of the pad row over it, one ``VDD`` and one ``VSS``, so
+each net lands within about 14 um of every pair and no landing covers a
+channel. Pairs therefore stand 56.6 um apart, centre to centre, with about
+26 um of rows between them.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Macros
+     - Channel centres
      - Place
    * - North
      - 8 rate-bank macros, 4 pairs in bank order west to east
-     - flush with the core's north edge, ending 20% of the core width short of
-       the east edge; that gap holds ``rtg_regs`` under the AXI4-Lite pins
+     - between pad columns 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - flush with the core's north edge; the 34 um left at the east end holds
+       ``rtg_regs`` under the AXI4-Lite pins
    * - South
      - 4 tracker macros, 2 pairs in bank order
-     - flush with the core's south edge, centred between the west edge and the
-       keep-out
+     - between pad columns 2 and 3, 4 and 5
+     - flush with the core's south edge, west of the keep-out
 
 Macros sit on a 0.432 um grid in x (sites and M5 tracks) and on the M4 track
-grid in y, so their pins are on track.
+grid in y, so their pins are on track; the snap moves a channel centre by at
+most 0.43 um.
 
 Pins
 ----
@@ -156,10 +164,82 @@ edge, with the stream's control pins in the middle.
      - M5, M7
      - 10 um in from the west edge to 10 um short of the keep-out
 
+Bump map
+--------
+
+The package bumps land on M7. They are 8 um pads on a square grid of
+28.3 um pitch, aligned with the core, with the nets alternating as on a
+chessboard, so that every pad row and every pad column holds both nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+     - Reason
+   * - Pad
+     - 8 um square
+     - package bump
+   * - Pitch
+     - 28.3 um in x and y
+     - neighbouring pads 28.3 um apart, as on the earlier 40 um array of
+       each net with the nets offset by 20 um in x and y
+   * - Density
+     - one pad of each net per 2 x 28.3\ :sup:`2` = 1,601.8 um2
+     - the earlier array's one pad per 1,600 um2 of each net, so the package
+       rules are unchanged
+   * - Nets
+     - ``VSS`` where column plus row is even, ``VDD`` where it is odd
+     - both nets in every row and column; five ``VDD`` pads in the north row
+   * - Phase
+     - pad (0, 0) at (9.4, 19.2) um from the core's south-west corner
+     - row 0 over the tracker macro row, row 5 over the rate-bank macro row,
+       row 1 just clear of the keep-out; column 0 leaves the rows west of the
+       first rate-bank pair 8.4 um wide, with a strap of each net
+   * - Extent
+     - 9 columns, 6 rows; a pad that would touch the keep-out is left out
+     - 52 pads, 26 of each net
+   * - Landing
+     - the pad's own net only (design review B-8)
+     - a bump on the other net's metal would short the nets
+
+``flow/bumps.tcl`` holds the map; the floorplan, the grid and the feed point
+list read it, and the integration notes give each pad's place by net.
+
+Pad landing
+~~~~~~~~~~~
+
+M7 may be no wider than 0.64 um, so a landing is a set of 0.544 um strips on
+the 0.72 um strap lattice, every strip within the 8 um square, each as high as
+the pad. The bump joins them; below, they join each M6 strap of their net by
+via arrays and each M7 strap of their net that passes through.
+
+* The other net's M7 straps that come within the 72 nm wide-wire spacing of
+  the square stop at that spacing, below and above the pad, with their via
+  stacks.
+* A flank strap of the other net stands on the first free lattice place
+  beyond that spacing on each side of the pad, as high as the cut, with
+  stacks to the rails under it. Without flanks, the other net's rails under a
+  pad had their nearest stacks 14.4 um apart, or 28.8 um in the middle band,
+  and a placed probe showed the drop peaking in bands under every landing.
+* M1 joins a landing only through the stacks of the regular straps: the
+  strips are drawn after the stacks.
+* An M7 routing obstruction covers each pad square, so no signal runs
+  between the strips under a bump.
+* Channels lie between landings, so no rail segment in a 14 um channel loses
+  a stack. Every M1 rail piece keeps a via to its net, and every M7 piece a
+  via to M6 or below; a strap piece over the keep-out cut off by a landing
+  reaches neither and is removed.
+* We have no package placement tolerance for the bump on its pad. The
+  72 nm spacing is the wire rule; a bump off its pad by more than that would
+  reach the other net's straps at the square's edge.
+
 Power grid
 ----------
 
-The grid is drawn in three passes of ``flow/pdn.tcl``.
+The grid is drawn in passes of ``flow/pdn.tcl``: rails and M7 straps with
+their stacks by pdngen, then the cuts and landings, then the M6 straps, the
+macro grids and the M6 to M7 vias.
 
 .. list-table::
    :header-rows: 1
@@ -168,57 +248,51 @@ The grid is drawn in three passes of ``flow/pdn.tcl``.
      - Direction
      - Width
      - Pitch per net
-     - Share of tracks
      - Joins
    * - M1
      - horizontal
      - 0.018 um rails
      - 0.54 um (every row edge)
-     - rails
      - M7 by via stacks at each crossing of its own net
    * - M5
      - vertical, over macros only
      - 0.12 um
      - 1.92 um
-     - macro area only
      - macro M4 stripes below, M6 above
    * - M6
      - horizontal
      - 0.288 um
-     - 4.32 um
-     - STRAP_M6
+     - 3.24 um over the macro rows, 4.32 um elsewhere
      - M7 at each crossing of its own net
    * - M7
      - vertical
      - 0.544 um
-     - 7.2 um
-     - STRAP_M7
-     - block pins of ``VDD`` and ``VSS``
+     - 7.2 um; 14.4 um in the middle band, 44 um in from the north and south
+       core edges
+     - pad landings; block pins of ``VDD`` and ``VSS``
 
 * pdngen cannot stack M1 to M7 through an M6 strap, and removes M6 straps
   added in a later pass of its own. The M6 straps are therefore drawn by the
   script, each centred on a rail of its own net (``VDD`` on odd rails, ``VSS``
   on even ones, counted from the core's south edge), which leaves the via
-  stacks of the neighbouring rails 108 nm clear. A rail under a strap of its
-  own net reaches M7 through that strap.
-* The M7 pitch of 7.2 um is below the 8 um bump pad, so every pad lands on at
-  least one strap of its net.
+  stacks of the neighbouring rails 108 nm clear. A ``VDD`` and a ``VSS`` strap
+  make a pair, and pairs step by whole multiples of two rails.
+* The macro rows carry over half of the workload's current, so M6 is denser
+  over them. The middle band carries the least, so every second strap pair of
+  M7 leaves it; that pays for the landings' M7 tracks.
 * Cuts between M6 and M7 are spaced 78 nm, because the kit's V6 rule needs
   45 nm between cuts and pdngen's default arrays leave 34 nm.
-* The share of tracks counts every track whose centre line lies within a strap
-  or within the 72 nm wide-wire spacing of it, at five cuts across the core;
-  ``scripts/check_floorplan.tcl`` measures it on the placed database.
 
-Bump array
-----------
+Strap track share
+~~~~~~~~~~~~~~~~~
 
-The package bumps are 8 um pads on a 40 um array for each net, with ``VSS``
-offset from ``VDD`` by 20 um in x and y. The phase is fixed to the core origin:
-``VDD`` pad centres at (20 + 40 i, 16.8 + 40 j) um from the core's south-west
-corner. 16.8 um is half the macro height, so a ``VDD`` bump row runs along the
-middle of the south macro row, and with the core height near 132 um a ``VSS``
-row (at 16.8 + 20 + 40 j) runs within a few microns of the middle of the
-north row.
+Straps and landings together take at most 25% of M6 and of M7 tracks,
+counted as the share of track length over the core less the keep-out, since
+signals lose a landing's tracks as they lose a strap's. A track is taken
+where its centre line lies within a supply shape or within the 72 nm
+wide-wire spacing of it. ``scripts/check_floorplan.tcl`` measures the share
+and reports the worst single cut across each layer beside it; a cut through
+a pad row crosses nine landings and is not held to 25%.
 
 Flow stages
 -----------
