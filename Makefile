@@ -6,7 +6,8 @@ GLOBAL_PLACED_ODB = build/flow/5_1_global_place.odb
 PYTHON_EXE ?= python3
 
 .PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean \
-	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults signoff-run signoff-own release
+	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults signoff-run signoff-own release \
+	power-split power-split-fault
 
 # CI
 # Two lanes side by side: the RTL checks on 4 threads and the flow on the rest.
@@ -126,6 +127,23 @@ signoff-own: reports-final checks check-faults handoff handoff-faults
 
 signoff-run: gds
 	signoff run signoff/rtg.toml --record --out build/signoff/rtg -j $(THREADS)
+	$(MAKE) power-split power-split-fault
+
+# POWER BY UNIT
+# From the sign-off's per-instance power; each register file macro must draw at
+# least the specification's 3 mW. The check must fail on a copy of the table with
+# one macro at 2 mW.
+POWER_TABLE = build/signoff/rtg/power/instances.tsv
+
+power-split:
+	python3 scripts/power_split.py $(POWER_TABLE) | tee build/signoff/power_split.txt
+
+power-split-fault:
+	mkdir -p build/cases/power
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 == "fakeregfile_128x64" && !done { $$6 = 0.002; done = 1 } { print }' \
+		$(POWER_TABLE) > build/cases/power/low_macro.tsv
+	! python3 scripts/power_split.py build/cases/power/low_macro.tsv > build/cases/power/low_macro.txt 2>&1
+	grep -q "FAIL power_split: 12 macros, 1 under 3 mW" build/cases/power/low_macro.txt
 
 # The release bars on the same build, after the recorded run: its record check
 # compares the figures with runs/signoff.csv as that run wrote it.

@@ -262,8 +262,8 @@ bump map, landing and grid written from them were then reviewed once by a
 reader who had no part in them and had only the requirements and the
 floorplan note; that review gave R3-1 to R3-6. The probe named below is
 ``scripts/ir_probe.tcl`` on a placed database with R12's per-instance power,
-a working aid and not the sign-off; the record of each attempt is in
-``runs/ir_attempts.rst``.
+a working aid and not the sign-off; each attempt is recorded in *Static IR
+drop: attempts after run R12*, beside the run records.
 
 .. list-table::
    :header-rows: 1

@@ -188,23 +188,63 @@ there.
 Power
 -----
 
-``VDD`` and ``VSS`` have their pins on M7 only. Each pin is a whole M7 strap,
-0.544 um wide, from y = 2.151 um to 175.509 um (``VSS`` to 175.527 um):
+``VDD`` and ``VSS`` have their pins on M7 only: every M7 shape of the net is
+part of its pin, the regular straps (0.544 um wide, 7.2 um apart per net, 14.4 um
+in the middle band), the flank straps beside each pad and the landing strips
+under each pad.
 
-* ``VDD``: 33 straps at x = 7.56 + 7.2 k um (k = 0 to 32).
-* ``VSS``: 34 straps at x = 3.96 + 7.2 k um (k = 0 to 33).
+Bump map
+~~~~~~~~
 
-The specification feeds the block from the package bumps, which land on M7 as
-8 um pads on a 40 um array for each net, with ``VSS`` offset from ``VDD`` by
-20 um in x and in y. The phase is fixed to the core origin (*Floorplan*,
-section Bump array). In die coordinates 24 pads of each net land on the block:
+The package bumps land on M7 as 8 um pads on a square grid of 28.3 um pitch,
+aligned with the core, the nets alternating as on a chessboard (*Floorplan*,
+section Bump map). Each net has one pad per 1,601.8 um2 of the grid and
+neighbouring pads are 28.3 um apart. Pads that would touch the keep-out are
+left out, and no pad lies over it.
 
-* ``VDD`` pads centred at (22.16 + 40 i, 18.96 + 40 j) um.
-* ``VSS`` pads centred at (42.16 + 40 i, 38.96 + 40 j) um.
-* i = 0 to 5, j = 0 to 3.
+.. list-table:: Bump pads, centres in die coordinates (um), written by scripts/bump_table.tcl
+   :header-rows: 1
 
-Three of these pads lie wholly or partly over the keep-out: ``VDD`` at
-(222.16, 18.96) um and ``VSS`` at (202.16, 38.96) and (242.16, 38.96) um.
+   * - Row
+     - y
+     - VDD pads, x
+     - VSS pads, x
+   * - 0
+     - 21.36
+     - 39.86, 96.46, 153.06
+     - 11.56, 68.16, 124.76, 181.36
+   * - 1
+     - 49.66
+     - 11.56, 68.16, 124.76, 181.36, 237.96
+     - 39.86, 96.46, 153.06, 209.66
+   * - 2
+     - 77.96
+     - 39.86, 96.46, 153.06, 209.66
+     - 11.56, 68.16, 124.76, 181.36, 237.96
+   * - 3
+     - 106.26
+     - 11.56, 68.16, 124.76, 181.36, 237.96
+     - 39.86, 96.46, 153.06, 209.66
+   * - 4
+     - 134.56
+     - 39.86, 96.46, 153.06, 209.66
+     - 11.56, 68.16, 124.76, 181.36, 237.96
+   * - 5
+     - 162.86
+     - 11.56, 68.16, 124.76, 181.36, 237.96
+     - 39.86, 96.46, 153.06, 209.66
+
+26 VDD and 26 VSS pads, each 8 um square.
+
+* Each pad lands on M7 strips of its own net only, under an M7 routing
+  obstruction of the pad's square. The other net's metal stops 72 nm outside
+  the square.
+* Blocks placed side by side keep the 28.3 um grid only at a step of a whole
+  number of pitches: the pad columns sit 11.56 um from the west die edge and
+  9.04 um from the east one, so two abutted blocks would put pads of one net
+  20.6 um apart. A step of 254.7 um (9 pitches) in x keeps it.
+* We have no placement tolerance for the bump on its pad; the clearance to
+  the other net is the 72 nm wire spacing.
 
 The specification's static IR limit is 3% per rail on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
@@ -277,8 +317,9 @@ from the bench run ``+test=workload`` on R6's final netlist:
   cycles of the measured window.
 * 37,589 ``core_clk`` cycles at 1.111 ns, ``cfg_clk`` at 2.222 ns, ``func``
   mode. The activity covers 100% of 458,354 pins.
-* Macros 95.8 mW (7.98 mW each), logic 46.6 mW (clock 16.5 mW, sequential
-  17.4 mW, combinational 12.6 mW).
+* Macros 95.8 mW (7.98 mW each: the Liberty's 4.98 mW plus 3 mW that the
+  limits then added), logic 46.6 mW (clock 16.5 mW, sequential 17.4 mW,
+  combinational 12.6 mW).
 
 Scan
 ----
@@ -421,9 +462,12 @@ Estimates
   read data 218 ps, setup and hold 50 ps). It is read at every corner and
   derated by 10% early and late. Every slack and timing arc through a macro
   is an estimate.
-* For power and IR each macro counts its Liberty power on the workload
-  (4.98 mW in R6) plus the specification's 3 mW, which the sign-off adds on
-  top. Power and IR drop are estimates.
+* For power and IR each macro counts its Liberty power on the workload,
+  4.98 mW in R12 (1.345 pJ on each edge of each of its two clocks), above the
+  specification's 3 mW a macro, so nothing is added. Runs up to R12 added
+  the 3 mW on top (7.98 mW a macro, 95.8 of R12's 143.0 mW). The figure holds
+  while both macro clocks run every cycle, so the macro clocks are not
+  gated. Power and IR drop are estimates.
 * The workload's activity comes from a simulation without cell delays, so
   glitch power is left out.
 * One set of RC rules serves SS, TT and FF. R6's wire capacitance is

@@ -1,0 +1,194 @@
+Static IR drop: attempts after run R12
+======================================
+
+Run R12 missed the 3% static IR limit on both rails, fed at the pads of the
+40 um array: 72.6 mV (10.37%) on ``VDD`` at (146.6, 173.6), the north edge
+over the rate-bank macros, and 45.7 mV (6.53%) on ``VSS`` at (113.1, 5.4),
+the south edge, at 143.0 mW. That power counted each register file macro at
+its Liberty 4.98 mW plus 3 mW that the limits then added; with nothing
+added, R12's table sums to 107.0 mW.
+
+We made three attempts, each at its cause, and judged the first two with an
+IR probe before any whole run. All of them are in run R13.
+
+Probe
+-----
+
+``scripts/ir_probe.tcl`` solves the static drop of one net with OpenROAD's
+power grid analysis, fed over the own-net M7 shapes under each pad of the
+bump map, at 0.7 V. Two kinds of probe were run:
+
+* Before placement: the grid database with each macro at 4.98 mW and 47.2 mW
+  of logic spread evenly over the tap cells.
+* Placed: a detailed-placement database with R12's per-instance power by
+  name. The clock tree does not exist yet, so the 20 mW of R12's table with
+  no instance (the tree and the hold buffers) is spread evenly over the
+  flip-flops.
+
+On R12's final database with R12's table and feed points, the probe gives
+72.6 mV (10.37%) on ``VDD`` at (146.2, 173.6), the sign-off's figure. The
+probe is a working aid: only the ``ir`` check of a whole run counts.
+
+Power of R12 by unit and kind
+-----------------------------
+
+From R12's per-instance table (``scripts/power_split.py``), 107.0 mW with
+nothing added to the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - mW
+     - Share
+   * - Macros, 12 at 4.98 mW each
+     - 59.8
+     - 55.9%
+   * - Sequential (flip-flops, their clock pins included)
+     - 17.6
+     - 16.5%
+   * - Clock network (tree buffers, dummy loads, gates)
+     - 17.1
+     - 16.0%
+   * - Combinational
+     - 12.5
+     - 11.7%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - mW
+     - Unit
+     - mW
+   * - Rate banks (macros 39.9)
+     - 43.8
+     - Event queue
+     - 1.9
+   * - Tracker banks (macros 19.9)
+     - 21.9
+     - RX parser with its pin registers
+     - 0.9
+   * - Clock tree
+     - 17.1
+     - Registers
+     - 0.7
+   * - Packet builder
+     - 14.8
+     - Hold buffers (7,098)
+     - 0.12
+   * - Scheduler
+     - 3.3
+     - Other
+     - 2.6
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What changed
+     - From
+     - ``VDD``
+     - ``VSS``
+   * - R12
+     - 40 um array, one net per pad row; 143.0 mW
+     - sign-off ``ir``
+     - 72.6 mV, 10.37% at (146.6, 173.6)
+     - 45.7 mV, 6.53% at (113.1, 5.4)
+   * - A3
+     - Attempts 1 and 2 without flanks: 52 pads on the 28.3 um chessboard,
+       channels centred between pads, own-net landings; M6 denser over the
+       macro rows, M7 halved in the middle band
+     - probe before placement
+     - 23.2 mV, 3.32% at (151.9, 46.2)
+     - 31.2 mV, 4.46% at (238.0, 166.9)
+   * - P3
+     - As A3, on its own placement
+     - placed probe
+     - 50.1 mV, 7.16% at (244.8, 74.2)
+     - 44.5 mV, 6.36% at (3.2, 107.5)
+   * - A4v
+     - Attempt 1 alone, with flank straps of the other net beside every
+       landing: M6 and M7 straps as in R12
+     - probe before placement
+     - 15.2 mV, 2.17% at (52.1, 2.4)
+     - 15.1 mV, 2.15% at (127.0, 45.9)
+   * - A4
+     - Attempts 1 and 2, with flanks (commit 7cf974f)
+     - probe before placement
+     - 15.5 mV, 2.22% at (102.0, 46.7)
+     - 15.1 mV, 2.16% at (127.0, 45.9)
+   * - P4
+     - As A4, on its own placement
+     - placed probe
+     - 16.1 mV, 2.29% at (201.4, 125.5)
+     - 17.3 mV, 2.47% at (205.8, 122.6)
+   * - R13
+     - Attempts 1, 2 and 3
+     - sign-off ``ir``
+     - not yet run
+     - not yet run
+
+P3's drop peaked in bands under every landing of the other net
+(``runs/ir_probe_p3_vdd.png``): a cut strap left that net's rails with their
+nearest stacks 14.4 um apart, 28.8 um in the middle band. The flank straps
+of A4 and P4 remove the bands (``runs/ir_probe_p4_vdd.png`` and
+``runs/ir_probe_p4_vss.png``). P4's worst points lie in the packet builder
+beside the east pad columns, in the middle band, where M7 runs at half
+pitch.
+
+Attempt 1: bump map, macro pairs and pad landing
+------------------------------------------------
+
+* 8 um pads on a 28.3 um square grid aligned with the core, ``VSS`` where
+  column plus row is even; rows over both macro rows; 26 pads of each net.
+* Each macro pair's channel centred midway between a ``VDD`` and a ``VSS``
+  pad of the row over it; pairs 56.6 um apart.
+* Each pad lands on strips of its own net; the other net's straps stop at
+  the wide-wire spacing, with flank straps of that net beside the pad.
+* The floorplan check holds the map, the landings and the channels, and fails
+  on a moved pair (``tests/cases/floorplan/grid_faults.tcl``).
+
+Attempt 2: the grid under the pads
+----------------------------------
+
+* Straps and landings counted together as share of track length: 23.9% of
+  M6 and 22.6% of M7 on the grid of commit 7cf974f (worst cuts 24.0% and
+  46.8%, the latter through a pad row).
+* M6 at 3.24 um per net over the macro rows, 4.32 um elsewhere.
+* M7 at 14.4 um per net in the middle band, which pays for the landings.
+
+Between A4v and A4 the drop moves by 0.3 mV: the denser M6 and the halved
+middle-band M7 cancel before placement. The macro rows did not need to move
+in from the core edges.
+
+Attempt 3: power at its causes
+------------------------------
+
+* The 248 RX bits that no unit reads lose their flops and inverters (commit
+  3f70fb6): 15,064 flops at synthesis against 15,312.
+* Hold buffers: the 7,034 of R12's clock tree repair draw 0.12 mW (0.11%),
+  so they do not set the drop. 43% sit on scan links from Q to the next
+  flop's scan input, 33% on functional paths (1,530 of them from ``cfg_clk``
+  registers to ``core_clk`` configuration registers), 17% on input ports, 1%
+  on macro inputs; almost all are needed at FF. One cause is fixed (commit
+  767691e): the repair stages estimated the clock wires with the platform's
+  clock resistance, 2.7 times M5's on which the tree was built, and saw the
+  ``core_clk`` tree at FF 73 ps later than R12's routed tree. The others stay
+  open: the scan order is set before the clock tree and links flops of
+  different leaves, ``cfg_clk`` is balanced to ``core_clk`` at SS only (34 ps
+  early at FF), the gated branches arrive early, and the RX pin registers
+  late.
+* Clock gates: 1,226 of 15,064 flops (8.1%) sit behind a gate, 990 behind
+  the bank gates and 236 behind the builder's two. Registers that hold their
+  value under an enable the RTL already has come to 6,227 bits in 81 groups
+  of 16 bits or more; the largest are the builder's skid buffer (1,154 bits),
+  its beat registers (1,040, enable high whenever the line is idle), the
+  ACK queues (896) and the macro wrappers' forwarding registers (780). None
+  was gated in this attempt.
+* The macro clocks stay ungated, so each macro keeps its 4.98 mW.
+
+Attempt 3 changes the power only, so its figure comes from R13's sign-off.
