@@ -126,6 +126,13 @@ Attempts
      - placed probe
      - 16.1 mV, 2.29% at (201.4, 125.5)
      - 17.3 mV, 2.47% at (205.8, 122.6)
+   * - P5
+     - Attempts 1, 2 and 3, on run R13's own detailed placement (commit
+       b703571); R12's table matched 103,334 of its instances by name, the
+       22.2 mW left spread over its 15,064 flip-flops
+     - placed probe
+     - 15.1 mV, 2.15% at (243.9, 73.2)
+     - 14.5 mV, 2.07% at (205.2, 125.3)
    * - R13
      - Attempts 1, 2 and 3
      - sign-off ``ir``

@@ -10,6 +10,7 @@ colours = {
     "rate_banks": 0xd62728, "tracker_banks": 0x1f77b4, "scheduler": 0x2ca02c,
     "packet_builder": 0xff7f0e, "rx_parser": 0x9467bd, "event_queue": 0x8c564b,
     "regs": 0xe377c2, "state_port": 0x17becf, "send_merge": 0xbcbd22,
+    "pad_VDD": 0x000000, "pad_VSS": 0x7f00ff,
 }
 
 layout = db.Layout()
@@ -40,6 +41,9 @@ for unit, colour in list(colours.items()) + [("other", 0xc0c0c0)]:
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 0 if unit not in ("die", "keepout") else 1
+    if unit.startswith("pad_"):
+        properties.dither_pattern = 1
+        properties.width = 2
     if unit == "die":
         properties.dither_pattern = 1
         properties.fill_color = 0xffffff
