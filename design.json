@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=overload",
       "+test=pacing",
-      "+test=incast"
+      "+test=incast",
+      "+test=grants"
     ]
   },
   "spec": "doc/specification.rst",

@@ -680,6 +680,7 @@ module rtg_tb;
       "overload": run_overload();
       "pacing": run_pacing();
       "incast": run_incast();
+      "grants": run_grants();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

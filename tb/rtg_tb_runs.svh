@@ -635,6 +635,61 @@ task automatic track_idle_qp(input int qp, input int fetches, input string what)
   $display("cnp: %s on QP %0d: %0d visits checked, ends at %s", what, qp, total_visits, rate_text(previous));
 endtask
 
+// Cuts on two idle QPs, one in each rate bank, down to RATE_MIN with 126-byte frames. Each cut moves
+// next_time by the new gap less the old one. The sweep floors a time that has fallen more than a sweep
+// period behind now, so the time is compared only where the earlier fetch found it at most half a sweep
+// period behind; the last cuts, with gaps of thousands of cycles, always are.
+task automatic check_cut_times();
+  rate_state_t earlier;
+  rate_state_t later;
+  rate_state_t expected;
+  longint fetch_cycle;
+  logic [31:0] now_word;
+  logic [23:0] next_before;
+  logic [23:0] next_after;
+  logic [23:0] next_expected;
+  logic [23:0] lead;
+  int frame_bytes;
+  int compared;
+  write_register(REG_RATE_MIN, 100);
+  set_payload_length(52);
+  frame_bytes = 74 + 52;
+  for (int qp = 24; qp < 26; qp++) begin
+    compared = 0;
+    fetch_rate(qp, earlier, fetch_cycle);
+    next_before = fetched_rate[79:56];
+    read_register(REG_TIME_BASE, now_word);
+    for (int cut = 0; cut < 12; cut++) begin
+      send_rx(new_rx_frame(KIND_CNP, qp, 0), 1);
+      wait_rx_idle();
+      wait_core_cycles(40);
+      fetch_rate(qp, later, fetch_cycle);
+      next_after = fetched_rate[79:56];
+      expected = dcqcn_cut(earlier);
+      expected.rate_timer = later.rate_timer;
+      expected.alpha_timer = later.alpha_timer;
+      if (later !== expected)
+        fail($sformatf("cut %0d of QP %0d: %s, expected %s", cut, qp, rate_text(later), rate_text(expected)));
+      lead = next_before - now_word[23:0];
+      if (!lead[23] || -lead < 24'd256) begin
+        next_expected = next_before - 24'(frame_gap(earlier.cycles_per_byte, frame_bytes))
+                        + 24'(frame_gap(expected.cycles_per_byte, frame_bytes));
+        if (next_after !== next_expected)
+          fail($sformatf("cut %0d of QP %0d moved next_time from 0x%06h to 0x%06h, expected 0x%06h (cycles per byte %0d to %0d)",
+                         cut, qp, next_before, next_after, next_expected, earlier.cycles_per_byte,
+                         expected.cycles_per_byte));
+        compared++;
+      end
+      earlier = later;
+      next_before = next_after;
+      read_register(REG_TIME_BASE, now_word);
+    end
+    $display("cnp: twelve cuts of QP %0d, next_time compared on %0d, last %s", qp, compared, rate_text(earlier));
+    if (compared < 2)
+      fail($sformatf("QP %0d: next_time compared on %0d cuts only", qp, compared));
+  end
+endtask
+
 task automatic run_cnp();
   rate_state_t earlier;
   rate_state_t later;
@@ -676,6 +731,7 @@ task automatic run_cnp();
     end
   end
   $display("cnp: three cuts on each of QPs 20 to 23 checked, last %s", rate_text(earlier));
+  check_cut_times();
 
   // Alpha decay, fast recovery and additive increase on an idle QP
   write_register(REG_RATE_MIN, 100);
@@ -1579,10 +1635,17 @@ task automatic run_resets();
     read_register(REG_STATUS, data);
     if (!data[1])
       fail("soft reset not busy while tx_axis_tready is low with a frame open");
+    // A TIME_BASE write in the sequence is refused and loads nothing; the reset then clears now.
+    axil_write_full(REG_TIME_BASE, 32'h00ABCDEF, 4'hF, ORDER_TOGETHER, response);
+    if (response != 2'b10)
+      fail($sformatf("TIME_BASE write during a soft reset answered %0d", response));
     tready_percent = 100;
     do
       read_register(REG_STATUS, data);
     while (data[1] || !data[0]);
+    read_register(REG_TIME_BASE, data);
+    if (data > 32'h1000)
+      fail($sformatf("TIME_BASE reads 0x%06h after a soft reset that refused a load of 0xABCDEF", data));
     // The frame held at the port and one frame whose beat 0 the builder built before the stop may both end.
     if (tx_frames_seen > frames_at_request + 2)
       fail($sformatf("%0d frames started after the soft reset request", tx_frames_seen - frames_at_request - 2));
@@ -1905,6 +1968,165 @@ task automatic run_pacing();
   expect_counter(REG_TIMEOUTS, 0, "TIMEOUTS after pacing");
 endtask
 
+// CREDITS AND SEND-PENDING BITS
+
+localparam int TRACK_CREDITS = 4;                // per tracker bank
+localparam int CREDIT_LOOP_CYCLES = 9;           // grant to the grant that spends its tracker credit again
+localparam int PENDING_CNP_DELAY = 7;            // idle cycles on rx_axis between a trial's ACK and its CNP
+
+// QPs of one tracker bank alone send 2-beat frames at RATE_MAX. A tracker credit is returned with the
+// packet's move to the builder in cycle 7 of the send path and spent again two cycles later, so each of
+// the bank's four credits serves at most one grant in 9 cycles, and one in 10 when the tracker's sweep
+// slot delays the read. The builder and the TX stream could take one frame every two cycles.
+task automatic check_track_credits();
+  int span;
+  longint start;
+  longint frames;
+  longint most;
+  longint least;
+  span = 3000;
+  most = TRACK_CREDITS * (span / CREDIT_LOOP_CYCLES + 1) + 4;
+  least = TRACK_CREDITS * span / (CREDIT_LOOP_CYCLES + 1) - 4;
+  peer_ack_every = 8;
+  set_enable(1);
+  for (int t = 0; t < 4; t++) begin
+    for (int w = 0; w < 4; w++)
+      set_active_word(w, 32'h11111111 << t);
+    wait_core_cycles(500);
+    start = tx_frames_seen;
+    wait_core_cycles(span);
+    frames = tx_frames_seen - start;
+    for (int w = 0; w < 4; w++)
+      set_active_word(w, 0);
+    wait_core_cycles(300);
+    $display("grants: 32 QPs of tracker bank %0d sent %0d frames of 2 beats in %0d cycles, limits %0d to %0d", t,
+             frames, span, least, most);
+    if (frames > most || frames < least)
+      fail($sformatf("tracker bank %0d alone sent %0d frames in %0d cycles, %0d credits allow %0d to %0d", t,
+                     frames, span, TRACK_CREDITS, least, most));
+  end
+  stop_and_drain();
+  peer_ack_every = 1;
+  check_peer_complete(0, 128);
+  check_tx_counters();
+  check_rx_counters();
+endtask
+
+// A CNP that reaches the rate bank while a QP's send is pending writes a rate update computed without
+// that send. While the QP is rate-pending such a set must be ignored, or the QP is granted again once the
+// tracker's send update reopens its window, ahead of its gap. With WINDOW 2 and two packets in flight
+// unacknowledged, an ACK of both releases one grant, and a CNP 7 idle cycles behind the ACK on rx_axis
+// reaches the rate bank in the cycle in which that send can first be served, or one before. Whether its
+// read comes ahead of the send's depends on the phase of the ACK against the tracker's sweep slot, which
+// the bench cannot see, so every QP is tried in two rounds whose ACKs fall two cycles apart modulo 4.
+// At 1,130 Mb/s the gap of a 126-byte frame is 803 cycles, more than a sweep period, so no send leaves
+// the QP eligible. DCQCN_G of 0 with an alpha period of one visit returns alpha to 0 before each CNP, so
+// the cut keeps Rc, moves next_time by a few cycles only and leaves the CNP's update a set. QPs are
+// deactivated eight at a time once tried, so that their next sends do not compete with later trials.
+task automatic check_pending_sets();
+  rate_state_t state;
+  longint ack_cycle [NUM_QPS];
+  longint deadline;
+  logic [31:0] data;
+  int rate;
+  int gap_cut;
+  int sweep_period;
+  int waiting;
+  rate = 1130;
+  sweep_period = 512;
+  state.current_rate = rate;
+  state.target_rate = rate;
+  state.alpha = 0;
+  state.cycles_per_byte = reciprocal(rate);
+  state.packet_count = 0;
+  state.gap_stale = 0;
+  state.rate_timer = 0;
+  state.alpha_timer = 0;
+  state.timer_stage = 0;
+  state.byte_stage = 0;
+  write_register(REG_RATE_MAX, rate);
+  write_register(REG_WINDOW, 2);
+  write_register(REG_DCQCN_G, 0);
+  write_register(REG_DCQCN_PERIODS, 32'h01FF);
+  soft_reset_and_wait(4000);
+  reset_peer();
+  clear_counter_expectations();
+
+  // ACKs from the responder are held back for the rest of the run.
+  peer_latency = 1000000;
+  set_enable(1);
+  for (int round = 0; round < 2; round++) begin
+    state = dcqcn_cut(state);
+    state.alpha = 0;
+    gap_cut = frame_gap(state.cycles_per_byte, 74 + 52);
+
+    // Two packets in flight on every QP, and its time passed
+    for (int n = 0; n < 16; n++)
+      set_active_word(n, 32'hFFFFFFFF);
+    deadline = core_cycle + 10000;
+    do begin
+      wait_core_cycles(200);
+      waiting = 0;
+      for (int q = 0; q < NUM_QPS; q++)
+        if (sent_next[q] - ack_delivered[q] != 24'd2)
+          waiting++;
+    end while (waiting > 0 && core_cycle < deadline);
+    if (waiting > 0)
+      fail($sformatf("round %0d: %0d QPs without two packets in flight at WINDOW 2", round, waiting));
+    wait_core_cycles(3 * sweep_period);
+
+    for (int q = 0; q < NUM_QPS; q++) begin
+      rx_frame frame;
+      watch_enable[q] = 1;
+      watch_count[q] = 0;
+      watch_closest[q] = 1000000;
+      // The ACK's first beat is presented in a cycle of 2 * round modulo 4.
+      @(core_drive_event);
+      while (core_cycle % 4 != longint'((2 * round + 3) % 4))
+        @(core_drive_event);
+      ack_cycle[q] = core_cycle + 1;
+      send_rx(new_rx_frame(KIND_ACK, q, sent_next[q] - 24'd1), 1);
+      frame = new_rx_frame(KIND_CNP, q, 0);
+      frame.idle_before = PENDING_CNP_DELAY;
+      send_rx(frame, 1);
+      wait_rx_idle();
+      wait_core_cycles(8);
+      if (q % 8 == 7)
+        set_active_word(q / 32, register_value[(REG_QP_ACTIVE0 >> 2) + q / 32] & ~(32'hFF << (q % 32 - 7)));
+    end
+    wait_core_cycles(100);
+    for (int q = 0; q < NUM_QPS; q++) begin
+      watch_enable[q] = 0;
+      if (watch_count[q] == 0)
+        fail($sformatf("round %0d: QP %0d sent nothing after the ACK of its two packets", round, q));
+      else if (watch_first[q] - ack_cycle[q] > 40)
+        fail($sformatf("round %0d: QP %0d sent %0d cycles after its ACK, not released by it", round, q,
+                       watch_first[q] - ack_cycle[q]));
+      else if (watch_count[q] > 1 && watch_closest[q] < gap_cut - sweep_period)
+        fail($sformatf("round %0d: QP %0d sent two packets %0d cycles apart after a CNP during its send, gap %0d",
+                       round, q, watch_closest[q], gap_cut));
+    end
+    $display("grants: round %0d, 512 QPs each released by an ACK with a CNP behind it; gap %0d cycles", round,
+             gap_cut);
+  end
+  set_enable(0);
+  deadline = core_cycle + 4000;
+  do
+    read_register(REG_STATUS, data);
+  while (!data[2] && core_cycle < deadline);
+  check_peer_complete(0, NUM_QPS);
+  check_tx_counters();
+  check_rx_counters();
+endtask
+
+task automatic run_grants();
+  watchdog_cycles = 80000;
+  start_run(reset_length_cycles);
+  set_payload_length(52);
+  check_track_credits();
+  check_pending_sets();
+endtask
+
 // INCAST AND SAME-QP DISTANCES
 
 function automatic bit rate_fields_equal(input rate_state_t a, input rate_state_t b);
@@ -1980,8 +2202,8 @@ task automatic run_incast();
   check_rx_counters();
 
   // One CNP to each of the 256 QPs of a rate bank in a random order, back to back, while four QPs of that
-  // bank send 2-beat frames, so that sends compete with the CNPs for odd slots; then the other bank. Every
-  // word is checked at the end.
+  // bank send 2-beat frames, so that sends compete with the CNPs for odd slots; then one more to each QP
+  // in bursts by offset; then the other bank. Every word is checked at the end.
   soft_reset_and_wait(4000);
   reset_peer();
   clear_counter_expectations();
@@ -2001,9 +2223,29 @@ task automatic run_incast();
     for (int i = 0; i < 256; i++)
       send_rx(new_rx_frame(KIND_CNP, order[i], 0), 1);
     wait_rx_idle();
-    wait_core_cycles(200);
+
+    // Then a burst of 16 CNPs for each offset within a group of 16 local QPs, one CNP to each group, so
+    // that every QP waits in the pending bits as the only one of its group and is found as its group's
+    // lowest pending QP. Sixteen more QPs of the bank, in both of its tracker banks, send, so that sends
+    // hold every other odd slot, and the responder acknowledges every 16th packet only, so that its ACKs
+    // leave rx_axis to the CNPs, one every two cycles, which then queue. A CNP for a QP whose pending bit
+    // is still set would merge with it, so each burst starts once the pending bits ahead of it have
+    // drained: a waiting CNP gets one of every four odd slots, 8 cycles, at the latest.
+    for (int k = 0; k < 16; k++)
+      activate_qp(32 * k + 16 + 2 * (k % 2) + bank, 1);
+    peer_ack_every = 16;
+    wait_core_cycles(8 * 256);
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int group = 15; group >= 0; group--)
+        send_rx(new_rx_frame(KIND_CNP, 2 * (16 * group + offset) + bank, 0), 1);
+      wait_rx_idle();
+      wait_core_cycles(8 * 16);
+    end
+    peer_ack_every = 1;
     for (int k = 0; k < 4; k++)
       activate_qp(64 * k + 32 + bank, 0);
+    for (int k = 0; k < 16; k++)
+      activate_qp(32 * k + 16 + 2 * (k % 2) + bank, 0);
   end
   stop_and_drain();
   check_peer_complete(0, NUM_QPS);
@@ -2018,14 +2260,14 @@ task automatic run_incast();
   start_state.alpha_timer = 0;
   start_state.timer_stage = 0;
   start_state.byte_stage = 0;
-  expected = dcqcn_cut(start_state);
+  expected = dcqcn_cut(dcqcn_cut(start_state));
   for (int q = 0; q < NUM_QPS; q++) begin
     fetch_rate(q, later, fetch_cycle);
     if (!rate_fields_equal(later, expected))
-      fail($sformatf("QP %0d after one CNP of the incast: %s, expected %s", q, rate_text(later),
-                     rate_text(expected)));
+      fail($sformatf("QP %0d after one CNP of the incast and one of the bursts: %s, expected %s", q,
+                     rate_text(later), rate_text(expected)));
   end
-  $display("incast: 512 QPs cut once, %s", rate_text(expected));
+  $display("incast: 512 QPs cut twice, %s", rate_text(expected));
 
   // Recovery: an increase on every visit with RATE_AI at 0, so Rc closes on Rt and every gap is recomputed
   write_register(REG_RATE_AI, 0);
