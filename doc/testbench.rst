@@ -90,7 +90,7 @@ added last. Cycles and seconds are those of the run listed under Results.
      - see Results
      - see Results
    * - ``+test=cnp``
-     - Three cuts on each of four idle QPs, bit-exact (Rc, Rt, alpha, cycles per byte, stages, count, stale bit, floor at RATE_MIN); alpha decay, fast recovery and additive increase followed fetch by fetch against the arithmetic; hyper increase after sends raised the byte stage; packet count on TX before and after a cut against the gap of the fetched cycles per byte; two rounds of CNPs to 48 QPs of bank 0 at spread offsets while they increase every visit, after which every QP must be fresh with the exact reciprocal
+     - Three cuts on each of four idle QPs, bit-exact (Rc, Rt, alpha, cycles per byte, stages, count, stale bit, floor at RATE_MIN); twelve cuts on an idle QP of each rate bank with 126-byte frames down to RATE_MIN, each word bit-exact and ``next_time`` moved by the new gap less the old one wherever the fetch before the cut found it at most half a sweep period behind ``now`` (TIME_BASE read with each fetch; the last three cuts of each QP); alpha decay, fast recovery and additive increase followed fetch by fetch against the arithmetic; hyper increase after sends raised the byte stage; packet count on TX before and after a cut against the gap of the fetched cycles per byte; two rounds of CNPs to 48 QPs of bank 0 at spread offsets while they increase every visit, after which every QP must be fresh with the exact reciprocal
      - see Results
      - see Results
    * - ``+test=reaction``
@@ -114,7 +114,7 @@ added last. Cycles and seconds are those of the run listed under Results.
      - see Results
      - see Results
    * - ``+test=resets``
-     - ``rst_n`` at its minimum of two cycles in mid-traffic inside an RX frame (twice, one cycle apart), the first AXI write after it, reset values; soft reset in mid-frame with ``tx_axis_tready`` low and a QP_RATE0 fetch issued with it (twice, one ``cfg_clk`` cycle apart), open frame finished, no new frame, counters cleared, registers kept; a hardware reset ending a soft reset stuck in its drain; clean traffic after each
+     - ``rst_n`` at its minimum of two cycles in mid-traffic inside an RX frame (twice, one cycle apart), the first AXI write after it, reset values; soft reset in mid-frame with ``tx_axis_tready`` low and a QP_RATE0 fetch issued with it (twice, one ``cfg_clk`` cycle apart), open frame finished, no new frame, counters cleared, registers kept, a TIME_BASE write during the sequence answered SLVERR and TIME_BASE counting from the reset afterwards; a hardware reset ending a soft reset stuck in its drain; clean traffic after each
      - see Results
      - see Results
    * - ``+test=overload``
@@ -126,7 +126,11 @@ added last. Cycles and seconds are those of the run listed under Results.
      - see Results
      - see Results
    * - ``+test=incast``
-     - Same-QP distances (DR-1): alpha decayed to 1, then four rounds of four QPs (one in each macro pair of each rate bank) sending 2-beat frames back to back while 48 CNPs reach them 12 to 22 cycles apart; each QP's Rc, Rt, alpha, cycles per byte, stale bit and stages must equal its fetched state before the round with every cut applied. Then one CNP to each of the 512 QPs in a random order, back to back, one rate bank at a time while four QPs of that bank send 2-beat frames, every word bit-exact after one cut; then an increase on every visit with RATE_AI at 0, after which every QP must be fresh with the exact reciprocal, Rt at RATE_MAX and Rc within one of it
+     - Same-QP distances (DR-1): alpha decayed to 1, then four rounds of four QPs (one in each macro pair of each rate bank) sending 2-beat frames back to back while 48 CNPs reach them 12 to 22 cycles apart; each QP's Rc, Rt, alpha, cycles per byte, stale bit and stages must equal its fetched state before the round with every cut applied. Then one CNP to each of the 512 QPs in a random order, back to back, one rate bank at a time while four QPs of that bank send 2-beat frames; then, with 16 more senders in the bank and the responder acknowledging every 16th packet, 16 bursts of 16 CNPs, one burst for each offset within a group of 16 local QPs and one CNP to each group, so that every QP waits in the pending bits as the only one of its group; every word bit-exact after the two cuts; then an increase on every visit with RATE_AI at 0, after which every QP must be fresh with the exact reciprocal, Rt at the Rc of the first cut and Rc within one of it
+     - see Results
+     - see Results
+   * - ``+test=grants``
+     - Credits: 32 QPs of one tracker bank at a time send 2-beat frames at RATE_MAX, and each tracker bank must send between 4 frames in 10 cycles and 4 in 9 over 3,000 cycles (its 4 credits, each spent again two cycles after its return in cycle 7 of the send path, a cycle later behind the tracker's sweep slot). Send-pending rate bit: at 1,130 Mb/s (gap 803 cycles for 126-byte frames), WINDOW 2 and alpha held at 0, every QP is released by an ACK of its two packets in flight with a CNP 7 idle cycles behind it, in two rounds whose ACKs start two cycles apart modulo 4; each QP must send within 40 cycles of its ACK and not again within the gap less a sweep period
      - see Results
      - see Results
 
@@ -160,7 +164,7 @@ Review findings and their checks
      - Not a bench check; ``+test=workload`` gives the activity for the sign-off ``ir`` check
    * - DR-7
      - Sweep re-arms a QP just granted
-     - ``+test=overload``: eight slow QPs, closest spacing at least the gap less one sweep period, span against the count. The race needs a grant inside a sweep's few-cycle read-to-write window, so a run of about 50 packets per QP meets it by chance only.
+     - ``+test=overload``: eight slow QPs, closest spacing at least the gap less one sweep period, span against the count. The race needs a grant inside a sweep's few-cycle read-to-write window, so a run of about 50 packets per QP meets it by chance only. ``+test=grants``: the same rule against a stale set that the bench places, a CNP whose update lands while the QP's send is pending, for every QP in two rounds; no second packet within the gap less a sweep period.
    * - DR-8
      - Next-eligible time wraps on an idle QP
      - Not run by the bench (see Not covered)
@@ -212,9 +216,78 @@ Not covered
   write, so that its responder can restart at PSN 0 before the first new
   frame.
 * Resets are placed at two offsets each, not at every cycle of a crossing.
+* The send-pending trials of ``+test=grants`` depend on the phase of each
+  ACK against the tracker's sweep slot, which the bench cannot see. The two
+  rounds cover every QP only as long as the CNP's offset of 7 idle cycles
+  stays within the one-cycle range that the probe copy found (7 and 8); a
+  change of the send path or the CNP path by two cycles would leave QPs
+  untried without any check failing.
 
 Results
 -------
+
+The bench check of ``make function SIGNOFF_JOBS=4`` on commit d0da995, in a
+clone of its own, passed all twelve runs. CPU seconds are Verilator's own
+figure for each run; the twelve took 15.3 s together, against the limit of
+40. The bench check took 519 s with the Verilator build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cycles
+     - CPU seconds
+   * - ``+test=workload``
+     - pass; ``FIGURE tx_beat_pct 100.00``
+     - 37,589
+     - 1.15
+   * - ``+test=cnp``
+     - pass; ``next_time`` compared on three cuts of each of QPs 24 and 25
+     - 60,489
+     - 2.16
+   * - ``+test=reaction``
+     - pass; ``FIGURE cnp_cycles 9``
+     - 9,615
+     - 0.45
+   * - ``+test=replay``
+     - pass
+     - 26,651
+     - 0.97
+   * - ``+test=backpressure``
+     - pass
+     - 38,503
+     - 1.48
+   * - ``+test=rxframes``
+     - pass
+     - 873
+     - 0.04
+   * - ``+test=registers``
+     - pass
+     - 11,981
+     - 0.39
+   * - ``+test=resets``
+     - pass
+     - 18,317
+     - 0.78
+   * - ``+test=overload``
+     - pass
+     - 44,496
+     - 1.43
+   * - ``+test=pacing``
+     - pass
+     - 42,619
+     - 1.52
+   * - ``+test=incast``
+     - pass; 512 QPs cut twice
+     - 103,213
+     - 3.30
+   * - ``+test=grants``
+     - pass; 1,286 frames in 3,000 cycles in each tracker bank; 512 QPs in each of two rounds
+     - 44,117
+     - 1.59
+
+The figures below are those of earlier runs.
 
 Sign-off bench run on the working tree after the mutant work (``signoff run
 signoff/rtg.toml --only lock,design,bench --out build/signoff/bench-mut -j
@@ -500,8 +573,161 @@ in control logic, on the lines of the table's 3, 11, 24 and 25, and 101, 102,
 drawn as 105 and kept, and survived as before. Mutants 9, 97 and 109 were
 proved equivalent by the tool.
 
+Survivors of run R12
+~~~~~~~~~~~~~~~~~~~~
+
+Run R12's mutants check, on the same RTL and draw, left the nine survivors of
+the commit 566af8d run: 3, 11, 25 and 26, and 102, 103, 104, 105 and 110 in
+control logic. We built the bench of commit d0da995 against R12's mutated
+netlist with the command of R12's bench build, and ran all twelve runs once
+for each survivor (``+signoff_mutant=N``, as in R12's run commands) and once
+with no mutant on. Four survivors now fail a run. Five pass every run, and we
+found no input that tells them from the RTL (next section).
+
+.. list-table:: Survivors of run R12 against the bench of commit d0da995
+   :header-rows: 1
+   :widths: 12 34 12 24 18
+
+   * - Mutant
+     - What a user would see
+     - Test
+     - On the mutant
+     - On the RTL
+   * - 3, ``rtg_event_queue.sv:140``, ``group_lowest[179]`` of rate bank 0 stuck at 0
+     - A CNP for QP 358 that waits in the pending bits as the only one of its group of 16 is never applied, and the bank is given CNPs for QP 352 again and again instead, so QP 352 falls to RATE_MIN and QP 358 keeps its rate.
+     - ``+test=incast``, bursts by offset
+     - Fails: "QP 352 after one CNP of the incast and one of the bursts: Rc 100 Rt 100 ..., expected Rc 100195 Rt 200195 ...", and QP 358 with one cut
+     - Passes, every QP cut twice
+   * - 26, ``rtg_rate_bank.sv:196``, ``frame_digits[3]`` of rate bank 0 stuck at 1
+     - Booth digit 1 of the frame length reads 2 where it is 0, which happens for frames of 14 bytes modulo 16, such as the 126-byte frame of payload 52. After a CNP the QP's next send comes cycles per byte / 2^12 cycles later than the last send plus the new gap, 141 cycles at 579,902 (17.7 cycles per byte).
+     - ``+test=cnp``, ``next_time`` across cuts
+     - Fails: "cut 9 of QP 24 moved next_time from 0x000a62 to 0x000f46, expected 0x000eb9", and at cuts 10 and 11
+     - Passes, three cuts of each QP compared
+   * - 103, ``rtg_scheduler.sv:274``, bit 4 of the reset value of ``track_credits``
+     - Tracker bank 1 starts with 6 credits instead of 4. QPs of that bank alone then fill the TX stream with 2-beat frames, where four credits allow four frames in nine cycles.
+     - ``+test=grants``, credits
+     - Fails: "tracker bank 1 alone sent 1500 frames in 3000 cycles, 4 credits allow 1196 to 1340"
+     - Passes, 1,286 frames in each tracker bank
+   * - 104, ``rtg_scheduler.sv:329``, ``~rate_pending[335]`` stuck at 1
+     - QP 335 takes a rate set while its send is pending. A CNP that reaches its rate bank during a send re-arms it, and it sends again 8 cycles later instead of a gap of 803 cycles.
+     - ``+test=grants``, send-pending trials
+     - Fails in both rounds: "round 0: QP 335 sent two packets 8 cycles apart after a CNP during its send, gap 804"
+     - Passes, no QP sends twice in a round
+   * - 11, ``rtg_control.sv:162``, ``state_abort`` high through a hardware reset
+     - Nothing
+     - none
+     - Passes every run
+     - Passes
+   * - 25, ``rtg_scheduler.sv:333``, QP 371's grant neither clears its window bit nor sets ``track_pending``
+     - Nothing
+     - none
+     - Passes every run, ``+test=grants`` included
+     - Passes
+   * - 102, ``rtg_regs.sv:357``, a refused TIME_BASE write still loads ``time_load_value``
+     - Nothing
+     - ``+test=resets``, refused TIME_BASE write
+     - Passes every run
+     - Passes
+   * - 105, ``rtg_gbn.sv:117``, ``!initializing`` dropped from ``send_taken`` in tracker bank 2
+     - Nothing
+     - none
+     - Passes every run
+     - Passes
+   * - 110, ``rtg_gbn.sv:185``, tracker bank 1's send FIFO never moves entry 2 into entry 1
+     - Nothing
+     - none
+     - Passes every run
+     - Passes
+
+The CNP of each send-pending trial must read the rate word ahead of the
+released send and write back after its grant, and the send must reach the
+rate bank after the tracker. A scratch copy of the bench of commit d0da995
+with probes inside the design, not kept because the bench may not reach
+inside ``dut``, counted
+the QPs that met a set while rate-pending with the window already open: all
+512 with the CNP 7 or 8 idle cycles behind its ACK, and 47 to 51, none of
+them QP 335, at 5, 6 or 9. The same copy showed the incast bursts putting QP
+358's CNP in the pending bits alone in its group; the first version of the
+bursts, with four senders and an ACK for every packet, sent it straight to
+the output register.
+
+``make function SIGNOFF_JOBS=4`` on commit d0da995, in a clone of its own
+(mutants check 1,126 s, the same draw as R12), caught 28 of 30 (93.3%) and
+17 of 20 in control logic (85%): mutant 3 by ``+test=incast``, 26 by
+``+test=cnp``, and 103 and 104 by ``+test=grants``. The survivors are 11 and
+25, and 102, 105 and 110 in control logic. Mutants 9, 97 and 109 were proved
+equivalent by the tool, as in R12.
+
+Survivors that no input tells from the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reasons below come from reading the RTL. None is a proof by a tool, and
+the sign-off keeps these mutants as survivors.
+
+* 11. With the mutant, ``state_abort`` follows ``core_hardware_reset`` by
+  one cycle and ``reset_state_port`` follows it by two, so the abort acts
+  alone at one edge only, edge 3 of the Hardware reset table of the Resets
+  note. There it answers a waiting fetch
+  (``state_done`` toggled, ``state_error`` set) and clears ``state_valid``,
+  which the banks would sample at edge 4, where their own reset acts. At
+  edge 4 the state port's reset copies the request toggle and clears
+  ``state_error`` in both designs. ``rtg_regs``, the only reader of both, is
+  reset at the ``cfg_clk`` edge among 3 and 4, so it never samples the
+  abort's values: at edge 3 it sees those of edge 2, and edge 4 is a reset
+  edge. Its next edge, 5 or 6, sees the state port's reset values in both
+  designs. A longer ``rst_n`` lengthens both resets alike. An ``rst_n`` of one
+  cycle, outside the specification, could let ``rtg_regs`` see the abort.
+* 25. The mutant's window bit differs from the RTL's only from QP 371's grant
+  until the tracker's send update reaches the vector. The QP cannot request
+  in that time, because the same grant clears its rate bit, which only the
+  rate bank's send update can set again (sets are ignored while
+  rate-pending, a rule the mutant keeps), and that update never reaches the
+  vector before the tracker's. A send issued in cycle t updates the vector
+  at the end of t+4 in both banks (the rate update is decoded from the
+  bank's output register, the window update passes one register), and the
+  tracker bank issues each send no later than the rate bank. The tracker
+  takes its FIFO head in every slot but slot 0. The rate bank takes sends
+  only in odd cycles, which are always tracker slots 1 and 3, because both
+  counters start from the same reset after inits whose lengths differ by an
+  even number of cycles (the init's reciprocal takes 22 cycles, or 1 below
+  57 Mb/s, which keeps the parity). Every send of a tracker bank goes to one
+  rate bank, which another tracker bank shares, so the rate bank is never
+  the earlier of the two. The scratch probe copy, run with all twelve runs
+  of commit d0da995, found no cycle with a tracker's slot 0 in an odd cycle
+  of its rate bank and no cycle with a QP rate-eligible and track-pending.
+* 102. The time base reads ``time_load_value`` only while
+  ``time_load_request`` differs from ``time_load_done``. Every toggle of the
+  request comes from an accepted TIME_BASE write, which loads the value on
+  the same edge, and ``rtg_regs`` executes no further write until the time
+  base has answered. A refused write does not toggle the request, and the
+  next accepted write loads its own value before it toggles. A reset of the
+  time base copies the toggle. ``+test=resets`` now checks that a TIME_BASE
+  write during a soft reset is answered SLVERR and loads nothing, and it
+  passes on the mutant as on the RTL.
+* 105. ``initializing`` is set only by the bank's reset, which also clears
+  ``slot``, and ``slot`` counts only while ``initializing`` is low. So
+  ``slot`` is 0 whenever ``initializing`` is high, and ``slot != 0`` already
+  blocks ``send_taken``.
+* 110. The missing shift matters only when a send is taken with three sends
+  in the FIFO. The FIFO takes one send in every cycle but slot 0, so it grows
+  only in a slot-0 cycle with an arrival and shrinks in any other cycle
+  without one. Three at a take needs two such slot-0 cycles in one busy
+  stretch, with arrivals in at least three quarters of its cycles: six sends
+  in six consecutive cycles at the least. The bank's four credits, each
+  spent again nine cycles after its grant at the earliest (cycles 7 and 9
+  of the send path), allow four grants in any nine cycles. The scratch probe
+  copy saw at most two sends in a tracker FIFO at a take over all twelve
+  runs of commit d0da995, ``+test=grants`` driving each bank at its credit
+  limit among them.
+
 Coverage
 --------
+
+The coverage check of ``make function SIGNOFF_JOBS=4`` on commit d0da995
+(531 s) over the twelve runs reached 99.37% of lines (1,724 of 1,735) and
+97.56% of branches (601 of 616). Against R12's coverage check, the
+saturation of a cut's cycles per byte (``rtg_rate_bank.sv:614``) is now
+reached, and the other 15 points of R12's ``uncovered.txt`` are not.
 
 ``signoff run signoff/rtg.toml --only coverage --out
 build/signoff/coverage-mut -j 4`` (230 s) over the ten runs: lines 99.3%
@@ -551,4 +777,19 @@ Self-checks seen to fail
   ``+test=workload``, the lower bound of the pacing count, the WINDOW 1
   count against an extra packet, TIMEOUTS after pacing, and the spacing and
   span bounds of the eight slow QPs in ``+test=overload``.
+* Run R12's survivors 3, 26, 103 and 104 fail the new checks with the
+  messages in the table of Survivors of run R12: the bit-exact words after
+  the incast bursts, ``next_time`` across cuts, the upper bound of a tracker
+  bank's frames, and the spacing after a CNP during a send. In the
+  development of ``+test=grants`` on the RTL, "sent ... cycles after its ACK,
+  not released by it" failed twice on bench stimulus errors: with the CNP
+  cutting alpha at 1023 it made the QP ineligible ahead of its grant, and
+  with the QPs left active their next sends competed with later trials. The
+  incast's two-cut check failed on the RTL with bursts that started 200
+  cycles after the random incast, while its CNPs still waited, since a CNP
+  for a waiting QP merges with it.
+* No failing case has been seen yet for the lower bound of a tracker bank's
+  frames, the count of ``next_time`` comparisons, the check that every QP
+  has two packets in flight before a round of ``+test=grants``, and the
+  refused TIME_BASE write of ``+test=resets``.
 * ``+corrupt_beat`` was not run on the RTL yet.

@@ -144,11 +144,12 @@ The sign-off ``mutants`` check draws 30 mutants over all modules and 20 more
 in control logic; the runs must catch 26 and 14 of them. Both checks run in
 CI. A survivor gets a better test; the design is never changed to remove
 one. The ``coverage`` check needs 90% of lines and branches over all runs;
-there is no exclusion. The last results, on the RTL of commit 4e906f5 in a clean clone (``make
-function``): 26 of 30 and 16 of 20 mutants caught, 99.31% of lines and
-97.40% of branches. The survivors are discussed in
+there is no exclusion. The last results, on commit d0da995 in a clone of its own (``make
+function``, twelve runs): 28 of 30 and 17 of 20 mutants caught, 99.37% of
+lines and 97.56% of branches. The survivors, and the reasons why no input
+tells five of them from the RTL, are discussed in
 `Testbench <testbench.rst>`__. Run R9's whole sign-off ran on the RTL before
-that commit, whose reaction run failed, so its coverage and mutants checks
+commit 4e906f5, whose reaction run failed, so its coverage and mutants checks
 did not run.
 
 Netlists
