@@ -153,6 +153,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 0 router markers after 16 iterations; sign-off drc passes
      - as R10 up to scan stitch
      - 121,145 at synthesis
+   * - R13
+     - 3f70fb6, ``NUM_BANKS`` = 2
+     - ``make signoff`` from a clean clone, in progress: the stages reached
+       are in its record
+     - -30.7 at global route
+     - -0.344 at global route
+     - 10.3 at global route
+     - none
+     - in progress
+     - 21,231 placed, after global route
+     - 122,174 at synthesis
 
 Records:
 
@@ -178,6 +189,9 @@ Records:
 * `R12: the clock tree fix through a whole run <backend_r12.rst>`__;
   ``route_r12.png`` is its final layout in the same colours, and ``r12/``
   holds its stage summaries, final reports and sign-off lines
+* `R13: the new bump map, landings and grid through a whole run
+  <backend_r13.rst>`__, in progress; the IR probes before it are in `Static
+  IR drop: attempts after run R12 <ir_attempts.rst>`__
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
