@@ -42,16 +42,24 @@ proc marker_box {box dbu} {
     [expr {round($y2 * $dbu)}] $layer]
 }
 
-proc stack_vias {net x y} {
-  set vias {}
+# The vias of a stack centred at x y, and the M2 to M6 pieces under 1 um that pdngen
+# draws between them: run R13 removed one stack's vias only, and its pieces were
+# left joined to nothing, which failed check_power_grid on VSS.
+proc stack_shapes {net x y} {
+  set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getViaXY] eq [list $x $y]} {
-        lappend vias $box
+      if {[$box isVia]} {
+        if {[$box getViaXY] eq [list $x $y]} {
+          lappend shapes $box
+        }
+      } elseif {[[$box getTechLayer] getName] in {M2 M3 M4 M5 M6} && [$box getDX] < 1000 && [$box getDY] < 1000
+          && [$box xMin] <= $x && [$box xMax] >= $x && [$box yMin] <= $y && [$box yMax] >= $y} {
+        lappend shapes $box
       }
     }
   }
-  return $vias
+  return $shapes
 }
 
 # Stacks of the supply net whose pad on the marker's layer touches the marker.
@@ -118,13 +126,15 @@ close $stack_list
 write_db $flow_dir/7_2_routed.odb
 foreach stack $done {
   lassign $stack net_name x y
-  set vias [stack_vias [$block findNet $net_name] $x $y]
-  foreach via $vias {
-    odb::dbSBox_destroy $via
+  set shapes [stack_shapes [$block findNet $net_name] $x $y]
+  foreach shape $shapes {
+    odb::dbSBox_destroy $shape
   }
-  puts [format "SUPPLY STACK removed: %s at %.3f %.3f um, %d vias" $net_name [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}] [llength $vias]]
+  puts [format "SUPPLY STACK removed: %s at %.3f %.3f um, %d vias and pieces" $net_name [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [llength $shapes]]
 }
+check_power_grid -net VDD
+check_power_grid -net VSS
 puts "SUPPLY STACKS removed: [llength $done], for [llength $removed] of [llength $markers] router markers"
 
 # ANTENNAS
