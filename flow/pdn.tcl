@@ -22,6 +22,16 @@ add_pdn_stripe -grid rails -layer M7 -width 0.544 -spacing 3.056 -pitch 7.2 -off
 add_pdn_connect -grid rails -layers {M1 M7} -cut_pitch {0.078 0.078}
 pdngen
 
+# pdngen made each net's pin from its whole straps. The pins go now, because the
+# later pdngen passes join M6 and M1 to pin shapes as to wires: run R13 kept them,
+# and vias of the other net landed under 26 pads, which shorted VDD to VSS.
+# SUPPLY PINS below draws them again from the final M7 shapes.
+foreach name {VDD VSS} {
+  foreach pin [[lindex [[$block findNet $name] getBTerms] 0] getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+}
+
 # GRID GEOMETRY
 set core [$block getCoreArea]
 set m6 [$tech findLayer M6]
@@ -371,13 +381,9 @@ foreach obstruction [$block getObstructions] {
 }
 
 # SUPPLY PINS
-# pdngen made each net's pin from its whole M7 straps, so the pin is drawn again
-# over the cut straps and the landings.
+# Each net's pin covers its M7 shapes: straps, flanks and landing strips.
 foreach name {VDD VSS} {
   set port [lindex [[$block findNet $name] getBTerms] 0]
-  foreach pin [$port getBPins] {
-    odb::dbBPin_destroy $pin
-  }
   set pin [odb::dbBPin_create $port]
   foreach strap [m7_straps $name] {
     lassign $strap x0 y0 x1 y1

@@ -608,6 +608,55 @@ check {bump_map pad_landings macro_channels} {
     "$channels channels, [llength $channel_faults] faults [lrange $channel_faults 0 2]"
 }
 
+# SUPPLY SHORTS
+# No shape of VDD touches one of VSS on M1 to M7, wires and via pads alike. Run
+# R13's grid had VSS vias under VDD landings, which only the layout trace showed.
+check {supply_shorts} {
+  set shorts {}
+  set shapes 0
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set boxes {}
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getTechVia]
+            }
+            lassign [$sbox getViaXY] via_x via_y
+            foreach via_box [$via getBoxes] {
+              if {[[$via_box getTechLayer] getName] eq $layer} {
+                lappend boxes [list $name [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+                  [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+              }
+            }
+          } elseif {[[$sbox getTechLayer] getName] eq $layer} {
+            lappend boxes [list $name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+    }
+    incr shapes [llength $boxes]
+    set boxes [lsort -integer -index 1 $boxes]
+    set count [llength $boxes]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] net_a ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $boxes $j] net_b bx0 by0 bx1 by1
+        if {$bx0 > $ax1} {
+          break
+        }
+        if {$net_a ne $net_b && $by0 <= $ay1 && $by1 >= $ay0} {
+          lappend shorts [format "%s at (%.3f, %.3f)" $layer [microns $bx0] [microns $by0]]
+        }
+      }
+    }
+  }
+  result supply_shorts [expr {$shapes > 0 && ![llength $shorts]}] \
+    "[llength $shorts] places where VDD touches VSS among $shapes shapes [lrange $shorts 0 3]"
+}
+
 # GRID STACKS
 # Every M1 rail piece has a via to its net above it, and every M7 piece of a strap
 # has a via to M6 or below, so no piece of the grid hangs from one end.

@@ -1,5 +1,6 @@
 # Bad input for scripts/check_floorplan.tcl's grid rules: one rate-bank pair moved
-# 5 um east off its channel centre, a VSS strip inside a VDD landing, the strips of
+# 5 um east off its channel centre, a VSS strip on a VDD landing strip, which also
+# shorts the nets, the strips of
 # one VSS landing removed, an M7 piece with no via, and VDD straps every 1 um
 # across the core between the first two pad rows, which take M7 tracks over the
 # limit.
