@@ -488,10 +488,13 @@ Open points
     on-chip variation, so hold at the block's ports is best checked flat at
     the chip level too.
 
-* ``VDD`` and ``VSS`` straps alternate every 3.6 um on M7, so an 8 um pad
-  footprint covers one strap of its own net and one or two of the other. A
-  pad drawn as plain M7 would short the two nets. How each bump contacts
-  only its own net on a stack that ends at M7 is not settled.
+* The figures above are R12's, on the 40 um array. The bump map, landings
+  and grid of this note's Bump map section are new since; no sign-off has
+  passed on them yet. Run R13, a trial on them, is recorded with its misses
+  in *R13: the new bump map, landings and grid through a whole run*.
+* Each pad now lands on M7 strips of its own net only, with the other net
+  72 nm outside its square. The bump's placement tolerance on its pad is
+  not known to us.
 * The LEF abstract must leave M1 to M6 open inside the keep-out, or the chip
   cannot place the monitor there from the abstract.
 * The ``func`` SDC holds ``scan_en`` at 0, so no path from ``scan_en`` is
