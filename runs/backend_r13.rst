@@ -17,8 +17,10 @@ How it ran
   tests for R12's surviving mutants, the power split after the sign-off run,
   records and notes. No script of a flow stage changed, so no stage ran
   again.
-* The sign-off run was still going when this record was written; the lines
-  below are those it had printed. R13 is a trial: four of its misses come
+* The sign-off run was stopped about 23 minutes in, before its ``power``,
+  ``ir``, ``rtl``, ``routing``, ``clocks`` and timing-constraint checks had
+  reported, to free the machine for CI; the lines below are those it had
+  printed. R13 is a trial: four of its misses come
   from faults of the new grid and of the stack removal, fixed since on main,
   so it cannot be the run that counts.
 * The lock folder is linked beside the clone, outside the repository, so
@@ -114,3 +116,10 @@ without spreading the rest), the probe gave 29.6 mV (4.23%) on ``VDD`` in the
 channel of the south pair at x 143.8 um; the clock tree and hold buffer names
 of R12 fall on other cells in R13, so that figure is not a fair estimate. The
 ``VSS`` probe on the final database stops on the cut-off stack pieces above.
+
+Records
+-------
+
+``runs/route_r13.png`` is R13's final layout in the colours of R12, with each
+bump pad outlined, ``VDD`` black and ``VSS`` violet. ``r13/`` holds its stage
+summaries and the sign-off lines it printed.

@@ -9,7 +9,10 @@ its Liberty 4.98 mW plus 3 mW that the limits then added; with nothing
 added, R12's table sums to 107.0 mW.
 
 We made three attempts, each at its cause, and judged the first two with an
-IR probe before any whole run. All of them are in run R13.
+IR probe before any whole run. All of them went into run R13, a trial whose
+sign-off found faults of the new grid before its ``ir`` check ran (*R13: the
+new bump map, landings and grid through a whole run*); the grid on main has
+those faults fixed.
 
 Probe
 -----
@@ -134,10 +137,11 @@ Attempts
      - 15.1 mV, 2.15% at (243.9, 73.2)
      - 14.5 mV, 2.07% at (205.2, 125.3)
    * - R13
-     - Attempts 1, 2 and 3
+     - Attempts 1, 2 and 3, the trial run
      - sign-off ``ir``
-     - not yet run
-     - not yet run
+     - not run: the trial was stopped before its ``ir`` check, once its
+       ``lvs`` short and ``grid`` miss were found
+     - not run
 
 P3's drop peaked in bands under every landing of the other net
 (``runs/ir_probe_p3_vdd.png``): a cut strap left that net's rails with their

@@ -155,13 +155,15 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 121,145 at synthesis
    * - R13
      - 3f70fb6, ``NUM_BANKS`` = 2
-     - ``make signoff`` from a clean clone, in progress: the stages reached
-       are in its record
-     - -30.7 at global route
-     - -0.344 at global route
-     - 10.3 at global route
+     - ``make signoff`` from a clean clone, a trial: through the ECO and GDS,
+       sign-off stopped after its first checks (lvs short, grid, drc, slew,
+       setup misses)
+     - -15.1 after the ECO (-30.7 at global route)
+     - -0.069 after the ECO
+     - 3.3 at FF, after the ECO
      - none
-     - in progress
+     - 1 router marker, removed with its supply stack; sign-off drc: 4
+       M7.S.2 markers
      - 21,231 placed, after global route
      - 122,174 at synthesis
 
@@ -190,7 +192,7 @@ Records:
   ``route_r12.png`` is its final layout in the same colours, and ``r12/``
   holds its stage summaries, final reports and sign-off lines
 * `R13: the new bump map, landings and grid through a whole run
-  <backend_r13.rst>`__, in progress; the IR probes before it are in `Static
+  <backend_r13.rst>`__, a trial; the IR probes before it are in `Static
   IR drop: attempts after run R12 <ir_attempts.rst>`__
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``

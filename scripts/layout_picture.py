@@ -34,7 +34,10 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
-for unit, colour in list(colours.items()) + [("other", 0xc0c0c0)]:
+# Pads come last, so that no cell hides their outlines.
+pads = [(unit, colour) for unit, colour in colours.items() if unit.startswith("pad_")]
+cells = [(unit, colour) for unit, colour in colours.items() if not unit.startswith("pad_")]
+for unit, colour in cells + [("other", 0xc0c0c0)] + pads:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{unit}"
     properties.source_layer_index = layers.get(unit, other)
