@@ -232,12 +232,12 @@ Findings raised during implementation are added here with the same columns.
      - Fed at the bump pads, the static drop is 10.2% on ``VDD`` and 5.9% on ``VSS`` on R6's power (142 mW, 8 mW a macro with the 3 mW added); the north macro row draws about 91 mA and its nearest ``VDD`` pad row lies at its south edge
      - high
      - The bump map, pad landings and grid of findings L-2 to L-5 and R3-1 to R3-3 below; the macro power counted once (L-1)
-     - sign-off ``ir`` fed at the pads (runs R7 to R12; R12: 10.37% on ``VDD``, 6.53% on ``VSS``); run R13 (planned)
+     - sign-off ``ir`` fed at the pads (runs R7 to R12; R12: 10.37% on ``VDD``, 6.53% on ``VSS``); the next whole run (planned)
    * - B-8
      - Each 8 um bump pad covers M7 straps of the other net as well as its own, so a bump landing on M7 would short the nets
      - high
      - Each pad lands on an M7 landing of its own net; the other net's straps stop at the wide-wire spacing, and the macro channels lie between landings (L-5)
-     - the floorplan check's ``pad_landings`` and ``grid_stacks`` rules on the grid stage of commit 14515cc's successors; ``scripts/bump_sources.tcl`` stops on another net's M7 under a pad; run R13 (planned)
+     - the floorplan check's ``pad_landings`` and ``grid_stacks`` rules on the grid stage of commit 14515cc's successors; ``scripts/bump_sources.tcl`` stops on another net's M7 under a pad; the next whole run (planned)
    * - B-9
      - The detailed route of R7 ended with 3 M3 spacing markers between signal wires and ``VSS`` via stacks from M1 rails to M7 straps, after all its iterations; routing those nets again on the routed database stopped with DRT-1231 on pins of untouched nets
      - medium
@@ -253,6 +253,16 @@ Findings raised during implementation are added here with the same columns.
      - medium
      - The clock tree stage's far sink step moves a register off any net that drives a clock buffer onto the nearest leaf of its clock root
      - run R12, a whole run: no register left off a leaf net (R10: 2); sign-off ``clocks`` passes 16 of 16, worst register clock pin 26.7 ps at TT
+   * - B-12
+     - Run R13's grid kept pdngen's block pins of whole straps while it cut them under the other net's pads; the later pdngen passes joined vias to the stale pin shapes, and 762 places under 26 pads shorted ``VDD`` to ``VSS``. Each net was whole in the database, so ``check_power_grid`` and the IR probe passed
+     - high
+     - The grid stage removes the pins before those passes and draws them again at its end (commit 64043ef); the floorplan check's ``supply_shorts`` rule finds any touching ``VDD`` and ``VSS`` shapes, vias included
+     - ``supply_shorts`` fails on R13's final database (762 places) and passes on the fixed grid; the next whole run (planned): sign-off ``lvs``
+   * - B-13
+     - The detailed route stage removed a supply stack under a router marker by its vias alone; in R13 the stack's M2, M5 and M6 pieces were left joined to nothing, and sign-off ``grid`` failed on ``VSS``
+     - medium
+     - The stage removes the stack's pieces with its vias and runs ``check_power_grid`` on both nets after the removal (commit ade103f)
+     - on R13's routed database: 9 shapes removed, ``VSS`` passes; the next whole run (planned)
 
 IR drop at the feed points
 --------------------------
@@ -278,12 +288,12 @@ drop: attempts after run R12*, beside the run records.
      - The limits added 3 mW to each register file macro, whose Liberty already gives 4.98 mW at the workload; R12 counted 7.98 mW a macro, 95.8 of 143.0 mW
      - high
      - The limits add nothing to the macros; the macro clocks stay ungated, so each macro stays above the specification's 3 mW, and each record gives each macro's power
-     - run R13 (planned): sign-off ``power`` per instance
+     - the next whole run (planned): sign-off ``power`` per instance
    * - L-2
      - On the 40 um array each pad row held one net; R12's worst points lay 36 um beyond the last pad row of their net, at the north and south edges
      - high
      - 8 um pads on a 28.3 um chessboard, both nets in every row and column, a pad row over each macro row (floorplan note, Bump map)
-     - floorplan check ``bump_map``; probe P4; run R13 (planned)
+     - floorplan check ``bump_map``; probe P4; the next whole run (planned)
    * - L-3
      - The chessboard alone leaves the macro bands fed by one M7 and one or two M6 straps per pad
      - high
@@ -303,7 +313,7 @@ drop: attempts after run R12*, beside the run records.
      - Signal M7 fits in the 0.176 um gaps between landing strips, under the bump
      - high
      - An M7 routing obstruction over each pad square. The bump's placement tolerance on its pad is not known to us, so the 72 nm wire spacing stands as the clearance (listed as open)
-     - floorplan check ``bump_map`` (finds pads by their obstructions); run R13 (planned): sign-off ``routing``
+     - floorplan check ``bump_map`` (finds pads by their obstructions); the next whole run (planned): sign-off ``routing``
    * - R3-2
      - A cut strap can leave rail pieces with no stack, for example the rows west of the first rate-bank pair under a ``VSS`` landing in column 0
      - high
@@ -313,12 +323,12 @@ drop: attempts after run R12*, beside the run records.
      - Under a landing the other net's rails have stacks 14.4 um apart, 28.8 um in the middle band; the drop peaks in bands under each landing, worst beside the keep-out where the TX logic sits
      - high
      - Flank straps of the other net on both sides of every landing
-     - probes P3 (without flanks) and P4 (with them); run R13 (planned)
+     - probes P3 (without flanks) and P4 (with them); the next whole run (planned)
    * - R3-4
      - A cut through a pad row crosses nine landings: 47% of M7 tracks there, against a 23% share over the core
      - medium
      - The share rule stays on track length, as the plan states; the worst cut is reported beside it, and global route overflow on M7 near the pad rows is watched
-     - floorplan check ``straps_M7``; run R13 (planned): global route overflow
+     - floorplan check ``straps_M7``; the next whole run (planned): global route overflow
    * - R3-5
      - Pad columns sit 11.56 um from the west die edge and 9.04 um from the east; two blocks abutted would put same-net pads 20.6 um apart
      - medium
