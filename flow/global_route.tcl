@@ -22,13 +22,15 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTE PARASITICS
-# Slew and capacitance are repaired to 20% inside their limits. On R9 this
+# Slew is repaired to 35% inside its limit and capacitance to 20%. On R9 this
 # stage left no slew miss on global route wires, and the routed wires then put
 # 14 pins up to 15% over the 320 ps limit at SS, the worst an INVx1 driving
-# 98 um of wire at 22 fF against the 23 fF limit.
-set design_margin 20
+# 98 um of wire at 22 fF against the 23 fF limit. On R13 a BUFx10 driving 80
+# loads within 27 um read 239 ps on global route wires and 321 ps routed.
+set slew_margin 35
+set cap_margin 20
 estimate_parasitics -global_routing
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup repair works on the worst paths only here: the clock tree stage has
 # repaired every endpoint, and a pass over all of them on global route
 # parasitics takes most of the stage's time at this size.
@@ -37,8 +39,9 @@ repair_timing -setup -repair_tns 0
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 # Delay cells drive weakly, and on R7 the routed block had 9 pins over the 320 ps
-# slew limit behind hold buffers, so slew and capacitance are repaired again.
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+# slew limit behind hold buffers, so slew and capacitance are repaired again. This
+# pass keeps the margin of 20%, so that it leaves the new hold buffers as they are.
+repair_design -slew_margin 20 -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
