@@ -638,20 +638,38 @@ check {supply_shorts} {
       }
     }
     incr shapes [llength $boxes]
-    set boxes [lsort -integer -index 1 $boxes]
-    set count [llength $boxes]
-    for {set i 0} {$i < $count} {incr i} {
-      lassign [lindex $boxes $i] net_a ax0 ay0 ax1 ay1
-      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-        lassign [lindex $boxes $j] net_b bx0 by0 bx1 by1
-        if {$bx0 > $ax1} {
-          break
-        }
-        if {$net_a ne $net_b && $by0 <= $ay1 && $by1 >= $ay0} {
-          lappend shorts [format "%s at (%.3f, %.3f)" $layer [microns $bx0] [microns $by0]]
+    # Shapes go into 5 um tiles, and only a tile's VDD and VSS shapes are compared:
+    # a sweep along the rows met every row-long M1 rail against every later shape,
+    # and took 9 minutes on a routed database.
+    set tile [expr {5 * $dbu}]
+    array unset supply_tiles
+    foreach box $boxes {
+      lassign $box net x0 y0 x1 y1
+      for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+        for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+          lappend supply_tiles($tx,$ty,$net) $box
         }
       }
     }
+    array unset short_places
+    foreach key [array names supply_tiles *,VDD] {
+      set other [regsub {VDD$} $key VSS]
+      if {![info exists supply_tiles($other)]} {
+        continue
+      }
+      foreach box_a $supply_tiles($key) {
+        lassign $box_a net_a ax0 ay0 ax1 ay1
+        foreach box_b $supply_tiles($other) {
+          lassign $box_b net_b bx0 by0 bx1 by1
+          if {$bx0 <= $ax1 && $bx1 >= $ax0 && $by0 <= $ay1 && $by1 >= $ay0} {
+            set place [format "%s at (%.3f, %.3f)" $layer [microns [expr {max($ax0, $bx0)}]] \
+              [microns [expr {max($ay0, $by0)}]]]
+            set short_places($place) 1
+          }
+        }
+      }
+    }
+    lappend shorts {*}[lsort [array names short_places]]
   }
   result supply_shorts [expr {$shapes > 0 && ![llength $shorts]}] \
     "[llength $shorts] places where VDD touches VSS among $shapes shapes [lrange $shorts 0 3]"
