@@ -22,26 +22,25 @@ set raw_path $handoff_dir/rtg_abstract_raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_path
 
 # FEED POINTS
-# Bump pads as the Floorplan note gives them (Bump array): 8 um squares on a 40 um
-# array for each net, phased to the core origin. A pad counts when its centre lies
-# on the die. Each supply pin is the part of an M7 strap of its net under a pad. A
-# strap that the pad covers only in part is left out, because the sliver would be
-# narrower than any M7 width in the kit's table.
-set pad_half [expr {round(4.0 * $dbu)}]
-set pad_pitch [expr {round(40.0 * $dbu)}]
-set pad_offset(VDD) [list [expr {round(20.0 * $dbu)}] [expr {round(16.8 * $dbu)}]]
-set pad_offset(VSS) [list [expr {round(40.0 * $dbu)}] [expr {round(36.8 * $dbu)}]]
-set top_layer [$tech findRoutingLayer [$tech getRoutingLayerCount]]
-
-proc pad_centres {origin offset low high} {
-  global pad_pitch
-  set centres {}
-  set first [expr {int(ceil(($low - $origin - $offset) / double($pad_pitch)))}]
-  for {set i $first} {$origin + $offset + $i * $pad_pitch <= $high} {incr i} {
-    lappend centres [expr {$origin + $offset + $i * $pad_pitch}]
+# The bump map of the Floorplan note (Bump map), with the keep-out read from the
+# database. Each supply pin is the part of an M7 shape of its net under a pad of
+# that net. A shape that the pad covers only in part across is left out, because
+# the sliver would be narrower than any M7 width in the kit's table.
+source flow/bumps.tcl
+set pad_half [expr {round($bump_size / 2 * $dbu)}]
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    set keepout $box
   }
-  return $centres
 }
+if {$keepout eq ""} {
+  error "no blockage on the die's south-east corner"
+}
+set bump_map [bump_pads [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$keepout xMin] / double($dbu)}] [expr {[$keepout yMax] / double($dbu)}]]
+set top_layer [$tech findRoutingLayer [$tech getRoutingLayerCount]]
 
 foreach net {VDD VSS} {
   set straps {}
@@ -58,26 +57,29 @@ foreach net {VDD VSS} {
   if {![llength $straps]} {
     error "$net has no pin on [$top_layer getName]"
   }
-  lassign $pad_offset($net) offset_x offset_y
   set shapes($net) {}
   set pads 0
-  foreach x [pad_centres [$core xMin] $offset_x [$die xMin] [$die xMax]] {
-    foreach y [pad_centres [$core yMin] $offset_y [$die yMin] [$die yMax]] {
-      set under 0
-      foreach strap $straps {
-        lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
-        set y0 [expr {max($strap_y0, $y - $pad_half)}]
-        set y1 [expr {min($strap_y1, $y + $pad_half)}]
-        if {$strap_x0 >= $x - $pad_half && $strap_x1 <= $x + $pad_half && $y0 < $y1} {
-          lappend shapes($net) [list $strap_x0 $y0 $strap_x1 $y1]
-          incr under
-        }
-      }
-      if {!$under} {
-        error "$net pad at ([microns $x], [microns $y]) has no strap of its net under it"
-      }
-      incr pads
+  foreach pad $bump_map {
+    lassign $pad pad_net column row pad_x pad_y
+    if {$pad_net ne $net} {
+      continue
     }
+    set x [expr {round($pad_x * $dbu)}]
+    set y [expr {round($pad_y * $dbu)}]
+    set under 0
+    foreach strap $straps {
+      lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+      set y0 [expr {max($strap_y0, $y - $pad_half)}]
+      set y1 [expr {min($strap_y1, $y + $pad_half)}]
+      if {$strap_x0 >= $x - $pad_half && $strap_x1 <= $x + $pad_half && $y0 < $y1} {
+        lappend shapes($net) [list $strap_x0 $y0 $strap_x1 $y1]
+        incr under
+      }
+    }
+    if {!$under} {
+      error "$net pad at ([microns $x], [microns $y]) has no strap of its net under it"
+    }
+    incr pads
   }
   puts "FEED $net $pads pads, [llength $shapes($net)] strap segments on [$top_layer getName]"
 }
