@@ -247,7 +247,7 @@ Findings raised during implementation are added here with the same columns.
      - The scheduler's credit masks sit in a one-cycle loop through the 512-request grant; with one register a mask, each drove 128 requests through four buffer levels, and run R9 missed setup at SS by 6.2 ps on that loop
      - high
      - One copy of the masks per group of 32 requests (commit 566af8d); mask registers whose inputs miss get a clock buffer of their own before global routing; the ECO stage swaps the registers at both ends of each failing path to SLVT, and repeats cell and register swaps while setup fails. The loop keeps only a few picoseconds at SS
-     - run R10 at sign-off: -1.855 ps before the register swaps; run R11 sign-off ``slack``; run R12: -21.8 ps routed, +6.1 ps after two ECO rounds
+     - run R10 at sign-off: -1.855 ps before the register swaps; run R11 sign-off ``slack``; run R12: -21.8 ps routed, +6.1 ps after two ECO rounds; runs R13 and R14 miss by 15.1 and 15.4 ps after three rounds, every cell on the path at SLVT: open
    * - B-11
      - Run R10's tree left two registers on clock nets that also drive leaf buffers; one saw 114.4 ps of clock pin slew at TT against 60
      - medium
@@ -257,12 +257,22 @@ Findings raised during implementation are added here with the same columns.
      - Run R13's grid kept pdngen's block pins of whole straps while it cut them under the other net's pads; the later pdngen passes joined vias to the stale pin shapes, and 762 places under 26 pads shorted ``VDD`` to ``VSS``. Each net was whole in the database, so ``check_power_grid`` and the IR probe passed
      - high
      - The grid stage removes the pins before those passes and draws them again at its end (commit 64043ef); the floorplan check's ``supply_shorts`` rule finds any touching ``VDD`` and ``VSS`` shapes, vias included
-     - ``supply_shorts`` fails on R13's final database (762 places) and passes on the fixed grid; the next whole run (planned): sign-off ``lvs``
+     - ``supply_shorts`` fails on R13's final database (762 places) and passes on the fixed grid; run R14: sign-off ``lvs`` and ``drc`` pass
    * - B-13
      - The detailed route stage removed a supply stack under a router marker by its vias alone; in R13 the stack's M2, M5 and M6 pieces were left joined to nothing, and sign-off ``grid`` failed on ``VSS``
      - medium
      - The stage removes the stack's pieces with its vias and runs ``check_power_grid`` on both nets after the removal (commit ade103f)
-     - on R13's routed database: 9 shapes removed, ``VSS`` passes; the next whole run (planned)
+     - on R13's routed database: 9 shapes removed, ``VSS`` passes; run R14: 2 stacks removed with their pieces, sign-off ``grid`` passes
+   * - B-14
+     - The hand-off abstract still placed its supply pins under the pads of the 40 um array, so on R14 the view stopped at a ``VDD`` pad with no strap of its net under it, and chip integration would have got pins where no bump lands
+     - high
+     - The abstract takes the pads from the bump map of the floorplan (``flow/bumps.tcl``), as the feed points do (commit ceb38ac)
+     - on R14's final database: 26 pads a net, 274 ``VDD`` and 272 ``VSS`` strap segments
+   * - B-15
+     - One 80-load net in a rate-bank wrapper read 239 ps on global route wires and 321 ps routed at FF, over the 320 ps limit, in run R13
+     - medium
+     - The first repair on global route wires keeps slew 35% inside its limit, the second 20% behind the hold buffers (commit d67db63)
+     - run R14: sign-off ``electrical`` passes 13 of 13, worst 257 ps
 
 IR drop at the feed points
 --------------------------

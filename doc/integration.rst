@@ -489,9 +489,12 @@ Open points
     the chip level too.
 
 * The figures above are R12's, on the 40 um array. The bump map, landings
-  and grid of this note's Bump map section are new since; no sign-off has
-  passed on them yet. Run R13, a trial on them, is recorded with its misses
-  in *R13: the new bump map, landings and grid through a whole run*.
+  and grid of this note's Bump map section are new since. Run R14 on them
+  misses setup at SS by 15.4 ps on the credit loop, holds 5.1 ps at FF, and
+  has no sign-off IR figure (*R14: the fixed grid through a whole run*).
+* The LEF abstract of release 1.0 placed the supply pins under the pads of
+  the 40 um array. From release 1.1 on they lie under the pads of the bump
+  map, on the M7 strips of each pad's own net.
 * Each pad now lands on M7 strips of its own net only, with the other net
   72 nm outside its square. The bump's placement tolerance on its pad is
   not known to us.

@@ -166,6 +166,18 @@ repair stage's own summary with propagated clocks at SS and FF, with
        M7.S.2 markers
      - 21,231 placed, after global route
      - 122,174 at synthesis
+   * - R14
+     - 3f70fb6, ``NUM_BANKS`` = 2
+     - ``make signoff`` from a clean clone, every stage on the scripts of
+       commit 346b4f4: sign-off fails on setup, and power and ir do not run
+     - -15.4 after the ECO (-21.8 at global route)
+     - -0.042 after the ECO
+     - 5.1 at FF, after the ECO
+     - none
+     - 2 router markers, removed with their supply stacks; sign-off drc
+       passes
+     - 17,642.7 final
+     - 122,174 at synthesis
 
 Records:
 
@@ -194,6 +206,10 @@ Records:
 * `R13: the new bump map, landings and grid through a whole run
   <backend_r13.rst>`__, a trial; the IR probes before it are in `Static
   IR drop: attempts after run R12 <ir_attempts.rst>`__
+* `R14: the fixed grid through a whole run <backend_r14.rst>`__;
+  ``route_r14.png`` is its final layout in the same colours with each bump
+  pad outlined, and ``r14/`` holds its stage summaries, final reports and
+  sign-off lines
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
