@@ -134,7 +134,30 @@ The sign-off has no IR figure for R14. Our probe (``scripts/ir_probe.tcl``)
 on R14's final database, with R14's per-instance power and the feed points
 of ``signoff/rtg.bumps.toml``:
 
-IRTABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - R12, sign-off ``ir``, 40 um array, 143.0 mW
+     - R14, our probe, final database, 106.2 mW
+   * - ``VDD``
+     - 72.6 mV, 10.37% at (146.6, 173.6)
+     - 27.3 mV, 3.90% at (143.8, 34.3)
+   * - ``VSS``
+     - 45.7 mV, 6.53% at (113.1, 5.4)
+     - 27.5 mV, 3.93% at (134.1, 34.0)
+
+* Both rails miss 3%, at points only. Of the 743,227 supply pins in the
+  solve, 99 on ``VDD`` and 107 on ``VSS`` lie over 3%, all in the 14 um
+  channels of the macro pairs near the ends of the macro rows (x 130 to
+  145 um at y 30 and y 170, and x 75 on ``VSS``). The packet builder's part
+  of the middle band, where M7 runs at half pitch, reaches about 3%.
+* The placed probe of R13 (2.15% and 2.07%) spread the clock tree's power
+  over the flip-flops; on the final database the tree's buffers, 16.7 mW in
+  all, draw where they sit.
+* ``runs/ir_r14_vdd.png`` and ``runs/ir_r14_vss.png`` are the drop maps,
+  drawn by ``scripts/ir_map.py``: dark blue at no drop, red at 3%, white
+  above; pads outlined, the drawn net's in black.
 
 Own checks
 ----------

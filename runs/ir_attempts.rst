@@ -142,6 +142,14 @@ Attempts
      - not run: the trial was stopped before its ``ir`` check, once its
        ``lvs`` short and ``grid`` miss were found
      - not run
+   * - R14
+     - Attempts 1, 2 and 3 with R13's grid faults fixed, the whole run; the
+       sign-off's ``ir`` does not run on the locked macro power of 0.0 mW
+       added, so our probe on the final database stands in, with R14's own
+       per-instance power (106.2 mW) and feed points
+     - probe, final database
+     - 27.3 mV, 3.90% at (143.8, 34.3)
+     - 27.5 mV, 3.93% at (134.1, 34.0)
 
 P3's drop peaked in bands under every landing of the other net
 (``runs/ir_probe_p3_vdd.png``): a cut strap left that net's rails with their
@@ -202,4 +210,9 @@ Attempt 3: power at its causes
   was gated in this attempt.
 * The macro clocks stay ungated, so each macro keeps its 4.98 mW.
 
-Attempt 3 changes the power only, so its figure comes from R13's sign-off.
+Attempt 3 changes the power only. R14 is the whole run with all three
+attempts; its power by unit and kind is in ``r14/power_split.txt`` (106.2 mW:
+macros 59.8, sequential 17.4, clock network 16.7, combinational 12.4). Its
+drop misses 3% on both rails at points in the macro pairs' channels, as
+*R14: the fixed grid through a whole run* records; the sign-off gives no
+figure.
