@@ -125,7 +125,12 @@ figures, as the recorded run wrote them.
 * ``slack``. The credit loop, as in R12 and R13 (see Stages). R12 met it at
   +6.1 ps on the same RTL; R13 and R14 miss by 15.1 and 15.4 ps, each with
   its own placement, and the ECO's threshold swaps stop at the same place.
-* The release run on the same build is in ``r14/release.txt``.
+* The release run on the same build (``r14/release.txt``, 4 jobs, started
+  beside the recorded run) was stopped before its last five checks and its
+  verdict. Its ``rtl`` check fails 5 of 6 under the release bars: 67
+  registers' next states differ, all through two registers that synthesis
+  merged, ``m1_alpha_digits[17]`` of the RTL and ``pair_select_d[0]`` of the
+  netlist in each rate bank. The recorded run's ``rtl`` passes 7 of 7.
 
 IR
 --
@@ -162,7 +167,22 @@ of ``signoff/rtg.bumps.toml``:
 Own checks
 ----------
 
-Run by the same make on R14's final database: OWNCHECKS
+Run by the same make on R14's final database, all passing:
+
+* floorplan check (``r14/check_floorplan.txt``): 52.8% utilization, 21.5%
+  SLVT, straps and landings 23.9% of M6 and 22.6% of M7 track length, the
+  bump map, landings and channels, no supply short, every rail and strap
+  piece with its via;
+* scan chain check and the shift simulation of all 16 chains at three clock
+  skews, the four-state reset simulation, the GDS layers, the bump feed
+  points written again from the final database;
+* ``make power-split`` and its failing case;
+* each check's failing case (``check-faults``).
+
+The hand-off LEF abstract stopped: it still placed the supply pins under the
+40 um array. After the make the clone moved to commit 26e939b (the abstract
+on the bump map, commit ceb38ac, and the pin table written again from R14),
+and ``make handoff`` built the LEF and ran every view's check, which passed.
 
 Records
 -------
