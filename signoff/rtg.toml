@@ -45,6 +45,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped before placement and stitched after it; the RTL leaves scan_in unread and holds scan_out low"
 
+[[retimed]]
+registers = ["rate_banks[0].rate_bank.m1_alpha_digits[17]", "rate_banks[1].rate_bank.m1_alpha_digits[17]"]
+reason = "bit 2 of the sixth Booth digit (the minus-alpha flag) and its bit 1 both hold alpha bit 9, as the 10-bit alpha leaves the digit's upper bits at zero, so synthesis merges the two registers into m1_alpha_digits[16]"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
