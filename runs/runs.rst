@@ -178,6 +178,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
        passes
      - 17,642.7 final
      - 122,174 at synthesis
+   * - P5
+     - 3f70fb6, ``NUM_BANKS`` = 2, from R14's scan database
+     - detailed placement with the scheduler region, stopped there: worse
+       than R14's placement
+     - -120.4
+     - -9.429
+     - -6.9
+     - not run
+     - not run
+     - 19,909 um2 placed design area, macros included
+     - 118,256 placed
 
 Records:
 
@@ -210,6 +221,8 @@ Records:
   ``route_r14.png`` is its final layout in the same colours with each bump
   pad outlined, and ``r14/`` holds its stage summaries, final reports and
   sign-off lines
+* `P5: a fence for the scheduler on R14's scan database <place_p5.rst>`__;
+  ``place_p5.png`` is its detailed placement in the colours of P2
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
