@@ -27,6 +27,14 @@ bump map, at 0.7 V. Two kinds of probe were run:
   name. The clock tree does not exist yet, so the 20 mW of R12's table with
   no instance (the tree and the hold buffers) is spread evenly over the
   flip-flops.
+* Placed, grid drawn again: ``scripts/ir_regrid.tcl`` takes the grid, the
+  supply pins and the M7 obstructions off a placed database and saves it as
+  a floorplan database, on which ``flow/pdn.tcl`` draws the grid again. On
+  R14's clock tree repair database the grid of main comes back shape for
+  shape (117,086 shapes), so a grid change is judged on R14's placement with
+  R14's per-instance power. That database holds the clock tree; the 0.15 mW
+  of R14's table with no instance there (buffers of the later repairs) is
+  spread over the flip-flops.
 
 On R12's final database with R12's table and feed points, the probe gives
 72.6 mV (10.37%) on ``VDD`` at (146.2, 173.6), the sign-off's figure. The
@@ -150,6 +158,12 @@ Attempts
      - probe, final database
      - 27.3 mV, 3.90% at (143.8, 34.3)
      - 27.5 mV, 3.93% at (134.1, 34.0)
+   * - P6
+     - R14's grid as drawn, on R14's clock tree repair database
+       (``6_3_cts_repair.odb``), with R14's per-instance power and feed points
+     - placed probe, R14's placement
+     - 27.6 mV, 3.94% at (143.4, 34.3)
+     - 27.3 mV, 3.91% at (134.5, 34.0)
 
 P3's drop peaked in bands under every landing of the other net
 (``runs/ir_probe_p3_vdd.png``): a cut strap left that net's rails with their
