@@ -207,9 +207,159 @@ foreach pad $pads {
 }
 puts "flank straps: $flanks"
 
-# M1 TO M7 STACKS OF THE FLANKS
-# pdngen adds stacks where a rail crosses a flank of its net; the crossings of the
-# regular straps keep the stacks they have.
+# END STRAPS
+# A rail that stops at a macro halo or at the core edge is fed from one side, and
+# the strongest loads sit at such ends: the macro clock buffers at the clock pins
+# in the channels, and the port buffers at the east and west edges. In run R14 the
+# worst drop of each net lay at a macro clock buffer 6.3 um along a channel rail
+# from its only stack. A rail end more than 3.6 um from a stack of its net, the
+# farthest that a point of an inner rail lies from one, therefore gets a strap of
+# that net on the free lattice place nearest the end, as high as the rails that
+# need it. End straps are 0.288 um wide, half the tracks of a regular strap, so
+# that straps and landings stay within 25% of M7.
+set end_reach [dbu 3.6]
+set end_half_width [dbu 0.144]
+set rail_pitch [dbu 0.27]
+# An end strap runs half a rail pitch past its outer rails. The other net's shapes
+# and pads keep the wide-wire spacing beyond that, and so do the other net's end
+# straps, which run as far past theirs.
+set end_window [expr {$rail_pitch / 2 + $wide_spacing}]
+set claim_window [expr {$rail_pitch + $wide_spacing}]
+set pad_zones {}
+foreach pad $pads {
+  lassign $pad name column row x y
+  set x [dbu $x]
+  set y [dbu $y]
+  lappend pad_zones [list [expr {$x - $clear_reach}] [expr {$x + $clear_reach}] \
+    [expr {$y - $pad_half - $wide_spacing}] [expr {$y + $pad_half + $wide_spacing}]]
+}
+
+# The other net's M7 shapes by lattice place. A net's own shapes may touch its end
+# straps. End straps stop where the net's regular straps stop.
+array set m7_at {}
+foreach name {VDD VSS} {
+  set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
+  set strap_low($name) [$core yMax]
+  set strap_high($name) [$core yMin]
+  foreach strap [m7_straps $other] {
+    lassign $strap sx0 sy0 sx1 sy1
+    lappend m7_at($name,[expr {$sx0 + $strap_half_width}]) [list $sy0 $sy1]
+  }
+  foreach strap [m7_straps $name] {
+    set strap_low($name) [expr {min($strap_low($name), [lindex $strap 1])}]
+    set strap_high($name) [expr {max($strap_high($name), [lindex $strap 3])}]
+  }
+}
+
+# Is the lattice place x free for an end strap of net name over y0..y1?
+proc end_place_free {name x y0 y1} {
+  global end_window claim_window pad_zones end_claims m7_at
+  set low [expr {$y0 - $end_window}]
+  set high [expr {$y1 + $end_window}]
+  if {[info exists m7_at($name,$x)]} {
+    foreach span $m7_at($name,$x) {
+      if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+        return 0
+      }
+    }
+  }
+  foreach zone $pad_zones {
+    lassign $zone zx0 zx1 zy0 zy1
+    if {$x > $zx0 && $x < $zx1 && $low < $zy1 && $high > $zy0} {
+      return 0
+    }
+  }
+  set low [expr {$y0 - $claim_window}]
+  set high [expr {$y1 + $claim_window}]
+  if {[info exists end_claims($x)]} {
+    foreach claim $end_claims($x) {
+      lassign $claim owner cy0 cy1
+      if {$owner ne $name && $low < $cy1 && $high > $cy0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+array set end_claims {}
+foreach name {VDD VSS} {
+  set straps [m7_straps $name]
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      set x0 [$sbox xMin]
+      set x1 [$sbox xMax]
+      set y0 [$sbox yMin]
+      set y1 [$sbox yMax]
+      set stacks {}
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+          lappend stacks [expr {$sx0 + $strap_half_width}]
+        }
+      }
+      foreach side {-1 1} {
+        set end [expr {$side < 0 ? $x0 : $x1}]
+        set nearest [expr {$side < 0 ? $x1 : $x0}]
+        foreach stack $stacks {
+          if {abs($stack - $end) < abs($nearest - $end)} {
+            set nearest $stack
+          }
+        }
+        if {abs($nearest - $end) <= $end_reach} {
+          continue
+        }
+        # Step in from the end until a free place, never past the nearest stack.
+        set inner_end [expr {$end - $side * $end_half_width}]
+        set step [expr {$side < 0 ? ceil(($inner_end - $reference_x) / double($strip_pitch)) : floor(($inner_end - $reference_x) / double($strip_pitch))}]
+        set place [expr {$reference_x + int($step) * $strip_pitch}]
+        while {($place - $nearest) * $side > 0 && ![end_place_free $name $place $y0 $y1]} {
+          incr place [expr {-$side * $strip_pitch}]
+        }
+        if {($place - $nearest) * $side > 0} {
+          lappend end_claims($place) [list $name $y0 $y1]
+          lappend stacks $place
+        }
+      }
+    }
+  }
+}
+
+# Claims of a net at one place merge over neighbouring rails of that net.
+set end_straps(VDD) 0
+set end_straps(VSS) 0
+foreach place [lsort -integer [array names end_claims]] {
+  foreach name {VDD VSS} {
+    set spans [lsort -integer -index 0 [lmap claim [lsearch -all -inline -index 0 $end_claims($place) $name] {lrange $claim 1 2}]]
+    if {![llength $spans]} {
+      continue
+    }
+    set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+    lassign [lindex $spans 0] from to
+    foreach span [concat [lrange $spans 1 end] [list {}]] {
+      if {[llength $span] && [lindex $span 0] - $to <= 2 * $rail_pitch} {
+        set to [expr {max($to, [lindex $span 1])}]
+        continue
+      }
+      set strap_y0 [expr {max($strap_low($name), $from - $rail_pitch / 2)}]
+      set strap_y1 [expr {min($strap_high($name), $to + $rail_pitch / 2)}]
+      odb::dbSBox_create $swire $m7 [expr {$place - $end_half_width}] $strap_y0 \
+        [expr {$place + $end_half_width}] $strap_y1 STRIPE
+      incr end_straps($name)
+      if {[llength $span]} {
+        lassign $span from to
+      }
+    }
+  }
+}
+puts "end straps: VDD $end_straps(VDD) VSS $end_straps(VSS)"
+
+# M1 TO M7 STACKS OF THE FLANKS AND END STRAPS
+# pdngen adds stacks where a rail crosses a flank or an end strap of its net; the
+# crossings of the regular straps keep the stacks they have.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name stacks -existing
