@@ -677,9 +677,13 @@ check {supply_shorts} {
 
 # GRID STACKS
 # Every M1 rail piece has a via to its net above it, and every M7 piece of a strap
-# has a via to M6 or below, so no piece of the grid hangs from one end.
-check {grid_stacks} {
+# has a via to M6 or below, so no piece of the grid hangs from one end. Each end of
+# a rail piece lies within 3.6 um of one of its vias, as every point of an inner
+# rail does.
+check {grid_stacks rail_ends} {
   set stack_faults {}
+  set end_faults {}
+  set end_reach 3.6
   set pieces 0
   foreach name {VDD VSS} {
     set via_points {}
@@ -731,6 +735,24 @@ check {grid_stacks} {
       }
       if {!$found} {
         lappend stack_faults [format "%s M1 rail at (%.2f..%.2f, %.2f) has no via" $name [microns $x0] [microns $x1] [microns $y0]]
+        continue
+      }
+      set centres {}
+      foreach key [array names below_m1] {
+        if {$key < $y0 || $key > $y1} {
+          continue
+        }
+        foreach span $below_m1($key) {
+          if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+            lappend centres [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+          }
+        }
+      }
+      set west [microns [expr {[tcl::mathfunc::min {*}$centres] - $x0}]]
+      set east [microns [expr {$x1 - [tcl::mathfunc::max {*}$centres]}]]
+      if {max($west, $east) > $end_reach + 0.001} {
+        lappend end_faults [format "%s M1 rail at (%.2f..%.2f, %.2f) ends %.2f um from its nearest via" \
+          $name [microns $x0] [microns $x1] [microns $y0] [expr {max($west, $east)}]]
       }
     }
     foreach strap $m7 {
@@ -758,6 +780,8 @@ check {grid_stacks} {
   }
   result grid_stacks [expr {$pieces && ![llength $stack_faults]}] \
     "$pieces rail and strap pieces, [llength $stack_faults] without a via [lrange $stack_faults 0 3]"
+  result rail_ends [expr {$pieces && ![llength $end_faults]}] \
+    "[llength $end_faults] rail ends more than $end_reach um from a via of their net [lrange $end_faults 0 3]"
 }
 
 # PINS

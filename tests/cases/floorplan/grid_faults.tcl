@@ -1,9 +1,10 @@
 # Bad input for scripts/check_floorplan.tcl's grid rules: one rate-bank pair moved
 # 5 um east off its channel centre, a VSS strip on a VDD landing strip, which also
 # shorts the nets, the strips of
-# one VSS landing removed, an M7 piece with no via, and VDD straps every 1 um
-# across the core between the first two pad rows, which take M7 tracks over the
-# limit.
+# one VSS landing removed, the M1 to M2 vias under the VDD strap nearest the west
+# edge removed, which leaves the rails there ending 5.4 um from a via, an M7 piece
+# with no via, and VDD straps every 1 um across the core between the first two pad
+# rows, which take M7 tracks over the limit.
 # Usage: SOURCE_DATABASE=in.odb TARGET_DATABASE=out.odb openroad -exit grid_faults.tcl
 read_db $::env(SOURCE_DATABASE)
 set block [ord::get_db_block]
@@ -59,6 +60,29 @@ foreach strip $vss_strips {
   }
 }
 puts "removed $removed strips of the VSS landing at [expr {$first_x / double($dbu)}] [expr {$first_y / double($dbu)}]"
+
+# RAIL ENDS
+set west_strap {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [$sbox getTechLayer] eq $m7 && (![llength $west_strap] || [$sbox xMin] < [lindex $west_strap 0])} {
+      set west_strap [list [$sbox xMin] [$sbox xMax]]
+    }
+  }
+}
+set doomed {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M1"
+        && [$sbox xMin] >= [lindex $west_strap 0] && [$sbox xMax] <= [lindex $west_strap 1]} {
+      lappend doomed $sbox
+    }
+  }
+}
+foreach sbox $doomed {
+  odb::dbSBox_destroy $sbox
+}
+puts "removed [llength $doomed] M1 to M2 vias under the VDD strap at [expr {[lindex $west_strap 0] / double($dbu)}]"
 
 # PIECE WITHOUT A VIA
 set x [expr {[$core xMax] - 10 * $dbu}]
