@@ -270,6 +270,11 @@ macro grids and the M6 to M7 vias.
      - 7.2 um; 14.4 um in the middle band, 44 um in from the north and south
        core edges
      - pad landings; block pins of ``VDD`` and ``VSS``
+   * - M7 end straps
+     - vertical
+     - 0.288 um
+     - at rail ends
+     - M1 by via stacks, M6 at each crossing of its own net
 
 * pdngen cannot stack M1 to M7 through an M6 strap, and removes M6 straps
   added in a later pass of its own. The M6 straps are therefore drawn by the
@@ -280,6 +285,14 @@ macro grids and the M6 to M7 vias.
 * The macro rows carry over half of the workload's current, so M6 is denser
   over them. The middle band carries the least, so every second strap pair of
   M7 leaves it; that pays for the landings' M7 tracks.
+* A rail that stops at a macro halo or at the core edge is fed from one
+  side, and the strongest loads sit at such ends: the macro clock buffers at
+  the clock pins in the channels, and the port buffers at the east and west
+  edges. A rail end more than 3.6 um from a stack of its net, the farthest
+  that a point of an inner rail lies from one, gets an end strap of that net
+  on the free lattice place nearest the end, as high as the rails that need
+  it. End straps are 0.288 um wide and so take about two thirds of the
+  tracks of a regular strap.
 * Cuts between M6 and M7 are spaced 78 nm, because the kit's V6 rule needs
   45 nm between cuts and pdngen's default arrays leave 34 nm.
 
@@ -485,7 +498,8 @@ database. It holds the layout to this note: outline aspect, keep-out
 (blockages on every layer, no cell, no row, no wire but M7 straps),
 utilization, macro rows and facing pairs, each pin's edge and layer, scan flop
 share and scan enables, a stack that ends at M7, signal routing on M2 to M7,
-and the strap track shares. ``make floorplan-check-fault`` moves one rate-bank
+every rail end within 3.6 um of a via of its net, and the strap track
+shares. ``make floorplan-check-fault`` moves one rate-bank
 macro 20 um south (``tests/cases/floorplan/moved_macro.tcl``) and passes only
 if the check then fails on the macro rows and pairs.
 

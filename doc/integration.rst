@@ -177,6 +177,9 @@ The figures are die coordinates of R6.
    * - Block's M7 straps across it
      - 6 ``VDD`` at x = 201.96 + 7.2 k um and 6 ``VSS`` at
        x = 205.56 + 7.2 k um (k = 0 to 5), 0.544 um wide, full core height
+   * - Block's M7 end strap reaching into it
+     - ``VDD``, x 244.296 to 244.584 um, its south end 0.144 um below the
+       north edge (y 45.486 um)
 
 The routing blockage ends 54 nm below the placement blockage, where the rail
 of the first row above it runs. R6's floorplan check found no shape in the
@@ -190,8 +193,9 @@ Power
 
 ``VDD`` and ``VSS`` have their pins on M7 only: every M7 shape of the net is
 part of its pin, the regular straps (0.544 um wide, 7.2 um apart per net, 14.4 um
-in the middle band), the flank straps beside each pad and the landing strips
-under each pad.
+in the middle band), the flank straps beside each pad, the end straps
+(0.288 um wide) near the ends of rails, and the landing strips under each
+pad.
 
 Bump map
 ~~~~~~~~

@@ -215,8 +215,8 @@ puts "flank straps: $flanks"
 # from its only stack. A rail end more than 3.6 um from a stack of its net, the
 # farthest that a point of an inner rail lies from one, therefore gets a strap of
 # that net on the free lattice place nearest the end, as high as the rails that
-# need it. End straps are 0.288 um wide, half the tracks of a regular strap, so
-# that straps and landings stay within 25% of M7.
+# need it. End straps are 0.288 um wide, two thirds of a regular strap's tracks,
+# so that straps and landings stay within 25% of M7.
 set end_reach [dbu 3.6]
 set end_half_width [dbu 0.144]
 set rail_pitch [dbu 0.27]

@@ -153,10 +153,13 @@ of ``signoff/rtg.bumps.toml``:
      - 27.5 mV, 3.93% at (134.1, 34.0)
 
 * Both rails miss 3%, at points only. Of the 743,227 supply pins in the
-  solve, 99 on ``VDD`` and 107 on ``VSS`` lie over 3%, all in the 14 um
-  channels of the macro pairs near the ends of the macro rows (x 130 to
-  145 um at y 30 and y 170, and x 75 on ``VSS``). The packet builder's part
-  of the middle band, where M7 runs at half pitch, reaches about 3%.
+  solve, 99 on ``VDD`` and 107 on ``VSS`` lie over 3%. Every ``VSS`` pin and
+  71 ``VDD`` pins lie in the 14 um channels of the macro pairs near the ends
+  of the macro rows (x 130 to 145 um at y 30 and y 170, and x 75 on
+  ``VSS``), the other 28 ``VDD`` pins at the core's east edge (x 243 to
+  245 um). The packet builder's part of the middle band, where M7 runs at
+  half pitch, reaches 2.8%. Cause and fix are in *Static IR drop: attempts
+  after run R12*, section Attempt 4.
 * The placed probe of R13 (2.15% and 2.07%) spread the clock tree's power
   over the flip-flops; on the final database the tree's buffers, 16.7 mW in
   all, draw where they sit.

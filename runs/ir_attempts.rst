@@ -164,6 +164,24 @@ Attempts
      - placed probe, R14's placement
      - 27.6 mV, 3.94% at (143.4, 34.3)
      - 27.3 mV, 3.91% at (134.5, 34.0)
+   * - P7
+     - Attempt 4 at 1.8 um: an end strap 0.288 um wide at every rail end
+       more than 1.8 um from a stack of its net, 69 straps
+     - placed probe, R14's placement
+     - 19.4 mV, 2.77% at (215.6, 126.1)
+     - 18.4 mV, 2.63% at (218.3, 125.8)
+   * - P8
+     - Attempt 4 as committed (commit 20611d2): end straps 0.288 um wide at
+       rail ends more than 3.6 um from a stack, 43 straps
+     - placed probe, R14's placement
+     - 19.4 mV, 2.77% at (215.6, 126.1)
+     - 18.7 mV, 2.67% at (218.3, 125.8)
+   * - F1
+     - As P8, the grid drawn again on R14's final database with the global
+       route stage's M2 end caps, R14's per-instance power and feed points
+     - probe, R14's final database
+     - 19.3 mV, 2.76% at (215.7, 126.1)
+     - 18.9 mV, 2.70% at (218.3, 125.8)
 
 P3's drop peaked in bands under every landing of the other net
 (``runs/ir_probe_p3_vdd.png``): a cut strap left that net's rails with their
@@ -227,6 +245,187 @@ Attempt 3: power at its causes
 Attempt 3 changes the power only. R14 is the whole run with all three
 attempts; its power by unit and kind is in ``r14/power_split.txt`` (106.2 mW:
 macros 59.8, sequential 17.4, clock network 16.7, combinational 12.4). Its
-drop misses 3% on both rails at points in the macro pairs' channels, as
-*R14: the fixed grid through a whole run* records; the sign-off gives no
-figure.
+drop misses 3% on both rails at points in the macro pairs' channels and, on
+``VDD``, at the core's east edge; the sign-off gives no figure.
+
+Attempt 4: rail ends
+--------------------
+
+R14's worst points lie at the macro clock buffers, one ``BUFx8`` a macro,
+which ``flow/cts.tcl`` places at the macro's clock pins and which drives both
+of them every cycle. At 25.6 to 25.9 uW each in R14's table they are the
+twelve strongest standard cells of the block (the next, a tree buffer,
+draws 21.8 uW). Each stands at an end of the channel rails of the row at the
+clock pins, the west macro's buffer at the west end and the east macro's at
+the east end.
+
+In a channel the M1 rails run 10.04 um between the macro halos, and the
+M7 lattice crosses them every 3.6 um, the nets alternating. So a channel
+holds two or three straps, and one net can have a single stack on each rail:
+
+.. list-table:: Channel rails on R14's grid (x in um)
+   :header-rows: 1
+
+   * - Channel centre
+     - Rails
+     - ``VDD`` stacks
+     - ``VSS`` stacks
+     - Longest end
+   * - 25.8, north
+     - 20.74 to 30.78
+     - 21.96, 29.16
+     - 25.56
+     - 5.2 um, ``VSS``
+   * - 82.4, north and south
+     - 77.33 to 87.37
+     - 79.56, 86.76
+     - 83.16
+     - 5.8 um, ``VSS``
+   * - 139.0, north and south
+     - 133.92 to 143.96
+     - 137.16
+     - 140.76
+     - 6.8 um, each net
+   * - 195.6, north
+     - 190.51 to 200.56
+     - 194.76
+     - 191.16, 198.36
+     - 5.8 um, ``VDD``
+
+An M1 rail is 18 nm wide, 70.4 ohm/um at the 1.27 ohm per square of the
+technology set-up. In the channel at 139.0 um, ``macro_clock_buffer_11``
+draws 36.6 uA at 0.7 V and sits 6.3 um along its ``VDD`` rail from the
+stack at 137.16 um, which adds 16 mV to the 10 mV that the grid drops at
+that stack: 27.6 mV at the pin in P6. ``macro_clock_buffer_10`` at the
+west end is the same case on ``VSS``. The channel's straps are fed over the
+M6 straps from the pad row over the macros, whose nearest pad of each net
+is centred 14.1 um east or west of the channel centre and 11 to 13 um from
+the clock pins' row. The drop at the channel's stacks is 9 to 10 mV, as
+elsewhere in the macro rows, so the feed is not the cause.
+
+The channels' current is not high. The six channels draw 2.2 mW in all
+(0.21 to 0.54 mW each, 0.6 to 1.6 uW/um2 against about 1.3 uW/um2 for the
+logic over the core): the wrapper registers (57 to 212 scan flops a channel,
+up to 0.23 mW), their leaf buffers and the macro clock buffers (up to
+0.21 mW), and logic. The 179 hold buffers there draw 1.2 uW in all.
+
+The core's east edge is the same case. 28 of the 99 ``VDD`` pins over 3% in
+R14 lie there and not in the channels (x 243.0 to 244.8 um, rows at y 124.5
+and 145.0): the TX output buffers (``BUFx4``, 1.5 uW each) and the
+builder's skid buffer cells, on rails that run 6.9 um past the last ``VDD``
+stack at 237.96 um.
+
+The fix is a grid rule, in ``flow/pdn.tcl`` (section END STRAPS):
+
+* A rail end more than 3.6 um from a stack of its net, the farthest that a
+  point of an inner rail lies from one, gets a strap of that net on the
+  free lattice place nearest the end, as high as the rails that need it,
+  with stacks to those rails and vias to the M6 straps it crosses.
+* End straps are 0.288 um wide, in the M7 width table, and keep the
+  wide-wire spacing to the other net and to the pads; no landing changes.
+* On R14's placement this gives 43 end straps and 2,096 stacks: two in each
+  channel, a ``VDD`` strap at the west and east core edges and at the west
+  edge of the keep-out, a ``VSS`` strap at the west core edge in the middle
+  band, and pieces at rows that end at a halo between pairs.
+* The floorplan check holds the rule (``rail_ends``: every rail end within
+  3.6 um of a via of its net). R14's grid fails it on 1,673 rail ends, up
+  to 6.88 um, and the grid fault case removes the M1 to M2 vias under the
+  ``VDD`` strap nearest the west edge.
+* Floorplan check on the new grid, on R14's placement and on R14's final
+  database: pass, straps and landings 23.9% of M6 and 23.9% of M7 track
+  length (R14: 23.9% and 22.6%). The worst single cut across M7 is 49.7%
+  at y 159.7 um, through the north pad row (R14: 46.8% at y 45.7 um).
+
+The macro clock buffers now have a stack of each net within 2.7 um: their
+worst pin reads 15.4 mV on ``VDD`` and 15.8 mV on ``VSS`` (P6: 27.6 and
+27.3 mV). By region:
+
+.. list-table:: Worst drop by region, R14's placement and power (mV)
+   :header-rows: 1
+
+   * - Region
+     - P6 ``VDD``
+     - P6 ``VSS``
+     - P8 ``VDD``
+     - P8 ``VSS``
+   * - Channels
+     - 27.6
+     - 27.3
+     - 15.4
+     - 15.8
+   * - East edge (x over 237.9 um)
+     - 22.2
+     - 16.1
+     - 17.4
+     - 16.1
+   * - West edge (x under 7.6 um)
+     - 10.7
+     - 15.0
+     - 7.4
+     - 12.5
+   * - Elsewhere
+     - 19.8
+     - 18.7
+     - 19.4
+     - 18.7
+
+The worst points are now in the packet builder's part of the middle band
+(``clkbuf_7_115__f_core_clk_regs`` and ``clkbuf_leaf_933_core_clk_regs``
+near (217, 126)), where M7 runs at half pitch, 1.6 and 2.3 mV under the
+limit.
+
+On R14's final database with the grid drawn again (F1), no supply pin of
+either net lies over 3% (R14: 99 and 107 of 743,227). The channels read
+15.6 and 15.5 mV, the east edge 17.4 and 16.5 mV. ``VSS`` keeps R14's worst
+point outside the channels, 18.9 mV at the same cell. The bump feed point
+list written from the new grid (``scripts/bump_sources.tcl``) is the same
+as ``signoff/rtg.bumps.toml``. ``runs/ir_end_straps_vdd.png`` and
+``runs/ir_end_straps_vss.png`` are F1's drop maps, drawn by
+``scripts/ir_map.py`` in the colours of R14's.
+
+We tried four forms of the rule on R14's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End straps
+     - Straps
+     - M7 straps and landings
+     - Probe
+   * - 0.544 um, ends over 1.8 um
+     - 67
+     - 25.7%, over the limit
+     - not run
+   * - 0.544 um, ends over 3.6 um
+     - 43
+     - 24.6%
+     - not run
+   * - 0.288 um, ends over 1.8 um
+     - 69
+     - 24.6%
+     - P7
+   * - 0.288 um, ends over 3.6 um
+     - 43
+     - 23.9%
+     - P8
+
+P7 brings the channels to 11.8 and 11.5 mV, but the block's worst points
+stay where P8 has them, 0.3 mV apart on ``VSS``. We took P8's form, which
+leaves 1.1 points of M7 for the builder's band.
+
+Open:
+
+* No whole run has the end straps. Routing, DRC, LVS and timing on the new
+  grid are not run: signals lose the end straps' M7 tracks and the M2 to M6
+  tracks under their 2,096 stacks, 858 of them in the channels beside the
+  macro pins. F1's database has the new stacks drawn over R14's signal
+  wires, so it serves the probe only.
+* ``make floorplan-check-fault`` has not run with the new fault. The fault
+  script and the check were run by hand on R14's placement with the new
+  grid: ``rail_ends`` fails there on 321 rail ends at 5.40 um.
+* The sign-off's ``ir`` still does not run on the locked limits, so the
+  probe stands in.
+* The builder's band is the next limit, at 2.76% on ``VDD`` in F1.
+* Moving the macro clock buffers off the rail ends was not tried: it moves
+  the macros' clock arrival, on which their hold margin rests, and leaves
+  the port buffers at the core edges as they were.
