@@ -37,29 +37,31 @@ module rtg_scheduler
 
   localparam int GROUPS = 16;
   localparam int GROUP_SIZE = 32;
+  localparam int NIBBLES = GROUP_SIZE / 4;
   localparam int BANK_WIDTH = $clog2(NUM_BANKS);
   localparam int RATE_CREDITS = 6;
   localparam int TRACK_CREDITS = 4;
   localparam int BUILDER_CREDITS = 8;
 
   // PREFIX SEARCH
-  // Log-depth prefix OR, so the lowest set bit costs five OR levels and an AND.
-  function automatic logic [GROUP_SIZE-1:0] lowest_one_32(input logic [GROUP_SIZE-1:0] value);
+  // Log-depth prefix OR of the bits below each bit, so the lowest set bit
+  // costs five OR levels and an AND.
+  function automatic logic [GROUP_SIZE-1:0] below_32(input logic [GROUP_SIZE-1:0] value);
     logic [GROUP_SIZE-1:0] below;
     below = value << 1;
     for (int shift = 1; shift < GROUP_SIZE; shift = shift * 2) begin
       below = below | (below << shift);
     end
-    return value & ~below;
+    return below;
   endfunction
 
-  function automatic logic [GROUPS-1:0] lowest_one_16(input logic [GROUPS-1:0] value);
+  function automatic logic [GROUPS-1:0] below_16(input logic [GROUPS-1:0] value);
     logic [GROUPS-1:0] below;
     below = value << 1;
     for (int shift = 1; shift < GROUPS; shift = shift * 2) begin
       below = below | (below << shift);
     end
-    return value & ~below;
+    return below;
   endfunction
 
   function automatic logic [4:0] encode_32(input logic [GROUP_SIZE-1:0] one_hot);
@@ -78,6 +80,44 @@ module rtg_scheduler
       index = index | ({4{one_hot[i]}} & 4'(i));
     end
     return index;
+  endfunction
+
+  // RESIDUE SEARCH
+  // The residue (QP % 4) of the lowest request comes from a tree of 2:1
+  // selects, not from the one-hot grant. A nibble starts at a multiple of
+  // four, so its lowest set bit is the residue, and each select takes its
+  // lower half when that half has a request. A tree without a request returns
+  // its last leaf, so its any-bit must mask the result.
+  function automatic logic [3:0] lowest_one_4(input logic [3:0] value);
+    return value & ~{|value[2:0], |value[1:0], value[0], 1'b0};
+  endfunction
+
+  function automatic logic [3:0] first_residue_8(input logic [NIBBLES-1:0] any, input logic [NIBBLES-1:0][3:0] residue);
+    logic [NIBBLES-1:0] level_any;
+    logic [NIBBLES-1:0][3:0] level_residue;
+    level_any = any;
+    level_residue = residue;
+    for (int width = NIBBLES; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        level_residue[i] = level_any[2*i] ? level_residue[2*i] : level_residue[2*i+1];
+        level_any[i] = level_any[2*i] | level_any[2*i+1];
+      end
+    end
+    return level_residue[0];
+  endfunction
+
+  function automatic logic [3:0] first_residue_16(input logic [GROUPS-1:0] any, input logic [GROUPS-1:0][3:0] residue);
+    logic [GROUPS-1:0] level_any;
+    logic [GROUPS-1:0][3:0] level_residue;
+    level_any = any;
+    level_residue = residue;
+    for (int width = GROUPS; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        level_residue[i] = level_any[2*i] ? level_residue[2*i] : level_residue[2*i+1];
+        level_any[i] = level_any[2*i] | level_any[2*i+1];
+      end
+    end
+    return level_residue[0];
   endfunction
 
   // STATE
@@ -134,7 +174,6 @@ module rtg_scheduler
 
   // REQUESTS
   logic [NUM_QPS-1:0] request;
-  logic [NUM_QPS-1:0] above_pointer;
   logic [GROUPS-1:0] group_above;
   logic [GROUPS-1:0] group_at;
   logic [GROUP_SIZE-1:0] offset_above;
@@ -154,26 +193,75 @@ module rtg_scheduler
                  & rate_eligible[q]
                  & window_eligible[q]
                  & residue_open[q / GROUP_SIZE][q % 4];
-      above_pointer[q] = group_above[q / GROUP_SIZE]
-                       | (group_at[q / GROUP_SIZE] & offset_above[q % GROUP_SIZE]);
     end
   end
 
-  // GRANT TREE
-  // Level one finds the lowest request in each group of 32 and the groups
-  // with a request above the pointer; level two picks the group. Above the
-  // pointer only the pointer's own group needs its own search, because every
-  // request of a later group is above it.
+  // GROUP SEARCH
+  logic [GROUPS-1:0][NIBBLES-1:0] nibble_any;
+  logic [GROUPS-1:0][NIBBLES-1:0][3:0] nibble_residue;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] below_any;
   logic [GROUPS-1:0][GROUP_SIZE-1:0] first_any;
-  logic [GROUPS-1:0] group_any_above;
   logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0][3:0] residue_any;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int n = 0; n < NIBBLES; n++) begin
+        nibble_any[g][n] = |request[g*GROUP_SIZE + 4*n +: 4];
+        nibble_residue[g][n] = lowest_one_4(request[g*GROUP_SIZE + 4*n +: 4]);
+      end
+      group_any[g] = |nibble_any[g];
+      residue_any[g] = first_residue_8(nibble_any[g], nibble_residue[g]);
+      below_any[g] = below_32(request[g*GROUP_SIZE +: GROUP_SIZE]);
+      first_any[g] = request[g*GROUP_SIZE +: GROUP_SIZE] & ~below_any[g];
+    end
+  end
+
+  // POINTER GROUP SEARCH
   logic [GROUP_SIZE-1:0] pointer_group_request;
-  logic [GROUP_SIZE-1:0] first_above;
+  logic [GROUP_SIZE-1:0] pointer_request;
+  logic [NIBBLES-1:0] pointer_nibble_any;
+  logic [NIBBLES-1:0][3:0] pointer_nibble_residue;
+  logic pointer_any;
+  logic [3:0] pointer_residue;
+  logic [GROUP_SIZE-1:0] pointer_below;
+  logic [GROUP_SIZE-1:0] pointer_first;
+
+  always_comb begin
+    pointer_group_request = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      pointer_group_request = pointer_group_request | ({GROUP_SIZE{group_at[g]}} & request[g*GROUP_SIZE +: GROUP_SIZE]);
+    end
+    pointer_request = pointer_group_request & offset_above;
+    for (int n = 0; n < NIBBLES; n++) begin
+      pointer_nibble_any[n] = |pointer_request[4*n +: 4];
+      pointer_nibble_residue[n] = lowest_one_4(pointer_request[4*n +: 4]);
+    end
+    pointer_any = |pointer_nibble_any;
+    pointer_residue = first_residue_8(pointer_nibble_any, pointer_nibble_residue);
+    pointer_below = below_32(pointer_request);
+    pointer_first = pointer_request & ~pointer_below;
+  end
+
+  // GRANT TREE
+  // The grant goes to the first of three candidates: the pointer's group above
+  // its offset, the first later group with a request, the first group with a
+  // request. The selects between them come from any-bits, which settle before
+  // the residue trees, so the candidates meet in one AND-OR at the end.
+  logic [GROUPS-1:0] group_later;
+  logic later_any;
   logic use_above;
+  logic take_pointer;
+  logic take_later;
+  logic take_first;
+  logic [GROUPS-1:0] below_group_later;
+  logic [GROUPS-1:0] below_group_any;
+  logic [3:0] residue_later;
+  logic [3:0] residue_first;
   logic [GROUPS-1:0] group_grant;
-  logic [GROUPS-1:0][GROUP_SIZE-1:0] group_choice;
-  logic [GROUPS-1:0][4:0] choice_index;
-  logic [GROUPS-1:0][3:0] choice_residue;
+  logic [GROUPS-1:0] pointer_choice;
+  logic [GROUPS-1:0][GROUP_SIZE-1:0] group_candidate;
+  logic [GROUPS-1:0][4:0] candidate_index;
   logic [NUM_QPS-1:0] grant;
   logic grant_valid;
   logic [3:0] grant_group;
@@ -181,37 +269,40 @@ module rtg_scheduler
   logic [3:0] grant_residue;
 
   always_comb begin
-    pointer_group_request = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      first_any[g] = lowest_one_32(request[g*GROUP_SIZE +: GROUP_SIZE]);
-      group_any_above[g] = |(request[g*GROUP_SIZE +: GROUP_SIZE] & above_pointer[g*GROUP_SIZE +: GROUP_SIZE]);
-      group_any[g] = |request[g*GROUP_SIZE +: GROUP_SIZE];
-      pointer_group_request = pointer_group_request | ({GROUP_SIZE{group_at[g]}} & request[g*GROUP_SIZE +: GROUP_SIZE]);
-    end
-    first_above = lowest_one_32(pointer_group_request & offset_above);
-
-    use_above = |group_any_above;
-    group_grant = lowest_one_16(use_above ? group_any_above : group_any);
+    group_later = group_above & group_any;
+    later_any = |group_later;
+    use_above = pointer_any | later_any;
+    take_pointer = pointer_any;
+    take_later = ~pointer_any & later_any;
+    take_first = ~use_above;
     grant_valid = |group_any;
 
+    residue_later = first_residue_16(group_later, residue_any);
+    residue_first = first_residue_16(group_any, residue_any);
+    grant_residue = ({4{take_pointer}} & pointer_residue)
+                  | ({4{take_later}} & residue_later)
+                  | ({4{take_first}} & residue_first);
+
+    below_group_later = below_16(group_later);
+    below_group_any = below_16(group_any);
+    group_grant = ({GROUPS{take_pointer}} & group_at)
+                | ({GROUPS{take_later}} & group_later & ~below_group_later)
+                | ({GROUPS{take_first}} & group_any & ~below_group_any);
+
+    // Only a grant in the pointer's group above its offset takes that search.
+    pointer_choice = {GROUPS{take_pointer}} & group_at;
     for (int g = 0; g < GROUPS; g++) begin
-      group_choice[g] = (use_above & group_at[g]) ? first_above : first_any[g];
-      choice_index[g] = encode_32(group_choice[g]);
-      choice_residue[g] = '0;
+      group_candidate[g] = pointer_choice[g] ? pointer_first : first_any[g];
+      candidate_index[g] = pointer_choice[g] ? encode_32(pointer_first) : encode_32(first_any[g]);
       for (int i = 0; i < GROUP_SIZE; i++) begin
-        choice_residue[g][i % 4] = choice_residue[g][i % 4] | group_choice[g][i];
-      end
-      for (int i = 0; i < GROUP_SIZE; i++) begin
-        grant[g*GROUP_SIZE + i] = group_grant[g] & group_choice[g][i];
+        grant[g*GROUP_SIZE + i] = group_grant[g] & group_candidate[g][i];
       end
     end
 
     grant_group = encode_16(group_grant);
     grant_offset = '0;
-    grant_residue = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      grant_offset = grant_offset | ({5{group_grant[g]}} & choice_index[g]);
-      grant_residue = grant_residue | ({4{group_grant[g]}} & choice_residue[g]);
+      grant_offset = grant_offset | ({5{group_grant[g]}} & candidate_index[g]);
     end
   end
 
@@ -253,21 +344,55 @@ module rtg_scheduler
   logic [NUM_BANKS-1:0][2:0] rate_returned;
   logic [TRACK_BANKS-1:0][2:0] track_returned;
   logic [3:0] builder_returned;
-  logic [NUM_BANKS-1:0] rate_open_next;
-  logic [TRACK_BANKS-1:0] track_open_next;
-  logic builder_open_next;
+  logic [NUM_BANKS-1:0] rate_open_spent;
+  logic [NUM_BANKS-1:0] rate_open_kept;
+  logic [TRACK_BANKS-1:0] track_open_spent;
+  logic [TRACK_BANKS-1:0] track_open_kept;
+  logic builder_open_spent;
+  logic builder_open_kept;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       rate_returned[b] = rate_credits[b] + 3'(send_credit_q[b]);
-      rate_open_next[b] = bank_grant[b] ? rate_returned[b] > 3'd1 : rate_returned[b] != 3'd0;
+      rate_open_spent[b] = rate_returned[b] > 3'd1;
+      rate_open_kept[b] = rate_returned[b] != 3'd0;
     end
     for (int t = 0; t < TRACK_BANKS; t++) begin
       track_returned[t] = track_credits[t] + 3'(track_credit_q[t]);
-      track_open_next[t] = grant_residue[t] ? track_returned[t] > 3'd1 : track_returned[t] != 3'd0;
+      track_open_spent[t] = track_returned[t] > 3'd1;
+      track_open_kept[t] = track_returned[t] != 3'd0;
     end
     builder_returned = builder_credits + 4'(packet_credit_q);
-    builder_open_next = grant_valid ? builder_returned > 4'd1 : builder_returned != 4'd0;
+    builder_open_spent = builder_returned > 4'd1;
+    builder_open_kept = builder_returned != 4'd0;
+  end
+
+  // NEXT MASKS
+  // Each mask is prepared for the four cases of the grant: its own residue,
+  // another residue of its rate bank, another bank, no grant. The late grant
+  // residue then selects among them.
+  logic [3:0] open_granted;
+  logic [3:0] open_bank;
+  logic [3:0] open_other;
+  logic [3:0] open_idle;
+  logic [3:0] residue_open_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      open_granted[k] = grant_enable & rate_open_spent[k % NUM_BANKS] & track_open_spent[k] & builder_open_spent;
+      open_bank[k] = grant_enable & rate_open_spent[k % NUM_BANKS] & track_open_kept[k] & builder_open_spent;
+      open_other[k] = grant_enable & rate_open_kept[k % NUM_BANKS] & track_open_kept[k] & builder_open_spent;
+      open_idle[k] = grant_enable & rate_open_kept[k % NUM_BANKS] & track_open_kept[k] & builder_open_kept;
+      if (grant_residue[k]) begin
+        residue_open_next[k] = open_granted[k];
+      end else if (bank_grant[k % NUM_BANKS]) begin
+        residue_open_next[k] = open_bank[k];
+      end else if (grant_valid) begin
+        residue_open_next[k] = open_other[k];
+      end else begin
+        residue_open_next[k] = open_idle[k];
+      end
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -290,7 +415,7 @@ module rtg_scheduler
       builder_credits <= grant_valid ? builder_returned - 4'd1 : builder_returned;
       for (int g = 0; g < GROUPS; g++) begin
         for (int k = 0; k < 4; k++) begin
-          residue_open[g][k] <= grant_enable & rate_open_next[k % NUM_BANKS] & track_open_next[k] & builder_open_next;
+          residue_open[g][k] <= residue_open_next[k];
         end
       end
     end
