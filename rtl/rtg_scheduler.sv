@@ -126,8 +126,11 @@ module rtg_scheduler
   logic [NUM_QPS-1:0] window_eligible;
   logic [NUM_QPS-1:0] rate_pending;
   logic [NUM_QPS-1:0] track_pending;
-  logic [3:0] pointer_group;           // last granted QP
-  logic [4:0] pointer_offset;
+  // The pointer to the last granted QP is held decoded, so the searches
+  // read it straight from registers.
+  logic [GROUPS-1:0] group_above;      // groups after its group
+  logic [GROUPS-1:0] group_at;         // its group
+  logic [GROUP_SIZE-1:0] offset_above; // offsets after it in its group
   logic [NUM_BANKS-1:0][2:0] rate_credits;
   logic [TRACK_BANKS-1:0][2:0] track_credits;
   logic [3:0] builder_credits;
@@ -174,18 +177,8 @@ module rtg_scheduler
 
   // REQUESTS
   logic [NUM_QPS-1:0] request;
-  logic [GROUPS-1:0] group_above;
-  logic [GROUPS-1:0] group_at;
-  logic [GROUP_SIZE-1:0] offset_above;
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_above[g] = 4'(g) > pointer_group;
-      group_at[g] = 4'(g) == pointer_group;
-    end
-    for (int i = 0; i < GROUP_SIZE; i++) begin
-      offset_above[i] = 5'(i) > pointer_offset;
-    end
     // A rate or window bit is never set while its pending bit is, so the
     // pending bits need no term here.
     for (int q = 0; q < NUM_QPS; q++) begin
@@ -307,9 +300,19 @@ module rtg_scheduler
   end
 
   // POINTER AND OUTPUTS
+  logic [GROUPS-1:0] group_above_next;
+  logic [GROUPS-1:0] group_at_next;
+  logic [GROUP_SIZE-1:0] offset_above_next;
   logic [NUM_BANKS-1:0] bank_grant;
 
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_above_next[g] = 4'(g) > grant_group;
+      group_at_next[g] = 4'(g) == grant_group;
+    end
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      offset_above_next[i] = 5'(i) > grant_offset;
+    end
     bank_grant = '0;
     for (int k = 0; k < 4; k++) begin
       bank_grant[k % NUM_BANKS] = bank_grant[k % NUM_BANKS] | grant_residue[k];
@@ -324,14 +327,16 @@ module rtg_scheduler
       track_send_qp[t] <= TRACK_LOCAL_WIDTH'({grant_group, grant_offset} >> 2);
     end
     if (reset) begin
-      pointer_group <= 4'd15;
-      pointer_offset <= 5'd31;
+      group_above <= '0;
+      group_at <= GROUPS'(1) << (GROUPS - 1);
+      offset_above <= '0;
       send_valid <= '0;
       track_send_valid <= '0;
     end else begin
       if (grant_valid) begin
-        pointer_group <= grant_group;
-        pointer_offset <= grant_offset;
+        group_above <= group_above_next;
+        group_at <= group_at_next;
+        offset_above <= offset_above_next;
       end
       send_valid <= bank_grant;
       track_send_valid <= grant_residue;
