@@ -130,7 +130,7 @@ added last. Cycles and seconds are those of the run listed under Results.
      - see Results
      - see Results
    * - ``+test=grants``
-     - Credits: 32 QPs of one tracker bank at a time send 2-beat frames at RATE_MAX, and each tracker bank must send between 4 frames in 10 cycles and 4 in 9 over 3,000 cycles (its 4 credits, each spent again two cycles after its return in cycle 7 of the send path, a cycle later behind the tracker's sweep slot). Send-pending rate bit: at 1,130 Mb/s (gap 803 cycles for 126-byte frames), WINDOW 2 and alpha held at 0, every QP is released by an ACK of its two packets in flight with a CNP 7 idle cycles behind it, in two rounds whose ACKs start two cycles apart modulo 4; each QP must send within 40 cycles of its ACK and not again within the gap less a sweep period
+     - Credits: 32 QPs of one tracker bank at a time send 2-beat frames at RATE_MAX, and each tracker bank must send between 4 frames in 10 cycles and 4 in 9 over 3,000 cycles (its 4 credits, each spent again two cycles after its return in cycle 7 of the send path, a cycle later behind the tracker's sweep slot). Send-pending rate bit: at 1,130 Mb/s (gap 803 cycles for 126-byte frames), WINDOW 2 and alpha held at 0, every QP is released by an ACK of its two packets in flight with a CNP 7 idle cycles behind it, in two rounds whose ACKs start two cycles apart modulo 4; each QP must send within 40 cycles of its ACK and not again within the gap less a sweep period. First requests of a group: in 32 rounds of 300 cycles every group of 32 QPs holds one set of requests in one aligned block of four QPs (all four, the upper three, the upper two or the top one), block and set rotating so that every group meets every set in every block and neighbouring groups hold different sets; every active QP must send in its round, under the PSN checks on every packet
      - see Results
      - see Results
 
@@ -658,6 +658,42 @@ the output register.
 25, and 102, 105 and 110 in control logic. Mutants 9, 97 and 109 were proved
 equivalent by the tool, as in R12.
 
+Survivor of the scheduler's residue trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make function SIGNOFF_JOBS=4`` on commit 8ceeb72 (the scheduler's residue
+trees and decoded pointer), in a clone of its own, passed the bench and
+coverage (99.39% of lines, 97.58% of branches) and caught 27 of 30 mutants
+and 17 of 20 in control logic. The survivors were R14's (11, 25 drawn as 26,
+102, 105 and 110) and one in the new code:
+
+.. list-table:: Survivor in the scheduler's new code
+   :header-rows: 1
+   :widths: 12 34 12 24 18
+
+   * - Mutant
+     - What a user would see
+     - Test
+     - On the mutant
+     - On the RTL
+   * - 4, ``rtg_scheduler.sv:92``, ``|value[1:0]`` inverted in the residue of QPs 184 to 187
+     - When those QPs hold the first requests of group 5 and the grant enters the group from an earlier one, bit 2 of the grant's residue is wrong. With QP 186 the lowest, no bank is told of its grant, and the QP stays send-pending for good; with QP 184 or 185 the lowest and QP 186 requesting, tracker bank 2 is told of a second send, and with QP 185 rate bank 0 too.
+     - ``+test=grants``, first requests of a group
+     - Fails: "first requests, round 9: 1 active QPs sent nothing in 300 cycles" (QPs 186 and 187 in group 5)
+     - Passes, 32 rounds
+
+We ran the mutant as a copy of the RTL with that one change, through the
+sign-off's bench in a scratch clone. Before the check, ``+test=grants``
+activated one QP of each block of four, and the mutant passed all twelve
+runs.
+
+With the check, ``make function SIGNOFF_JOBS=4`` caught 28 of 30 (93.3%) and
+17 of 20 in control logic (85%), mutant 4 by ``+test=grants``. The
+survivors are R14's: 11 and 26, and 102, 105 and 110 in control logic.
+Mutants 9, 97 and 109 were proved equivalent by the tool. The bench passed
+all twelve runs in 16.9 s of Verilator CPU time; ``+test=grants`` took
+58,117 cycles and 1.83 s, against 44,117 cycles before.
+
 Survivors that no input tells from the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -792,4 +828,6 @@ Self-checks seen to fail
   frames, the count of ``next_time`` comparisons, the check that every QP
   has two packets in flight before a round of ``+test=grants``, and the
   refused TIME_BASE write of ``+test=resets``.
+* The first requests check of ``+test=grants`` failed on mutant 4 of the
+  scheduler's residue trees (Survivor of the scheduler's residue trees).
 * ``+corrupt_beat`` was not run on the RTL yet.

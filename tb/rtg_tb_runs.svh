@@ -2119,11 +2119,56 @@ task automatic check_pending_sets();
   check_rx_counters();
 endtask
 
+// FIRST REQUESTS OF A GROUP
+// A grant that enters a group of 32 QPs from an earlier group, or wraps around to it, takes the group's
+// lowest request. Here every group holds one set of requests at a time inside one aligned block of four
+// QPs: all four, the upper three, the upper two or the top one, at one of the group's eight blocks.
+// Neighbouring groups hold different sets, so their lowest QPs differ in the two low bits, which choose
+// the rate and tracker banks. In 32 rounds every group holds every set at every block. Every QP of a set
+// must send in its round, and the checks on every TX packet (PSN order above all) must hold.
+localparam int SET_ROUND_CYCLES = 300;
+
+task automatic check_first_requests();
+  logic [3:0] sets [4];
+  logic [31:0] words [16];
+  logic [23:0] sent_before [NUM_QPS];
+  int silent;
+  sets[0] = 4'b1111;
+  sets[1] = 4'b1110;
+  sets[2] = 4'b1100;
+  sets[3] = 4'b1000;
+  set_enable(1);
+  for (int round = 0; round < 32; round++) begin
+    for (int g = 0; g < 16; g++)
+      words[g] = 32'(sets[(g + round / 8) % 4]) << (4 * ((g + round) % 8));
+    for (int g = 0; g < 16; g++)
+      set_active_word(g, words[g]);
+    for (int q = 0; q < NUM_QPS; q++)
+      sent_before[q] = sent_next[q];
+    wait_core_cycles(SET_ROUND_CYCLES);
+    silent = 0;
+    for (int q = 0; q < NUM_QPS; q++)
+      if (words[q / 32][q % 32] && sent_next[q] == sent_before[q])
+        silent++;
+    if (silent > 0)
+      fail($sformatf("first requests, round %0d: %0d active QPs sent nothing in %0d cycles", round, silent,
+                     SET_ROUND_CYCLES));
+  end
+  for (int g = 0; g < 16; g++)
+    set_active_word(g, 0);
+  stop_and_drain();
+  check_peer_complete(0, NUM_QPS);
+  check_tx_counters();
+  check_rx_counters();
+  $display("grants: 32 rounds of one set of requests in one block of four QPs of every group");
+endtask
+
 task automatic run_grants();
-  watchdog_cycles = 80000;
+  watchdog_cycles = 120000;
   start_run(reset_length_cycles);
   set_payload_length(52);
   check_track_credits();
+  check_first_requests();
   check_pending_sets();
 endtask
 
