@@ -72,21 +72,30 @@ Grant
 
 The grant is a two-level tree, 16 groups of 32 QPs.
 
-* The pointer holds the last granted QP as a group and an offset. Decoded
-  from it, ``above_pointer`` marks the QPs after the pointer.
-* In each group, in parallel: the lowest request, an any-bit, and an
-  any-bit of the requests above the pointer. Each lowest-one search is a
+* The pointer names the last granted QP. It is held decoded in three
+  registers: ``group_at`` (its group, one-hot), ``group_above`` (the groups
+  after it) and ``offset_above`` (the offsets after it in its group). They
+  load the decode of the grant's group and offset, so every search reads
+  the pointer straight from registers.
+* In each group, in parallel: the lowest request, an any-bit, and the
+  residue (QP % 4) of the lowest request. Each lowest-one search is a
   log-depth prefix OR (5 levels and an AND).
-* The pointer's own group is selected by a 16:1 mux and searched once more
-  for its lowest request above the pointer. Every request of a later group
+* The pointer's own group is selected by a 16:1 mux, masked with
+  ``offset_above`` and searched once more. Every request of a later group
   is above the pointer, so no other group needs that second search.
-* Across groups: if any group has a request above the pointer, the lowest
-  such group wins, with the pointer-group search if it is the pointer's
-  group and its lowest request otherwise. If none has, the lowest group
-  with any request wins with its lowest request.
+* The grant goes to the first of three candidates: the pointer's group
+  above its offset, the first later group with a request, the first group
+  with a request. Any-bits choose the candidate. They settle before the
+  searches end, so the candidates meet in one AND-OR at the end.
 * The grant is one-hot. The pointer, the send outputs and the credits load
   from it on the same edge, so the next cycle's grant already sees the
   cleared bits and the spent credits.
+
+The credit masks need only the residue of the grant, not the grant itself.
+A nibble of four QPs starts at a multiple of four, so the lowest set bit of
+its requests is the residue. A tree of 2:1 selects over the 8 nibbles of a
+group, and one over the 16 groups, takes the lower half wherever that half
+has a request. The mask path therefore never waits for the one-hot grant.
 
 ``send_valid[b]``, ``send_qp[b]``, ``track_send_valid[t]`` and
 ``track_send_qp[t]`` are registers loaded with the grant. At ``NUM_BANKS``
@@ -120,6 +129,11 @@ Credit returns are registered on arrival, so a credit is spent again at the
 earliest two cycles after its return pulse. The next count and the
 "credit available" flag of each counter are prepared from the return before
 the grant settles, and the grant selects between them.
+
+Each next mask is prepared for the four cases of the grant: its own
+residue, another residue of its rate bank (at ``NUM_BANKS`` = 2 residues
+``k`` and ``k`` + 2 share one), another bank, and no grant. The grant
+residue selects among them last.
 
 The request of QP ``q`` takes one mask bit, ``residue_open[q / 32][q % 4]``.
 Each of the four masks is a register loaded with ``grant_enable`` and the
@@ -156,23 +170,75 @@ builder's ``tx_idle``, for STATUS.tx_idle and the PAYLOAD_LENGTH rule.
 Depth and size
 --------------
 
-We map the scheduler alone to ASAP7 with yosys and ABC's speed script (the
-flow's own ``abc_speed.script``), LVT cells at the slow corner, and time it
-with sta at 1,111 ps with 33 ps setup uncertainty. Clock and wires are
-ideal. The rate update inputs and ``grant_enable`` get 300 ps of input delay
-for the path from a register in another unit. The script is
-``tests/unit/scheduler/timing``.
+We map the scheduler alone as the flow does, and time it with sta
+(``tests/unit/scheduler/timing``):
 
-The first placement at the slow corner (four banks) failed on 979 scheduler
-endpoints. Its worst path started at ``grant_enable`` in the control unit,
-crossed the block through two buffers, met the credit flags in an AND3
-whose output fans out to 128 requests through three more buffers, and
-reached the grant tree at 446 ps, 25 cells before ``track_send_qp``
-(slack -134.2 ps). The builder, rate and tracker credit flags started paths
-of -86 ps to -41 ps through the same AND3 and buffers. We made the mask
-bits registers, as above.
+* synthesis: the flow's steps with the block's canonicalize hook, ABC's
+  speed script at 1,111 ps, the LVT, RVT and SLVT Liberty at SS and
+  ``NUM_BANKS`` = 2;
+* timing: 1,111 ps with 33 ps setup uncertainty, ideal clock, no wires, and
+  300 ps of input delay on ``rate_update_*`` and ``grant_enable`` for the
+  path from a register in another unit;
+* the worst register path of each class of the credit loop, once as mapped
+  and once with every logic cell moved to SLVT, as on the loop after run
+  R14's ECO.
 
-.. list-table:: Runs of ``tests/unit/scheduler/timing`` before and after the mask registers
+With a revision as its argument, the script times that revision's
+scheduler, so two versions are compared the same way.
+
+.. list-table:: ``tests/unit/scheduler/timing`` on the scheduler of run R14 and on commit 8ceeb72
+   :header-rows: 1
+
+   * - Figure
+     - R14 (6564ec6)
+     - 8ceeb72
+   * - Worst loop path, as mapped
+     - 748.1 ps, 21 levels, ``pointer_offset[0]`` to ``residue_open[11]``
+     - 578.3 ps, 17 levels, ``group_at[0]`` to ``residue_open[11]``
+   * - Worst loop path, every logic cell SLVT
+     - 741.5 ps, 20 levels, ``pointer_offset[2]`` to ``residue_open[11]``
+     - 571.9 ps, 20 levels, ``residue_open[38]`` to ``residue_open[11]``
+   * - Worst path from a mask register, as mapped
+     - 740.7 ps
+     - 567.5 ps
+   * - Worst path into the pointer, as mapped
+     - 726.7 ps
+     - 573.1 ps
+   * - Cells after mapping
+     - 17,042
+     - 16,576
+   * - Area after mapping
+     - 2,161.0 um2
+     - 2,139.2 um2
+
+The worst SLVT path of R14's scheduler is the one that missed setup in
+R14's sign-off. Two changes make up the gain, each measured alone:
+
+* the residue trees, the three candidates and the masks selected last
+  (commit 55ff657): 748.1 ps to 596.9 ps, with 16,074 cells;
+* the pointer held decoded (commit 8ceeb72): 596.9 ps to 578.3 ps, with
+  502 cells more.
+
+Two more were measured the same way and not kept. A search above the offset
+in every group, in place of the 16:1 select, gave 581.5 ps with 19,305
+cells, against 593.8 ps and 17,601 cells for the same RTL with the select.
+Forming the decoded pointer from the searches' prefix ORs, rather than from
+the encoded grant, gave those 593.8 ps.
+
+ABC's mapping moves by some tens of picoseconds between small changes of
+the RTL, so we read differences of that size as no change.
+
+Trial S1 took commit 8ceeb72 to global route (*S1: the shallower credit
+loop to global route*). There the worst path into the masks has +51.5 ps
+over 14 cells, against -21.9 ps over 23 cells in R14, and the scheduler's
+worst endpoint +47.3 ps. The loop's data path is 970.2 ps placed, against
+1,032.4 ps in R14: of the 170 ps that the logic gains unplaced, about 60 ps
+reach the placed path.
+
+An earlier version of the script mapped to LVT alone at ``NUM_BANKS`` = 4.
+It gave these figures for the mask registers:
+
+.. list-table:: The earlier LVT-only script before and after the mask registers
    :header-rows: 1
 
    * - Figure
@@ -195,10 +261,16 @@ bits registers, as above.
      - 408.5 um2
 
 The register-to-register figure of the second run ends in a credit flag,
-because each mask bit now ANDs three flags after the grant selects them.
-ABC's mapping moves by some tens of picoseconds between such runs, so we
-read the change as no loss. The placed figure is open until the next
-placement.
+because each mask bit then ANDed three flags after the grant selected them.
+
+The first placement at the slow corner (four banks) failed on 979 scheduler
+endpoints. Its worst path started at ``grant_enable`` in the control unit,
+crossed the block through two buffers, met the credit flags in an AND3
+whose output fans out to 128 requests through three more buffers, and
+reached the grant tree at 446 ps, 25 cells before ``track_send_qp``
+(slack -134.2 ps). The builder, rate and tracker credit flags started paths
+of -86 ps to -41 ps through the same AND3 and buffers. We made the mask
+bits registers, as above.
 
 Tests
 -----
@@ -227,6 +299,19 @@ fails the enable latency check (first send one cycle early, no send after
 the fall). With the grant one cycle earlier it also fails DR-7 at offset -6,
 which then lies outside the window that the test sweeps.
 
+``tests/unit/scheduler/equiv REVISION`` proves the scheduler equal to that
+revision's, cycle for cycle, at ``NUM_BANKS`` = 2 and 4. Yosys matches
+registers and wires by name (``equiv_make``), proves each match from its
+cone (``equiv_simple``) and the rest by induction over one cycle
+(``equiv_induct``); ``group_at``, ``group_above`` and ``offset_above`` match
+the decode wires of the same names in a scheduler with a binary pointer.
+An unproven or undecided point fails the proof. The script also runs the
+proof against a copy with group 5 granting its highest request
+(``tests/cases/scheduler/highest_first.patch``), which must leave points
+unproven. On commit 8ceeb72 against run R14's scheduler (6564ec6) every
+point is proven (5,471 at two banks, 5,501 at four), and the fault case
+leaves 32 unproven.
+
 Three copies of the scheduler with one rule broken were run against it.
 With rate sets acting while pending, the pending checks, the invariant and
 DR-7 (two grants against one sweep visit) fail. With the pointer group's
@@ -238,13 +323,10 @@ removed them from the RTL.
 Open points
 -----------
 
-* The timing figure has no placement, wires or clock tree. The group
-  any-bits and the pointer decode cross the whole vector, and the vector
-  itself spans the middle band, so the placed figure will be lower.
-* Each mask bit still drives 128 requests. Copies of one register per group
-  would cut that, but synthesis merges flops with the same input (yosys
-  ``opt_merge``), and the slang front end does not pass a keep attribute to
-  the flop, so we made no copies. The same merge turns the control unit's
-  reset branches into one flop (see the Resets note).
+* The figures of ``tests/unit/scheduler/timing`` have no placement, wires
+  or clock tree. The loop's registers and logic spread over 170 um of the
+  core in run R14, and the logic change does not shorten those wires.
+* No routed figure exists yet for commit 8ceeb72: trial S1 stopped at
+  global route.
 * The scheduler is a large share of the 50,000-cell plan (see the table
   above).

@@ -463,7 +463,7 @@ Figures and where they are measured
    * - Grant
      - one per cycle, from registered state
      - tests/unit/scheduler; tests/unit/scheduler/timing (unplaced); setup slack of the grant paths in the placement timing report
-     - 1,024 grants in 1,024 cycles (tests/unit/scheduler); +177.5 ps setup slack at SS with ideal wires and clock (tests/unit/scheduler/timing); placed figure not yet taken
+     - 1,024 grants in 1,024 cycles (tests/unit/scheduler); worst register path 578.3 ps, +486.4 ps setup slack at SS with ideal wires and clock (tests/unit/scheduler/timing on commit 8ceeb72); at global route, -21.8 ps on the credit loop in run R14 and +47.3 ps on the scheduler in trial S1 (commit 8ceeb72); routed: -15.4 ps in run R14, before that commit
    * - Init
      - STATUS.ready after every word is written
      - tests/unit/rate_bank, tests/unit/gbn, bench run ``+test=resets``

@@ -178,6 +178,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
        passes
      - 17,642.7 final
      - 122,174 at synthesis
+   * - S1
+     - 8ceeb72, ``NUM_BANKS`` = 2
+     - global route, a trial of the scheduler's shallower credit loop on
+       R14's scripts
+     - -30.4 at global route, in rate bank 1; the scheduler +47.3
+     - -0.731 at global route
+     - 10.1 at global route
+     - none
+     - not run
+     - 18,375.0 at synthesis
+     - 119,664 at synthesis
 
 Records:
 
@@ -210,6 +221,8 @@ Records:
   ``route_r14.png`` is its final layout in the same colours with each bump
   pad outlined, and ``r14/`` holds its stage summaries, final reports and
   sign-off lines
+* `S1: the shallower credit loop to global route <scheduler_s1.rst>`__;
+  ``s1/`` holds its stage summaries
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
