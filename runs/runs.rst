@@ -189,6 +189,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - not run
      - 19,909 um2 placed design area, macros included
      - 118,256 placed
+   * - S1
+     - 8ceeb72, ``NUM_BANKS`` = 2
+     - global route, a trial of the scheduler's shallower credit loop on
+       R14's scripts
+     - -30.4 at global route, in rate bank 1; the scheduler +47.3
+     - -0.731 at global route
+     - 10.1 at global route
+     - none
+     - not run
+     - 18,375.0 at synthesis
+     - 119,664 at synthesis
 
 Records:
 
@@ -223,6 +234,8 @@ Records:
   sign-off lines
 * `P5: a fence for the scheduler on R14's scan database <place_p5.rst>`__;
   ``place_p5.png`` is its detailed placement in the colours of P2
+* `S1: the shallower credit loop to global route <scheduler_s1.rst>`__;
+  ``s1/`` holds its stage summaries
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
