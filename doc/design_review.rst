@@ -349,3 +349,99 @@ drop: attempts after run R12*, beside the run records.
      - medium
      - The integration notes give each pad centre in die coordinates by net; the block's supply pins stay every M7 shape, landings included
      - integration notes, Bump map
+
+End straps at rail ends
+-----------------------
+
+The end straps (the grid's rule that a rail end more than 3.6 um from a stack
+of its net gets an M7 strap of that net, and the floorplan check's
+``rail_ends``) were reviewed once by a reader who had no part in them and had
+only the requirements and the specification. The review gave R4-1 to R4-15.
+Where a row says the floorplan check covers it, that is the check on R14's
+placement and on R14's final database with the grid drawn again, which
+passed; no whole run has the end straps yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The floorplan note does not say which lattice places may hold an end strap: at the east edge the nearest place lies outside the core, at the west edge two places tie, at the keep-out's west edge the strap would reach 18 nm into it, and beside a halo the nearest place lies past the rail end
+     - high
+     - State a candidate place: over the rail piece with its stack enclosure, inside the core, outside the keep-out's blockage, 72 nm from the other net's pads and shapes, not on a landing; nearest candidate, ties toward the core centre; the grid stage fails if none lies within the limit
+     - open: the note's rule; the drawn grid is held by ``supply_shorts``, ``pad_landings`` and ``rail_ends``
+   * - R4-2
+     - West of the first north pair, under a ``VDD`` pad, every lattice place between the flank and the rail end lies inside the pad square, so no end strap can be placed
+     - high
+     - End those rows within 3.6 um of the flank, or list the exception with its drop figure
+     - open: ``rail_ends`` passes there on R14's placement, since it measures to the flank's cut edge (3.45 um), not its centre (3.72 um); see R4-3
+   * - R4-3
+     - "Within 3.6 um of a via of its net" does not say which via, along what path or to which point: a landing's V6 array 0.49 um from a rail end with no stack down to it would pass
+     - high
+     - Measure along the rail piece to the nearest edge of a V1 cut of a whole V1 to V6 stack standing on that piece, up to M7 joined to a pad of its net; "within" means at most
+     - open
+   * - R4-4
+     - The note gives 3.6 um as the farthest point of an inner rail from a stack; in the middle band inner points lie up to 7.2 um from one, and a load at the end of a 3.6 um rail drops twice what it drops midway along a 7.2 um span
+     - high
+     - Derive the limit from an M1 share of the 3% and the largest end load, or call it a geometric rule and name the probe that shows it is enough
+     - open; our probe with the end straps on R14's final database: 2.76% on ``VDD``, 2.70% on ``VSS`` (*Static IR drop: attempts after run R12*)
+   * - R4-5
+     - The grid's pass list does not place the end straps, so whether the other net's pad cuts apply to them, and whether one may join a landing strip, is undecided
+     - medium
+     - Name the pass that draws them, cut them as regular straps, never merge them with a landing
+     - open: the note; ``pad_landings`` and ``supply_shorts`` hold the drawn grid
+   * - R4-6
+     - The end straps' stack geometry is not stated; square stack pads beside the other net's M6 strap would overlap it by 18 nm, and near the keep-out they would enter its blockage
+     - medium
+     - State the stack pads on M2 to M6 and the cut counts, as for the regular stacks
+     - open: the note; ``supply_shorts`` and ``keepout_wires`` hold the drawn grid
+   * - R4-7
+     - About 80 ``VDD`` rails end at the keep-out's west edge 6.6 um past their stack, a case the rule's reason does not name; the keep-out table of the integration notes dates from R6
+     - medium
+     - Name the keep-out edge as a rail end, keep end straps and stacks out of its M1 to M6 blockage, write the keep-out content list from the final database
+     - open
+   * - R4-8
+     - Columns of end-strap stacks stand 0.36 to 0.40 um inside the west and east core edges, which every RX and TX pin on M4 and M6 crosses, and in the channels beside the macros' M4 pins
+     - medium
+     - State the free M4 and M6 tracks at a stack column, or keep end straps clear of pin edges; report pin access and detours
+     - open: the next whole run's global route overflow, detailed route markers and port timing
+   * - R4-9
+     - The M7 share after the change is not stated; by the note's geometry it is about 23.6%, and a 14 um channel with two end straps reaches 25.3% locally
+     - medium
+     - Give the measured shares and the channel share, and say whether stack pads count
+     - floorplan check ``straps_M6`` and ``straps_M7``: 23.9% and 23.9% on R14's placement with the end straps; the channel share is open
+   * - R4-10
+     - The integration notes make every M7 shape part of the supply pin, end straps included, while the LEF's pins are the segments under each pad; an IR check fed along whole pins feeds the end straps and hides the drop they are meant to cut
+     - medium
+     - State that end straps and flanks are neither pins nor feed points, and that IR is fed at the pads only
+     - open: the notes; sign-off ``ir`` reads ``signoff/rtg.bumps.toml``, fed under the pads
+   * - R4-11
+     - Nothing requires an end strap to reach an M6 strap of its net; one for a single rail joins M1 only, and both ``rail_ends`` and the landing rule still pass
+     - medium
+     - Each end strap joins at least one M6 strap of its net, extended to reach one if needed; one strap for each run of rails that need it
+     - open
+   * - R4-12
+     - "Rail end" is not defined; the halo widths are not stated, and a check on a placed database that merges cell pins with the rails finds other ends than the grid stage
+     - low
+     - A rail end is the end of the row's M1 rail shape as the grid stage draws it; state the halo widths
+     - open
+   * - R4-13
+     - No failing case shows that ``rail_ends`` fails without an end strap
+     - low
+     - A case that removes one end strap, and one with no M6 join
+     - the grid fault case removes the M1 to M2 vias under the ``VDD`` strap nearest the west edge, and ``rail_ends`` fails on it (321 ends at 5.40 um); the case without an M6 join is open
+   * - R4-14
+     - "3% per rail" can be read as per M1 rail; the figures that motivated the change name no run
+     - low
+     - State the limit per supply net and name the runs
+     - open: the specification; the figures are our probe's on R14's final database
+   * - R4-15
+     - The count and places of the end straps are not given to chip integration
+     - low
+     - A generated table of end straps by net, as for the pads
+     - open
