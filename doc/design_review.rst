@@ -379,12 +379,12 @@ passed; no whole run has the end straps yet.
      - West of the first north pair, under a ``VDD`` pad, every lattice place between the flank and the rail end lies inside the pad square, so no end strap can be placed
      - high
      - End those rows within 3.6 um of the flank, or list the exception with its drop figure
-     - open: ``rail_ends`` passes there on R14's placement, since it measures to the flank's cut edge (3.45 um), not its centre (3.72 um); see R4-3
+     - open: the note's rule; ``rail_ends`` passes on the drawn grid
    * - R4-3
      - "Within 3.6 um of a via of its net" does not say which via, along what path or to which point: a landing's V6 array 0.49 um from a rail end with no stack down to it would pass
      - high
      - Measure along the rail piece to the nearest edge of a V1 cut of a whole V1 to V6 stack standing on that piece, up to M7 joined to a pad of its net; "within" means at most
-     - open
+     - open: the note. ``rail_ends`` measures along the rail from the centre of the nearest V1 array on the piece, at most 3.6 um; it does not see whether that array belongs to a whole stack
    * - R4-4
      - The note gives 3.6 um as the farthest point of an inner rail from a stack; in the middle band inner points lie up to 7.2 um from one, and a load at the end of a 3.6 um rail drops twice what it drops midway along a 7.2 um span
      - high
