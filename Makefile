@@ -101,7 +101,7 @@ bump-sources-fault: $(FLOW_DIR)/reports/rtg.bumps.toml
 $(FLOW_DIR)/reports/rtg.bumps.toml: bump-sources-check
 
 checks: reset-x gds-layers scan-check scan-shift bump-sources-check
-	$(MAKE) floorplan-check CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) floorplan-check CHECK_ODB=$(FINAL_ODB) NUM_CORES=$(NUM_CORES)
 
 check-faults: gds-layers-fault scan-fault floorplan-check-fault bump-sources-fault detail-route-stacks-fault
 
@@ -109,21 +109,30 @@ check-faults: gds-layers-fault scan-fault floorplan-check-fault bump-sources-fau
 # The views for chip integration, each with its own check, and each check once on
 # a bad input.
 handoff: handoff-physical handoff-timing
-	$(MAKE) handoff-physical-checks handoff-timing-checks
+	$(MAKE) handoff-physical-checks handoff-timing-checks NUM_CORES=$(NUM_CORES)
 
 handoff-faults: handoff-physical-faults handoff-timing-faults
 
 # SIGN-OFF
 # The sign-off run reads the synthesized netlist, the final database and the GDS
 # only, so it runs beside the own checks and the hand-off views once the GDS is
-# built. A sub-make with two slots starts it first: with both sets as prerequisites
-# of one rule, make -j2 gave both slots to the final reports (run R9). It keeps
-# going past a failed verdict, which stopped the own checks in run R10; make
-# still exits with the failure.
-signoff: gds
-	$(MAKE) -k -j2 signoff-run signoff-own THREADS=$(THREADS)
+# built. A sub-make starts it first: with both sets as prerequisites of one rule,
+# make -j2 gave both slots to the final reports (run R9). It keeps going past a
+# failed verdict, which stopped the own checks in run R10; make still exits with
+# the failure. The own checks take the other three slots, at OWN_CORES threads
+# each, since most of them are single-threaded timing sessions. On a copy of
+# R14's build the whole own part took 82 minutes so, on a shared machine.
+OWN_CORES ?= 2
 
-signoff-own: reports-final checks check-faults handoff handoff-faults
+signoff: gds
+	$(MAKE) -k -j4 signoff-run signoff-own THREADS=$(THREADS)
+
+# The failing cases of the hand-off checks start once the views and their checks
+# are done. Side by side, both built the SDC slack figures at once, and one lost
+# its file.
+signoff-own: override NUM_CORES = $(OWN_CORES)
+signoff-own: reports-final checks check-faults handoff
+	$(MAKE) handoff-faults NUM_CORES=$(NUM_CORES)
 
 signoff-run: gds
 	signoff run signoff/rtg.toml --record --out build/signoff/rtg -j $(THREADS)
