@@ -191,13 +191,13 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 118,256 placed
    * - S1
      - 8ceeb72, ``NUM_BANKS`` = 2
-     - global route, a trial of the scheduler's shallower credit loop on
-       R14's scripts
-     - -30.4 at global route, in rate bank 1; the scheduler +47.3
-     - -0.731 at global route
-     - 10.1 at global route
+     - a trial of the scheduler's shallower credit loop on R14's scripts,
+       through the ECO; no sign-off
+     - +20.0 after the ECO (-30.4 at global route, in rate bank 1)
+     - 0.0 after the ECO
+     - 4.3 after the ECO
      - none
-     - not run
+     - 1 marker, its supply stack removed
      - 18,375.0 at synthesis
      - 119,664 at synthesis
 
@@ -234,7 +234,7 @@ Records:
   sign-off lines
 * `P5: a fence for the scheduler on R14's scan database <place_p5.rst>`__;
   ``place_p5.png`` is its detailed placement in the colours of P2
-* `S1: the shallower credit loop to global route <scheduler_s1.rst>`__;
+* `S1: the shallower credit loop to global route and routed <scheduler_s1.rst>`__;
   ``s1/`` holds its stage summaries
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``

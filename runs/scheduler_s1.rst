@@ -1,5 +1,5 @@
-S1: the shallower credit loop to global route
-=============================================
+S1: the shallower credit loop to global route and routed
+========================================================
 
 Run R14 missed setup at SS by 15.4 ps on the scheduler's credit loop, and by
 21.8 ps at global route. Commits 55ff657 and 8ceeb72 take logic out of the
@@ -90,8 +90,43 @@ cells against 14,602, rate bank 1 13,372 against 13,268, each tracker bank
 multiply's margin of a few tens of picoseconds is within what synthesis and
 placement move between runs.
 
+Routed
+------
+
+A copy of S1's build, in a clone of the same commit, then ran ``make
+build/flow/6_final.odb NUM_CORES=8 THREADS=8``: detailed route, the supply
+stack step, the ECO and the final stage, on a shared machine. The ECO's own
+summary (``s1/eco_summary.txt``), sessions with extracted parasitics at SS
+and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R14
+     - S1
+   * - Detailed route
+     - 2 markers, 2 supply stacks removed
+     - 1 marker, 1 supply stack removed (``s1/detail_route_stacks.txt``)
+   * - Setup routed, before the ECO (SS)
+     - -33.1 ps, TNS -238.4 ps
+     - +6.6 ps, TNS 0.0 ps
+   * - Setup after the ECO (SS)
+     - -15.4 ps after three rounds, 190 threshold swaps
+     - +20.0 ps after one round, 9 threshold swaps
+   * - Hold after the ECO
+     - 5.1 ps
+     - 4.3 ps
+   * - Max slew misses
+     - 0
+     - 0
+
+The block meets setup at SS with 20.0 ps on the ECO's own figures, 50.4 ps
+better than at global route.
+
 Not run
 -------
 
-Detailed route, the ECO, the final reports and the sign-off were not run on
-S1, so the routed figure of the loop is open.
+The final reports, the own checks, the hand-off views and the sign-off were
+not run on S1, so it has no sign-off figure. S1 has R14's grid, not the end
+straps.
