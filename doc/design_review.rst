@@ -424,7 +424,7 @@ passed; no whole run has the end straps yet.
      - Nothing requires an end strap to reach an M6 strap of its net; one for a single rail joins M1 only, and both ``rail_ends`` and the landing rule still pass
      - medium
      - Each end strap joins at least one M6 strap of its net, extended to reach one if needed; one strap for each run of rails that need it
-     - open
+     - open; on run R15's final database 2 of the 43 end straps (both ``VSS``, one rail each, y 17.136 to 17.424) join no M6 strap (*Integration notes*, section End straps)
    * - R4-12
      - "Rail end" is not defined; the halo widths are not stated, and a check on a placed database that merges cell pins with the rails finds other ends than the grid stage
      - low
@@ -444,4 +444,4 @@ passed; no whole run has the end straps yet.
      - The count and places of the end straps are not given to chip integration
      - low
      - A generated table of end straps by net, as for the pads
-     - open
+     - *Integration notes*, section End straps: every end strap of run R15's final database with the M6 straps that it joins, written by ``scripts/end_strap_table.tcl``

@@ -250,6 +250,250 @@ left out, and no pad lies over it.
 * We have no placement tolerance for the bump on its pad; the clearance to
   the other net is the 72 nm wire spacing.
 
+End straps
+~~~~~~~~~~
+
+A rail that ends more than 3.6 um from a via stack of its net gets an M7 end
+strap of that net near the end (*Floorplan*, section Power grid). End straps
+are part of the supply pin like every M7 shape of the net, but no bump lands
+on them: they carry current between the rails and the M6 straps of their
+net, and the chip feeds the block only at the pads.
+
+.. list-table:: End straps, die coordinates (um), run R15's final database, written by scripts/end_strap_table.tcl
+   :header-rows: 1
+
+   * - Net
+     - x
+     - y from
+     - y to
+     - M6 straps joined
+   * - VDD
+     - 2.520
+     - 2.286
+     - 175.374
+     - 45
+   * - VDD
+     - 118.440
+     - 158.886
+     - 167.274
+     - 3
+   * - VDD
+     - 121.320
+     - 167.526
+     - 175.374
+     - 2
+   * - VDD
+     - 121.320
+     - 139.986
+     - 158.634
+     - 5
+   * - VDD
+     - 121.320
+     - 25.506
+     - 37.674
+     - 4
+   * - VDD
+     - 121.320
+     - 2.286
+     - 17.154
+     - 5
+   * - VDD
+     - 143.640
+     - 139.986
+     - 175.374
+     - 10
+   * - VDD
+     - 143.640
+     - 2.286
+     - 37.674
+     - 11
+   * - VDD
+     - 176.040
+     - 158.886
+     - 167.274
+     - 3
+   * - VDD
+     - 177.480
+     - 167.526
+     - 175.374
+     - 2
+   * - VDD
+     - 177.480
+     - 139.986
+     - 158.634
+     - 5
+   * - VDD
+     - 191.880
+     - 139.986
+     - 175.374
+     - 10
+   * - VDD
+     - 199.800
+     - 139.986
+     - 175.374
+     - 10
+   * - VDD
+     - 200.520
+     - 2.286
+     - 45.234
+     - 13
+   * - VDD
+     - 244.440
+     - 138.906
+     - 175.374
+     - 11
+   * - VDD
+     - 244.440
+     - 82.206
+     - 130.554
+     - 11
+   * - VDD
+     - 244.440
+     - 45.486
+     - 73.854
+     - 6
+   * - VSS
+     - 3.240
+     - 46.296
+     - 131.364
+     - 20
+   * - VSS
+     - 6.840
+     - 167.256
+     - 175.527
+     - 3
+   * - VSS
+     - 6.840
+     - 140.256
+     - 158.904
+     - 6
+   * - VSS
+     - 21.240
+     - 140.256
+     - 175.527
+     - 11
+   * - VSS
+     - 30.600
+     - 140.256
+     - 175.527
+     - 11
+   * - VSS
+     - 44.280
+     - 167.256
+     - 175.527
+     - 3
+   * - VSS
+     - 44.280
+     - 140.256
+     - 158.364
+     - 5
+   * - VSS
+     - 45.000
+     - 158.616
+     - 167.004
+     - 3
+   * - VSS
+     - 78.120
+     - 140.256
+     - 175.527
+     - 11
+   * - VSS
+     - 78.120
+     - 2.133
+     - 37.404
+     - 10
+   * - VSS
+     - 86.040
+     - 140.256
+     - 175.527
+     - 11
+   * - VSS
+     - 86.040
+     - 2.133
+     - 37.404
+     - 10
+   * - VSS
+     - 100.440
+     - 167.256
+     - 175.527
+     - 3
+   * - VSS
+     - 100.440
+     - 140.256
+     - 158.364
+     - 5
+   * - VSS
+     - 100.440
+     - 25.776
+     - 37.404
+     - 3
+   * - VSS
+     - 100.440
+     - 2.133
+     - 16.884
+     - 4
+   * - VSS
+     - 101.880
+     - 158.616
+     - 167.004
+     - 3
+   * - VSS
+     - 101.880
+     - 17.136
+     - 17.424
+     - 0
+   * - VSS
+     - 134.280
+     - 140.256
+     - 175.527
+     - 11
+   * - VSS
+     - 134.280
+     - 2.133
+     - 37.404
+     - 10
+   * - VSS
+     - 156.600
+     - 167.256
+     - 175.527
+     - 3
+   * - VSS
+     - 156.600
+     - 140.256
+     - 158.364
+     - 5
+   * - VSS
+     - 156.600
+     - 25.776
+     - 37.404
+     - 3
+   * - VSS
+     - 156.600
+     - 2.133
+     - 16.884
+     - 4
+   * - VSS
+     - 158.040
+     - 17.136
+     - 17.424
+     - 0
+   * - VSS
+     - 159.480
+     - 158.616
+     - 167.004
+     - 3
+
+End straps: 17 of VDD, 17 of them joined to M6; 26 of VSS, 24 of them joined to M6.
+
+* The last column counts the M6 straps of the net that each end strap crosses
+  with V6 cuts between them.
+* Two ``VSS`` end straps, at y 17.136 to 17.424 between tracker banks 1 and
+  2 and between banks 3 and the keep-out, span one rail and join no M6 strap:
+  they tie that rail to nothing but itself. A ``VSS`` strap there ends at the
+  rail's centre line, so the rail gets no stack from it. Such a strap does
+  not shorten the rail's path to a stack; the rule that an end strap must
+  join an M6 strap is open (design review R4-11).
+
 The specification's static IR limit is 3% per rail on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
