@@ -359,7 +359,9 @@ of its net gets an M7 strap of that net, and the floorplan check's
 only the requirements and the specification. The review gave R4-1 to R4-15.
 Where a row says the floorplan check covers it, that is the check on R14's
 placement and on R14's final database with the grid drawn again, which
-passed; no whole run has the end straps yet.
+passed. Run R15 is the first whole run with the end straps: its floorplan
+check passes on the final database, and its sign-off ``grid``, ``drc``,
+``lvs`` and ``routing`` pass.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +391,7 @@ passed; no whole run has the end straps yet.
      - The note gives 3.6 um as the farthest point of an inner rail from a stack; in the middle band inner points lie up to 7.2 um from one, and a load at the end of a 3.6 um rail drops twice what it drops midway along a 7.2 um span
      - high
      - Derive the limit from an M1 share of the 3% and the largest end load, or call it a geometric rule and name the probe that shows it is enough
-     - open; our probe with the end straps on R14's final database: 2.76% on ``VDD``, 2.70% on ``VSS`` (*Static IR drop: attempts after run R12*)
+     - open; our probe with the end straps on R14's final database: 2.76% on ``VDD``, 2.70% on ``VSS`` (*Static IR drop: attempts after run R12*); on R15's final database: 2.75% and 2.81%
    * - R4-5
      - The grid's pass list does not place the end straps, so whether the other net's pad cuts apply to them, and whether one may join a landing strip, is undecided
      - medium
@@ -409,7 +411,7 @@ passed; no whole run has the end straps yet.
      - Columns of end-strap stacks stand 0.36 to 0.40 um inside the west and east core edges, which every RX and TX pin on M4 and M6 crosses, and in the channels beside the macros' M4 pins
      - medium
      - State the free M4 and M6 tracks at a stack column, or keep end straps clear of pin edges; report pin access and detours
-     - open: the next whole run's global route overflow, detailed route markers and port timing
+     - open in the note; run R15 has no global route overflow, no detailed route marker after 28 iterations, and its sign-off ``sdc`` and ``constrained`` checks pass at every port
    * - R4-9
      - The M7 share after the change is not stated; by the note's geometry it is about 23.6%, and a 14 um channel with two end straps reaches 25.3% locally
      - medium

@@ -6,9 +6,9 @@ per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
 ports, registers and packets are given in *Bluethroat-RTG ports and
 registers* and *Packet formats*.
 
-The clock, IR and scan figures in this note come from run R12, the run from
-which release 1.0 is made; the rest come from runs R9 and R6, as each table
-says. The block is not signed off, and the misses that matter to the chip
+The clock, IR and scan figures in this note come from run R15, the run from
+which release 1.1 is made; the rest come from runs R12, R9 and R6, as each
+table says. The block is not signed off, and the misses that matter to the chip
 are listed under Open points.
 
 Clocks
@@ -34,7 +34,7 @@ The insertion delay is the mean clock arrival at the block's registers
 ``func`` with parasitics extracted from the routed database. They were taken
 with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Insertion delay, run R12
+.. list-table:: Insertion delay, run R15
    :header-rows: 1
 
    * - Corner
@@ -43,26 +43,28 @@ with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
      - ``core_clk`` minus ``cfg_clk``
      - Port registers about their mean, ``core_clk`` / ``cfg_clk``
    * - SS
-     - 304.6 ps (276.6 to 342.3)
-     - 302.0 ps (292.6 to 342.8)
-     - 2.6 ps
-     - -18.1 to 26.7 ps / -9.5 to 12.8 ps
+     - 285.2 ps (256.8 to 305.6)
+     - 307.1 ps (300.2 to 351.2)
+     - -21.9 ps
+     - -17.6 to 16.8 ps / -4.3 to 15.9 ps
    * - TT
-     - 228.9 ps (203.9 to 261.8)
-     - 227.0 ps (218.5 to 255.4)
-     - 1.9 ps
-     - -15.7 to 23.3 ps / -8.6 to 13.0 ps
+     - 212.8 ps (186.5 to 232.1)
+     - 232.6 ps (227.3 to 263.6)
+     - -19.7 ps
+     - -13.2 to 15.7 ps / -3.7 to 15.0 ps
    * - FF
-     - 187.9 ps (165.0 to 218.4)
-     - 184.0 ps (175.8 to 206.9)
-     - 3.9 ps
-     - -14.6 to 21.6 ps / -8.2 to 12.8 ps
+     - 173.4 ps (148.5 to 192.5)
+     - 190.2 ps (185.5 to 215.2)
+     - -16.8 ps
+     - -10.9 to 15.5 ps / -3.4 to 14.4 ps
 
-These are R12's final reports. The sign-off's ``clocks`` check of R12
-passes 16 of 16 items: the port register skew at every corner in
-both modes, and the clock pin slew at TT (26.7 ps at worst against 60). The 64 scheduler mask registers are skewed on purpose by up to
-two buffers (*Clocking*, section Scheduler mask clocks); none of them is on
-a port path. Tree construction is described in *Clocking*, section Clock
+These are R15's final reports. The sign-off's ``clocks`` check of R15
+passes 16 of 16 items: the port register skew at every corner in both
+modes, and the clock pin slew at TT (22.2 ps at worst against 60).
+``cfg_clk`` reaches its registers 17 to 22 ps after ``core_clk`` in R15
+(R12: 2 to 4 ps before); each clock's port budgets count from its own mean.
+The flow may skew the 64 scheduler mask registers by up to two buffers
+(*Clocking*, section Scheduler mask clocks); R15 needed none. Tree construction is described in *Clocking*, section Clock
 trees.
 
 Resets
@@ -149,7 +151,7 @@ pin.
 * Of ``rx_axis_tdata`` and ``rx_axis_tkeep`` only the 324 and 4 bits that
   the parser reads have a pin register. The other 188 and 60 bits are not
   read and have no timing path (*RX parser and event dispatch*, section Pin
-  registers). R12's netlist and views still register them.
+  registers). Since R13 the netlist and views have no register for them.
 
 Placement and routing over the block
 ------------------------------------
@@ -498,7 +500,7 @@ The specification's static IR limit is 3% per rail on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 
-.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10 and R12
+.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10, R12 and R15
    :header-rows: 1
 
    * - Net
@@ -545,10 +547,23 @@ limit is shared between the levels.
      - 336 M7 strap points under its 24 pads
      - 45.7 mV, 6.53%
      - ``place18960`` (113.1, 5.4)
+   * - ``VDD``, R15
+     - the M7 strips under its 26 pads
+     - 19.3 mV, 2.75%
+     - ``clkbuf_0_packet_builder/beat_clock`` (174.9, 85.0)
+   * - ``VSS``, R15
+     - the M7 strips under its 26 pads
+     - 19.6 mV, 2.81%
+     - ``FILLER_308_3212`` (175.7, 85.3)
 
-The last six rows are the sign-off ``ir`` checks of R9 (142.8 mW), R10
-(143.0 mW) and R12 (143.0 mW), fed at the pads as the floorplan places them;
-each misses the limit on both nets. The
+The last two rows are our probe (``scripts/ir_probe.tcl``) on R15's final
+database, on the bump map and grid of this note, with R15's per-instance
+power (106.3 mW) and the sign-off's feed points
+(``signoff/rtg.bumps.toml``); the sign-off's ``ir`` does not run on the
+locked limits, so R15 has no sign-off figure. The six rows before them are
+the sign-off ``ir`` checks of R9 (142.8 mW), R10 (143.0 mW) and R12
+(143.0 mW) on the 40 um array, fed at the pads as that floorplan placed
+them; each misses the limit on both nets. The
 first four rows are R6's. The first two are its sign-off ``ir`` check, which passed. The
 sign-off configuration names no feed points, so the check fed each net along
 the whole length of every strap, not at the pads. The last two rows are a
@@ -577,35 +592,37 @@ are stitched into 16 chains by location, ``cfg_clk`` flops first. Chain ``k``
 runs from ``scan_in[k]`` to ``scan_out[k]``, and the scan ports sit on the
 south edge west of the keep-out.
 
-.. list-table:: Chains, run R12
+.. list-table:: Chains, run R15
    :header-rows: 1
 
    * - Chain
      - Flops
      - Clocks
    * - 0
-     - 957
+     - 944
      - ``cfg_clk``
    * - 1
-     - 957
-     - 204 ``cfg_clk`` flops, lockup latch ``scan_lockup_1``, 753
+     - 945
+     - 216 ``cfg_clk`` flops, lockup latch ``scan_lockup_1``, 729
        ``core_clk`` flops
-   * - 2 to 15
-     - 957
+   * - 5 and 10
+     - 944
+     - ``core_clk``
+   * - 2 to 4, 6 to 9, 11 to 15
+     - 945
      - ``core_clk``
 
-* 15,312 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
+* 15,117 flops in all. The lockup latch is a ``DLLx1_ASAP7_75t_R`` on
   ``cfg_clk``, open while ``cfg_clk`` is low. It adds no shift cycle.
-* The RTL since R12 has 248 fewer flops (15,064 at the synthesis of commit
-  3f70fb6), so the next layout run stitches chains of 941 or 942 flops.
-* ``SDFH`` has only ``QN``, so every flop inverts the shifted bit. Every
-  chain has 957 flops and delivers the inverted bit at ``scan_out``.
+* ``SDFH`` has only ``QN``, so every flop inverts the shifted bit. A chain
+  of odd length delivers the inverted bit at ``scan_out``, one of even
+  length the bit itself.
 * In shift ``scan_en`` is 1. It is also the test enable of every clock
   gate, so every gated clock runs in shift.
 * In functional use the chip must hold ``scan_en`` at 0. The ``func`` SDC
   holds it there by case analysis.
-* On R12's final database the chain check passes (16 chains, 15,312 of
-  15,312 flops, one correct lockup, 15,320 ``SE`` pins on ``scan_en``), and
+* On R15's final database the chain check passes (16 chains, 15,117 of
+  15,117 flops, one correct lockup, 15,125 ``SE`` pins on ``scan_en``), and
   the shift simulation of the final netlist passes every chain with the
   clocks aligned and with each clock 1 ns late.
 
@@ -619,9 +636,9 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 database and runs each view's own check; ``make handoff-faults`` runs each
 check once on a bad input, which it must fail. ``make signoff`` runs both.
-Release 1.0's views were built from R12's final database; each view's check
+Release 1.1's views were built from R15's final database; each view's check
 passed and failed on its bad input. The figures in this section are R6's
-unless they name R9 or R12.
+unless they name R12 or R15.
 
 .. list-table::
    :header-rows: 1
@@ -691,9 +708,9 @@ unless they name R9 or R12.
 Notes on the timing model:
 
 * Write a top's timing with ``rtg_<corner>.lib`` for setup and
-  ``rtg_<corner>_min.lib`` for hold. On R12 the earliest clock-to-output was
-  up to 396.7, 303.7 and 272.7 ps before the latest at SS, TT and FF (R6:
-  417 ps at SS), mostly on the TX skid buffer's bypass.
+  ``rtg_<corner>_min.lib`` for hold. On R15 the earliest clock-to-output was
+  up to 396.9, 306.2 and 257.4 ps before the latest at SS, TT and FF (R12:
+  396.7, 303.7 and 272.7 ps), mostly on the TX skid buffer's bypass.
 * The model leaves the block's 5% on-chip variation out: its setup and hold
   arcs at the inputs need a ``-cell_check`` derate or a margin at the top.
   On R6 the flat setup slack of the RX inputs at SS is 217.7 ps with the
@@ -711,7 +728,7 @@ Estimates
   derated by 10% early and late. Every slack and timing arc through a macro
   is an estimate.
 * For power and IR each macro counts its Liberty power on the workload,
-  4.98 mW in R12 (1.345 pJ on each edge of each of its two clocks), above the
+  4.98 mW in R12 and R15 (1.345 pJ on each edge of each of its two clocks), above the
   specification's 3 mW a macro, so nothing is added. Runs up to R12 added
   the 3 mW on top (7.98 mW a macro, 95.8 of R12's 143.0 mW). The figure holds
   while both macro clocks run every cycle, so the macro clocks are not
@@ -725,21 +742,17 @@ Estimates
 Open points
 -----------
 
-* The block is not signed off. Run R12 lists its misses in *README*,
-  section Status, each with its cause. Those that matter to the chip:
+* The block is not signed off. Run R15 lists what stays open in *README*,
+  section Status. Those that matter to the chip:
 
-  * The static drop fed at the bump pads is 10.37% on ``VDD`` and 6.53% on
-    ``VSS`` in R12, over the 3% limit.
-  * The scheduler's credit loop passes setup at SS with 6.1 ps to spare
-    (R12), with its mask registers skewed on purpose.
-  * Hold at FF has 2.7 ps inside the block (R12). The timing model holds no
+  * The sign-off's ``power`` and ``ir`` checks do not run on the locked
+    limits, so the block has no sign-off power or IR figure. Our probe fed at
+    the bump pads gives 2.75% on ``VDD`` and 2.81% on ``VSS``, under the 3%
+    limit that the chip's own drop shares.
+  * Setup at SS has 21.3 ps to spare (R15), in rate bank 1's multiply.
+  * Hold at FF has 6.3 ps inside the block (R15). The timing model holds no
     on-chip variation, so hold at the block's ports is best checked flat at
     the chip level too.
-
-* The figures above are R12's, on the 40 um array. The bump map, landings
-  and grid of this note's Bump map section are new since. Run R14 on them
-  misses setup at SS by 15.4 ps on the credit loop, holds 5.1 ps at FF, and
-  has no sign-off IR figure (*R14: the fixed grid through a whole run*).
 * The LEF abstract of release 1.0 placed the supply pins under the pads of
   the 40 um array. From release 1.1 on they lie under the pads of the bump
   map, on the M7 strips of each pad's own net.
@@ -752,6 +765,7 @@ Open points
   timed at 1.111 ns and an at-speed capture that switches ``scan_en`` is not
   covered. *Clocking*, section Scan shift mode, says the opposite, and the
   two must be made to agree.
-* R12's final reports count 1,841 drivers without parasitics, none with a
-  wire or a load. The insertion delays above agree with the sign-off's,
-  which annotates every loaded net.
+* R15's final reports count 1,800 drivers without parasitics, none with a
+  wire or a load. The insertion delays above agree with the sign-off's
+  clock arrivals of R15 within 0.1 ps; the sign-off annotates every loaded
+  net.

@@ -182,6 +182,13 @@ Attempts
      - probe, R14's final database
      - 19.3 mV, 2.76% at (215.7, 126.1)
      - 18.9 mV, 2.70% at (218.3, 125.8)
+   * - R15
+     - As P8, through a whole run (*R15: the shallower credit loop and the
+       end straps through a whole run*), R15's per-instance power (106.3 mW)
+       and feed points
+     - probe, R15's final database
+     - 19.3 mV, 2.75% at (174.9, 85.0)
+     - 19.6 mV, 2.81% at (175.7, 85.3)
 
 P3's drop peaked in bands under every landing of the other net
 (``runs/ir_probe_p3_vdd.png``): a cut strap left that net's rails with their
@@ -413,19 +420,17 @@ P7 brings the channels to 11.8 and 11.5 mV, but the block's worst points
 stay where P8 has them, 0.3 mV apart on ``VSS``. We took P8's form, which
 leaves 1.1 points of M7 for the builder's band.
 
-Open:
+After run R15:
 
-* No whole run has the end straps. Routing, DRC, LVS and timing on the new
-  grid are not run: signals lose the end straps' M7 tracks and the M2 to M6
-  tracks under their 2,096 stacks, 858 of them in the channels beside the
-  macro pins. F1's database has the new stacks drawn over R14's signal
-  wires, so it serves the probe only.
-* ``make floorplan-check-fault`` has not run with the new fault. The fault
-  script and the check were run by hand on R14's placement with the new
-  grid: ``rail_ends`` fails there on 321 rail ends at 5.40 um.
+* Run R15 takes the end straps through a whole run: no global route
+  overflow, no detailed route marker, and its sign-off ``grid``, ``drc``,
+  ``lvs`` and ``routing`` pass. Our probe on its final database gives 2.75%
+  on ``VDD`` and 2.81% on ``VSS`` (row R15).
+* ``make check-faults`` in R15 ran the grid fault case: ``rail_ends`` fails
+  on it.
 * The sign-off's ``ir`` still does not run on the locked limits, so the
   probe stands in.
-* The builder's band is the next limit, at 2.76% on ``VDD`` in F1.
+* The builder's band is the next limit, at 2.81% on ``VSS`` in R15.
 * Moving the macro clock buffers off the rail ends was not tried: it moves
   the macros' clock arrival, on which their hold margin rests, and leaves
   the port buffers at the core edges as they were.

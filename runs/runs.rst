@@ -200,6 +200,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 1 marker, its supply stack removed
      - 18,375.0 at synthesis
      - 119,664 at synthesis
+   * - R15
+     - 8ceeb72, ``NUM_BANKS`` = 2
+     - ``make signoff`` from a clean clone of commit 6864b2f, every stage and
+       the sign-off; power and ir do not run (``tool:`` rows)
+     - +21.3 after the ECO (-43.3 at global route, in rate bank 1)
+     - 0.0 after the ECO
+     - 6.3 at FF, after the ECO
+     - none
+     - 0 router markers after 28 iterations; sign-off drc passes
+     - 17,189.2 final
+     - 119,664 at synthesis
 
 Records:
 
@@ -236,6 +247,11 @@ Records:
   ``place_p5.png`` is its detailed placement in the colours of P2
 * `S1: the shallower credit loop to global route and routed <scheduler_s1.rst>`__;
   ``s1/`` holds its stage summaries
+* `R15: the shallower credit loop and the end straps through a whole run
+  <backend_r15.rst>`__; ``route_r15.png`` is its final layout in the colours
+  of R14's, ``ir_r15_vdd.png`` and ``ir_r15_vss.png`` our probe's drop maps,
+  and ``r15/`` holds its stage summaries, final reports, power split,
+  floorplan check and sign-off lines
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
