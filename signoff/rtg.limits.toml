@@ -12,11 +12,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# The specification counts 3 mW a register file macro. The macro's Liberty already
-# gives about 5 mW at the workload's activity (1.345 pJ on each edge of each of its two
-# clocks), so nothing is added to it.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
+# The specification counts 3 mW a register file macro for IR. The macro's Liberty gives
+# about 5 mW at the workload's activity (1.345 pJ on each edge of each of its two clocks),
+# so power and IR take the Liberty's figure and add nothing to it.
 
 # CLOCKS
 [[timing.clock]]
