@@ -215,6 +215,7 @@ floorplan-check-fault: $(FLOW_DIR)/5_2_detail_place.odb
 	grep -q "^FAIL bump_map" $(FLOW_DIR)/cases/grid_faults.txt
 	grep -q "^FAIL grid_stacks" $(FLOW_DIR)/cases/grid_faults.txt
 	grep -q "^FAIL rail_ends" $(FLOW_DIR)/cases/grid_faults.txt
+	grep -q "^FAIL end_strap_joins" $(FLOW_DIR)/cases/grid_faults.txt
 	grep -q "^FAIL straps_M7" $(FLOW_DIR)/cases/grid_faults.txt
 	grep -q "^FAIL supply_shorts" $(FLOW_DIR)/cases/grid_faults.txt
 

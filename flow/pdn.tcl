@@ -328,16 +328,21 @@ foreach name {VDD VSS} {
   }
 }
 
-# Claims of a net at one place merge over neighbouring rails of that net.
+# Claims of a net at one place merge over neighbouring rails of that net. Where an
+# M7 strap of the net on that place touches the span, that strap is lengthened
+# instead: in run R15 two VSS end straps stood on a flank that ended at their
+# rail's centre line, spanned that one rail and joined no M6 strap of their own.
 set end_straps(VDD) 0
 set end_straps(VSS) 0
+set lengthened(VDD) 0
+set lengthened(VSS) 0
 foreach place [lsort -integer [array names end_claims]] {
   foreach name {VDD VSS} {
     set spans [lsort -integer -index 0 [lmap claim [lsearch -all -inline -index 0 $end_claims($place) $name] {lrange $claim 1 2}]]
     if {![llength $spans]} {
       continue
     }
-    set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+    set swire {}
     lassign [lindex $spans 0] from to
     foreach span [concat [lrange $spans 1 end] [list {}]] {
       if {[llength $span] && [lindex $span 0] - $to <= 2 * $rail_pitch} {
@@ -346,16 +351,35 @@ foreach place [lsort -integer [array names end_claims]] {
       }
       set strap_y0 [expr {max($strap_low($name), $from - $rail_pitch / 2)}]
       set strap_y1 [expr {min($strap_high($name), $to + $rail_pitch / 2)}]
-      odb::dbSBox_create $swire $m7 [expr {$place - $end_half_width}] $strap_y0 \
-        [expr {$place + $end_half_width}] $strap_y1 STRIPE
-      incr end_straps($name)
+      set touched {}
+      foreach strap [m7_straps $name] {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx0 + $strap_half_width == $place && $sy0 <= $strap_y1 && $sy1 >= $strap_y0} {
+          set touched $strap
+          break
+        }
+      }
+      if {[llength $touched]} {
+        lassign $touched sx0 sy0 sx1 sy1 sbox
+        set owner [$sbox getSWire]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $owner $m7 $sx0 [expr {min($sy0, $strap_y0)}] $sx1 [expr {max($sy1, $strap_y1)}] STRIPE
+        incr lengthened($name)
+      } else {
+        if {$swire eq ""} {
+          set swire [odb::dbSWire_create [$block findNet $name] ROUTED]
+        }
+        odb::dbSBox_create $swire $m7 [expr {$place - $end_half_width}] $strap_y0 \
+          [expr {$place + $end_half_width}] $strap_y1 STRIPE
+        incr end_straps($name)
+      }
       if {[llength $span]} {
         lassign $span from to
       }
     }
   }
 }
-puts "end straps: VDD $end_straps(VDD) VSS $end_straps(VSS)"
+puts "end straps: VDD $end_straps(VDD) VSS $end_straps(VSS); flanks lengthened: VDD $lengthened(VDD) VSS $lengthened(VSS)"
 
 # M1 TO M7 STACKS OF THE FLANKS AND END STRAPS
 # pdngen adds stacks where a rail crosses a flank or an end strap of its net; the

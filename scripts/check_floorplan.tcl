@@ -784,6 +784,73 @@ check {grid_stacks rail_ends} {
     "[llength $end_faults] rail ends more than $end_reach um from a via of their net [lrange $end_faults 0 3]"
 }
 
+# END STRAPS
+# An end strap is an M7 supply piece 0.288 um wide. It joins an M6 strap of its net
+# where the two overlap over a V6 cut; a stack's M6 pad is under a micron long and
+# does not count as a strap.
+check {end_strap_joins} {
+  set join_faults {}
+  set ends_seen 0
+  set end_width [expr {round(0.288 * $dbu)}]
+  foreach name {VDD VSS} {
+    set ends {}
+    set m6_straps {}
+    set v6_cuts {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "M6"} {
+            lappend v6_cuts $box
+          }
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        if {$layer eq "M7" && [$sbox getDX] == $end_width} {
+          lappend ends $box
+        } elseif {$layer eq "M6" && [$sbox getDX] > 2 * $dbu} {
+          lappend m6_straps $box
+        }
+      }
+    }
+    foreach end $ends {
+      incr ends_seen
+      lassign $end ex0 ey0 ex1 ey1
+      set joined 0
+      foreach strap $m6_straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx0 >= $ex1 || $sx1 <= $ex0 || $sy0 >= $ey1 || $sy1 <= $ey0} {
+          continue
+        }
+        set cx0 [expr {max($ex0, $sx0)}]
+        set cy0 [expr {max($ey0, $sy0)}]
+        set cx1 [expr {min($ex1, $sx1)}]
+        set cy1 [expr {min($ey1, $sy1)}]
+        foreach cut $v6_cuts {
+          lassign $cut vx0 vy0 vx1 vy1
+          if {$vx0 < $cx1 && $vx1 > $cx0 && $vy0 < $cy1 && $vy1 > $cy0} {
+            set joined 1
+            break
+          }
+        }
+        if {$joined} {
+          break
+        }
+      }
+      if {!$joined} {
+        lappend join_faults [format "%s end strap at (%.3f, %.3f..%.3f)" $name \
+          [microns [expr {($ex0 + $ex1) / 2}]] [microns $ey0] [microns $ey1]]
+      }
+    }
+  }
+  result end_strap_joins [expr {$ends_seen && ![llength $join_faults]}] \
+    "$ends_seen end straps, [llength $join_faults] without a V6 join to an M6 strap of their net [lrange $join_faults 0 3]"
+}
+
 # PINS
 # Each port's edge and layers, by its interface.
 check {pin_sides} {

@@ -3,8 +3,9 @@
 # shorts the nets, the strips of
 # one VSS landing removed, the M1 to M2 vias under the VDD strap nearest the west
 # edge removed, which leaves the rails there ending 5.4 um from a via, an M7 piece
-# with no via, and VDD straps every 1 um across the core between the first two pad
-# rows, which take M7 tracks over the limit.
+# with no via, VDD straps every 1 um across the core between the first two pad
+# rows, which take M7 tracks over the limit, and the V6 cuts removed where the
+# shortest VDD end strap crosses M6 straps of its net.
 # Usage: SOURCE_DATABASE=in.odb TARGET_DATABASE=out.odb openroad -exit grid_faults.tcl
 read_db $::env(SOURCE_DATABASE)
 set block [ord::get_db_block]
@@ -83,6 +84,54 @@ foreach sbox $doomed {
   odb::dbSBox_destroy $sbox
 }
 puts "removed [llength $doomed] M1 to M2 vias under the VDD strap at [expr {[lindex $west_strap 0] / double($dbu)}]"
+
+# END STRAP WITHOUT AN M6 JOIN
+set end_width [expr {round(0.288 * $dbu)}]
+set shortest {}
+set m6_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia]} {
+      continue
+    }
+    set layer [[$sbox getTechLayer] getName]
+    if {$layer eq "M7" && [$sbox getDX] == $end_width && (![llength $shortest] || [$sbox getDY] < [lindex $shortest 4])} {
+      set shortest [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getDY]]
+    } elseif {$layer eq "M6" && [$sbox getDX] > 2 * $dbu} {
+      lappend m6_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+lassign $shortest ex0 ey0 ex1 ey1
+set doomed {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia]} {
+      continue
+    }
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+      set via [$sbox getBlockVia]
+    }
+    if {[[$via getBottomLayer] getName] ne "M6"} {
+      continue
+    }
+    if {[$sbox xMin] >= $ex1 || [$sbox xMax] <= $ex0 || [$sbox yMin] >= $ey1 || [$sbox yMax] <= $ey0} {
+      continue
+    }
+    foreach strap $m6_straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {[$sbox xMin] < $sx1 && [$sbox xMax] > $sx0 && [$sbox yMin] < $sy1 && [$sbox yMax] > $sy0} {
+        lappend doomed $sbox
+        break
+      }
+    }
+  }
+}
+foreach sbox $doomed {
+  odb::dbSBox_destroy $sbox
+}
+puts "removed [llength $doomed] V6 cuts of the VDD end strap at [expr {($ex0 + $ex1) / 2.0 / $dbu}] [expr {$ey0 / double($dbu)}]"
 
 # PIECE WITHOUT A VIA
 set x [expr {[$core xMax] - 10 * $dbu}]
