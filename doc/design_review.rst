@@ -357,11 +357,13 @@ The end straps (the grid's rule that a rail end more than 3.6 um from a stack
 of its net gets an M7 strap of that net, and the floorplan check's
 ``rail_ends``) were reviewed once by a reader who had no part in them and had
 only the requirements and the specification. The review gave R4-1 to R4-15.
-Where a row says the floorplan check covers it, that is the check on R14's
-placement and on R14's final database with the grid drawn again, which
-passed. Run R15 is the first whole run with the end straps: its floorplan
-check passes on the final database, and its sign-off ``grid``, ``drc``,
-``lvs`` and ``routing`` pass.
+The rules that answer them are in *Floorplan*, section Power grid. Run R15 is
+the first whole run with the end straps, and its sign-off ``grid``, ``drc``,
+``lvs`` and ``routing`` pass. Figures named R15 come from its final database:
+its floorplan check, a probe of the grid, and the grid fault case run on it.
+The floorplan check of this revision passes there on every rule except
+``end_strap_joins``, which R15's grid predates. A row covered by a floorplan
+check rule is covered by that rule on every whole run.
 
 .. list-table::
    :header-rows: 1
@@ -375,75 +377,75 @@ check passes on the final database, and its sign-off ``grid``, ``drc``,
    * - R4-1
      - The floorplan note does not say which lattice places may hold an end strap: at the east edge the nearest place lies outside the core, at the west edge two places tie, at the keep-out's west edge the strap would reach 18 nm into it, and beside a halo the nearest place lies past the rail end
      - high
-     - State a candidate place: over the rail piece with its stack enclosure, inside the core, outside the keep-out's blockage, 72 nm from the other net's pads and shapes, not on a landing; nearest candidate, ties toward the core centre; the grid stage fails if none lies within the limit
-     - open: the note's rule; the drawn grid is held by ``supply_shorts``, ``pad_landings`` and ``rail_ends``
+     - Candidate places on the 0.72 um lattice, each wholly over the rail piece (so inside the core in x, never past the rail end and outside the keep-out's blockage), 72 nm clear of the other net's M7 shapes and end straps, clear of every pad square, the outermost first and never onto the nearest stack, so no two tie. Where none is free the grid stage draws none and ``rail_ends`` fails
+     - *Floorplan*, section End straps; floorplan check ``rail_ends``, ``supply_shorts`` and ``pad_landings``, which pass on R15's final database; a probe there found every end strap 0.146 um or more from the other net's M7 and from every pad square
    * - R4-2
      - West of the first north pair, under a ``VDD`` pad, every lattice place between the flank and the rail end lies inside the pad square, so no end strap can be placed
      - high
-     - End those rows within 3.6 um of the flank, or list the exception with its drop figure
-     - open: the note's rule; ``rail_ends`` passes on the drawn grid
+     - None on the drawn grid: the rows west of the first north pair (x 2.160 to 8.316 um) have ``VDD`` stacks at x 2.520 and 7.560 um and ``VSS`` stacks at 3.960 and 6.840 um (a flank beside the pad, an end strap south of it), so no end there lies more than 1.8 um from a via. Where no place is free, the rail keeps its nearest stack
+     - *Floorplan*, section End straps; floorplan check ``rail_ends``, which passes on R15's final database (farthest end 3.38 um from a via)
    * - R4-3
      - "Within 3.6 um of a via of its net" does not say which via, along what path or to which point: a landing's V6 array 0.49 um from a rail end with no stack down to it would pass
      - high
-     - Measure along the rail piece to the nearest edge of a V1 cut of a whole V1 to V6 stack standing on that piece, up to M7 joined to a pad of its net; "within" means at most
-     - open: the note. ``rail_ends`` measures along the rail from the centre of the nearest V1 array on the piece, at most 3.6 um; it does not see whether that array belongs to a whole stack
+     - Measured along the rail piece from its end to the centre of the nearest M1 to M2 via array on that piece, at most 3.6 um; V6 arrays do not count
+     - *Floorplan*, section Rail ends; floorplan check ``rail_ends``. The check does not trace the stack above an array; a probe of R15's final database found V2 to V6 arrays over each of its 15,415 M1 to M2 arrays
    * - R4-4
      - The note gives 3.6 um as the farthest point of an inner rail from a stack; in the middle band inner points lie up to 7.2 um from one, and a load at the end of a 3.6 um rail drops twice what it drops midway along a 7.2 um span
      - high
-     - Derive the limit from an M1 share of the 3% and the largest end load, or call it a geometric rule and name the probe that shows it is enough
-     - open; our probe with the end straps on R14's final database: 2.76% on ``VDD``, 2.70% on ``VSS`` (*Static IR drop: attempts after run R12*); on R15's final database: 2.75% and 2.81%
+     - The limit is a geometric rule, half the 7.2 um strap pitch of the macro bands, not derived from the drop; the probe that shows it enough is named
+     - *Floorplan*, section Rail ends; our probe (*Static IR drop: attempts after run R12*): 2.76% on ``VDD`` and 2.70% on ``VSS`` on R14's final database with the grid drawn again, 2.75% and 2.81% on R15's final database
    * - R4-5
      - The grid's pass list does not place the end straps, so whether the other net's pad cuts apply to them, and whether one may join a landing strip, is undecided
      - medium
-     - Name the pass that draws them, cut them as regular straps, never merge them with a landing
-     - open: the note; ``pad_landings`` and ``supply_shorts`` hold the drawn grid
+     - End straps are drawn by the grid stage after the pad cuts and the flanks, before the stacks pass and the landings. The pad cuts do not apply to them, since they keep clear of every pad, and they are never merged with a landing strip
+     - *Floorplan*, sections Power grid and End straps; floorplan check ``pad_landings`` and ``supply_shorts``, which pass on R15's final database
    * - R4-6
      - The end straps' stack geometry is not stated; square stack pads beside the other net's M6 strap would overlap it by 18 nm, and near the keep-out they would enter its blockage
      - medium
-     - State the stack pads on M2 to M6 and the cut counts, as for the regular stacks
-     - open: the note; ``supply_shorts`` and ``keepout_wires`` hold the drawn grid
+     - Stacks drawn by pdngen's stacks pass at 78 nm cut pitch: 4 cuts on V1 to V4, one V5 cut and one 288 x 32 nm V6 bar under an end strap, 7 cuts under a flank. The 54 nm M5 and M6 pads keep 99 nm from the other net's M6 straps, and no stack enters the keep-out's M1 to M6 blockage
+     - *Floorplan*, section Stacks of end straps and flanks, from a probe of R15's final database; floorplan check ``supply_shorts`` and ``keepout_wires``, which pass there. ``keepout_wires`` judges the square of a quarter of the core height, 0.135 um short of the drawn blockages on the west and north; the probe found no stack shape in that strip either
    * - R4-7
      - About 80 ``VDD`` rails end at the keep-out's west edge 6.6 um past their stack, a case the rule's reason does not name; the keep-out table of the integration notes dates from R6
      - medium
-     - Name the keep-out edge as a rail end, keep end straps and stacks out of its M1 to M6 blockage, write the keep-out content list from the final database
-     - open
+     - The keep-out's west edge is a rail end like any other. Its end strap stands over the rails, 0.70 um west of the blockage. The keep-out table of the integration notes is written from R15's final database
+     - *Floorplan*, section Rail ends; *Integration notes*, section Placement and routing over the block; floorplan check ``rail_ends`` and ``keepout_wires``. On R15's final database the 80 ``VDD`` rail ends there, 6.59 um from a regular stack, lie 0.83 um from a via
    * - R4-8
      - Columns of end-strap stacks stand 0.36 to 0.40 um inside the west and east core edges, which every RX and TX pin on M4 and M6 crosses, and in the channels beside the macros' M4 pins
      - medium
-     - State the free M4 and M6 tracks at a stack column, or keep end straps clear of pin edges; report pin access and detours
-     - open in the note; run R15 has no global route overflow, no detailed route marker after 28 iterations, and its sign-off ``sdc`` and ``constrained`` checks pass at every port
+     - Free M4 and M6 tracks at the stack columns stated; the end straps stay where the rule puts them
+     - *Floorplan*, section Tracks at stack columns: on R15's final database 82% to 85% of M4 tracks and 42% to 48% of M6 tracks are free at the columns, against 100% and 73% to 78% beside them; R15 has no global route overflow and no detailed route marker. Open for detours: pin access and detours at the columns are not measured
    * - R4-9
      - The M7 share after the change is not stated; by the note's geometry it is about 23.6%, and a 14 um channel with two end straps reaches 25.3% locally
      - medium
-     - Give the measured shares and the channel share, and say whether stack pads count
-     - floorplan check ``straps_M6`` and ``straps_M7``: 23.9% and 23.9% on R14's placement with the end straps; the channel share is open
+     - Shares given with what counts in them (supply shapes at least 2 um long; stack pads do not). The 25% holds for each layer, not for a channel
+     - *Floorplan*, section Strap track share; floorplan check ``straps_M6`` and ``straps_M7``: 23.9% and 23.9% on R15's final database. By the same rule there, the six channels take 25.5% to 27.7% of M7 (18.6% to 20.9% without their end straps) and 27.8% of M6
    * - R4-10
      - The integration notes make every M7 shape part of the supply pin, end straps included, while the LEF's pins are the segments under each pad; an IR check fed along whole pins feeds the end straps and hides the drop they are meant to cut
      - medium
-     - State that end straps and flanks are neither pins nor feed points, and that IR is fed at the pads only
-     - open: the notes; sign-off ``ir`` reads ``signoff/rtg.bumps.toml``, fed under the pads
+     - End straps and flanks are neither pins of the LEF abstract nor feed points; the IR check is fed at the pads only
+     - *Floorplan*, section Supply pins and feed points; *Integration notes*, section Power. Sign-off ``ir`` and our probe read the sign-off configuration's feed points, the M7 shapes under each pad; release 1.1's LEF abstract, from R15, has only those shapes as supply pins. Open: in the final database and DEF the grid stage makes every M7 shape of the net part of its pin, end straps and flanks included, and the flow keeps that
    * - R4-11
      - Nothing requires an end strap to reach an M6 strap of its net; one for a single rail joins M1 only, and both ``rail_ends`` and the landing rule still pass
      - medium
-     - Each end strap joins at least one M6 strap of its net, extended to reach one if needed; one strap for each run of rails that need it
-     - open; on run R15's final database 2 of the 43 end straps (both ``VSS``, one rail each, y 17.136 to 17.424) join no M6 strap (*Integration notes*, section End straps)
+     - A claim that touches an M7 strap or flank of its net on its place lengthens that strap; every end strap joins at least one M6 strap of its net over a V6 cut
+     - *Floorplan*, section End straps; floorplan check ``end_strap_joins``, which fails on R15's final database on its two ``VSS`` end straps of one rail, drawn before the change
    * - R4-12
      - "Rail end" is not defined; the halo widths are not stated, and a check on a placed database that merges cell pins with the rails finds other ends than the grid stage
      - low
-     - A rail end is the end of the row's M1 rail shape as the grid stage draws it; state the halo widths
-     - open
+     - A rail end is either end of an M1 rail piece as the grid stage draws it. Rows end at the core edges, at the 2 um macro halo and at the keep-out's west edge
+     - *Floorplan*, section Rail ends; floorplan check ``rail_ends``, which reads only the supply nets' M1 wires, so cell pins do not change the ends
    * - R4-13
      - No failing case shows that ``rail_ends`` fails without an end strap
      - low
-     - A case that removes one end strap, and one with no M6 join
-     - the grid fault case removes the M1 to M2 vias under the ``VDD`` strap nearest the west edge, and ``rail_ends`` fails on it (321 ends at 5.40 um); the case without an M6 join is open
+     - The grid fault case removes the M1 to M2 vias under the ``VDD`` strap nearest the west edge (on R15 the end strap at x 2.520 um), and the V6 cuts where the shortest ``VDD`` end strap crosses M6 straps of its net
+     - ``make floorplan-check-fault``, which requires ``rail_ends`` and ``end_strap_joins`` to fail on the grid fault case. Run on R15's final database, the case fails ``rail_ends`` (321 ends at 5.40 um) and ``end_strap_joins`` (the ``VDD`` end strap at x 177.480 um, besides R15's two)
    * - R4-14
      - "3% per rail" can be read as per M1 rail; the figures that motivated the change name no run
      - low
-     - State the limit per supply net and name the runs
-     - open: the specification; the figures are our probe's on R14's final database
+     - The limit is stated per supply net, ``VDD`` and ``VSS``, and the figures name their runs
+     - *Bluethroat-RTG block specification*, section Figures and where they are measured; *Floorplan*, section Rail ends, with our probe's figures on R14's and R15's final databases
    * - R4-15
      - The count and places of the end straps are not given to chip integration
      - low
      - A generated table of end straps by net, as for the pads
-     - *Integration notes*, section End straps: every end strap of run R15's final database with the M6 straps that it joins, written by ``scripts/end_strap_table.tcl``
+     - *Integration notes*, section End straps: every end strap of run R15's final database with the M6 straps that it joins, written by ``scripts/end_strap_table.tcl``; the table predates the lengthened flanks

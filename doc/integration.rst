@@ -165,7 +165,7 @@ only chip geometry over the block outside the keep-out is the package bump
 pads (see Power).
 
 The south-east corner is kept out for the die's process and thermal monitor.
-The figures are die coordinates of R6.
+The figures are die coordinates of R15's final database.
 
 .. list-table::
    :header-rows: 1
@@ -176,28 +176,45 @@ The figures are die coordinates of R6.
      - x 201.366 to 246.996 um, y 0 to 45.630 um
    * - Routing blockage, M1 to M7
      - x 201.366 to 246.996 um, y 0 to 45.576 um
-   * - Block's M7 straps across it
-     - 6 ``VDD`` at x = 201.96 + 7.2 k um and 6 ``VSS`` at
-       x = 205.56 + 7.2 k um (k = 0 to 5), 0.544 um wide, full core height
-   * - Block's M7 end strap reaching into it
-     - ``VDD``, x 244.296 to 244.584 um, its south end 0.144 um below the
-       north edge (y 45.486 um)
+   * - Block's M7 straps across it, 0.544 um wide, up to the middle band
+       (y 2.151 to 46.160 um)
+     - ``VDD`` at x 201.960, 216.360 and 230.760 um, ``VSS`` at x 205.560 and
+       219.960 um
+   * - Block's M7 straps across it, up to the landings of pad row 2
+       (y 2.151 to 73.888 um)
+     - ``VSS`` at x 212.760 um, ``VDD`` at x 237.960 um
+   * - Block's M7 straps across it, full core height
+     - ``VDD`` at x 223.560 um, ``VSS`` at x 227.160 um
+   * - Block's M7 flanks of pad row 1 reaching into it, 0.544 um wide
+     - ``VDD`` at x 204.840 and 214.200 um, ``VSS`` at x 232.920 and
+       243.000 um, their south ends 42 nm below the north edge (y 45.588 um)
+   * - Block's M7 end strap reaching into it, 0.288 um wide
+     - ``VDD`` at x 244.440 um, its south end 0.144 um below the north edge
+       (y 45.486 um)
 
 The routing blockage ends 54 nm below the placement blockage, where the rail
-of the first row above it runs. R6's floorplan check found no shape in the
-keep-out other than these straps. The monitor and its wiring are the chip's.
-They may use M1 to M6 inside the keep-out, and reach it across the south or
-east edge of the block, which the keep-out touches. They must not use M7
-there.
+of the first row above it runs. The stacks of that rail stand in the 54 nm
+band above the routing blockage. R15's floorplan check found no shape in the
+keep-out other than these M7 shapes. The monitor and its wiring are the
+chip's. They may use M1 to M6 inside the keep-out, and reach it across the
+south or east edge of the block, which the keep-out touches. They must not
+use M7 there.
 
 Power
 -----
 
-``VDD`` and ``VSS`` have their pins on M7 only: every M7 shape of the net is
-part of its pin, the regular straps (0.544 um wide, 7.2 um apart per net, 14.4 um
-in the middle band), the flank straps beside each pad, the end straps
-(0.288 um wide) near the ends of rails, and the landing strips under each
-pad.
+``VDD`` and ``VSS`` have their pins on M7 only.
+
+* In the final database and DEF every M7 shape of the net is part of its pin:
+  the regular straps (0.544 um wide, 7.2 um apart per net, 14.4 um in the
+  middle band), the flank straps beside each pad, the end straps (0.288 um
+  wide) near the ends of rails, and the landing strips under each pad.
+* In the LEF abstract the pins are only the parts of those shapes under the
+  pads of the net: the landing strips and the regular straps through a pad.
+  Flanks and end straps are not pins there.
+* The chip feeds the block at the pads only, as the sign-off's IR check does.
+  Fed along the DEF pins, the block would be fed on its flanks and end straps
+  too, which hides the drop that they are there to cut.
 
 Bump map
 ~~~~~~~~
@@ -256,10 +273,10 @@ End straps
 ~~~~~~~~~~
 
 A rail that ends more than 3.6 um from a via stack of its net gets an M7 end
-strap of that net near the end (*Floorplan*, section Power grid). End straps
-are part of the supply pin like every M7 shape of the net, but no bump lands
-on them: they carry current between the rails and the M6 straps of their
-net, and the chip feeds the block only at the pads.
+strap of that net near the end (*Floorplan*, section End straps). End straps
+are part of the supply pin in the DEF, not in the LEF abstract, and no bump
+lands on them. They carry current between the rails and the M6 straps of
+their net, and the chip feeds the block only at the pads.
 
 .. list-table:: End straps, die coordinates (um), run R15's final database, written by scripts/end_strap_table.tcl
    :header-rows: 1
@@ -493,10 +510,13 @@ End straps: 17 of VDD, 17 of them joined to M6; 26 of VSS, 24 of them joined to 
   2 and between banks 3 and the keep-out, span one rail and join no M6 strap:
   they tie that rail to nothing but itself. A ``VSS`` strap there ends at the
   rail's centre line, so the rail gets no stack from it. Such a strap does
-  not shorten the rail's path to a stack; the rule that an end strap must
-  join an M6 strap is open (design review R4-11).
+  not shorten the rail's path to a stack. The grid stage now lengthens a
+  strap or flank of the net that touches the span instead, and every end
+  strap must join an M6 strap of its net (*Floorplan*, section End straps).
+  This table is R15's and predates that change.
 
-The specification's static IR limit is 3% per rail on the sustained workload.
+The specification's static IR limit is 3% on each supply net (``VDD`` and
+``VSS``) on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 

@@ -18,10 +18,12 @@ This document is the plan of the block. The ports and registers are fixed in
 `Bluethroat-RTG ports and registers <interface.rst>`__, the packets in
 `Packet formats <packets.rst>`__, the module boundaries and the signals between
 units in `Units and internal interfaces <units.rst>`__. Those three are binding
-and are not repeated here. The floorplan is in `Floorplan <floorplan.rst>`__ and
-the clocks in `Clocking <clocking.rst>`__. The findings of the plan's review
-and their fixes are kept in `Design review <design_review.rst>`__, the tests
-in the `Verification plan <verification_plan.rst>`__ and
+and are not repeated here. The floorplan is in `Floorplan <floorplan.rst>`__,
+with the power grid and its rules for rail ends and end straps in its section
+Power grid, and the clocks in `Clocking <clocking.rst>`__. The findings of the
+plan's review and their fixes are kept in
+`Design review <design_review.rst>`__, the tests in the
+`Verification plan <verification_plan.rst>`__ and
 `Testbench <testbench.rst>`__, and what chip integration receives in
 `Integration notes <integration.rst>`__.
 
@@ -477,17 +479,22 @@ Figures and where they are measured
      - sign-off ``slack`` check, SS and FF, extracted parasitics
      - not yet run
    * - Static IR drop
-     - 3% per rail or less
-     - sign-off ``ir`` check on the workload's activity
-     - not yet run
+     - 3% or less on each supply rail, that is on each net (``VDD`` and
+       ``VSS``), at its worst point, not on each M1 rail
+     - sign-off ``ir`` check on the workload's activity, fed at the bump pads;
+       our IR probe until the sign-off gives a figure
+     - R15: no sign-off figure, since ``ir`` does not run on the locked
+       limits; our probe on R15's final database 2.75% on ``VDD`` and 2.81% on
+       ``VSS``
    * - SLVT cells
      - 32% or less
      - project script on the final netlist
      - not yet run
    * - Power straps
-     - 25% or less of M6 and of M7 tracks
-     - project script on the final layout
-     - not yet run
+     - 25% or less of M6 and of M7 tracks, over the core less the keep-out
+     - floorplan check ``straps_M6`` and ``straps_M7`` on the final database
+       (*Floorplan*, section Strap track share)
+     - R15: 23.9% of M6 and 23.9% of M7
    * - Layers above M7
      - no geometry on V7, M8, V8 or M9
      - project script on the GDS
