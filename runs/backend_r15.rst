@@ -181,6 +181,95 @@ feed points of ``signoff/rtg.bumps.toml``:
 * ``runs/ir_r15_vdd.png`` and ``runs/ir_r15_vss.png`` are the drop maps,
   drawn by ``scripts/ir_map.py`` in the colours of R14's.
 
+Sign-off power and IR on R15's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the limits left ``[power]`` out, we ran ``signoff run signoff/rtg.toml
+--only power,ir`` with signoff 1.6d on R15's build, in a folder of its own
+(lines in ``r15/power_ir.txt``). Both pass, in 18 minutes at 4 jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sign-off ``ir`` on R15
+     - Our probe on R15
+   * - ``VDD``
+     - 19.3 mV, 2.751% at ``clkbuf_0_packet_builder/beat_clock`` (174.852, 85.05)
+     - 19.3 mV, 2.75% at (174.9, 85.0)
+   * - ``VSS``
+     - 19.6 mV, 2.806% at ``packet_builder/place15425`` (175.581, 85.32)
+     - 19.6 mV, 2.81% at (175.7, 85.3)
+
+* ``power`` gives 106.26 mW at TT on the workload: macros 59.80, sequential
+  17.42, clock network 16.69, combinational 12.35 (internal 90.32, switching
+  13.96, leakage 1.99).
+* The probe's figures equal the sign-off's at each rail's worst point. The
+  margin to 3% is 0.19 points on ``VSS``, more than the 0.1 point below which
+  we would have changed the grid before the next whole run.
+
+Rate bank 1's multiply
+----------------------
+
+At global route the worst setup paths were rate bank 1's multiply, -43.3 ps
+at SS, while rate bank 0's, from the same RTL, ended at +0.6 ps. We compared
+the two banks on R15's databases with probes of our own (fan-in cones of the
+128 ``m1_word`` and 128 ``m2_word`` registers of each bank, and the same
+register pairs timed in both). Of the 47 failing endpoints at global route, 43
+are bank 1's ``m1_word`` and ``m2_word`` bits 55 to 34, the
+``cycles_per_byte`` field. Two causes add up:
+
+* Synthesis maps each bank as a module of its own, and ABC gives them
+  different netlists (13,618 cells in bank 0, 13,372 in bank 1; the same
+  3,936 cells before mapping). With no wires, bank 1 is 36 to 63 ps slower
+  on each of eight register pairs timed in both banks. Trial S1's build has
+  the same two netlists.
+* Placement puts 80% of bank 1's ``cycles_per_byte`` product (1,651 of 2,071
+  cells) in the register gap east of its second macro pair, 61 um from its
+  ``m1_scale_digits`` registers; bank 0's product sits 21 um from them. South
+  of bank 1 lie the packet builder, the state port and ``rtg_regs``, so bank
+  1 fills the free space of the macro row instead.
+
+.. list-table:: ``m1_scale_digits[6]`` to ``m1_word[47]``, slack at SS (ps)
+   :header-rows: 1
+
+   * - Database, parasitics
+     - Bank 0
+     - Bank 1
+     - Bank 1 lost at this step
+   * - ``4_scan``, no wires
+     - 218.7
+     - 168.0
+     - 50.7 (netlist)
+   * - ``5_2_detail_place``, placement
+     - 116.1
+     - 34.2
+     - 31.4 (placed wires)
+   * - ``6_3_cts_repair``, placement
+     - 88.9
+     - 2.0
+     - 5.0 (clock tree)
+   * - ``7_1_global_route``, placement
+     - 104.5
+     - -0.4
+     - 18.0 (route stage repair)
+   * - ``7_1_global_route``, global route
+     - 70.9
+     - -43.3
+     - 9.3 (route parasitics)
+
+* No line of the floorplan or placement scripts treats the two banks
+  differently: one macro call places the pairs, density and padding are
+  global, and the only placement blockage is the keep-out.
+* A change in the floorplan stage that keeps bank 1 out of the register gap
+  (a partial blockage there, or ``rtg_regs`` placed there as the floorplan
+  note plans) is a candidate. It would push cells into the packet builder's
+  band, and place trial P5 showed a region lengthening another loop, so it
+  needs a trial of its own. We did not change the scripts for the next run.
+* Not explained: why the placer puts the product east of the second pair
+  rather than beside its inputs, and why the route stage's repair log ends at
+  -21.4 ps while its summary reports -43.3 ps.
+
 Own checks
 ----------
 
