@@ -126,6 +126,202 @@ The gated clocks belong to ``core_clk`` and are balanced with its ungated
 sinks. The enable of each gate meets the gate's clock-gating setup check at
 the rising edge like any ``core_clk`` path.
 
+Held register gates
+-------------------
+
+Most registers of the block hold their value under a load condition that the
+RTL already has, and their clock pins and leaf buffers still toggle every
+cycle. On run R15's workload 9,314 such flops sit behind no gate. Groups of
+16 flops or more whose estimated gate slack at SS is 100 ps or more get a
+gate of their own, as in the table. The enables are the groups' own load
+conditions; the savings are estimates at TT on R15's database (*Held
+registers on run R15*), with the leaf buffer share of R15's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 6 30 10 8
+
+   * - Unit
+     - Registers
+     - Gates
+     - Gate enable
+     - Reset in the enable
+     - Saving at most (uW)
+   * - event queue
+     - ACK entries of each tracker bank's queue
+     - 4
+     - ``write``
+     - none
+     - 1,578
+   * - event queue
+     - ACK output entry of each queue
+     - 4
+     - ``take_queue || bypass``
+     - none
+     - 222
+   * - event queue
+     - CNP search pointer of each rate bank's queue
+     - 2
+     - ``reset || take_pending``
+     - ``reset``
+     - 166
+   * - packet builder
+     - skid buffer entries, one gate an entry
+     - 2
+     - ``write && write_pointer == entry``
+     - none
+     - 1,021
+   * - packet builder
+     - grant queue entries
+     - 1
+     - ``push || pop``
+     - none
+     - 460
+   * - send merge
+     - packet FIFO of the four banks
+     - 1
+     - any ``bank_packet_valid``
+     - none
+     - 958
+   * - send merge
+     - chosen packet and turn
+     - 1
+     - ``reset || chosen_valid``
+     - ``reset``
+     - 60
+   * - register slave (``cfg_clk``)
+     - configuration words, QP active words and small fields
+     - 1
+     - ``reset || (write_execute && !write_error)``
+     - ``reset``
+     - 913
+   * - register slave (``cfg_clk``)
+     - read data, read response code, state read request
+     - 1
+     - ``reset || read_execute || (read_wait && state_done == state_request)``
+     - ``reset``
+     - 39
+   * - register slave (``cfg_clk``)
+     - write data and strobe
+     - 1
+     - ``!reset && s_axil_wvalid && s_axil_wready``
+     - none
+     - 36
+   * - register slave (``cfg_clk``)
+     - write and read addresses
+     - 1
+     - ``!reset`` and either address handshake
+     - none
+     - 27
+   * - register slave (``cfg_clk``)
+     - time load value and interrupt clear mask
+     - 1
+     - their write
+     - none
+     - 25
+   * - tracker bank
+     - macro read forwarding registers
+     - 4
+     - ``read_enable``
+     - none
+     - 351
+   * - tracker bank
+     - send FIFO
+     - 4
+     - ``track_send_valid || send_taken``
+     - none
+     - 190
+   * - rate bank
+     - send gap registers
+     - 2
+     - ``reciprocal_done``
+     - none
+     - 170
+   * - rate bank
+     - send buffer
+     - 2
+     - ``send_valid``
+     - none
+     - 166
+   * - rate bank
+     - initial gap
+     - 2
+     - ``!reset && init_state == 1 && reciprocal_done``
+     - none
+     - 75
+   * - rate bank, reciprocal
+     - remainder, quotient, bit index
+     - 2
+     - ``!reset && (start || busy)``
+     - none
+     - 161
+   * - QP state port
+     - rate word
+     - 1
+     - ``reset`` or a rate fetch beat
+     - ``reset``
+     - 226
+   * - QP state port
+     - track word
+     - 1
+     - ``reset`` or a track fetch beat
+     - ``reset``
+     - 111
+   * - RX parser
+     - first beat fields
+     - 1
+     - ``first_beat``
+     - none
+     - 93
+   * - RX parser
+     - event kind, QP and PSN
+     - 1
+     - ``frame_complete``
+     - none
+     - 59
+
+Rules for every held register gate:
+
+* A gate's enable is true in every cycle in which any register behind it
+  loads. A register keeps its own load condition inside the gate where the
+  gate serves several conditions, as the grant queue's entries do.
+* Where the RTL gives a synchronous reset priority over the load, the reset
+  is in the gate's enable, so the reset reaches the register with its gate
+  open. The reset branches are registers, but their nets are long: in R15
+  ``reset_regs`` reaches the register slave's D pins about 870 ps after its
+  edge, so the reset term is timed like any other enable term.
+* Registers that no reset clears keep the value they held before the reset,
+  as without the gate, and the first load after the reset opens their gate.
+* The wrapper's test enable is ``scan_en``: scan shift opens every gate, so
+  the chains keep their flops and their order.
+* Each enable meets the gate's clock-gating setup check at SS and its hold
+  check at FF. On R15's placement the estimated gate slack at SS is 199.8 ps
+  for the ACK entries and more for the other groups; the first run with the
+  gates replaces these estimates.
+* Each unit's document lists the registers behind each of its gates by RTL
+  name, and the registers of the unit that stay outside. Registers that load
+  without the gate's condition (``s_axil_rvalid``, ``soft_reset_request``,
+  ``ctrl_settle`` and the like) stay on the ungated clock.
+* The flow stitches the scan chains by location before the tree is built. A
+  chain hop between two gated branches, or between a gated and an ungated
+  one, needs hold margin at FF; the scan stitch keeps each gate's flops in
+  runs of their own where it can.
+* Each changed unit has a proof that it equals the unit before the change
+  cycle by cycle, with the gate modelled as a register enable and
+  ``scan_en`` at 0 (*Verification plan*, section Held register gates).
+
+Left without a gate, with the reason:
+
+* rate bank forwarding registers, reciprocal start and result: rate bank 1's
+  enables have 38 to 74 ps of estimated gate slack at SS, and both banks use
+  one RTL (about 460 uW together);
+* the scheduler's grant pointer: its enable is the 512-way grant, with 41 ps;
+* the scheduler's per-QP flags (2,048 flops): each bit has an enable of its
+  own, so no gate of the RTL's enables serves a group;
+* the configuration copies beside each ``core_clk`` consumer: they load every
+  cycle, so there is no enable to gate by;
+* groups under 16 flops.
+
 Macro clock pins
 ----------------
 
