@@ -283,8 +283,8 @@ registers on run R15*), with the leaf buffer share of R15's tree.
 Rules for every held register gate:
 
 * A gate's enable is true in every cycle in which any register behind it
-  loads. A register keeps its own load condition inside the gate where the
-  gate serves several conditions, as the grant queue's entries do.
+  loads. Every register behind a gate keeps its own load condition in the
+  RTL, so a gate that is open in a cycle without a load changes nothing.
 * Where the RTL gives a synchronous reset priority over the load, the reset
   is in the gate's enable, so the reset reaches the register with its gate
   open. The reset branches are registers, but their nets are long: in R15
