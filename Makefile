@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: test test-rtl test-flow unit bench function early-global model checks check-faults signoff clean \
 	bump-sources bump-sources-check bump-sources-fault handoff handoff-faults signoff-run signoff-own release \
-	power-split power-split-fault
+	power-split power-split-fault held-registers held-registers-fault
 
 # CI
 # Two lanes side by side: the RTL checks on 4 threads and the flow on the rest.
@@ -153,6 +153,42 @@ power-split-fault:
 		$(POWER_TABLE) > build/cases/power/low_macro.tsv
 	! python3 scripts/power_split.py build/cases/power/low_macro.tsv > build/cases/power/low_macro.txt 2>&1
 	grep -q "FAIL power_split: 12 macros, 1 under 3 mW" build/cases/power/low_macro.txt
+
+# HELD REGISTERS
+# Registers that hold under an RTL enable behind no clock gate, how often their
+# enables are high on the sign-off's workload, what a gate on each would save at
+# TT, and the enable timing at SS on the final database. Neither target is part
+# of the sign-off or CI. The inputs are not prerequisites, because make would
+# then start the flow stages that build them. The script fails on a missing
+# input instead.
+HELD_DIR = build/held_registers
+ACTIVITY_DIR = build/signoff/rtg/activity
+
+held-registers:
+	scripts/held_registers/run $(FLOW_DIR)/6_final.v $(FINAL_ODB) $(FLOW_DIR)/final_func_ss.spef $(POWER_TABLE) \
+		$(ACTIVITY_DIR) $(TECH_DIR) $(HELD_DIR)
+
+# On copies of the counts of the last held-registers run, the activity check must
+# fail with one skid entry's toggles doubled, and the hold check with that entry
+# changed once while its enable was low.
+HELD_CASES = build/cases/held_registers
+
+held-registers-fault:
+	mkdir -p $(HELD_CASES)
+	for file in hold_counts.txt registers.tsv flop_clock.tsv gates.tsv; do \
+		[ -s $(HELD_DIR)/$$file ] || { echo "FAIL held_registers: no $(HELD_DIR)/$$file, run make held-registers"; exit 1; }; \
+	done
+	awk '$$2 == "builder_skid" && $$4 == "0" { $$8 = 2 * $$8 } { print }' $(HELD_DIR)/hold_counts.txt \
+		> $(HELD_CASES)/doubled_toggles.txt
+	! python3 scripts/held_registers/activity_check.py scripts/held_registers/groups.tsv $(HELD_DIR)/registers.tsv \
+		$(HELD_DIR)/flop_clock.tsv $(HELD_DIR)/gates.tsv $(HELD_CASES)/doubled_toggles.txt $(ACTIVITY_DIR) \
+		$(HELD_CASES)/doubled_toggles.tsv > $(HELD_CASES)/doubled_toggles.out 2>&1
+	grep -q "^FAIL activity_check: register toggles differ" $(HELD_CASES)/doubled_toggles.out
+	awk '$$2 == "builder_skid" && $$4 == "0" { $$10 = 1 } { print }' $(HELD_DIR)/hold_counts.txt \
+		> $(HELD_CASES)/enable_low.txt
+	! python3 scripts/held_registers/hold_check.py $(HELD_CASES)/enable_low.txt > $(HELD_CASES)/enable_low.out 2>&1
+	grep -q "^FAIL hold_check: failing entries 1, the first in builder_skid" $(HELD_CASES)/enable_low.out
+	tail -n 1 $(HELD_CASES)/doubled_toggles.out $(HELD_CASES)/enable_low.out
 
 # The release bars on the same build, after the recorded run: its record check
 # compares the figures with runs/signoff.csv as that run wrote it.
