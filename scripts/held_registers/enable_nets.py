@@ -77,13 +77,15 @@ with open(enable_output, "w") as stream:
             cell_name = driver[d_net][0]
             own = {pins[flop].get("QN")}
             inputs = {root(net) for pin, net in pins[cell_name].items() if pin not in OUTPUT_PINS}
-            # Sorted, so that the order in which tied nets are met does not depend on hashing.
-            for net in sorted(inputs - own):
+            for net in inputs - own:
                 roots[net] += 1
         total = len(flops[key])
-        # The three nets shared most; of tied nets, those met first in netlist order.
-        for net, count in roots.most_common(3):
-            if count < 2:
-                continue
+        # The three nets shared most, and every net tied with the third. The entry
+        # decodes of an array tie, and the latest of all of them bounds its gate's enable.
+        ranked = sorted(roots.items(), key=lambda item: (-item[1], item[0]))
+        third = ranked[min(2, len(ranked) - 1)][1] if ranked else 0
+        for net, count in ranked:
+            if count < max(third, 2):
+                break
             name, pin = driver.get(net, ("port", net))
             stream.write("\t".join([key[0], key[1], str(total), net, f"{name}/{pin}", f"{count / total:.3f}"]) + "\n")

@@ -81,6 +81,9 @@ for row in csv.DictReader(open(timing_tsv), delimiter="\t"):
         slack = float(row["gate_slack_ps"])
         gate_slack[row["group"]] = min(gate_slack.get(row["group"], slack), slack)
         instance_slack[(row["group"], row["instance"])] = slack
+if REGS_SHARED_ENABLE in gate_slack:
+    gate_slack["regs_configuration"] = gate_slack[REGS_SHARED_ENABLE]
+    instance_slack[("regs_configuration", "regs")] = instance_slack[(REGS_SHARED_ENABLE, "regs")]
 
 standard_mw = sum(float(row["total_w"]) * 1e3 for row in csv.DictReader(open(power_table), delimiter="\t")
                   if not row["cell"].startswith("fakeregfile"))
@@ -213,8 +216,8 @@ print(f"standard cells {standard_mw:.3f} mW; every gate with a positive net savi
 # SELECTIONS
 # Held set: every ranked group with a positive net saving.
 # Chosen set: groups of 16 flops or more with a positive net saving, each instance
-# kept only where the estimated slack at a gate's ENA at SS is 100 ps or more. The
-# configuration gate is kept, since its enables have over 1,000 ps.
+# kept only where the estimated slack at a gate's ENA at SS is 100 ps or more. An
+# instance with no estimate is left out.
 MINIMUM_SLACK_PS = 100.0
 MINIMUM_FLOPS = 16
 held = [option for option in chosen if option.net > 0]
@@ -222,8 +225,7 @@ picked = []
 for option in held:
     if option.flops < MINIMUM_FLOPS:
         continue
-    part = option.subset(lambda instance: option.group == "regs_configuration"
-                         or instance_slack.get((option.group, instance), float("inf")) >= MINIMUM_SLACK_PS)
+    part = option.subset(lambda instance: instance_slack.get((option.group, instance), -1.0) >= MINIMUM_SLACK_PS)
     if part.gates and part.net > 0:
         picked.append(part)
 with open(chosen_output, "w") as stream:

@@ -173,6 +173,7 @@ out.append(table("Enable timing at SS on the final database, worst instance of e
                  rows, [14, 22, 8, 30, 8, 8]))
 
 # HAZARDS
+# The shared configuration gate takes the timing of the enable it opens on.
 reset_of = {group["group"]: group["reset"] for group in groups}
 clock_of = {group["group"]: group["clock"] for group in groups}
 reset_of["regs_configuration"] = "reset_regs over enable"
@@ -181,9 +182,7 @@ slack_of = defaultdict(list)
 for row in timing:
     if row["gate_slack_ps"] != "-":
         slack_of[row["group"]].append(float(row["gate_slack_ps"]))
-# The shared configuration gate: four of its registers' write decodes.
-slack_of["regs_configuration"] = [value for name in ("regs_local_mac_low", "regs_qp_active", "regs_small_words", "regs_rate_ai")
-                                  for value in slack_of[name]]
+slack_of["regs_configuration"] = slack_of["regs_small_words"]
 rows = []
 for row in savings:
     if row["cumulative_mw"] == "-" or float(row["net_uw"]) <= 0:
