@@ -252,6 +252,10 @@ Records:
   of R14's, ``ir_r15_vdd.png`` and ``ir_r15_vss.png`` our probe's drop maps,
   and ``r15/`` holds its stage summaries, final reports, power split,
   floorplan check and sign-off lines
+* `Held registers on run R15 <held_registers_r15.rst>`__, a measurement of
+  the ungated registers that hold under an RTL enable, made by ``make
+  held-registers`` on R15's build; no flow stage ran, so it has no row in
+  the table
 * `R9: the first whole run from a clean checkout <backend_r9.rst>`__;
   ``route_r9.png`` is its final layout in the same colours, and ``r9/``
   holds its stage summaries, final reports and sign-off lines
