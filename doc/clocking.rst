@@ -295,7 +295,7 @@ Rules for every held register gate:
 * The wrapper's test enable is ``scan_en``: scan shift opens every gate, so
   the chains keep their flops and their order.
 * Each enable meets the gate's clock-gating setup check at SS and its hold
-  check at FF. On R15's placement the estimated gate slack at SS is 199.8 ps
+  check at FF. On R15's placement the estimated gate slack at SS is 171.0 ps
   for the ACK entries and more for the other groups; the first run with the
   gates replaces these estimates.
 * Each unit's document lists the registers behind each of its gates by RTL
