@@ -260,6 +260,7 @@ module rtg
   ) event_queue (
     .clock(core_clk),
     .reset(reset_event_queue),
+    .scan_enable(scan_en),
     .event_valid(event_valid),
     .event_kind(event_kind),
     .event_qp(event_qp),

@@ -70,6 +70,7 @@ module rx_tb;
 
   rtg_event_queue #(.NUM_BANKS(NUM_BANKS)) queue (
     .clock, .reset,
+    .scan_enable (1'b0),
     .event_valid, .event_kind, .event_qp, .event_psn,
     .cnp_early_valid, .cnp_early_qp,
     .cnp_valid, .cnp_qp, .cnp_ready,
@@ -81,6 +82,7 @@ module rx_tb;
   // the low ready bits.
   rtg_event_queue #(.NUM_BANKS(SMALL_BANKS)) small_queue (
     .clock, .reset,
+    .scan_enable (1'b0),
     .event_valid, .event_kind, .event_qp, .event_psn,
     .cnp_early_valid, .cnp_early_qp,
     .cnp_valid (small_cnp_valid),
