@@ -412,6 +412,7 @@ module rtg
   rtg_send_merge send_merge (
     .clock(core_clk),
     .reset(reset_send_merge),
+    .scan_enable(scan_en),
     .bank_packet_valid(track_packet_valid),
     .bank_packet_qp(track_packet_qp),
     .bank_packet_psn(track_packet_psn),
