@@ -56,7 +56,9 @@ A bank adds these.
 The merge takes ``bank_packet_valid``, ``bank_packet_qp``,
 ``bank_packet_psn`` and ``bank_packet_resend`` from the four banks and drives
 ``packet_valid``, ``packet_qp`` and ``packet_psn`` to the builder, with
-``track_send_credit``, ``tx_packet`` and ``tx_resent`` in the same cycle.
+``track_send_credit``, ``tx_packet`` and ``tx_resent`` in the same cycle. Its
+``scan_enable`` input, from ``scan_en``, is the test enable of its two clock
+gates.
 
 Tracker word
 ------------
@@ -267,6 +269,39 @@ builder. ``track_send_credit[t]``, ``tx_packet`` and ``tx_resent`` are
 registered with it. A packet leaves 2 cycles after the bank's write-back at
 the earliest and 17 at the latest.
 
+The FIFOs and the chosen packet are held registers behind two
+``rtg_clock_gate`` instances (*Clocking*, section "Held register gates").
+Every gated register keeps its own load condition, so a gate that opens in a
+cycle without a load changes nothing. ``turn`` has a reset over its load,
+so the reset is in its gate's enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+     - Bits
+   * - ``send_merge.fifo_gate``
+     - ``|bank_packet_valid``
+     - ``fifo``
+     - 544
+   * - ``send_merge.packet_gate``
+     - ``reset || chosen_valid``
+     - ``packet_qp``, ``packet_psn``, ``turn``
+     - 35
+
+``write_pointer``, ``read_pointer`` and ``count`` of each FIFO and
+``packet_valid``, ``track_send_credit``, ``tx_packet`` and ``tx_resent``
+stay on the free clock, because they load every cycle.
+
+``tests/unit/gate_reset/run`` checks that a reset reaches ``turn`` through
+its gate. It serves bank 2, resets, offers packets from banks 0 and 3 in one
+cycle and expects bank 0 first. The run is repeated with the reset term
+forced out of the gate's enable and must then fail. With that term removed
+from the RTL instead, ``tests/unit/gbn/run`` and the block bench (the
+sign-off ``bench`` group) both passed, and this test failed.
+
 Protocol models
 ---------------
 
@@ -355,7 +390,8 @@ served before ``ready`` (a NAK is offered from reset on, and ``ready`` rises
 replay must reject a log with one flipped bit. The merge has its own
 self-checking testbench with 200,000 cycles at loads of 95%, 30% and 60% per
 bank, checking order per bank, credits, ``tx_packet`` and ``tx_resent``, that
-a packet leaves whenever one waits, and the 17-cycle wait bound.
+a packet leaves whenever one waits, and the 17-cycle wait bound. Its clock
+gates are the kit's ICG model, with ``scan_enable`` tied low.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,8 @@ Common rules
   Read data is valid in the cycle after ``read_enable``. A read and a write
   of one address in the same cycle return the new write data.
 * Clock gates are ``rtg_clock_gate`` (wrapper of ``ICGx1_ASAP7_75t_R``) with
-  the test enable on ``scan_enable``.
+  the test enable on ``scan_enable``. Every module with a gate has a
+  ``scan_enable`` input, driven from ``scan_en`` (see `Test enables`_).
 
 Modules
 -------
@@ -80,8 +81,40 @@ Modules
      - 12
      - Macro wrapper with same-address write forwarding
    * - ``rtg_clock_gate``
-     - per bank
+     - one per gated group
      - ICG wrapper
+
+Test enables
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - ``scan_enable`` from
+     - Gates
+   * - ``rtg_rate_bank``
+     - ``scan_en``
+     - ``multiply_gate``
+   * - ``rtg_gbn``
+     - ``scan_en``
+     - ``clock_gate``
+   * - ``rtg_event_queue``
+     - ``scan_en``
+     - ``entry_gate`` and ``output_gate`` per tracker bank, ``pointer_gate``
+       per rate bank
+   * - ``rtg_send_merge``
+     - ``scan_en``
+     - ``fifo_gate``, ``packet_gate``
+   * - ``rtg_packet_builder``
+     - ``scan_en``
+     - ``header_gate``, ``beat_gate``
+   * - ``rtg_grant_queue``
+     - the builder's ``scan_enable``
+     - ``entry_gate``
+   * - ``rtg_skid_buffer``
+     - the builder's ``scan_enable``
+     - ``entry_gate`` per entry
 
 Signals between units
 ---------------------
