@@ -260,6 +260,7 @@ module rtg
   ) event_queue (
     .clock(core_clk),
     .reset(reset_event_queue),
+    .scan_enable(scan_en),
     .event_valid(event_valid),
     .event_kind(event_kind),
     .event_qp(event_qp),
@@ -411,6 +412,7 @@ module rtg
   rtg_send_merge send_merge (
     .clock(core_clk),
     .reset(reset_send_merge),
+    .scan_enable(scan_en),
     .bank_packet_valid(track_packet_valid),
     .bank_packet_qp(track_packet_qp),
     .bank_packet_psn(track_packet_psn),
