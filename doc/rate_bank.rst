@@ -29,7 +29,8 @@ The bank adds these.
    * - ``scan_enable``
      - in
      - 1
-     - Test enable of the bank's clock gate
+     - Test enable of the bank's clock gates, also taken to the reciprocal
+       unit and the macro wrappers
    * - ``now``
      - in
      - 24
@@ -338,12 +339,78 @@ once ``ready`` is high. Init takes 151 cycles after reset at
 ``NUM_BANKS = 4`` (measured by the unit test). The sequence is the same at
 ``NUM_BANKS = 2``.
 
-Clock gate
-----------
+Clock gates
+-----------
 
-One ``rtg_clock_gate`` per bank clocks the M2 registers of the send gap and
-the CNP floor flag. Its enable is high when M1 holds a send or a CNP, so the
-registers stop while the bank only sweeps.
+Each bank has five ``rtg_clock_gate`` instances, four in the bank and one in
+its reciprocal unit. Every register behind a gate keeps its own load
+condition, so a gate that opens in a cycle without a load changes nothing.
+``multiply_gate`` is the older gate of the M2 send gap. The other four are
+the bank's held register gates (*Clocking*, section Held register gates), and
+their enables are the load conditions of their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Enable
+     - Registers behind it
+     - Flops
+   * - ``multiply_gate``
+     - ``m1_valid`` and ``m1_kind`` a send or a CNP
+     - ``m2_gap``, ``m2_floored``
+     - 21
+   * - ``gap_gate``
+     - ``reciprocal_done``
+     - ``gap_qp``, ``gap_rate``, ``gap_cycles_per_byte``
+     - 49
+   * - ``send_buffer_gate``
+     - ``send_valid``
+     - ``send_buffer``
+     - 48
+   * - ``init_gap_gate``
+     - ``!reset && init_state == INIT_DIVIDE && reciprocal_done``
+     - ``init_cycles_per_byte``
+     - 22
+   * - ``reciprocal.divide_gate``
+     - ``!reset && (start || busy)``
+     - ``remainder``, ``quotient``, ``bit_index``
+     - 47
+
+The flop counts are the RTL's at ``NUM_BANKS = 2``, per bank. ``gap_gate``
+clocks the gap write registers that feed the odd slot's gap write; it is not
+the M2 send gap of ``multiply_gate``. None of these registers has a reset.
+The ``!reset`` terms are part of the load conditions, since a reset blocks
+the loads of the initial gap and the divide registers.
+
+These registers of the bank stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - ``gap_pending``
+     - Reset, set by ``reciprocal_done`` only once init has finished, and
+       cleared by the gap write's odd slot
+   * - ``send_head``, ``send_tail``, ``send_count``, ``send_credit``
+     - Reset, and load on pops and in every cycle
+   * - ``init_state``, ``init_index``, ``init_done``
+     - Reset, and step through init without ``reciprocal_done``
+   * - ``reciprocal.busy``, ``reciprocal.done``
+     - Reset, and load in every cycle
+   * - ``reciprocal.done_qp``, ``done_rate``, ``divisor``,
+       ``done_cycles_per_byte``
+     - Start and result registers, left out in *Clocking*, section Held
+       register gates: rate bank 1's enables have too little gate slack at
+       SS, and both banks share one RTL
+   * - ``forward_hit``, ``forward_data`` of every macro wrapper
+     - Left out for the same reason (the pair read enable). The wrappers are
+       built with ``GATE_FORWARDING`` at 0
+   * - Pipeline, slot, QP state and write-back registers, the time and
+       configuration copies, ``cnp_wait_cycles``, ``cnp_slots_lost``,
+       ``cnp_issue_history``, ``cnp_qp_history``
+     - Load in every cycle or under a reset
 
 Unit test
 ---------
@@ -398,6 +465,27 @@ limits the simulation to 120 s.
 ``tests/unit/sram/run`` checks the wrapper against a reference array over
 20,000 random cycles with some 3,000 same-cycle read and write pairs on one
 address, and checks the bare macro model's old-data read and write mask.
+
+Failure with the held register gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the gates of Clock gates above, ``tests/unit/rate_bank/run`` fails its
+model replay with 6,657 errors. Init takes 130 cycles instead of 151, and the
+first sweep write after init has ``cycles_per_byte`` 0 where the model has
+589. The testbench lowers ``reset`` with a nonblocking assignment from its
+initial block after a rising edge, and Verilator applies it to the flops on
+the free clock at that same edge. ``divide_gate`` latched its enable, which
+holds ``!reset``, in the low phase before the edge, so the reciprocal starts
+with its divide registers unloaded and returns a wrong init gap. In the block
+the reset comes from a register of the reset tree, so every gate and flop of
+the bank sees the same reset at every edge.
+
+We ran a scratch copy of the testbench that lowers ``reset`` at the falling
+edge before that rising edge and changes nothing else. The gated RTL then
+passes, and its operation log is byte-identical with the log of the RTL
+before the gates under the committed testbench. The committed testbench is
+unchanged, so the test stays failed until its reset is driven at the falling
+edge.
 
 Mutants
 ~~~~~~~
@@ -540,7 +628,8 @@ across M1 and M2 in carry-save form.
 Results of the last run
 -----------------------
 
-From ``tests/unit/rate_bank/run``:
+From ``tests/unit/rate_bank/run`` on the RTL before the held register gates.
+The scratch testbench above gives the same figures on the gated RTL.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ A bank adds these.
    * - ``scan_enable``
      - in
      - 1
-     - Test enable of the bank's clock gate
+     - Test enable of the bank's clock gates, also taken to the macro wrapper
    * - ``configuration``
      - in
      - ``config_t``
@@ -253,9 +253,60 @@ Both forward selects are computed one cycle early from registered QP
 indices. The update stage applies the operation to the captured word and to
 the write-back word side by side, and the distance-1 select picks one of the
 two results, so the select's fanout stays off the head of the 24-bit
-subtract. The pipeline registers sit behind one ``rtg_clock_gate`` enabled
-while any stage loads. The valid bits, slot counter, send FIFO and
-configuration registers are on the free clock.
+subtract.
+
+Clock gates
+-----------
+
+Each bank has three ``rtg_clock_gate`` instances. ``clock_gate`` is the older
+gate of the pipeline registers. ``send_fifo_gate`` and ``memory.forward_gate``
+are the bank's held register gates (*Clocking*, section Held register gates).
+The wrapper builds its gate when ``GATE_FORWARDING`` is set, which the bank
+does. Every register behind a gate keeps its own load condition, so a gate
+that opens in a cycle without a load changes nothing. None of these
+registers has a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Enable
+     - Registers behind it
+     - Flops
+   * - ``clock_gate``
+     - ``issue_valid || s1_valid || s2_valid``
+     - ``s1_operation``, ``s1_qp``, ``s1_psn``, ``s1_forward``,
+       ``s2_operation``, ``s2_qp``, ``s2_psn``, ``s2_word``, ``s2_forward``,
+       ``s3_operation``, ``s3_qp``, ``s3_psn``, ``s3_word``, ``s3_resend``,
+       ``s3_eligible``, ``s3_stale``, ``s3_timeout``, ``s3_stop``
+     - 237
+   * - ``send_fifo_gate``
+     - ``track_send_valid || send_taken``
+     - ``send_fifo``
+     - 28
+   * - ``memory.g_forward_gate.forward_gate``
+     - ``read_enable`` of the wrapper (``issue_valid``)
+     - ``memory.forward_hit``, ``memory.forward_data``
+     - 65
+
+Each entry of ``send_fifo`` loads on a send written into it or on the shift
+after a send is taken, so the union of its entries' loads lies within the
+gate's enable.
+
+These registers of the bank stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - ``s1_valid``, ``s2_valid``, ``s3_valid``, ``send_count``
+     - Reset, and load in every cycle
+   * - ``initializing``, ``init_qp``, ``slot``, ``sweep_qp``, ``state_busy``,
+       ``init_done``
+     - Reset, and count or step in most cycles
+   * - ``window``, ``retry_timeout``, ``retry_limit``
+     - Configuration copies, load in every cycle
 
 Send merge
 ----------

@@ -28,6 +28,26 @@ Common rules
 * Clock gates are ``rtg_clock_gate`` (wrapper of ``ICGx1_ASAP7_75t_R``) with
   the test enable on ``scan_enable``.
 
+Two inner modules take ``scan_enable`` from their bank for their own gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Port or parameter
+     - Meaning
+   * - ``rtg_reciprocal``
+     - ``scan_enable`` (in, 1)
+     - Test enable of ``divide_gate``
+   * - ``rtg_sram_128x64``
+     - ``scan_enable`` (in, 1)
+     - Test enable of ``forward_gate``, unused while ``GATE_FORWARDING`` is 0
+   * - ``rtg_sram_128x64``
+     - ``GATE_FORWARDING`` (parameter, default 0)
+     - 1 puts ``forward_hit`` and ``forward_data`` behind ``forward_gate``,
+       enabled by ``read_enable`` (tracker banks). 0 keeps them on the free
+       clock (rate banks)
+
 Modules
 -------
 
