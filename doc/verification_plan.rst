@@ -180,9 +180,14 @@ Netlists
   constructs) and simulates it in Icarus from an all-X state with both
   clocks and ``rst_n`` low for two ``core_clk`` edges. From edge 10 to edge
   400 no control output (``tx_axis_tvalid``, ``tx_axis_tlast``, the
-  AXI4-Lite ready and valid outputs, ``irq``, ``scan_out``) may be unknown.
-  It replays two planted faults (the builder's and the registers' reset
-  branch held low) and fails unless both are caught. An unknown condition
+  AXI4-Lite ready and valid outputs, ``irq``, ``scan_out``) and no enable
+  pin of a clock gate may be unknown. The script lists every
+  ``ICGx1_ASAP7_75t_R`` of the elaborated netlist for the bench, because
+  the kit's model takes the rise of an unknown gated clock as an edge and
+  the registers behind it then look known. It replays three planted faults
+  (the builder's and the registers' reset branch held low, and the enable
+  of tracker bank 0's ``send_fifo_gate`` held unknown) and fails unless all
+  three are caught, the last by the gate enable check. An unknown condition
   merges both branches of an ``if`` in the elaborated netlist, which is more
   pessimistic than RTL simulation; a ``case`` takes its default, which can be
   as optimistic. Soft reset and traffic are not covered.
