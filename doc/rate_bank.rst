@@ -412,6 +412,11 @@ These registers of the bank stay on the free clock:
        ``cnp_issue_history``, ``cnp_qp_history``
      - Load in every cycle or under a reset
 
+With these gates the sign-off bench passes its 12 runs, and each run's log
+equals the log of the RTL before the gates line for line, apart from
+Verilator's own statistics. No equivalence proof of the gated unit against
+the unit before the change has run yet.
+
 Unit test
 ---------
 
@@ -536,6 +541,27 @@ One of them survives (see Not covered).
      - assertion ``odd_slot_cycles_per_byte`` (the sweep one ahead misses the result of the operation two ahead)
    * - Send gap rows on the frame length digits of M1 instead of one cycle earlier
      - survives
+
+The changes below to the held register gates were made one at a time in a
+scratch copy of the gated RTL and run once through the unit test with the
+scratch testbench of the section above, since the committed one fails on
+the gated RTL. Each was caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failed by
+   * - ``gap_gate`` enable tied low
+     - testbench watchdog
+   * - ``send_buffer_gate`` enable tied low
+     - model replay
+   * - ``init_gap_gate`` enable tied low
+     - model replay
+   * - ``divide_gate`` enable without ``busy``
+     - testbench watchdog
+   * - ``divide_gate`` enable without ``start``
+     - model replay
 
 Timing estimate
 ---------------

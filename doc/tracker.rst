@@ -293,6 +293,13 @@ Each entry of ``send_fifo`` loads on a send written into it or on the shift
 after a send is taken, so the union of its entries' loads lies within the
 gate's enable.
 
+Each of these changes, made one at a time in a scratch copy of the RTL,
+fails ``tests/unit/gbn/run``: ``send_fifo_gate`` without ``send_taken``
+(model replay), ``send_fifo_gate`` without ``track_send_valid`` (the
+testbench's state word checks in case ``basic``), and ``forward_gate``
+tied low (model replay). With the gates as committed, the six case logs
+are byte-identical with those of the RTL before the gates.
+
 These registers of the bank stay on the free clock:
 
 .. list-table::
@@ -307,6 +314,11 @@ These registers of the bank stay on the free clock:
      - Reset, and count or step in most cycles
    * - ``window``, ``retry_timeout``, ``retry_limit``
      - Configuration copies, load in every cycle
+
+With these gates the sign-off bench passes its 12 runs, and each run's log
+equals the log of the RTL before the gates line for line, apart from
+Verilator's own statistics. No equivalence proof of the gated unit against
+the unit before the change has run yet.
 
 Send merge
 ----------
