@@ -369,19 +369,21 @@ their enables are the load conditions of their registers.
      - ``send_buffer``
      - 48
    * - ``init_gap_gate``
-     - ``!reset && init_state == INIT_DIVIDE && reciprocal_done``
+     - ``init_state == INIT_DIVIDE && reciprocal_done``
      - ``init_cycles_per_byte``
      - 22
    * - ``reciprocal.divide_gate``
-     - ``!reset && (start || busy)``
+     - ``start || busy``
      - ``remainder``, ``quotient``, ``bit_index``
      - 47
 
 The flop counts are the RTL's at ``NUM_BANKS = 2``, per bank. ``gap_gate``
 clocks the gap write registers that feed the odd slot's gap write; it is not
 the M2 send gap of ``multiply_gate``. None of these registers has a reset.
-The ``!reset`` terms are part of the load conditions, since a reset blocks
-the loads of the initial gap and the divide registers.
+A reset blocks the loads of the initial gap and the divide registers. The
+registers keep ``!reset`` in their load conditions, and the gates' enables
+leave it out: the reset nets arrive late in the cycle (*Clocking*, section
+Held register gates), and an open gate without a load changes nothing.
 
 These registers of the bank stay on the free clock:
 
@@ -471,26 +473,20 @@ limits the simulation to 120 s.
 20,000 random cycles with some 3,000 same-cycle read and write pairs on one
 address, and checks the bare macro model's old-data read and write mask.
 
-Failure with the held register gates
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset in the unit test
+~~~~~~~~~~~~~~~~~~~~~~
 
-With the gates of Clock gates above, ``tests/unit/rate_bank/run`` fails its
-model replay with 6,657 errors. Init takes 130 cycles instead of 151, and the
-first sweep write after init has ``cycles_per_byte`` 0 where the model has
-589. The testbench lowers ``reset`` with a nonblocking assignment from its
+The testbench lowers ``reset`` with a nonblocking assignment from its
 initial block after a rising edge, and Verilator applies it to the flops on
-the free clock at that same edge. ``divide_gate`` latched its enable, which
-holds ``!reset``, in the low phase before the edge, so the reciprocal starts
-with its divide registers unloaded and returns a wrong init gap. In the block
-the reset comes from a register of the reset tree, so every gate and flop of
-the bank sees the same reset at every edge.
-
-We ran a scratch copy of the testbench that lowers ``reset`` at the falling
-edge before that rising edge and changes nothing else. The gated RTL then
-passes, and its operation log is byte-identical with the log of the RTL
-before the gates under the committed testbench. The committed testbench is
-unchanged, so the test stays failed until its reset is driven at the falling
-edge.
+the free clock at that same edge. A first version of the gates, whose
+enables held ``!reset``, failed the model replay with 6,657 errors: the
+divide gate latched its enable in the low phase before that edge with the
+reset still high, so the reciprocal started with its divide registers
+unloaded. In the block the reset comes from a register of the reset tree, so
+every gate and flop sees the same reset at every edge. With the enables of
+the table above, which leave the reset out, the unit test passes. The race
+in the testbench's reset stays; a gate whose enable holds a term that the
+testbench drives at the rising edge would meet it again.
 
 Mutants
 ~~~~~~~

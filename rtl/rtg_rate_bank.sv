@@ -309,11 +309,12 @@ module rtg_rate_bank
   end
 
   // INIT GAP CLOCK GATE
+  // The enable leaves out the reset, which arrives late; the register keeps it.
   logic init_gap_clock;
 
   rtg_clock_gate init_gap_gate (
     .clock       (clock),
-    .enable      (!reset && (init_state == INIT_DIVIDE) && reciprocal_done),
+    .enable      ((init_state == INIT_DIVIDE) && reciprocal_done),
     .scan_enable (scan_enable),
     .gated_clock (init_gap_clock)
   );

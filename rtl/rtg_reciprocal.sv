@@ -35,11 +35,12 @@ module rtg_reciprocal
   assign difference = trial - {2'b00, divisor};
 
   // DIVIDE CLOCK GATE
+  // The enable leaves out the reset, which arrives late; the registers keep it.
   logic divide_clock;
 
   rtg_clock_gate divide_gate (
     .clock       (clock),
-    .enable      (!reset && (start || busy)),
+    .enable      (start || busy),
     .scan_enable (scan_enable),
     .gated_clock (divide_clock)
   );
