@@ -29,6 +29,26 @@ Common rules
   the test enable on ``scan_enable``. Every module with a gate has a
   ``scan_enable`` input, driven from ``scan_en`` (see `Test enables`_).
 
+Two inner modules take ``scan_enable`` from their bank for their own gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Port or parameter
+     - Meaning
+   * - ``rtg_reciprocal``
+     - ``scan_enable`` (in, 1)
+     - Test enable of ``divide_gate``
+   * - ``rtg_sram_128x64``
+     - ``scan_enable`` (in, 1)
+     - Test enable of ``forward_gate``, unused while ``GATE_FORWARDING`` is 0
+   * - ``rtg_sram_128x64``
+     - ``GATE_FORWARDING`` (parameter, default 0)
+     - 1 puts ``forward_hit`` and ``forward_data`` behind ``forward_gate``,
+       enabled by ``read_enable`` (tracker banks). 0 keeps them on the free
+       clock (rate banks)
+
 Modules
 -------
 
