@@ -164,6 +164,7 @@ module rtg
     .clock(cfg_clk),
     .reset(reset_regs),
     .reset_pending(regs_reset_pending),
+    .scan_enable(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -448,6 +449,7 @@ module rtg
   ) state_port (
     .clock(core_clk),
     .reset(reset_state_port),
+    .scan_enable(scan_en),
     .state_abort(state_abort),
     .state_request(state_request),
     .state_qp(state_qp),
