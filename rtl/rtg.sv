@@ -229,6 +229,7 @@ module rtg
   rtg_rx_parser rx_parser (
     .clock(core_clk),
     .reset(reset_rx_parser),
+    .scan_enable(scan_en),
     .configuration(configuration),
     .rx_data_read(rx_data_read),
     .rx_keep_read(rx_keep_read),

@@ -61,7 +61,7 @@ module rx_tb;
   end
 
   rtg_rx_parser parser (
-    .clock, .reset, .configuration,
+    .clock, .reset, .scan_enable(1'b0), .configuration,
     .rx_data_read, .rx_keep_read, .rx_valid, .rx_last, .rx_user,
     .event_valid, .event_kind, .event_qp, .event_psn,
     .cnp_early_valid, .cnp_early_qp,
