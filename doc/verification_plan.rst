@@ -180,9 +180,15 @@ Netlists
   constructs) and simulates it in Icarus from an all-X state with both
   clocks and ``rst_n`` low for two ``core_clk`` edges. From edge 10 to edge
   400 no control output (``tx_axis_tvalid``, ``tx_axis_tlast``, the
-  AXI4-Lite ready and valid outputs, ``irq``, ``scan_out``) may be unknown.
-  It replays two planted faults (the builder's and the registers' reset
-  branch held low) and fails unless both are caught. An unknown condition
+  AXI4-Lite ready and valid outputs, ``irq``, ``scan_out``) and no enable of
+  a clock gate may be unknown. The kit's ICG model passes an unknown enable
+  as an unknown clock edge, on which a gated register can load as if
+  enabled, so an unknown enable need not show at any output. The script
+  finds every ICG instance in the elaborated netlist and fails when it finds
+  none or cannot read an enable net. It replays three planted faults (the
+  builder's and the registers' reset branch held low, and the parser's
+  event gate enable held unknown) and fails unless each is caught, the
+  last by the enable check itself. An unknown condition
   merges both branches of an ``if`` in the elaborated netlist, which is more
   pessimistic than RTL simulation; a ``case`` takes its default, which can be
   as optimistic. Soft reset and traffic are not covered.
@@ -293,7 +299,7 @@ Features against tests
      - gate-level simulation, ``equiv`` (gates proved as enables), scan shift simulation (test pin)
    * - Scan chains
      - scan shift simulation
-   * - Control outputs known after reset
+   * - Control outputs and clock gate enables known after reset
      - four-state reset simulation
    * - Netlist against RTL
      - ``equiv``, ``rtl``

@@ -79,8 +79,11 @@ module tb_reset_x;
   );
 
   // FAULTS
-  // Each fault holds one branch register of the reset tree at 0, so its unit
-  // is never reset. The names are those of the netlist that the run script
+  // Each reset fault holds one branch register of the reset tree at 0, so its
+  // unit is never reset. The enable fault holds the parser's event gate
+  // enable unknown, as an enable taken from an unreset register would be.
+  // Icarus evaluates a forced expression only once, so the value is forced
+  // as a constant. The names are those of the netlist that the run script
   // elaborates.
   string fault;
 
@@ -92,6 +95,8 @@ module tb_reset_x;
       force dut.\control.reset_packet_builder = 1'b0;
     end else if (fault == "regs") begin
       force dut.\control.reset_regs = 1'b0;
+    end else if (fault == "gate_enable") begin
+      force dut.\rx_parser.event_gate.enable = 1'bx;
     end else if (fault != "none") begin
       $display("ERROR unknown fault %s", fault);
       $finish;
@@ -119,6 +124,21 @@ module tb_reset_x;
     control_names[7] = "irq";
     for (int i = 0; i < 16; i++) begin
       control_names[8 + i] = $sformatf("scan_out[%0d]", i);
+    end
+  end
+
+  // CLOCK GATE ENABLES
+  // The kit's ICG model turns an unknown enable into an unknown gated clock,
+  // on which a register may load as if enabled, so every enable is checked
+  // like a control output. The run script writes gate_enables.svh from the
+  // clock gates of the elaborated netlist: GATES, gate_enables and gate_names.
+  `include "gate_enables.svh"
+
+  int gate_first_known [GATES];
+
+  initial begin
+    for (int i = 0; i < GATES; i++) begin
+      gate_first_known[i] = -1;
     end
   end
 
@@ -185,6 +205,20 @@ module tb_reset_x;
           first_known[i] = edge_index - reset_edge;
         end
       end
+      for (int i = 0; i < GATES; i++) begin
+        if ($isunknown(gate_enables[i])) begin
+          gate_first_known[i] = -1;
+          if (edge_index - reset_edge >= CHECK_START) begin
+            if (errors < 20) begin
+              $display("ERROR gate %s enable is %b after edge %0d", gate_names[i], gate_enables[i],
+                       edge_index - reset_edge);
+            end
+            errors++;
+          end
+        end else if (gate_first_known[i] < 0) begin
+          gate_first_known[i] = edge_index - reset_edge;
+        end
+      end
       if (ready_edge < 0 && dut.ready === 1'b1) begin
         ready_edge = edge_index - reset_edge;
       end
@@ -216,6 +250,13 @@ module tb_reset_x;
         $display("CONTROL %-14s unknown at the end", control_names[i]);
       end else begin
         $display("CONTROL %-14s known from edge %0d", control_names[i], first_known[i]);
+      end
+    end
+    for (int i = 0; i < GATES; i++) begin
+      if (gate_first_known[i] < 0) begin
+        $display("GATE %s enable unknown at the end", gate_names[i]);
+      end else begin
+        $display("GATE %s enable known from edge %0d", gate_names[i], gate_first_known[i]);
       end
     end
     report_data("tx_axis_tdata", tx_axis_tdata, 512);
