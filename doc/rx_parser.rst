@@ -23,6 +23,10 @@ Ports
      - in
      - 1
      - ``core_clk``, synchronous reset
+   * - ``scan_enable``
+     - in
+     - 1
+     - Test enable of the clock gates, from ``scan_en``
    * - ``configuration``
      - in
      - ``config_t``
@@ -120,6 +124,53 @@ arrive before it.
 
 Back-to-back one-beat frames give one event per cycle. The parser never
 stalls: there is no ``tready``, and every beat is taken in its cycle.
+
+Clock gates
+-----------
+
+The stage 1 fields load on a first beat and the event fields when a frame
+completes, so each group has an ``rtg_clock_gate`` of its own on
+``core_clk``, as *Clocking*, section Held register gates, plans. Each
+register keeps its own load condition, and neither group has a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 56 10
+
+   * - Instance
+     - Enable
+     - Registers
+     - Bits
+   * - ``first_beat_gate``
+     - ``first_beat``
+     - ``parse_user``, ``parse_tagged``, ``parse_header_match``,
+       ``parse_kind_match``, ``parse_kind``, ``parse_one_beat_long_enough``,
+       ``parse_qpn_difference``, ``parse_psn``
+     - 55
+   * - ``event_gate``
+     - ``frame_complete``
+     - ``event_kind``, ``event_qp``, ``event_psn``
+     - 35
+
+The other registers stay on the ungated clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - ``parse_pending``, ``parse_one_beat``, ``awaiting_second``
+     - Reset, and ``parse_pending`` and ``awaiting_second`` also clear
+       without a first beat
+   * - ``discarding``, ``in_frame``
+     - Reset, and load on any ``tlast``
+   * - ``parse_fresh``, ``event_valid``, ``frame_seen``, ``frame_dropped``
+     - Load in every cycle
+   * - ``local_mac``, ``local_ip``, ``local_qpn_base``
+     - Configuration copies, loaded in every cycle
+   * - ``cnp_early_seen``, ``cnp_early_seen_qp``, ``started_one_beat``,
+       ``started_two_beat``, ``verdict_due``
+     - Assertion registers, loaded in every cycle
 
 Field offsets
 -------------
@@ -419,7 +470,8 @@ QP, a lost event, a full queue with a pop and an arrival). It also measures on
 the trace that every CNP is served, how many services a CNP waited for, the
 cycle of the CNP event and of ``cnp_valid`` after the first beat, and the
 events of the back-to-back run. It is run once more on a trace with one PSN
-changed and must fail.
+changed and must fail. The clock gates are simulated with the kit's ICG
+model, and the testbench holds ``scan_enable`` at 0.
 
 Results of ``tests/unit/rx/run``, the same at both bank counts:
 
@@ -471,6 +523,17 @@ An earlier set had two further survivors, an ``rx_last`` taken without
 ``rx_valid`` and a CNP for the QP that leaves its pending bit in the same
 cycle. The stimulus now drives random values while ``tvalid`` is low and has
 that case, and both mutants fail.
+
+We ran the unit test once with each gate's enable held at 0, on a copy of
+the RTL of commit 8d124e0 that was not kept. With ``first_beat_gate`` held
+the checker reported 2,247 mismatches at ``NUM_BANKS`` = 4, the first an ACK
+dropped in the event kind case, and with ``event_gate`` held the simulation
+stopped on the assertion that each ``cnp_early_valid`` is followed by its CNP
+in the event register. A scratch yosys check, not kept, with each gate as a register
+enable and ``scan_enable`` at 0 proved the parser equal to its RTL of commit
+86897fd (1,430 of 1,430 equivalence cells, ``equiv_simple -seq 4``,
+``equiv_induct -seq 4``); with ``event_gate`` held at 0 it left 35 cells
+unproven.
 
 Known limits
 ------------

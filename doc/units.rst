@@ -26,7 +26,10 @@ Common rules
   Read data is valid in the cycle after ``read_enable``. A read and a write
   of one address in the same cycle return the new write data.
 * Clock gates are ``rtg_clock_gate`` (wrapper of ``ICGx1_ASAP7_75t_R``) with
-  the test enable on ``scan_enable``.
+  the test enable on ``scan_enable``. Every unit with a gate has an input
+  ``scan_enable``, which ``rtg`` connects to ``scan_en``: ``rtg_regs``,
+  ``rtg_state_port``, ``rtg_rx_parser``, ``rtg_rate_bank``, ``rtg_gbn`` and
+  ``rtg_packet_builder``. Each unit's note lists its gates.
 
 Modules
 -------
@@ -80,7 +83,7 @@ Modules
      - 12
      - Macro wrapper with same-address write forwarding
    * - ``rtg_clock_gate``
-     - per bank
+     - per gated register group
      - ICG wrapper
 
 Signals between units
