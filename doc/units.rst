@@ -115,10 +115,27 @@ Test enables
      - Gates
    * - ``rtg_rate_bank``
      - ``scan_en``
-     - ``multiply_gate``
+     - ``multiply_gate``, ``gap_gate``, ``send_buffer_gate``,
+       ``init_gap_gate``
+   * - ``rtg_reciprocal``
+     - the rate bank's ``scan_enable``
+     - ``divide_gate``
    * - ``rtg_gbn``
      - ``scan_en``
-     - ``clock_gate``
+     - ``clock_gate``, ``send_fifo_gate``
+   * - ``rtg_sram_128x64``
+     - the tracker bank's ``scan_enable``
+     - ``forward_gate`` where ``GATE_FORWARDING`` is 1
+   * - ``rtg_regs``
+     - ``scan_en``
+     - ``configuration_gate``, ``read_gate``, ``write_data_gate``,
+       ``address_gate``, ``time_load_gate``
+   * - ``rtg_state_port``
+     - ``scan_en``
+     - ``rate_word_gate``, ``track_word_gate``
+   * - ``rtg_rx_parser``
+     - ``scan_en``
+     - ``first_beat_gate``, ``event_gate``
    * - ``rtg_event_queue``
      - ``scan_en``
      - ``entry_gate`` and ``output_gate`` per tracker bank, ``pointer_gate``

@@ -298,7 +298,7 @@ Features against tests
      - gate-level simulation, ``equiv`` (gates proved as enables), scan shift simulation (test pin)
    * - Scan chains
      - scan shift simulation
-   * - Control outputs known after reset
+   * - Control outputs and clock gate enables known after reset
      - four-state reset simulation
    * - Netlist against RTL
      - ``equiv``, ``rtl``

@@ -164,6 +164,7 @@ module rtg
     .clock(cfg_clk),
     .reset(reset_regs),
     .reset_pending(regs_reset_pending),
+    .scan_enable(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -228,6 +229,7 @@ module rtg
   rtg_rx_parser rx_parser (
     .clock(core_clk),
     .reset(reset_rx_parser),
+    .scan_enable(scan_en),
     .configuration(configuration),
     .rx_data_read(rx_data_read),
     .rx_keep_read(rx_keep_read),
@@ -450,6 +452,7 @@ module rtg
   ) state_port (
     .clock(core_clk),
     .reset(reset_state_port),
+    .scan_enable(scan_en),
     .state_abort(state_abort),
     .state_request(state_request),
     .state_qp(state_qp),
