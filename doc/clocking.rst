@@ -139,146 +139,152 @@ registers on run R15*), with the leaf buffer share of R15's tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 6 30 10 8
+   :widths: 12 18 22 26 10 8
 
    * - Unit
+     - Gate, instances
      - Registers
-     - Gates
      - Gate enable
      - Reset in the enable
      - Saving at most (uW)
    * - event queue
-     - ACK entries of each tracker bank's queue
-     - 4
+     - ``track_bank[t].entry_gate``, 4
+     - ``entries``
      - ``write``
      - none
      - 1,578
    * - event queue
-     - ACK output entry of each queue
-     - 4
+     - ``track_bank[t].output_gate``, 4
+     - ``out_entry``
      - ``take_queue || bypass``
      - none
      - 222
    * - event queue
-     - CNP search pointer of each rate bank's queue
-     - 2
+     - ``rate_bank[b].pointer_gate``, 2
+     - ``group_above``, ``group_at``, ``offset_above``
      - ``reset || take_pending``
      - ``reset``
      - 166
-   * - packet builder
-     - skid buffer entries, one gate an entry
-     - 2
-     - ``write && write_pointer == entry``
+   * - skid buffer
+     - ``entry_slot[e].entry_gate``, 2
+     - ``entries[e]``
+     - ``write && write_pointer == e``
      - none
      - 1,021
-   * - packet builder
-     - grant queue entries
-     - 1
+   * - grant queue
+     - ``entry_gate``
+     - ``entries``
      - ``push || pop``
      - none
      - 460
    * - send merge
-     - packet FIFO of the four banks
-     - 1
+     - ``fifo_gate``
+     - ``fifo``
      - any ``bank_packet_valid``
      - none
      - 958
    * - send merge
-     - chosen packet and turn
-     - 1
+     - ``packet_gate``
+     - ``packet_qp``, ``packet_psn``, ``turn``
      - ``reset || chosen_valid``
      - ``reset``
      - 60
    * - register slave (``cfg_clk``)
-     - configuration words, QP active words and small fields
-     - 1
+     - ``configuration_gate``
+     - configuration words, ``qp_active_words``, ``qp_select`` and the small fields
      - ``reset || (write_execute && !write_error)``
      - ``reset``
      - 913
    * - register slave (``cfg_clk``)
-     - read data, read response code, state read request
-     - 1
+     - ``read_gate``
+     - ``s_axil_rdata``, ``s_axil_rresp``, ``read_wait``, ``state_request``, ``state_qp``
      - ``reset || read_execute || (read_wait && state_done == state_request)``
      - ``reset``
      - 39
    * - register slave (``cfg_clk``)
-     - write data and strobe
-     - 1
+     - ``write_data_gate``
+     - ``w_data``, ``w_strobe``
      - ``!reset && s_axil_wvalid && s_axil_wready``
      - none
      - 36
    * - register slave (``cfg_clk``)
-     - write and read addresses
-     - 1
+     - ``address_gate``
+     - ``aw_address``, ``ar_address``
      - ``!reset`` and either address handshake
      - none
      - 27
    * - register slave (``cfg_clk``)
-     - time load value and interrupt clear mask
-     - 1
-     - their write
+     - ``time_load_gate``
+     - ``time_load_value``, ``irq_clear_mask``
+     - a write of TIME_BASE or IRQ_STATUS
      - none
      - 25
    * - tracker bank
-     - macro read forwarding registers
-     - 4
+     - ``memory.g_forward_gate.forward_gate``, 4
+     - ``forward_hit``, ``forward_data``
      - ``read_enable``
      - none
      - 351
    * - tracker bank
-     - send FIFO
-     - 4
+     - ``send_fifo_gate``, 4
+     - ``send_fifo``
      - ``track_send_valid || send_taken``
      - none
      - 190
    * - rate bank
-     - send gap registers
-     - 2
+     - ``gap_gate``, 2
+     - ``gap_qp``, ``gap_rate``, ``gap_cycles_per_byte`` (the gap write registers)
      - ``reciprocal_done``
      - none
      - 170
    * - rate bank
-     - send buffer
-     - 2
+     - ``send_buffer_gate``, 2
+     - ``send_buffer``
      - ``send_valid``
      - none
      - 166
    * - rate bank
-     - initial gap
-     - 2
-     - ``!reset && init_state == 1 && reciprocal_done``
+     - ``init_gap_gate``, 2
+     - ``init_cycles_per_byte``
+     - ``init_state == INIT_DIVIDE && reciprocal_done``
      - none
      - 75
-   * - rate bank, reciprocal
-     - remainder, quotient, bit index
-     - 2
-     - ``!reset && (start || busy)``
+   * - reciprocal
+     - ``divide_gate``, 2
+     - ``remainder``, ``quotient``, ``bit_index``
+     - ``start || busy``
      - none
      - 161
    * - QP state port
-     - rate word
-     - 1
+     - ``rate_word_gate``
+     - ``rate_word``
      - ``reset`` or a rate fetch beat
      - ``reset``
      - 226
    * - QP state port
-     - track word
-     - 1
+     - ``track_word_gate``
+     - ``track_word``
      - ``reset`` or a track fetch beat
      - ``reset``
      - 111
    * - RX parser
-     - first beat fields
-     - 1
+     - ``first_beat_gate``
+     - the eight ``parse_*`` first beat fields
      - ``first_beat``
      - none
      - 93
    * - RX parser
-     - event kind, QP and PSN
-     - 1
+     - ``event_gate``
+     - ``event_kind``, ``event_qp``, ``event_psn``
      - ``frame_complete``
      - none
      - 59
+
+The 40 new gates join the 8 of R15, so 48 gates in all at ``NUM_BANKS`` = 2.
+Each unit's note lists the registers that stay on the free clock, with the
+reason. The initial gap and divide gates leave the reset out of their
+enables, since the registers keep it in their load conditions and the reset
+nets arrive late.
 
 Rules for every held register gate:
 

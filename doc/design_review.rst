@@ -449,3 +449,82 @@ check rule is covered by that rule on every whole run.
      - low
      - A generated table of end straps by net, as for the pads
      - *Integration notes*, section End straps: every end strap of run R15's final database with the M6 straps that it joins, written by ``scripts/end_strap_table.tcl``; the table predates the lengthened flanks
+Held register gates
+-------------------
+
+The plan of *Clocking*, section Held register gates, was reviewed once
+before the RTL was written, by a reader who had no part in it and had the
+requirements, the specification, the clocking, reset, scan and register
+notes, the RTL and SDCs as they stood, and the measurement *Held registers
+on run R15*. The review gave R5-1 to R5-12. Its timing cases are projections
+from R15's gate positions and tree; no flow run has had the new gates yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The plan named groups by description, and some registers inside them load without the gate's condition: behind the configuration gate ``soft_reset_request`` would never drop and ``ctrl_settle`` would freeze, so no later write would execute; ``s_axil_rvalid`` behind the read gate would give a second R beat
+     - medium
+     - Each unit's note lists the registers behind each gate by RTL name and those that stay on the free clock, with the reason; those registers stay ungated
+     - the unit notes; the equivalence proof of each unit (*Verification plan*, section Held register gates); copies that move each of the three registers behind its gate time out in tests/unit/regs (a probe, not committed)
+   * - R5-2
+     - The read gate's planned enable held ``reset_pending``, combinational from ``rst_n``, which no register of the group loads on; it put ``rst_n`` on the gate's setup check with about 3 to 95 ps left at SS on R15's timing
+     - medium
+     - Enable ``reset || read_execute || (read_wait && state_done == state_request)``; ``s_axil_rvalid`` stays ungated
+     - the RTL of ``read_gate``; the gating items of sign-off ``slack`` at the first whole run with the gates (not yet run)
+   * - R5-3
+     - Nothing showed the gated RTL equal to the RTL before the change: the sign-off compares the netlist with the gated RTL, so an enable without a term passes it, and the bench decides alone; the ACK entries' enable is never true on the workload
+     - medium
+     - A proof per changed unit against the RTL before the change, with each gate modelled as a register enable and ``scan_en`` at 0, seen to fail on a copy with one enable term removed
+     - ``make equivalence`` and ``make equivalence-fault`` (*Verification plan*, section Held register gates)
+   * - R5-4
+     - The scan stitch orders flops by location before the tree, so chain hops cross between gated branches: 2,279 hops on R15's order, 767 between the two skid entries, whose SI pins have under 30 ps of hold at FF
+     - medium
+     - Order each band's flops by clock branch before location in the stitch stage and print the cross-branch hops; the skid entries keep a gate each
+     - open: the stitch stage is unchanged; sign-off ``slack`` hold on SI pins and the hold buffer count at the first whole run with the gates
+   * - R5-5
+     - The flow's own shift timing cannot see a gated flop: with ``scan_en`` at 1 OpenSTA passes no clock through the kit's ICG, so the shift reports would lose 6,466 of 15,117 flops
+     - low
+     - Time shift with ``scan_en`` free, or fail the report when its register pin count differs from func
+     - open; the sign-off times every flop in shift
+   * - R5-6
+     - No mode times the gates' SE pins: the func SDC holds ``scan_en`` at 0 and the shift SDC at 1
+     - low
+     - A capture mode with ``scan_en`` free, or a stated tester rule for ``scan_en``
+     - open, as the same point of the integration notes
+   * - R5-7
+     - The four-state check cannot show an unknown gate enable: the kit's ICG model takes an unknown enable as a clock edge, and the gated register loads
+     - low
+     - Check every gate's enable for unknowns from the end of reset, with a planted fault that the check must catch
+     - ``scripts/reset_x/run``: every ``ICGx1_ASAP7_75t_R`` enable known from edge 10; the planted unknown enable of tracker bank 0's ``send_fifo_gate`` is caught
+   * - R5-8
+     - The plan's slack text did not hold: the least estimate was 199.8 ps (now 171.0 ps), and the reset term reaches the register slave about 870 ps after its edge, not early
+     - low
+     - State the least estimate and the reset timing as measured; the initial gap and divide gates leave the late reset out of their enables
+     - *Clocking*, section Held register gates; the gating items of sign-off ``slack`` at the first whole run with the gates (not yet run)
+   * - R5-9
+     - The clock tree stage anchors each macro's buffer three nets above the nearest ungated leaf; tracker macros 0 to 2 lose their anchor leaves, and the ACK output entry drives tracker 0's read address from a gated branch with 32.2 ps of hold at FF in R15
+     - low
+     - Anchor each macro by tree level or on the ungated tree above its input registers' gates, and print the anchor distance
+     - open: sign-off ``slack`` hold at FF on macro pins at the first whole run with the gates
+   * - R5-10
+     - The TX skid entries go behind two 577-sink gates and the AXI4-Lite port registers behind ``cfg_clk`` gates, one of 1,008 sinks; no run has shown a gate of that size within the port window
+     - low
+     - Report each gate's spread about the clock's mean at each corner; split a gate whose sinks leave the port window
+     - open: sign-off ``clocks`` port skew at the first whole run with the gates
+   * - R5-11
+     - Almost every ``cfg_clk`` flop moves behind a gate, and the 15 ps balance of the two trees is measured only in the clock tree stage (R15: 21.9 ps routed)
+     - low
+     - Measure the balance after routing and rebalance in the ECO stage
+     - open
+   * - R5-12
+     - Where a gate serves several load conditions its enable is logically redundant, so a mutant that holds it at 1 changes no output and may count as a survivor
+     - low
+     - Bind an assertion to every gate that its enable equals the union of the table, in the bench
+     - open: the bench is locked and has no such assertion; the equivalence proof does not catch a widened enable, which is safe by construction; sign-off ``mutants`` on the gated RTL decides whether one survives
