@@ -211,6 +211,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 0 router markers after 28 iterations; sign-off drc passes
      - 17,189.2 final
      - 119,664 at synthesis
+   * - R16
+     - 8ceeb72, ``NUM_BANKS`` = 2
+     - ``make signoff`` from a clean clone of commit d934bdc, every stage and
+       the sign-off, then ``make release``; SIGNOFF PASS
+     - +25.1 after the ECO (-15.8 at global route, in rate bank 1)
+     - 0.0 after the ECO
+     - 3.0 at FF, after the ECO
+     - none
+     - 0 router markers after 21 iterations; sign-off drc passes
+     - 17,187.0 final
+     - 119,664 at synthesis
 
 Records:
 
@@ -252,6 +263,11 @@ Records:
   of R14's, ``ir_r15_vdd.png`` and ``ir_r15_vss.png`` our probe's drop maps,
   and ``r15/`` holds its stage summaries, final reports, power split,
   floorplan check and sign-off lines
+* `R16: release 1.2, power and IR signed off <backend_r16.rst>`__;
+  ``route_r16.png`` is its final layout in the colours of R14's,
+  ``ir_r16_vdd.png`` and ``ir_r16_vss.png`` the drop maps from the
+  sign-off's ``ir`` output, and ``r16/`` holds its stage summaries, final
+  reports, power split, floorplan check and sign-off and release lines
 * `Held registers on run R15 <held_registers_r15.rst>`__, a measurement of
   the ungated registers that hold under an RTL enable, made by ``make
   held-registers`` on R15's build; no flow stage ran, so it has no row in
