@@ -232,12 +232,12 @@ Findings raised during implementation are added here with the same columns.
      - Fed at the bump pads, the static drop is 10.2% on ``VDD`` and 5.9% on ``VSS`` on R6's power (142 mW, 8 mW a macro with the 3 mW added); the north macro row draws about 91 mA and its nearest ``VDD`` pad row lies at its south edge
      - high
      - The bump map, pad landings and grid of findings L-2 to L-5 and R3-1 to R3-3 below; the macro power counted once (L-1)
-     - sign-off ``ir`` fed at the pads (runs R7 to R12; R12: 10.37% on ``VDD``, 6.53% on ``VSS``); the next whole run (planned)
+     - sign-off ``ir`` fed at the pads (runs R7 to R12; R12: 10.37% on ``VDD``, 6.53% on ``VSS``); run R16: passes, 2.778% on ``VDD``, 2.808% on ``VSS``
    * - B-8
      - Each 8 um bump pad covers M7 straps of the other net as well as its own, so a bump landing on M7 would short the nets
      - high
      - Each pad lands on an M7 landing of its own net; the other net's straps stop at the wide-wire spacing, and the macro channels lie between landings (L-5)
-     - the floorplan check's ``pad_landings`` and ``grid_stacks`` rules on the grid stage of commit 14515cc's successors; ``scripts/bump_sources.tcl`` stops on another net's M7 under a pad; the next whole run (planned)
+     - the floorplan check's ``pad_landings`` and ``grid_stacks`` rules on the grid stage of commit 14515cc's successors; ``scripts/bump_sources.tcl`` stops on another net's M7 under a pad; run R16: sign-off ``lvs``, ``drc`` and ``grid`` pass, floorplan check ``supply_shorts`` passes on the final database
    * - B-9
      - The detailed route of R7 ended with 3 M3 spacing markers between signal wires and ``VSS`` via stacks from M1 rails to M7 straps, after all its iterations; routing those nets again on the routed database stopped with DRT-1231 on pins of untouched nets
      - medium
@@ -298,12 +298,12 @@ drop: attempts after run R12*, beside the run records.
      - The limits added 3 mW to each register file macro, whose Liberty already gives 4.98 mW at the workload; R12 counted 7.98 mW a macro, 95.8 of 143.0 mW
      - high
      - The limits add nothing to the macros; the macro clocks stay ungated, so each macro stays above the specification's 3 mW, and each record gives each macro's power
-     - the next whole run (planned): sign-off ``power`` per instance
+     - run R16: sign-off ``power`` passes (106.25 mW), ``make power-split`` gives each macro 4.98 mW
    * - L-2
      - On the 40 um array each pad row held one net; R12's worst points lay 36 um beyond the last pad row of their net, at the north and south edges
      - high
      - 8 um pads on a 28.3 um chessboard, both nets in every row and column, a pad row over each macro row (floorplan note, Bump map)
-     - floorplan check ``bump_map``; probe P4; the next whole run (planned)
+     - floorplan check ``bump_map``; probe P4; run R16: sign-off ``ir`` passes
    * - L-3
      - The chessboard alone leaves the macro bands fed by one M7 and one or two M6 straps per pad
      - high
@@ -323,7 +323,7 @@ drop: attempts after run R12*, beside the run records.
      - Signal M7 fits in the 0.176 um gaps between landing strips, under the bump
      - high
      - An M7 routing obstruction over each pad square. The bump's placement tolerance on its pad is not known to us, so the 72 nm wire spacing stands as the clearance (listed as open)
-     - floorplan check ``bump_map`` (finds pads by their obstructions); the next whole run (planned): sign-off ``routing``
+     - floorplan check ``bump_map`` (finds pads by their obstructions); run R16: sign-off ``routing`` passes; the bump tolerance stays open
    * - R3-2
      - A cut strap can leave rail pieces with no stack, for example the rows west of the first rate-bank pair under a ``VSS`` landing in column 0
      - high
@@ -333,12 +333,12 @@ drop: attempts after run R12*, beside the run records.
      - Under a landing the other net's rails have stacks 14.4 um apart, 28.8 um in the middle band; the drop peaks in bands under each landing, worst beside the keep-out where the TX logic sits
      - high
      - Flank straps of the other net on both sides of every landing
-     - probes P3 (without flanks) and P4 (with them); the next whole run (planned)
+     - probes P3 (without flanks) and P4 (with them); run R16: sign-off ``ir`` passes
    * - R3-4
      - A cut through a pad row crosses nine landings: 47% of M7 tracks there, against a 23% share over the core
      - medium
      - The share rule stays on track length, as the plan states; the worst cut is reported beside it, and global route overflow on M7 near the pad rows is watched
-     - floorplan check ``straps_M7``; the next whole run (planned): global route overflow
+     - floorplan check ``straps_M7``; run R16: no global route overflow
    * - R3-5
      - Pad columns sit 11.56 um from the west die edge and 9.04 um from the east; two blocks abutted would put same-net pads 20.6 um apart
      - medium
@@ -362,8 +362,11 @@ the first whole run with the end straps, and its sign-off ``grid``, ``drc``,
 ``lvs`` and ``routing`` pass. Figures named R15 come from its final database:
 its floorplan check, a probe of the grid, and the grid fault case run on it.
 The floorplan check of this revision passes there on every rule except
-``end_strap_joins``, which R15's grid predates. A row covered by a floorplan
-check rule is covered by that rule on every whole run.
+``end_strap_joins``, which R15's grid predates. Run R16 draws the grid of
+this revision; its floorplan check passes every rule on the final database,
+and its sign-off ``grid``, ``drc``, ``lvs``, ``routing`` and ``ir`` pass. A
+row covered by a floorplan check rule is covered by that rule on every whole
+run.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +431,7 @@ check rule is covered by that rule on every whole run.
      - Nothing requires an end strap to reach an M6 strap of its net; one for a single rail joins M1 only, and both ``rail_ends`` and the landing rule still pass
      - medium
      - A claim that touches an M7 strap or flank of its net on its place lengthens that strap; every end strap joins at least one M6 strap of its net over a V6 cut
-     - *Floorplan*, section End straps; floorplan check ``end_strap_joins``, which fails on R15's final database on its two ``VSS`` end straps of one rail, drawn before the change
+     - *Floorplan*, section End straps; floorplan check ``end_strap_joins``, which fails on R15's final database on its two ``VSS`` end straps of one rail, drawn before the change, and on the grid fault case; run R16 draws the change (three ``VSS`` flanks lengthened) and passes it, 40 of 40 end straps joined
    * - R4-12
      - "Rail end" is not defined; the halo widths are not stated, and a check on a placed database that merges cell pins with the rails finds other ends than the grid stage
      - low
@@ -448,4 +451,4 @@ check rule is covered by that rule on every whole run.
      - The count and places of the end straps are not given to chip integration
      - low
      - A generated table of end straps by net, as for the pads
-     - *Integration notes*, section End straps: every end strap of run R15's final database with the M6 straps that it joins, written by ``scripts/end_strap_table.tcl``; the table predates the lengthened flanks
+     - *Integration notes*, section End straps: every end strap of run R16's final database with the M6 straps that it joins, written by ``scripts/end_strap_table.tcl``

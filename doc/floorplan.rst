@@ -496,8 +496,9 @@ There, three ``VSS`` end straps touch a flank of their net on their place
 (x 6.840, 101.880 and 158.040 um), those two among them. On that floorplan the
 grid stage as it now stands lengthens those three flanks instead, and each of
 R15's other 40 end straps joins two or more M6 straps (*Integration notes*,
-section End straps). No whole run has yet drawn the grid with lengthened
-flanks.
+section End straps). Run R16 draws the grid with these three flanks
+lengthened; its floorplan check passes ``end_strap_joins`` with all 40 end
+straps joined.
 
 Stacks of end straps and flanks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

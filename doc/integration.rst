@@ -6,10 +6,11 @@ per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
 ports, registers and packets are given in *Bluethroat-RTG ports and
 registers* and *Packet formats*.
 
-The clock, IR and scan figures in this note come from run R15, the run from
-which release 1.1 is made; the rest come from runs R12, R9 and R6, as each
-table says. The block is not signed off, and the misses that matter to the chip
-are listed under Open points.
+The power, IR and end strap figures in this note come from run R16, the run
+from which release 1.2 is made and which is signed off. R16's placement and
+clock tree repeat R15's to the figure, and the clock and scan tables are
+R15's; the rest come from runs R12, R9 and R6, as each table says. The points
+that matter to the chip are listed under Open points.
 
 Clocks
 ------
@@ -278,7 +279,7 @@ are part of the supply pin in the DEF, not in the LEF abstract, and no bump
 lands on them. They carry current between the rails and the M6 straps of
 their net, and the chip feeds the block only at the pads.
 
-.. list-table:: End straps, die coordinates (um), run R15's final database, written by scripts/end_strap_table.tcl
+.. list-table:: End straps, die coordinates (um), run R16's final database, written by scripts/end_strap_table.tcl
    :header-rows: 1
 
    * - Net
@@ -382,11 +383,6 @@ their net, and the chip feeds the block only at the pads.
      - 175.527
      - 3
    * - VSS
-     - 6.840
-     - 140.256
-     - 158.904
-     - 6
-   * - VSS
      - 21.240
      - 140.256
      - 175.527
@@ -457,11 +453,6 @@ their net, and the chip feeds the block only at the pads.
      - 167.004
      - 3
    * - VSS
-     - 101.880
-     - 17.136
-     - 17.424
-     - 0
-   * - VSS
      - 134.280
      - 140.256
      - 175.527
@@ -492,35 +483,26 @@ their net, and the chip feeds the block only at the pads.
      - 16.884
      - 4
    * - VSS
-     - 158.040
-     - 17.136
-     - 17.424
-     - 0
-   * - VSS
      - 159.480
      - 158.616
      - 167.004
      - 3
 
-End straps: 17 of VDD, 17 of them joined to M6; 26 of VSS, 24 of them joined to M6.
+End straps: 17 of VDD, 17 of them joined to M6; 23 of VSS, 23 of them joined to M6.
 
 * The last column counts the M6 straps of the net that each end strap crosses
   with V6 cuts between them.
-* Two ``VSS`` end straps, at y 17.136 to 17.424 between tracker banks 1 and
-  2 and between banks 3 and the keep-out, span one rail and join no M6 strap:
-  they tie that rail to nothing but itself. A ``VSS`` strap there ends at the
-  rail's centre line, so the rail gets no stack from it. Such a strap does
-  not shorten the rail's path to a stack. The grid stage now lengthens a
-  strap or flank of the net that touches the span instead, and every end
-  strap must join an M6 strap of its net (*Floorplan*, section End straps).
-  This table is R15's and predates that change.
+* Every end strap joins an M6 strap of its net. Where an end strap would
+  stand on a strap or flank of its net, the grid stage lengthens that strap
+  instead (*Floorplan*, section End straps); R16 lengthens three ``VSS``
+  flanks, which R15 had drawn with an end strap of one rail beside them.
 
 The specification's static IR limit is 3% on each supply net (``VDD`` and
 ``VSS``) on the sustained workload.
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 
-.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10, R12 and R15
+.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10, R12, R15 and R16
    :header-rows: 1
 
    * - Net
@@ -575,12 +557,21 @@ limit is shared between the levels.
      - the M7 strips under its 26 pads
      - 19.6 mV, 2.81%
      - ``FILLER_308_3212`` (175.7, 85.3)
+   * - ``VDD``, R16
+     - the 3,820 points of the M7 strips under its 26 pads
+     - 19.4 mV, 2.778%
+     - ``clkbuf_0_packet_builder/beat_clock`` (174.852, 85.05)
+   * - ``VSS``, R16
+     - the 3,806 points of the M7 strips under its 26 pads
+     - 19.7 mV, 2.808%
+     - ``packet_builder/_11364_`` (175.338, 85.32)
 
-The last two rows are our probe (``scripts/ir_probe.tcl``) on R15's final
-database, on the bump map and grid of this note, with R15's per-instance
-power (106.3 mW) and the sign-off's feed points
-(``signoff/rtg.bumps.toml``); the sign-off's ``ir`` does not run on the
-locked limits, so R15 has no sign-off figure. The six rows before them are
+The last two rows are R16's sign-off ``ir`` check, at 106.25 mW on the
+workload, fed at the pads (``signoff/rtg.bumps.toml``); both pass. The two
+rows before them are our probe (``scripts/ir_probe.tcl``) on R15's final
+database with R15's per-instance power (106.3 mW). The sign-off's own
+``ir`` on R15's build, run later, gave the same worst drops (2.751% and
+2.806%). The six rows before them are
 the sign-off ``ir`` checks of R9 (142.8 mW), R10 (143.0 mW) and R12
 (143.0 mW) on the 40 um array, fed at the pads as that floorplan placed
 them; each misses the limit on both nets. The
@@ -656,7 +647,7 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 database and runs each view's own check; ``make handoff-faults`` runs each
 check once on a bad input, which it must fail. ``make signoff`` runs both.
-Release 1.1's views were built from R15's final database; each view's check
+Release 1.2's views were built from R16's final database; each view's check
 passed and failed on its bad input. The figures in this section are R6's
 unless they name R12 or R15.
 
@@ -748,7 +739,7 @@ Estimates
   derated by 10% early and late. Every slack and timing arc through a macro
   is an estimate.
 * For power and IR each macro counts its Liberty power on the workload,
-  4.98 mW in R12 and R15 (1.345 pJ on each edge of each of its two clocks), above the
+  4.98 mW in R12, R15 and R16 (1.345 pJ on each edge of each of its two clocks), above the
   specification's 3 mW a macro, so nothing is added. Runs up to R12 added
   the 3 mW on top (7.98 mW a macro, 95.8 of R12's 143.0 mW). The figure holds
   while both macro clocks run every cycle, so the macro clocks are not
@@ -762,17 +753,17 @@ Estimates
 Open points
 -----------
 
-* The block is not signed off. Run R15 lists what stays open in *README*,
-  section Status. Those that matter to the chip:
+* Release 1.2 is signed off (run R16). *README*, section Status, lists
+  what stays open. Those that matter to the chip:
 
-  * The sign-off's ``power`` and ``ir`` checks do not run on the locked
-    limits, so the block has no sign-off power or IR figure. Our probe fed at
-    the bump pads gives 2.75% on ``VDD`` and 2.81% on ``VSS``, under the 3%
-    limit that the chip's own drop shares.
-  * Setup at SS has 21.3 ps to spare (R15), in rate bank 1's multiply.
-  * Hold at FF has 6.3 ps inside the block (R15). The timing model holds no
-    on-chip variation, so hold at the block's ports is best checked flat at
-    the chip level too.
+  * Power is 106.25 mW a block at TT on the workload, 59.80 mW of it in the
+    12 macros. The static drop fed at the bump pads is 2.778% on ``VDD`` and
+    2.808% on ``VSS``, under the 3% limit that the chip's own drop shares.
+  * Setup at SS has 25.1 ps to spare (R16), in rate bank 1's multiply.
+  * Hold at FF has 3.0 ps inside the block (R16), less than the 4 to 6 ps
+    that flat timing at a top has been seen to lose against a block timed
+    alone. The timing model holds no on-chip variation, so hold at the
+    block's ports is best checked flat at the chip level too.
 * The LEF abstract of release 1.0 placed the supply pins under the pads of
   the 40 um array. From release 1.1 on they lie under the pads of the bump
   map, on the M7 strips of each pad's own net.
