@@ -426,7 +426,7 @@ puts "pad landings: [llength $pads], M7 signal obstructions: $m7_obstructed"
 # pdngen cannot stack M1 to M7 through an M6 strap, and trims M6 straps that a later
 # pass adds, so the straps are drawn here and joined to M7 below. Each strap is
 # centred on a rail of its own net, so the stacks of the rails on either side stay
-# 108 nm clear of it. Straps are 0.288 um wide and stop at the keep-out. Over the
+# 99 nm clear of it. Straps are 0.288 um wide and stop at the keep-out. Over the
 # macro rows, which draw over half the current, each net has a strap every
 # 3.24 um, elsewhere every 4.32 um.
 set strap_half_width [dbu 0.144]
@@ -555,7 +555,7 @@ foreach obstruction [$block getObstructions] {
 }
 
 # SUPPLY PINS
-# Each net's pin covers its M7 shapes: straps, flanks and landing strips.
+# Each net's pin covers its M7 shapes: straps, flanks, end straps and landing strips.
 foreach name {VDD VSS} {
   set port [lindex [[$block findNet $name] getBTerms] 0]
   set pin [odb::dbBPin_create $port]
