@@ -789,7 +789,7 @@ clone (coverage check 513 s) reached 99.31% of lines (1,723 of 1,735) and
 On the RTL with the held register gates (*Clocking*, section Held register
 gates), ``make function SIGNOFF_JOBS=4`` in a clone of the gated branch
 (coverage check 408 s) reached 99.35% of lines (1,828 of 1,840) and 95.16%
-of branches (629 of 661). The 17 new points not reached are the ``else``
+of branches (629 of 661). The 17 new branch points not reached are the ``else``
 branches of the load conditions that each gated register keeps: where a
 gate's enable equals its registers' load condition, the gated clock never
 rises without the load, so the bench cannot reach them. They stay in the
