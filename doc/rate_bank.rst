@@ -416,8 +416,9 @@ These registers of the bank stay on the free clock:
 
 With these gates the sign-off bench passes its 12 runs, and each run's log
 equals the log of the RTL before the gates line for line, apart from
-Verilator's own statistics. No equivalence proof of the gated unit against
-the unit before the change has run yet.
+Verilator's own statistics. ``make equivalence`` proves the gated unit equal
+to the unit before the change, cycle by cycle with ``scan_en`` at 0
+(*Verification plan*, section Held register gates).
 
 Unit test
 ---------
