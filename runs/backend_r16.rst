@@ -11,7 +11,7 @@ How it ran
 ----------
 
 * ``make signoff THREADS=10`` in a fresh clone of d934bdc, build/ linked to
-  an empty folder under /var/cache and the lock folder beside the clone,
+  an empty folder outside the clone and the lock folder beside it,
   every stage at 10 threads, then the recorded sign-off and the own checks
   beside it, as the recipe runs them.
 * ``make release THREADS=10`` on the same build once ``make signoff`` had
