@@ -12,9 +12,8 @@ How it ran
 ----------
 
 * ``make test-flow THREADS=8`` in a clone of the gated branch, then ``make
-  global-route THREADS=8``, stopped in the clock tree stage to give CI the
-  cores, and started again at 3 threads; make took it up from the repaired
-  tree. Global route had not ended when this note was written, so it has no
+  global-route THREADS=8``, stopped in global route to give CI the cores,
+  and started again at 3 threads; make took it up from the repaired tree. Global route had not ended when this note was written, so it has no
   figure here.
 * The flop counts come from a probe of ours on ``4_scan.odb`` (flops whose
   clock net is a gate's ``GCLK``); the hold cell counts from a probe that
@@ -72,6 +71,6 @@ Figures
 * The hold cells grow by 1,711 (57%) at the tree. More than half of the
   endpoints near hold are scan hops, as finding R5-4 foresaw; the D pins
   near hold grow fivefold, the paths between gated and ungated branches.
-* The plan allows the hold cell count no growth, so the scan stitch
+* The hold cell count may not grow, so the scan stitch
   by clock branch (R5-4) and a look at the D pin paths between branches come
   before the whole run with the gates. Power is not measured here.
