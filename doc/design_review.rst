@@ -491,7 +491,7 @@ from R15's gate positions and tree; no flow run has had the new gates yet.
      - The scan stitch orders flops by location before the tree, so chain hops cross between gated branches: 2,279 hops on R15's order, 767 between the two skid entries, whose SI pins have under 30 ps of hold at FF
      - medium
      - Order each band's flops by clock branch before location in the stitch stage and print the cross-branch hops; the skid entries keep a gate each
-     - open: the stitch stage is unchanged. Trial G1 confirms it at the tree: 1,069 SI pins within 15 ps of hold at FF before the repair against R16's 490, and 4,725 hold cells after it against 3,014 (*G1: the held register gates to the clock tree*)
+     - open: the stitch stage is unchanged. Trial G1 confirms it at the tree: 1,069 SI pins within 15 ps of hold at FF before the repair against R16's 490, and 4,725 hold cells after it against 3,014 (*G1: the held register gates to global route*)
    * - R5-5
      - The flow's own shift timing cannot see a gated flop: with ``scan_en`` at 1 OpenSTA passes no clock through the kit's ICG, so the shift reports would lose 6,466 of 15,117 flops
      - low

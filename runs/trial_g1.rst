@@ -1,23 +1,25 @@
-G1: the held register gates to the clock tree
-=============================================
+G1: the held register gates to global route
+===========================================
 
 Trial G1 takes the RTL with the held register gates (*Clocking*, section
 Held register gates; commit 37b6ff3, the same RTL as 9f3991a) from synthesis
 through the clock tree and its repairs, in a build folder of its own, to see
 what the gates do to the tree before a whole run. It is not a sign-off run:
 the figures are the stages' own, and those of run R16 beside them are R16's
-stages on commit d934bdc.
+stages on commit d934bdc. Global route wire length is 1,171,949 um (R16:
+1,128,938 um).
 
 How it ran
 ----------
 
 * ``make test-flow THREADS=8`` in a clone of the gated branch, then ``make
   global-route THREADS=8``, stopped in global route to give CI the cores,
-  and started again at 3 threads; make took it up from the repaired tree. Global route had not ended when this note was written, so it has no
-  figure here.
+  and started again at 3 threads; make took it up from the repaired tree
+  and ended global route.
 * The flop counts come from a probe of ours on ``4_scan.odb`` (flops whose
   clock net is a gate's ``GCLK``); the hold cell counts from a probe that
-  counts the repair's ``hold*`` instances on ``6_3_cts_repair.odb``; the
+  counts the repair's ``hold*`` instances on ``6_3_cts_repair.odb`` and
+  ``7_1_global_route.odb``; the
   endpoints near hold from ``find_timing_paths -path_delay min -slack_max
   0.015`` at FF on ``6_2_cts_setup.odb``, with the repair stage's own
   parasitics and clock wire setting. None of the three probes is committed.
@@ -64,6 +66,18 @@ Figures
    * - The same, macro inputs
      - 85
      - 91
+   * - Global route overflow
+     - none
+     - none
+   * - Setup at global route, SS
+     - -15.8 ps, TNS -82.9 ps
+     - -11.4 ps, TNS -59.4 ps
+   * - Hold at global route
+     - 10.1 ps
+     - 10.0 ps
+   * - Hold cells after global route
+     - 3,026
+     - 4,777
 
 * The gates add one ICG stage to most sinks, so the mean arrival rises by
   56 ps on ``core_clk`` at SS and 40 ps on ``cfg_clk``; ``cfg_clk`` now
