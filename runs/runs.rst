@@ -269,10 +269,9 @@ Records:
   sign-off's ``ir`` output, and ``r16/`` holds its stage summaries, final
   reports, power split, floorplan check and sign-off and release lines
 * `G1: the held register gates to global route <trial_g1.rst>`__, a trial
-  of the gated RTL through the clock tree and global route, with our probes'
-  counts of gated flops and hold cells beside R16's, through global route
-  (setup -11.4 ps at SS, no overflow); no row in the table, since it is no
-  whole run
+  of the gated RTL through the clock tree and global route (setup -11.4 ps
+  at SS, no overflow), with our probes' counts of gated flops and hold cells
+  beside R16's; no row in the table, since it is no whole run
 * `Held registers on run R15 <held_registers_r15.rst>`__, a measurement of
   the ungated registers that hold under an RTL enable, made by ``make
   held-registers`` on R15's build; no flow stage ran, so it has no row in

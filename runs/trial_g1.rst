@@ -3,8 +3,8 @@ G1: the held register gates to global route
 
 Trial G1 takes the RTL with the held register gates (*Clocking*, section
 Held register gates; commit 37b6ff3, the same RTL as 9f3991a) from synthesis
-through the clock tree and its repairs, in a build folder of its own, to see
-what the gates do to the tree before a whole run. It is not a sign-off run:
+through the clock tree, its repairs and global route, in a build folder of
+its own, to see what the gates do to the tree before a whole run. It is not a sign-off run:
 the figures are the stages' own, and those of run R16 beside them are R16's
 stages on commit d934bdc. Global route wire length is 1,171,949 um (R16:
 1,128,938 um).
