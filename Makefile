@@ -5,7 +5,7 @@ GLOBAL_PLACED_ODB = build/flow/5_1_global_place.odb
 # The Python that has the klayout module.
 PYTHON_EXE ?= python3
 
-.PHONY: test test-rtl test-flow unit bench function early-global model equivalence equivalence-fault checks \
+.PHONY: test test-rtl test-flow unit bench function early-global model checks \
 	check-faults signoff clean bump-sources bump-sources-check bump-sources-fault handoff handoff-faults \
 	signoff-run signoff-own release power-split power-split-fault held-registers held-registers-fault
 
@@ -45,15 +45,6 @@ early-global: $(GLOBAL_PLACED_ODB)
 # MODEL CHECKING
 model:
 	model/murphi/run
-
-# HELD REGISTER GATES
-# Each changed unit is proved equal to the frozen RTL, and the proof must fail
-# on a grant queue gate with one enable term removed.
-equivalence:
-	tests/equivalence/run
-
-equivalence-fault:
-	tests/equivalence/run --fault
 
 # OWN CHECKS
 # What the sign-off does not measure, on the final database, netlist and GDS, and

@@ -126,208 +126,6 @@ The gated clocks belong to ``core_clk`` and are balanced with its ungated
 sinks. The enable of each gate meets the gate's clock-gating setup check at
 the rising edge like any ``core_clk`` path.
 
-Held register gates
--------------------
-
-Most registers of the block hold their value under a load condition that the
-RTL already has, and their clock pins and leaf buffers still toggle every
-cycle. On run R15's workload 9,314 such flops sit behind no gate. Groups of
-16 flops or more whose estimated gate slack at SS is 100 ps or more get a
-gate of their own, as in the table. The enables are the groups' own load
-conditions; the savings are estimates at TT on R15's database (*Held
-registers on run R15*), with the leaf buffer share of R15's tree.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 22 26 10 8
-
-   * - Unit
-     - Gate, instances
-     - Registers
-     - Gate enable
-     - Reset in the enable
-     - Saving at most (uW)
-   * - event queue
-     - ``track_bank[t].entry_gate``, 4
-     - ``entries``
-     - ``write``
-     - none
-     - 1,578
-   * - event queue
-     - ``track_bank[t].output_gate``, 4
-     - ``out_entry``
-     - ``take_queue || bypass``
-     - none
-     - 222
-   * - event queue
-     - ``rate_bank[b].pointer_gate``, 2
-     - ``group_above``, ``group_at``, ``offset_above``
-     - ``reset || take_pending``
-     - ``reset``
-     - 166
-   * - skid buffer
-     - ``entry_slot[e].entry_gate``, 2
-     - ``entries[e]``
-     - ``write && write_pointer == e``
-     - none
-     - 1,021
-   * - grant queue
-     - ``entry_gate``
-     - ``entries``
-     - ``push || pop``
-     - none
-     - 460
-   * - send merge
-     - ``fifo_gate``
-     - ``fifo``
-     - any ``bank_packet_valid``
-     - none
-     - 958
-   * - send merge
-     - ``packet_gate``
-     - ``packet_qp``, ``packet_psn``, ``turn``
-     - ``reset || chosen_valid``
-     - ``reset``
-     - 60
-   * - register slave (``cfg_clk``)
-     - ``configuration_gate``
-     - configuration words, ``qp_active_words``, ``qp_select`` and the small fields
-     - ``reset || (write_execute && !write_error)``
-     - ``reset``
-     - 913
-   * - register slave (``cfg_clk``)
-     - ``read_gate``
-     - ``s_axil_rdata``, ``s_axil_rresp``, ``read_wait``, ``state_request``, ``state_qp``
-     - ``reset || read_execute || (read_wait && state_done == state_request)``
-     - ``reset``
-     - 39
-   * - register slave (``cfg_clk``)
-     - ``write_data_gate``
-     - ``w_data``, ``w_strobe``
-     - ``!reset && s_axil_wvalid && s_axil_wready``
-     - none
-     - 36
-   * - register slave (``cfg_clk``)
-     - ``address_gate``
-     - ``aw_address``, ``ar_address``
-     - ``!reset`` and either address handshake
-     - none
-     - 27
-   * - register slave (``cfg_clk``)
-     - ``time_load_gate``
-     - ``time_load_value``, ``irq_clear_mask``
-     - a write of TIME_BASE or IRQ_STATUS
-     - none
-     - 25
-   * - tracker bank
-     - ``memory.g_forward_gate.forward_gate``, 4
-     - ``forward_hit``, ``forward_data``
-     - ``read_enable``
-     - none
-     - 351
-   * - tracker bank
-     - ``send_fifo_gate``, 4
-     - ``send_fifo``
-     - ``track_send_valid || send_taken``
-     - none
-     - 190
-   * - rate bank
-     - ``gap_gate``, 2
-     - ``gap_qp``, ``gap_rate``, ``gap_cycles_per_byte`` (the gap write registers)
-     - ``reciprocal_done``
-     - none
-     - 170
-   * - rate bank
-     - ``send_buffer_gate``, 2
-     - ``send_buffer``
-     - ``send_valid``
-     - none
-     - 166
-   * - rate bank
-     - ``init_gap_gate``, 2
-     - ``init_cycles_per_byte``
-     - ``init_state == INIT_DIVIDE && reciprocal_done``
-     - none
-     - 75
-   * - reciprocal
-     - ``divide_gate``, 2
-     - ``remainder``, ``quotient``, ``bit_index``
-     - ``start || busy``
-     - none
-     - 161
-   * - QP state port
-     - ``rate_word_gate``
-     - ``rate_word``
-     - ``reset`` or a rate fetch beat
-     - ``reset``
-     - 226
-   * - QP state port
-     - ``track_word_gate``
-     - ``track_word``
-     - ``reset`` or a track fetch beat
-     - ``reset``
-     - 111
-   * - RX parser
-     - ``first_beat_gate``
-     - the eight ``parse_*`` first beat fields
-     - ``first_beat``
-     - none
-     - 93
-   * - RX parser
-     - ``event_gate``
-     - ``event_kind``, ``event_qp``, ``event_psn``
-     - ``frame_complete``
-     - none
-     - 59
-
-The 40 new gates join the 8 of R15, so 48 gates in all at ``NUM_BANKS`` = 2.
-Each unit's note lists the registers that stay on the free clock, with the
-reason. The initial gap and divide gates leave the reset out of their
-enables, since the registers keep it in their load conditions and the reset
-nets arrive late.
-
-Rules for every held register gate:
-
-* A gate's enable is true in every cycle in which any register behind it
-  loads. Every register behind a gate keeps its own load condition in the
-  RTL, so a gate that is open in a cycle without a load changes nothing.
-* Where the RTL gives a synchronous reset priority over the load, the reset
-  is in the gate's enable, so the reset reaches the register with its gate
-  open. The reset branches are registers, but their nets are long: in R15
-  ``reset_regs`` reaches the register slave's D pins about 870 ps after its
-  edge, so the reset term is timed like any other enable term.
-* Registers that no reset clears keep the value they held before the reset,
-  as without the gate, and the first load after the reset opens their gate.
-* The wrapper's test enable is ``scan_en``: scan shift opens every gate, so
-  the chains keep their flops and their order.
-* Each enable meets the gate's clock-gating setup check at SS and its hold
-  check at FF. On R15's placement the estimated gate slack at SS is 171.0 ps
-  for the ACK entries and more for the other groups; the first run with the
-  gates replaces these estimates.
-* Each unit's document lists the registers behind each of its gates by RTL
-  name, and the registers of the unit that stay outside. Registers that load
-  without the gate's condition (``s_axil_rvalid``, ``soft_reset_request``,
-  ``ctrl_settle`` and the like) stay on the ungated clock.
-* The flow stitches the scan chains by location before the tree is built. A
-  chain hop between two gated branches, or between a gated and an ungated
-  one, needs hold margin at FF; the scan stitch keeps each gate's flops in
-  runs of their own where it can.
-* Each changed unit has a proof that it equals the unit before the change
-  cycle by cycle, with the gate modelled as a register enable and
-  ``scan_en`` at 0 (*Verification plan*, section Held register gates).
-
-Left without a gate, with the reason:
-
-* rate bank forwarding registers, reciprocal start and result: rate bank 1's
-  enables have 38 to 74 ps of estimated gate slack at SS, and both banks use
-  one RTL (about 460 uW together);
-* the scheduler's grant pointer: its enable is the 512-way grant, with 41 ps;
-* the scheduler's per-QP flags (2,048 flops): each bit has an enable of its
-  own, so no gate of the RTL's enables serves a group;
-* the configuration copies beside each ``core_clk`` consumer: they load every
-  cycle, so there is no enable to gate by;
-* groups under 16 flops.
-
 Macro clock pins
 ----------------
 

@@ -456,6 +456,12 @@ run.
 Held register gates
 -------------------
 
+The RTL has none of these gates. They were written on top of release 1.2
+(commits 27241e1 to 0e592c3, merged at 565911b) and taken out again before
+the repair run R17, which carries release 1.2's clock gating. The rows stay
+for the day the gates return; the sections that they name are in the tree
+of commit 97c7c2e.
+
 The plan of *Clocking*, section Held register gates, was reviewed once
 before the RTL was written, by a reader who had no part in it and had the
 requirements, the specification, the clocking, reset, scan and register

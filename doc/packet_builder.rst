@@ -252,12 +252,10 @@ The skid buffer asserts that it is never written when full.
 Clock gates
 -----------
 
-Five ``rtg_clock_gate`` instances clock the builder's registers, all with
-``scan_enable`` as their test enable. The header and beat gates clock the
-registers that move only while a frame is built. Each of these enables is
-the load enable that those registers had before, and every assignment to
-them sat under it, so the gated registers hold exactly the values that the
-enabled ones did. These registers have no load condition of their own.
+Two ``rtg_clock_gate`` instances clock the registers that move only while a
+frame is built. Each enable is the load enable that those registers had
+before, and every assignment to them sat under it, so the gated registers
+hold exactly the values that the enabled ones did.
 
 .. list-table::
    :header-rows: 1
@@ -276,69 +274,9 @@ enabled ones did. These registers have no load condition of their own.
      - Beats left, lane group and tag of the open frame, PRBS window
      - 44
 
-With no frame being built, neither gate opens.
-
-The skid buffer entries and the grant queue entries are held registers with
-gates of their own (*Clocking*, section "Held register gates"). Each entry
-keeps its own load condition inside the gated block, so a gate that opens in
-a cycle without a load changes nothing. Each enable is true in every cycle
-in which a register behind it loads. None of these registers has a reset, so
-no reset term is in the enables.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Enable
-     - Registers
-     - Bits
-   * - ``skid_buffer.entry_slot[0].entry_gate``
-     - ``write && write_pointer == 0``
-     - ``skid_buffer.entries[0]``
-     - 577
-   * - ``skid_buffer.entry_slot[1].entry_gate``
-     - ``write && write_pointer == 1``
-     - ``skid_buffer.entries[1]``
-     - 577
-   * - ``grant_queue.entry_gate``
-     - ``push || pop``
-     - ``grant_queue.entries``
-     - 264
-
-The other registers of the builder stay on the free clock:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - Configuration copies (``local_mac`` to ``payload_length``) and frame
-       constant stages (``length_stage`` to ``frame_checksum``)
-     - Load every cycle
-   * - Stage B (``beat_first`` to ``beat_data``) and stage B1
-       (``final_last`` to ``final_data``)
-     - Load on ``advance``, which is high whenever the skid buffer has room
-   * - ``frame_icrc.state``
-     - Loads on reset and on every covered beat
-   * - ``header_valid``, ``frame_open``, ``frame_second``, ``beat_valid``,
-       ``final_valid``
-     - Each loads under its own condition with a reset over it; under 16
-       flops
-   * - ``packet_credit``, ``tx_idle``
-     - Load every cycle
-   * - ``skid_buffer.count``, ``read_pointer``, ``write_pointer``,
-       ``shown_valid``; ``grant_queue.count``
-     - Load every cycle
-
-The two skid entries are the TX output registers, so each gated branch
-carries port registers that the sign-off ``clocks`` check holds near the
-mean insertion delay. Verilator's lint reports ``MULTIDRIVEN`` on
-``skid_buffer.entries``, whose two halves are written from two gated
-clocks. The slang front end reads the module without a message.
-
-``tests/unit/builder/run`` passes with these gates. Its beat logs of the
-main run, the early ready run and the gate-off run are identical to the logs
-of the RTL before them.
+With no frame being built, neither gate opens. Stages B and B1 and the skid
+buffer stay on the free clock: the stages load on ``advance``, which is high
+whenever the skid buffer has room, and the skid buffer must hold its beat.
 
 Stop and idle
 -------------
@@ -502,12 +440,5 @@ Open points
   snapshot per frame (see `Frame constants`_).
 * ``run`` took 56 s to 59 s here with the gate-off run, about 50 s of it in
   the Verilator C++ build, at the edge of the 60 s limit.
-* On the RTL with the skid buffer and grant queue gates, the unit test, the
-  block bench (the sign-off ``bench`` group, 12 runs) and the four-state
-  reset simulation have run and pass. No mutation run, equivalence check or
-  placement has.
-* The unit test's gate-off case holds ``header_gate`` alone. No case holds a
-  skid buffer or grant queue gate closed.
-* The scan stitch orders flops by location, so chains hop between the two
-  skid entries, which sit side by side on two gated branches. Those hops
-  need hold margin at FF in shift. No stitched run has had these gates.
+* Only the unit test above has run on this RTL; no mutation run, Icarus
+  simulation, equivalence check or placement has.

@@ -29,8 +29,7 @@ The bank adds these.
    * - ``scan_enable``
      - in
      - 1
-     - Test enable of the bank's clock gates, also taken to the reciprocal
-       unit and the macro wrappers
+     - Test enable of the bank's clock gate
    * - ``now``
      - in
      - 24
@@ -339,86 +338,12 @@ once ``ready`` is high. Init takes 151 cycles after reset at
 ``NUM_BANKS = 4`` (measured by the unit test). The sequence is the same at
 ``NUM_BANKS = 2``.
 
-Clock gates
------------
+Clock gate
+----------
 
-Each bank has five ``rtg_clock_gate`` instances, four in the bank and one in
-its reciprocal unit. Every register behind a gate keeps its own load
-condition, so a gate that opens in a cycle without a load changes nothing.
-``multiply_gate`` is the older gate of the M2 send gap. The other four are
-the bank's held register gates (*Clocking*, section Held register gates), and
-their enables are the load conditions of their registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Enable
-     - Registers behind it
-     - Flops
-   * - ``multiply_gate``
-     - ``m1_valid`` and ``m1_kind`` a send or a CNP
-     - ``m2_gap``, ``m2_floored``
-     - 21
-   * - ``gap_gate``
-     - ``reciprocal_done``
-     - ``gap_qp``, ``gap_rate``, ``gap_cycles_per_byte``
-     - 49
-   * - ``send_buffer_gate``
-     - ``send_valid``
-     - ``send_buffer``
-     - 48
-   * - ``init_gap_gate``
-     - ``init_state == INIT_DIVIDE && reciprocal_done``
-     - ``init_cycles_per_byte``
-     - 22
-   * - ``reciprocal.divide_gate``
-     - ``start || busy``
-     - ``remainder``, ``quotient``, ``bit_index``
-     - 47
-
-The flop counts are the RTL's at ``NUM_BANKS = 2``, per bank. ``gap_gate``
-clocks the gap write registers that feed the odd slot's gap write; it is not
-the M2 send gap of ``multiply_gate``. None of these registers has a reset.
-A reset blocks the loads of the initial gap and the divide registers. The
-registers keep ``!reset`` in their load conditions, and the gates' enables
-leave it out: the reset nets arrive late in the cycle (*Clocking*, section
-Held register gates), and an open gate without a load changes nothing.
-
-These registers of the bank stay on the free clock:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - ``gap_pending``
-     - Reset, set by ``reciprocal_done`` only once init has finished, and
-       cleared by the gap write's odd slot
-   * - ``send_head``, ``send_tail``, ``send_count``, ``send_credit``
-     - Reset, and load on pops and in every cycle
-   * - ``init_state``, ``init_index``, ``init_done``
-     - Reset, and step through init without ``reciprocal_done``
-   * - ``reciprocal.busy``, ``reciprocal.done``
-     - Reset, and load in every cycle
-   * - ``reciprocal.done_qp``, ``done_rate``, ``divisor``,
-       ``done_cycles_per_byte``
-     - Start and result registers, left out in *Clocking*, section Held
-       register gates: rate bank 1's enables have too little gate slack at
-       SS, and both banks share one RTL
-   * - ``forward_hit``, ``forward_data`` of every macro wrapper
-     - Left out for the same reason (the pair read enable). The wrappers are
-       built with ``GATE_FORWARDING`` at 0
-   * - Pipeline, slot, QP state and write-back registers, the time and
-       configuration copies, ``cnp_wait_cycles``, ``cnp_slots_lost``,
-       ``cnp_issue_history``, ``cnp_qp_history``
-     - Load in every cycle or under a reset
-
-With these gates the sign-off bench passes its 12 runs, and each run's log
-equals the log of the RTL before the gates line for line, apart from
-Verilator's own statistics. ``make equivalence`` proves the gated unit equal
-to the unit before the change, cycle by cycle with ``scan_en`` at 0
-(*Verification plan*, section Held register gates).
+One ``rtg_clock_gate`` per bank clocks the M2 registers of the send gap and
+the CNP floor flag. Its enable is high when M1 holds a send or a CNP, so the
+registers stop while the bank only sweeps.
 
 Unit test
 ---------
@@ -474,21 +399,6 @@ limits the simulation to 120 s.
 20,000 random cycles with some 3,000 same-cycle read and write pairs on one
 address, and checks the bare macro model's old-data read and write mask.
 
-Reset in the unit test
-~~~~~~~~~~~~~~~~~~~~~~
-
-The testbench lowers ``reset`` with a nonblocking assignment from its
-initial block after a rising edge, and Verilator applies it to the flops on
-the free clock at that same edge. A first version of the gates, whose
-enables held ``!reset``, failed the model replay with 6,657 errors: the
-divide gate latched its enable in the low phase before that edge with the
-reset still high, so the reciprocal started with its divide registers
-unloaded. In the block the reset comes from a register of the reset tree, so
-every gate and flop sees the same reset at every edge. With the enables of
-the table above, which leave the reset out, the unit test passes. The race
-in the testbench's reset stays; a gate whose enable holds a term that the
-testbench drives at the rising edge would meet it again.
-
 Mutants
 ~~~~~~~
 
@@ -538,27 +448,6 @@ One of them survives (see Not covered).
      - assertion ``odd_slot_cycles_per_byte`` (the sweep one ahead misses the result of the operation two ahead)
    * - Send gap rows on the frame length digits of M1 instead of one cycle earlier
      - survives
-
-The changes below to the held register gates were made one at a time in a
-scratch copy of the gated RTL and run once through the unit test with the
-scratch testbench of the section above, since the committed one fails on
-the gated RTL. Each was caught.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Failed by
-   * - ``gap_gate`` enable tied low
-     - testbench watchdog
-   * - ``send_buffer_gate`` enable tied low
-     - model replay
-   * - ``init_gap_gate`` enable tied low
-     - model replay
-   * - ``divide_gate`` enable without ``busy``
-     - testbench watchdog
-   * - ``divide_gate`` enable without ``start``
-     - model replay
 
 Timing estimate
 ---------------
@@ -651,8 +540,7 @@ across M1 and M2 in carry-save form.
 Results of the last run
 -----------------------
 
-From ``tests/unit/rate_bank/run`` on the RTL before the held register gates.
-The scratch testbench above gives the same figures on the gated RTL.
+From ``tests/unit/rate_bank/run``:
 
 .. list-table::
    :header-rows: 1

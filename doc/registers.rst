@@ -211,135 +211,6 @@ all proven). The same check fails on a copy whose VLAN[16] write takes
 
 ``irq`` is a ``cfg_clk`` register of ``|(IRQ_STATUS & IRQ_ENABLE)``.
 
-Clock gates
------------
-
-Most registers of the slave hold between AXI4-Lite transfers. Five
-``rtg_clock_gate`` instances on ``cfg_clk`` clock them, and two on
-``core_clk`` clock the QP state words of ``rtg_state_port``. The groups and
-enables are those of *Clocking*, section Held register gates.
-
-* Every gated register keeps its own load condition in the RTL, so a gate
-  that opens without a load changes nothing. Each enable is the union of
-  the loads behind it, or wider.
-* Where a register resets with priority over its load, the reset is in the
-  enable, so the reset passes the gate.
-* The test enable is ``scan_enable``, an input of both modules that ``rtg``
-  connects to ``scan_en``.
-
-.. list-table:: Gates of ``rtg_regs`` (``cfg_clk``)
-   :header-rows: 1
-   :widths: 16 34 40 10
-
-   * - Instance
-     - Enable
-     - Registers
-     - Bits
-   * - ``configuration_gate``
-     - ``reset | (write_execute & ~write_error)``
-     - ``enable``, ``irq_enable``, ``local_mac_low``, ``local_mac_high``,
-       ``peer_mac_low``, ``peer_mac_high``, ``local_ip``, ``peer_ip``,
-       ``vlan_insert``, ``vlan_tag``, ``dscp``, ``udp_source_high``,
-       ``local_qpn_base``, ``remote_qpn_base``, ``rkey``, ``address_base``,
-       ``payload_length``, ``dcqcn_g``, ``dcqcn_periods``, ``dcqcn_bytes``,
-       ``dcqcn_f``, ``rate_ai``, ``rate_hai``, ``rate_min``, ``rate_max``,
-       ``window``, ``retry_timeout``, ``retry_limit``, ``qp_active_words``,
-       ``qp_select``
-     - 1,010
-   * - ``read_gate``
-     - ``reset | read_execute | (read_wait & (state_done == state_request))``
-     - ``s_axil_rdata``, ``s_axil_rresp``, ``read_wait``, ``state_request``,
-       ``state_qp``
-     - 45
-   * - ``write_data_gate``
-     - ``~reset & s_axil_wvalid & s_axil_wready``
-     - ``w_data``, ``w_strobe``
-     - 36
-   * - ``address_gate``
-     - ``~reset & ((s_axil_awvalid & s_axil_awready) | (s_axil_arvalid &
-       s_axil_arready))``
-     - ``aw_address``, ``ar_address``
-     - 32
-   * - ``time_load_gate``
-     - ``write_execute & ~write_error & ((aw_address == TIME_BASE) |
-       (aw_address == IRQ_STATUS))``
-     - ``time_load_value``, ``irq_clear_mask``
-     - 27
-
-Bits 1:0 of ``payload_length``, ``aw_address`` and ``ar_address`` and bit 0
-of ``s_axil_rresp`` are constant, so synthesis keeps 7 fewer flops than the
-bits above. The enables of ``configuration_gate`` and ``time_load_gate`` are
-wider than their loads: the first opens on every successful write, and the
-second has no ``~reset`` term, so it can open in a reset cycle, in which
-neither register loads.
-
-The read gate's enable leaves out ``reset_pending``. No register behind it
-loads under that term, which comes combinationally from the ``rst_n`` pin
-and would put the pin's input delay on the gate's setup check.
-
-.. list-table:: Registers of ``rtg_regs`` on the ungated ``cfg_clk``
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - ``soft_reset_request``
-     - Cleared by ``soft_reset_busy`` without a write
-   * - ``ctrl_settle``
-     - Counts down in the cycles after a CTRL write
-   * - ``write_wait``
-     - Cleared when the ``core_clk`` side answers
-   * - ``s_axil_bvalid``
-     - Falls on the B handshake and on ``reset_pending``, rises when
-       ``write_wait`` ends
-   * - ``s_axil_bresp``
-     - Loads on every executed write, failed ones too
-   * - ``s_axil_rvalid``
-     - Falls on the R handshake and on ``reset_pending``
-   * - ``aw_full``, ``w_full``, ``ar_full``, ``s_axil_awready``,
-       ``s_axil_wready``, ``s_axil_arready``
-     - Load on the handshakes, on execution and on ``reset_pending``; the
-       readies load in every cycle
-   * - ``time_load_request``, ``irq_clear_request``
-     - Request toggles; with the channel flags a group under 16 flops, which
-       *Clocking* leaves without a gate
-   * - ``ready_level``, ``irq``
-     - Load in every cycle
-
-.. list-table:: Gates of ``rtg_state_port`` (``core_clk``)
-   :header-rows: 1
-   :widths: 16 44 30 10
-
-   * - Instance
-     - Enable
-     - Registers
-     - Bits
-   * - ``rate_word_gate``
-     - ``reset | (~state_abort & fetching & (|(state_valid & state_ready)))``
-     - ``rate_word``
-     - 128
-   * - ``track_word_gate``
-     - ``reset | (~state_abort & fetching &
-       (|(state_track_valid & state_track_ready)))``
-     - ``track_word``
-     - 64
-
-The reset in both enables is ``reset_state_port``, so a soft reset also
-clears the words of the last fetch through the open gates. The other
-registers of ``rtg_state_port`` stay on ``core_clk``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - ``state_done``, ``state_error``, ``fetching``, ``rate_pending``,
-       ``track_pending``, ``state_valid``, ``state_track_valid``
-     - Load under the abort and in every step of a fetch; under 16 flops
-   * - ``state_rate_qp``, ``state_track_qp``
-     - Load when a fetch starts; 15 flops, under 16
-   * - ``increment``, ``counters``, ``irq_status``, ``irq_clear_done``
-     - Load in every cycle
-
 Tests
 -----
 
@@ -365,54 +236,9 @@ answers, their init and the TX idle levels. It checks:
   read waits.
 
 The simulation runs twice, with the flops at two random start states
-(Verilator seeds 1 and 2) before the first reset. The clock gates are
-simulated with the kit's ICG model, and the testbench holds
-``scan_enable`` at 0.
+(Verilator seeds 1 and 2) before the first reset.
 
 Two copies of ``rtg_state_port`` with one rule broken were run against it.
 With a clear winning over a new event, the W1C check fails at offset 4.
 With the fetch answer toggle reset to 0 instead of copied from the request,
 the fetch check fails after a soft reset.
-
-We ran the unit test once on each of seven copies of the RTL of commit
-8d124e0 with one gate's enable narrowed, without keeping the change. Each
-run failed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Enable changed
-     - First failure
-   * - ``configuration_gate`` without ``reset``
-     - IRQ_ENABLE reads 0x4 after reset, expected 0
-   * - ``read_gate`` without the fetch answer term
-     - QP_RATE0 answers with the previous read's data (0x5), expected
-       0xc0de0000, and later reads time out
-   * - ``write_data_gate`` held at 0
-     - LOCAL_IP reads 0x0a8f0001 after a write, expected 0x0abb00dd
-   * - ``address_gate`` without the read handshake
-     - CTRL and IRQ_STATUS reads answer SLVERR
-   * - ``time_load_gate`` without the TIME_BASE term
-     - TIME_BASE reads the wrong value after a load
-   * - ``rate_word_gate`` with ``reset`` alone
-     - QP_RATE0 reads 0, expected 0xc0de0000
-   * - ``track_word_gate`` with ``reset`` alone
-     - QP_TRACK0 reads 0, expected 0x7ac00000
-
-The same test catches the registers that must stay on the free clock. On
-three more copies, with ``soft_reset_request`` or ``ctrl_settle`` moved
-behind ``configuration_gate``, or ``s_axil_rvalid`` behind ``read_gate``,
-each with its own conditions, both seeds time out.
-
-We also checked both modules against their RTL before the gates (commit
-86897fd) with a scratch yosys script that is not kept: each gate became a
-register enable on the free clock with ``scan_enable`` at 0, then
-``equiv_make``, ``equiv_simple -seq 4``, ``equiv_induct -seq 4`` and
-``equiv_status -assert``. All 2,246 equivalence cells of ``rtg_regs`` and
-all 611 of ``rtg_state_port`` (610 at ``NUM_BANKS`` = 2) were proven. The
-same script failed with the fetch answer term removed from ``read_gate``
-(35 cells unproven), with the TIME_BASE term removed from
-``time_load_gate`` (24), and with ``reset`` removed from ``rate_word_gate``
-(128). With ``reset`` removed from ``configuration_gate`` it ran into its
-20-minute limit undecided. The unit proof that *Clocking* asks for in its
-rules for held register gates replaces this script.

@@ -23,10 +23,6 @@ Ports
      - in
      - 1
      - ``core_clk``, synchronous reset
-   * - ``scan_enable``
-     - in
-     - 1
-     - Test enable of the clock gates, from ``scan_en``
    * - ``configuration``
      - in
      - ``config_t``
@@ -59,14 +55,6 @@ Ports
      - Dir
      - Width
      - Meaning
-   * - ``clock``, ``reset``
-     - in
-     - 1
-     - ``core_clk``, synchronous reset
-   * - ``scan_enable``
-     - in
-     - 1
-     - Test enable of the queue's clock gates, from ``scan_en``
    * - ``event_*``, ``cnp_early_*``
      - in
      - as above
@@ -132,53 +120,6 @@ arrive before it.
 
 Back-to-back one-beat frames give one event per cycle. The parser never
 stalls: there is no ``tready``, and every beat is taken in its cycle.
-
-Clock gates
------------
-
-The stage 1 fields load on a first beat and the event fields when a frame
-completes, so each group has an ``rtg_clock_gate`` of its own on
-``core_clk``, as *Clocking*, section Held register gates, plans. Each
-register keeps its own load condition, and neither group has a reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 16 56 10
-
-   * - Instance
-     - Enable
-     - Registers
-     - Bits
-   * - ``first_beat_gate``
-     - ``first_beat``
-     - ``parse_user``, ``parse_tagged``, ``parse_header_match``,
-       ``parse_kind_match``, ``parse_kind``, ``parse_one_beat_long_enough``,
-       ``parse_qpn_difference``, ``parse_psn``
-     - 55
-   * - ``event_gate``
-     - ``frame_complete``
-     - ``event_kind``, ``event_qp``, ``event_psn``
-     - 35
-
-The other registers stay on the ungated clock:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - ``parse_pending``, ``parse_one_beat``, ``awaiting_second``
-     - Reset, and ``parse_pending`` and ``awaiting_second`` also clear
-       without a first beat
-   * - ``discarding``, ``in_frame``
-     - Reset, and load on any ``tlast``
-   * - ``parse_fresh``, ``event_valid``, ``frame_seen``, ``frame_dropped``
-     - Load in every cycle
-   * - ``local_mac``, ``local_ip``, ``local_qpn_base``
-     - Configuration copies, loaded in every cycle
-   * - ``cnp_early_seen``, ``cnp_early_seen_qp``, ``started_one_beat``,
-       ``started_two_beat``, ``verdict_due``
-     - Assertion registers, loaded in every cycle
 
 Field offsets
 -------------
@@ -362,75 +303,6 @@ A reset clears the pending bits, the queues and the output registers, so
 every output is low in the first cycle after it. No ready is sampled while
 ``reset`` is high.
 
-Clock gates
------------
-
-The event queue holds its ACK and NAK entries and its CNP search pointers
-behind ``rtg_clock_gate`` instances (*Clocking*, section "Held register
-gates"), all with ``scan_enable`` as their test enable. Every gated register
-keeps its own load condition, so a gate that opens in a cycle without a load
-changes nothing, and each enable is true in every cycle in which a register
-behind it loads. The pointer's reset has priority over its load, so the reset
-is in that enable. Bits are per instance.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Instances
-     - Enable
-     - Registers
-     - Bits (``NUM_BANKS`` = 2, 4)
-   * - ``track_bank[t].entry_gate``
-     - 4
-     - ``write``
-     - ``track_bank[t].entries``
-     - 224
-   * - ``track_bank[t].output_gate``
-     - 4
-     - ``take_queue || bypass``
-     - ``track_bank[t].out_entry``
-     - 32
-   * - ``rate_bank[b].pointer_gate``
-     - ``NUM_BANKS``
-     - ``reset || take_pending``
-     - ``rate_bank[b].group_above``, ``group_at``, ``offset_above``
-     - 48, 32
-
-The other registers of the queue stay on the free clock, because they load
-without their neighbours' enable:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - ``rate_bank[b].pending``
-     - Set and cleared bit by bit in any cycle with a CNP or a take
-   * - ``rate_bank[b].out_valid``
-     - Loads on reset and whenever the output register is free
-   * - ``rate_bank[b].out_qp``
-     - Loads on a take and on a bypass; under 16 flops
-   * - ``track_bank[t].read_pointer``, ``write_pointer``, ``count``,
-       ``out_valid``
-     - Each loads under its own condition with a reset over it, ``count``
-       every cycle; under 16 flops a bank
-   * - ``event_dropped``
-     - Loads every cycle
-
-The output entry reaches the tracker bank's macro read address through the
-issue multiplexer, so the ACK output gate puts a macro input's driver on a
-gated branch. Its hold at the macro input at FF has not been checked with
-the gate in place.
-
-``tests/unit/gate_reset/run`` checks that a reset reaches the pointer through
-its gate, at both bank counts. It moves rate bank 0's pointer to local QP 9,
-resets, sets the pending bits of QPs 12 and 3 behind a held output register
-and expects QP 3 to be taken first. The run is repeated with the reset term
-forced out of the pointer gate's enable and must then fail. With that term
-removed from the RTL instead, ``tests/unit/rx/run`` and the block bench (the
-sign-off ``bench`` group) both passed, and this test failed.
-
 CNP latency
 -----------
 
@@ -474,9 +346,7 @@ above the pointer and overall in parallel, and the index is encoded from the
 group choice and 16 bits instead of 128. The pointer is kept decoded, so no
 decode sits at the start of the path. ``cnp_ready`` and ``ack_ready`` steer
 only the final register loads, and are allowed to arrive up to 400 ps into
-the cycle. With the clock gates, the two readies also reach the enables of
-the ACK entry, ACK output and pointer gates, which must meet the gate's
-clock-gating setup check. No timing run has had these gates in it.
+the cycle.
 
 A trial mapping checked both modules alone before the flow existed: yosys
 with ``abc -D 1111`` on the LVT SS libraries, then OpenROAD ``repair_design``
@@ -517,8 +387,7 @@ Verification
 ``tests/unit/rx/run`` builds one parser feeding two event queues, one at
 ``NUM_BANKS`` = 4 and one at 2, drives them from a cycle-by-cycle stimulus
 and compares every output of both in every cycle with a Python model of the
-rules in this note. The queues' clock gates are simulated with the kit's ICG
-model, with ``scan_enable`` tied low. Frames are built and judged by ``model/parser.py``. While
+rules in this note. Frames are built and judged by ``model/parser.py``. While
 ``tvalid`` is low, the other RX inputs carry random values. The stimulus
 covers:
 
@@ -550,8 +419,7 @@ QP, a lost event, a full queue with a pop and an arrival). It also measures on
 the trace that every CNP is served, how many services a CNP waited for, the
 cycle of the CNP event and of ``cnp_valid`` after the first beat, and the
 events of the back-to-back run. It is run once more on a trace with one PSN
-changed and must fail. The clock gates are simulated with the kit's ICG
-model, and the testbench holds ``scan_enable`` at 0.
+changed and must fail.
 
 Results of ``tests/unit/rx/run``, the same at both bank counts:
 
@@ -603,17 +471,6 @@ An earlier set had two further survivors, an ``rx_last`` taken without
 ``rx_valid`` and a CNP for the QP that leaves its pending bit in the same
 cycle. The stimulus now drives random values while ``tvalid`` is low and has
 that case, and both mutants fail.
-
-We ran the unit test once with each gate's enable held at 0, on a copy of
-the RTL of commit 8d124e0 that was not kept. With ``first_beat_gate`` held
-the checker reported 2,247 mismatches at ``NUM_BANKS`` = 4, the first an ACK
-dropped in the event kind case, and with ``event_gate`` held the simulation
-stopped on the assertion that each ``cnp_early_valid`` is followed by its CNP
-in the event register. A scratch yosys check, not kept, with each gate as a register
-enable and ``scan_enable`` at 0 proved the parser equal to its RTL of commit
-86897fd (1,430 of 1,430 equivalence cells, ``equiv_simple -seq 4``,
-``equiv_induct -seq 4``); with ``event_gate`` held at 0 it left 35 cells
-unproven.
 
 Known limits
 ------------

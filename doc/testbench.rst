@@ -786,23 +786,6 @@ On the RTL of commit 566af8d, ``make function SIGNOFF_JOBS=4`` in a clean
 clone (coverage check 513 s) reached 99.31% of lines (1,723 of 1,735) and
 97.40% of branches (600 of 616), with the same statements not reached.
 
-On the RTL with the held register gates (*Clocking*, section Held register
-gates), ``make function SIGNOFF_JOBS=4`` in a clone of the gated branch
-(coverage check 408 s) reached 99.35% of lines (1,828 of 1,840) and 95.16%
-of branches (629 of 661). The 17 new branch points not reached are the ``else``
-branches of the load conditions that each gated register keeps: where a
-gate's enable equals its registers' load condition, the gated clock never
-rises without the load, so the bench cannot reach them. They stay in the
-count, with no ``[[coverage.exclude]]`` entry.
-
-The mutants check of the same run caught 28 of 30 (93.3%) and 19 of 20 in
-control logic (95%). Its survivors are at the lines of run R16's survivors
-11, 26 and 110 (``rtl/rtg_control.sv`` at ``core_hardware_reset``,
-``rtl/rtg_scheduler.sv`` at ``grant[371]``, ``rtl/rtg_gbn.sv`` at
-``send_taken``), so the gates bring no new survivor. No mutant of this draw
-widens or sticks a gate's enable (finding R5-12), and the bench has no
-assertion that would catch one.
-
 Self-checks seen to fail
 ------------------------
 

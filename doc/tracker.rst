@@ -27,7 +27,7 @@ A bank adds these.
    * - ``scan_enable``
      - in
      - 1
-     - Test enable of the bank's clock gates, also taken to the macro wrapper
+     - Test enable of the bank's clock gate
    * - ``configuration``
      - in
      - ``config_t``
@@ -56,9 +56,7 @@ A bank adds these.
 The merge takes ``bank_packet_valid``, ``bank_packet_qp``,
 ``bank_packet_psn`` and ``bank_packet_resend`` from the four banks and drives
 ``packet_valid``, ``packet_qp`` and ``packet_psn`` to the builder, with
-``track_send_credit``, ``tx_packet`` and ``tx_resent`` in the same cycle. Its
-``scan_enable`` input, from ``scan_en``, is the test enable of its two clock
-gates.
+``track_send_credit``, ``tx_packet`` and ``tx_resent`` in the same cycle.
 
 Tracker word
 ------------
@@ -255,73 +253,9 @@ Both forward selects are computed one cycle early from registered QP
 indices. The update stage applies the operation to the captured word and to
 the write-back word side by side, and the distance-1 select picks one of the
 two results, so the select's fanout stays off the head of the 24-bit
-subtract.
-
-Clock gates
------------
-
-Each bank has three ``rtg_clock_gate`` instances. ``clock_gate`` is the older
-gate of the pipeline registers. ``send_fifo_gate`` and ``memory.forward_gate``
-are the bank's held register gates (*Clocking*, section Held register gates).
-The wrapper builds its gate when ``GATE_FORWARDING`` is set, which the bank
-does. Every register behind a gate keeps its own load condition, so a gate
-that opens in a cycle without a load changes nothing. None of these
-registers has a reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Enable
-     - Registers behind it
-     - Flops
-   * - ``clock_gate``
-     - ``issue_valid || s1_valid || s2_valid``
-     - ``s1_operation``, ``s1_qp``, ``s1_psn``, ``s1_forward``,
-       ``s2_operation``, ``s2_qp``, ``s2_psn``, ``s2_word``, ``s2_forward``,
-       ``s3_operation``, ``s3_qp``, ``s3_psn``, ``s3_word``, ``s3_resend``,
-       ``s3_eligible``, ``s3_stale``, ``s3_timeout``, ``s3_stop``
-     - 237
-   * - ``send_fifo_gate``
-     - ``track_send_valid || send_taken``
-     - ``send_fifo``
-     - 28
-   * - ``memory.g_forward_gate.forward_gate``
-     - ``read_enable`` of the wrapper (``issue_valid``)
-     - ``memory.forward_hit``, ``memory.forward_data``
-     - 65
-
-Each entry of ``send_fifo`` loads on a send written into it or on the shift
-after a send is taken, so the union of its entries' loads lies within the
-gate's enable.
-
-Each of these changes, made one at a time in a scratch copy of the RTL,
-fails ``tests/unit/gbn/run``: ``send_fifo_gate`` without ``send_taken``
-(model replay), ``send_fifo_gate`` without ``track_send_valid`` (the
-testbench's state word checks in case ``basic``), and ``forward_gate``
-tied low (model replay). With the gates as committed, the six case logs
-are byte-identical with those of the RTL before the gates.
-
-These registers of the bank stay on the free clock:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - Reason
-   * - ``s1_valid``, ``s2_valid``, ``s3_valid``, ``send_count``
-     - Reset, and load in every cycle
-   * - ``initializing``, ``init_qp``, ``slot``, ``sweep_qp``, ``state_busy``,
-       ``init_done``
-     - Reset, and count or step in most cycles
-   * - ``window``, ``retry_timeout``, ``retry_limit``
-     - Configuration copies, load in every cycle
-
-With these gates the sign-off bench passes its 12 runs, and each run's log
-equals the log of the RTL before the gates line for line, apart from
-Verilator's own statistics. ``make equivalence`` proves the gated unit equal
-to the unit before the change, cycle by cycle with ``scan_en`` at 0
-(*Verification plan*, section Held register gates).
+subtract. The pipeline registers sit behind one ``rtg_clock_gate`` enabled
+while any stage loads. The valid bits, slot counter, send FIFO and
+configuration registers are on the free clock.
 
 Send merge
 ----------
@@ -332,39 +266,6 @@ starting after the last bank served, and registers the packet for the
 builder. ``track_send_credit[t]``, ``tx_packet`` and ``tx_resent`` are
 registered with it. A packet leaves 2 cycles after the bank's write-back at
 the earliest and 17 at the latest.
-
-The FIFOs and the chosen packet are held registers behind two
-``rtg_clock_gate`` instances (*Clocking*, section "Held register gates").
-Every gated register keeps its own load condition, so a gate that opens in a
-cycle without a load changes nothing. ``turn`` has a reset over its load,
-so the reset is in its gate's enable.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Enable
-     - Registers
-     - Bits
-   * - ``send_merge.fifo_gate``
-     - ``|bank_packet_valid``
-     - ``fifo``
-     - 544
-   * - ``send_merge.packet_gate``
-     - ``reset || chosen_valid``
-     - ``packet_qp``, ``packet_psn``, ``turn``
-     - 35
-
-``write_pointer``, ``read_pointer`` and ``count`` of each FIFO and
-``packet_valid``, ``track_send_credit``, ``tx_packet`` and ``tx_resent``
-stay on the free clock, because they load every cycle.
-
-``tests/unit/gate_reset/run`` checks that a reset reaches ``turn`` through
-its gate. It serves bank 2, resets, offers packets from banks 0 and 3 in one
-cycle and expects bank 0 first. The run is repeated with the reset term
-forced out of the gate's enable and must then fail. With that term removed
-from the RTL instead, ``tests/unit/gbn/run`` and the block bench (the
-sign-off ``bench`` group) both passed, and this test failed.
 
 Protocol models
 ---------------
@@ -454,8 +355,7 @@ served before ``ready`` (a NAK is offered from reset on, and ``ready`` rises
 replay must reject a log with one flipped bit. The merge has its own
 self-checking testbench with 200,000 cycles at loads of 95%, 30% and 60% per
 bank, checking order per bank, credits, ``tx_packet`` and ``tx_resent``, that
-a packet leaves whenever one waits, and the 17-cycle wait bound. Its clock
-gates are the kit's ICG model, with ``scan_enable`` tied low.
+a packet leaves whenever one waits, and the 17-cycle wait bound.
 
 .. list-table::
    :header-rows: 1

@@ -26,28 +26,7 @@ Common rules
   Read data is valid in the cycle after ``read_enable``. A read and a write
   of one address in the same cycle return the new write data.
 * Clock gates are ``rtg_clock_gate`` (wrapper of ``ICGx1_ASAP7_75t_R``) with
-  the test enable on ``scan_enable``. Every module with a gate has a
-  ``scan_enable`` input, driven from ``scan_en`` (see `Test enables`_).
-
-Two inner modules take ``scan_enable`` from their bank for their own gates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Module
-     - Port or parameter
-     - Meaning
-   * - ``rtg_reciprocal``
-     - ``scan_enable`` (in, 1)
-     - Test enable of ``divide_gate``
-   * - ``rtg_sram_128x64``
-     - ``scan_enable`` (in, 1)
-     - Test enable of ``forward_gate``, unused while ``GATE_FORWARDING`` is 0
-   * - ``rtg_sram_128x64``
-     - ``GATE_FORWARDING`` (parameter, default 0)
-     - 1 puts ``forward_hit`` and ``forward_data`` behind ``forward_gate``,
-       enabled by ``read_enable`` (tracker banks). 0 keeps them on the free
-       clock (rate banks)
+  the test enable on ``scan_enable``.
 
 Modules
 -------
@@ -101,57 +80,8 @@ Modules
      - 12
      - Macro wrapper with same-address write forwarding
    * - ``rtg_clock_gate``
-     - one per gated group
+     - per bank
      - ICG wrapper
-
-Test enables
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Module
-     - ``scan_enable`` from
-     - Gates
-   * - ``rtg_rate_bank``
-     - ``scan_en``
-     - ``multiply_gate``, ``gap_gate``, ``send_buffer_gate``,
-       ``init_gap_gate``
-   * - ``rtg_reciprocal``
-     - the rate bank's ``scan_enable``
-     - ``divide_gate``
-   * - ``rtg_gbn``
-     - ``scan_en``
-     - ``clock_gate``, ``send_fifo_gate``
-   * - ``rtg_sram_128x64``
-     - the tracker bank's ``scan_enable``
-     - ``forward_gate`` where ``GATE_FORWARDING`` is 1
-   * - ``rtg_regs``
-     - ``scan_en``
-     - ``configuration_gate``, ``read_gate``, ``write_data_gate``,
-       ``address_gate``, ``time_load_gate``
-   * - ``rtg_state_port``
-     - ``scan_en``
-     - ``rate_word_gate``, ``track_word_gate``
-   * - ``rtg_rx_parser``
-     - ``scan_en``
-     - ``first_beat_gate``, ``event_gate``
-   * - ``rtg_event_queue``
-     - ``scan_en``
-     - ``entry_gate`` and ``output_gate`` per tracker bank, ``pointer_gate``
-       per rate bank
-   * - ``rtg_send_merge``
-     - ``scan_en``
-     - ``fifo_gate``, ``packet_gate``
-   * - ``rtg_packet_builder``
-     - ``scan_en``
-     - ``header_gate``, ``beat_gate``
-   * - ``rtg_grant_queue``
-     - the builder's ``scan_enable``
-     - ``entry_gate``
-   * - ``rtg_skid_buffer``
-     - the builder's ``scan_enable``
-     - ``entry_gate`` per entry
 
 Signals between units
 ---------------------

@@ -180,14 +180,9 @@ Netlists
   constructs) and simulates it in Icarus from an all-X state with both
   clocks and ``rst_n`` low for two ``core_clk`` edges. From edge 10 to edge
   400 no control output (``tx_axis_tvalid``, ``tx_axis_tlast``, the
-  AXI4-Lite ready and valid outputs, ``irq``, ``scan_out``) and no enable
-  pin of a clock gate may be unknown. The script lists every
-  ``ICGx1_ASAP7_75t_R`` of the elaborated netlist for the bench, because
-  the kit's model takes the rise of an unknown gated clock as an edge and
-  the registers behind it then look known. It replays three planted faults
-  (the builder's and the registers' reset branch held low, and the enable
-  of tracker bank 0's ``send_fifo_gate`` held unknown) and fails unless all
-  three are caught, the last by the gate enable check. An unknown condition
+  AXI4-Lite ready and valid outputs, ``irq``, ``scan_out``) may be unknown.
+  It replays two planted faults (the builder's and the registers' reset
+  branch held low) and fails unless both are caught. An unknown condition
   merges both branches of an ``if`` in the elaborated netlist, which is more
   pessimistic than RTL simulation; a ``case`` takes its default, which can be
   as optimistic. Soft reset and traffic are not covered.
@@ -198,266 +193,6 @@ Netlists
 
 Each check that the project writes is shown once to fail on a bad input, and
 that input is kept as a test of the check.
-
-Held register gates
--------------------
-
-The held register gates of *Clocking* (section Held register gates) change
-the RTL of eleven units. ``tests/equivalence/run`` proves each changed unit,
-and the whole block, equal cycle by cycle to the RTL of commit d934bdc (the
-frozen RTL), with ``scan_en`` held at 0. ``make equivalence`` runs every
-proof and ``make equivalence-fault`` the failing case. Neither target is in
-CI or in the sign-off run yet.
-
-Method:
-
-* Both sides are written under ``build/equivalence`` at run time. The frozen
-  RTL comes from ``git show d934bdc:FILE``, and the run fails when git cannot
-  give a file. The gated RTL is the checkout's own files, or with
-  ``--tree CHECKOUT --revision COMMIT`` the files of one commit of another
-  checkout. ``rtl/rtg_clock_gate.sv`` must equal the frozen wrapper.
-* Yosys elaborates each side with ``read_slang`` at the unit's instance
-  parameters, with assertions left out and implicit memories off, then
-  ``proc`` and ``flatten``. ``rtg_clock_gate`` and ``fakeregfile_128x64`` stay
-  black boxes.
-* ``tests/equivalence/cut.py``, a Python step over the yosys JSON, gives the
-  gate its proof model. Every register clocked by a gate's output moves to the
-  gate's input clock with ``enable | scan_enable`` as its load enable, and
-  ``scan_enable`` is then tied to 0. This is what the latch passes at a rising
-  edge once the gating checks are met; those checks belong to the timing
-  sign-off. The frozen RTL's eight gates get the same model.
-* The same step cuts every register into an input of its present value and
-  an output of its next value, named after the register, and each macro into
-  outputs (its inputs, compared on both sides) and inputs (its outputs,
-  shared by both sides). Both sides must then have the same ports, the same
-  registers by name, width and clock, and the same macros by instance and
-  clock.
-* ``equiv_make`` pairs the ports and the wires of one name, ``opt_merge
-  -share_all`` shares cells of one type and inputs between the sides,
-  ``equiv_simple`` proves each pair from its cone and ``equiv_status
-  -assert`` fails on any point left unproven. ``check -assert`` first shows
-  that the cut design has no loop.
-
-Equal outputs and next values for every common present value and input make
-an induction over cycles: from any common start state both sides stay equal
-in every cycle, whatever the inputs, resets among them. The proof has no
-depth bound. A proof that does not end within 1,200 s fails.
-
-The step fails, rather than guess, on anything outside this model: a gate
-whose clock is not an input of the unit or whose ``scan_enable`` is not the
-unit's own (``scan_en`` in the block), a gated clock read as data or on a
-port, a latch, a memory, a falling edge, a module that is neither gate nor
-macro, and a register whose cell has no variable name or two cells.
-
-Such a proof can pass falsely or fail to close in the following ways.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Hazard
-     - Handling
-   * - Wrapper left as a black box or a plain buffer, so that a gated
-       register reads as loading in every cycle
-     - Every register on a gate's output gets the gate's enable; a gated clock
-       left anywhere else fails the step
-   * - Latch kept through ``clk2fflogic`` without the depth for its low phase
-     - No latch state and no clock phases; one step per rising edge
-   * - Unreset registers starting from different values (the skid entries
-       behind ``tx_axis_tdata``)
-     - Registers are paired by name and start from any common value, so an
-       unreset register compares equal until one side loads it alone
-   * - Macros inlined, or black boxes whose outputs differ between the sides
-     - Macros cut out, with their inputs compared and their outputs shared
-   * - The builder's 64-bit ``header_address`` sum on Yices
-     - The proof runs neither SBY nor EQY, so no SMT solver is involved.
-       ``equiv_simple`` uses the SAT solver built into yosys on the bit-level
-       cone, and ``opt_merge`` shares the sum where both sides compute it
-       alike
-
-The proof leaves out:
-
-* scan shift and the gates' SE pins, since ``scan_en`` is held at 0 (the
-  scan shift simulation covers shift);
-* the gating setup and hold checks, which the model assumes met;
-* an enable wider than the loads of its registers, or held at 1. Each
-  register keeps its own load condition, so such a gate changes no cycle and
-  passes. The proof shows that no gate is narrower than its registers'
-  loads, and only that;
-* four-state behaviour. The SAT model reads an ``x`` constant as 0 on both
-  sides; an unknown enable is the four-state reset simulation's case;
-* the block at ``NUM_BANKS`` = 4. The units with that parameter are proved
-  at 2 and at 4.
-
-Each unit was proved on the branch commit that gates it. Every other unit
-and the block were proved on each of the three commits as well, and all of
-them passed. Each run took one thread, and the three ran side by side on a
-machine shared with a sign-off run, so the times are wall-clock times of
-that machine. The table gives each unit's proof on the commit that gates
-it.
-
-.. list-table:: Runs of ``tests/equivalence/run`` on the branch commits
-   :header-rows: 1
-
-   * - Unit (proof)
-     - Commit
-     - Gates, frozen and gated
-     - Gated register bits
-     - Points
-     - Result
-     - Time
-   * - Event queue (``event_queue``, ``event_queue_4``)
-     - gates-send dbf88d0
-     - 0 and 10; 0 and 12 at 4 banks
-     - 1,120; 1,152
-     - 6,691; 6,843
-     - closes
-     - 11 s; 10 s
-   * - Send merge (``send_merge``)
-     - gates-send dbf88d0
-     - 0 and 2
-     - 579
-     - 1,416
-     - closes
-     - 2 s
-   * - Skid buffer (``skid_buffer``)
-     - gates-send dbf88d0
-     - 0 and 2
-     - 1,154
-     - 2,902
-     - closes
-     - 9 s
-   * - Grant queue (``grant_queue``)
-     - gates-send dbf88d0
-     - 0 and 1
-     - 264
-     - 537
-     - closes
-     - 1 s
-   * - Packet builder with its skid buffer and grant queue
-       (``packet_builder``)
-     - gates-send dbf88d0
-     - 2 and 5
-     - 238 and 1,656
-     - 10,472
-     - closes
-     - 30 s
-   * - Register slave (``regs``)
-     - gates-config 04c7bd5
-     - 0 and 5
-     - 1,150
-     - 2,415
-     - closes
-     - 108 s
-   * - QP state port (``state_port``, ``state_port_4``)
-     - gates-config 04c7bd5
-     - 0 and 2
-     - 192
-     - 1,217; 1,219
-     - closes
-     - 2 s; 3 s
-   * - RX parser (``rx_parser``)
-     - gates-config 04c7bd5
-     - 0 and 2
-     - 90
-     - 800
-     - closes
-     - 1 s
-   * - Rate bank with its reciprocal unit (``rate_bank``, ``rate_bank_4``)
-     - gates-banks 0e592c3
-     - 1 and 5
-     - 21 and 187; 21 and 180
-     - 5,069; 4,379
-     - closes
-     - 22 s; 20 s
-   * - Reciprocal unit (``reciprocal``, ``reciprocal_4``)
-     - gates-banks 0e592c3
-     - 0 and 1
-     - 47
-     - 256; 254
-     - closes
-     - 2 s; 1 s
-   * - Tracker bank with its macro wrapper (``gbn``)
-     - gates-banks 0e592c3
-     - 1 and 3
-     - 237 and 330
-     - 1,343
-     - closes
-     - 3 s
-   * - Macro wrapper alone (``sram``), ``GATE_FORWARDING`` at 0
-     - gates-banks 0e592c3
-     - 0 and 0
-     - 0
-     - 402
-     - closes
-     - 1 s
-   * - Block (``block``)
-     - gates-send dbf88d0; gates-config 04c7bd5; gates-banks 0e592c3
-     - 8 and 23; 8 and 17; 8 and 24
-     - 1,228 and 4,345; 1,228 and 2,660; 1,228 and 1,932
-     - 48,995; 48,995; 48,911
-     - closes
-     - 402 s; 556 s; 410 s
-
-We also ran every proof on a local merge of the three commits, kept under
-``build`` only. Their RTL merges without conflict. Every proof passed there,
-the block with 48 gates against the frozen 8, 6,481 gated register bits
-against 1,228 and 48,911 points in 545 s, and the fault mode passed as well.
-
-Every proof closes, so no unit rests on the bench alone. The macro wrapper
-is gated only at ``GATE_FORWARDING`` = 1, inside the tracker bank. The rate
-banks build it at 0.
-
-Failing case
-~~~~~~~~~~~~
-
-``tests/equivalence/run --fault`` copies the gated RTL under
-``build/equivalence/fault``, and ``tests/cases/equivalence/push_only.py``
-replaces the enable of the grant queue's one gate by ``push``. A pop without
-a push then leaves the entries in place. The fault mode passes only if the
-proof of that copy ends with unproven points on ``next:entries``. On
-gates-send dbf88d0 it left 231 of 537 points unproven (``entries[0]`` to
-``entries[6]``, 33 bits each) in 1 s. The script fails when the grant queue
-has no gate, so ``make equivalence-fault`` fails on a checkout without the
-grant queue gate (main at 86897fd, gates-config and gates-banks alone).
-
-We also ran ``tests/equivalence/prove`` once by hand on copies of the three
-commits' RTL with one gate's enable changed. The copies are not kept. Each
-enable that misses a load was rejected on the registers behind its gate:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - Unproven points
-   * - ACK entry gate as ``arrive & ~bypass & ~queue_full`` (the ninth ACK
-       written into the entry being read out)
-     - 896, ``entries`` of all four tracker banks
-   * - Send merge packet gate without ``reset``
-     - 2, ``turn``
-   * - Skid buffer entry gates on the other write pointer
-     - 1,154, both entries
-   * - CNP search pointer gate without ``reset`` (4 banks)
-     - 128, the pointer registers
-   * - Rate bank gap gate with ``init_state == INIT_FINISHED`` added
-     - 49, ``gap_qp``, ``gap_rate``, ``gap_cycles_per_byte``
-   * - Reciprocal divide gate without ``start``
-     - 47, ``remainder``, ``quotient``, ``bit_index``
-   * - Tracker send FIFO gate without ``send_taken``
-     - 21, ``send_fifo``
-   * - Tracker forwarding gate on the write enable
-     - 65, ``forward_hit``, ``forward_data``
-   * - Configuration gate without ``reset``
-     - 1,010, the configuration words
-   * - Read gate without the fetch answer term
-     - 35, ``read_wait``, ``s_axil_rdata``, ``s_axil_rresp``
-   * - RX parser event gate with ``rx_valid`` added
-     - 35, event kind, QP and PSN
-   * - State port rate word gate without ``reset``
-     - 128, ``rate_word``
-
-A copy of the grant queue whose gate takes ``1'b0`` as its scan enable
-stopped in the cut step, as it must. The state port's rate word gate without
-``~state_abort``, which only widens the enable, passed.
 
 State of the checks
 -------------------
@@ -558,7 +293,7 @@ Features against tests
      - gate-level simulation, ``equiv`` (gates proved as enables), scan shift simulation (test pin)
    * - Scan chains
      - scan shift simulation
-   * - Control outputs and clock gate enables known after reset
+   * - Control outputs known after reset
      - four-state reset simulation
    * - Netlist against RTL
      - ``equiv``, ``rtl``
@@ -581,9 +316,3 @@ Misses and open items
   until it wraps.
 * The RTL synthesizes to 122,089 cells (commit 4e906f5), 2.4 times the
   planned count (see the specification's area section).
-* The held register gate proofs cannot see an enable that is wider than its
-  registers' loads or held at 1, because every register keeps its own load
-  condition.
-* ``make equivalence-fault`` needs a gated grant queue, so it fails on every
-  checkout that lacks the grant queue gate.
-* The block proof runs at ``NUM_BANKS`` = 2 only.

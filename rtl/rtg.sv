@@ -164,7 +164,6 @@ module rtg
     .clock(cfg_clk),
     .reset(reset_regs),
     .reset_pending(regs_reset_pending),
-    .scan_enable(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -229,7 +228,6 @@ module rtg
   rtg_rx_parser rx_parser (
     .clock(core_clk),
     .reset(reset_rx_parser),
-    .scan_enable(scan_en),
     .configuration(configuration),
     .rx_data_read(rx_data_read),
     .rx_keep_read(rx_keep_read),
@@ -262,7 +260,6 @@ module rtg
   ) event_queue (
     .clock(core_clk),
     .reset(reset_event_queue),
-    .scan_enable(scan_en),
     .event_valid(event_valid),
     .event_kind(event_kind),
     .event_qp(event_qp),
@@ -414,7 +411,6 @@ module rtg
   rtg_send_merge send_merge (
     .clock(core_clk),
     .reset(reset_send_merge),
-    .scan_enable(scan_en),
     .bank_packet_valid(track_packet_valid),
     .bank_packet_qp(track_packet_qp),
     .bank_packet_psn(track_packet_psn),
@@ -452,7 +448,6 @@ module rtg
   ) state_port (
     .clock(core_clk),
     .reset(reset_state_port),
-    .scan_enable(scan_en),
     .state_abort(state_abort),
     .state_request(state_request),
     .state_qp(state_qp),

@@ -7,7 +7,6 @@ module rtg_event_queue
 ) (
   input  logic clock,
   input  logic reset,
-  input  logic scan_enable,
 
   // RX PARSER
   input  logic event_valid,
@@ -184,39 +183,25 @@ module rtg_event_queue
     end
 
     // A CNP for the QP being taken from the pending bits in this cycle is
-    // cleared with it, because that QP has not been served yet.
+    // cleared with it, because that QP has not been served yet. The pointer
+    // starts at the last QP, so the first search starts at QP 0.
     always_ff @(posedge clock) begin
       if (reset) begin
         pending <= '0;
-        out_valid <= 1'b0;
-      end else begin
-        pending <= (pending | set_bits) & ~clear_bits;
-        if (out_free) begin
-          out_valid <= pending_any | arrive;
-        end
-      end
-    end
-
-    // SEARCH POINTER
-    // The pointer starts at the last QP, so the first search starts at QP 0.
-    logic pointer_clock;
-
-    rtg_clock_gate pointer_gate (
-      .clock(clock),
-      .enable(reset || take_pending),
-      .scan_enable(scan_enable),
-      .gated_clock(pointer_clock)
-    );
-
-    always_ff @(posedge pointer_clock) begin
-      if (reset) begin
         group_above <= '0;
         group_at <= GROUPS'(1) << (GROUPS - 1);
         offset_above <= '0;
-      end else if (take_pending) begin
-        group_above <= groups_after;
-        group_at <= group_first;
-        offset_above <= offsets_after;
+        out_valid <= 1'b0;
+      end else begin
+        pending <= (pending | set_bits) & ~clear_bits;
+        if (take_pending) begin
+          group_above <= groups_after;
+          group_at <= group_first;
+          offset_above <= offsets_after;
+        end
+        if (out_free) begin
+          out_valid <= pending_any | arrive;
+        end
       end
     end
 
@@ -288,33 +273,10 @@ module rtg_event_queue
       end
     end
 
-    // QUEUE ENTRIES
-    logic entry_clock;
-
-    rtg_clock_gate entry_gate (
-      .clock(clock),
-      .enable(write),
-      .scan_enable(scan_enable),
-      .gated_clock(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
+    always_ff @(posedge clock) begin
       if (write) begin
         entries[write_pointer] <= arrive_entry;
       end
-    end
-
-    // OUTPUT ENTRY
-    logic output_clock;
-
-    rtg_clock_gate output_gate (
-      .clock(clock),
-      .enable(take_queue || bypass),
-      .scan_enable(scan_enable),
-      .gated_clock(output_clock)
-    );
-
-    always_ff @(posedge output_clock) begin
       if (take_queue) begin
         out_entry <= entries[read_pointer];
       end else if (bypass) begin

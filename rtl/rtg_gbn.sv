@@ -177,16 +177,7 @@ module rtg_gbn
     end
   end
 
-  logic send_fifo_clock;
-
-  rtg_clock_gate send_fifo_gate (
-    .clock(clock),
-    .enable(track_send_valid || send_taken),
-    .scan_enable(scan_enable),
-    .gated_clock(send_fifo_clock)
-  );
-
-  always_ff @(posedge send_fifo_clock) begin
+  always_ff @(posedge clock) begin
     for (int i = 0; i < SEND_DEPTH; i++) begin
       if (track_send_valid && (i == int'(send_count) - int'(send_taken))) begin
         send_fifo[i] <= track_send_qp;
@@ -199,11 +190,8 @@ module rtg_gbn
   // MEMORY
   track_word_t read_word;
 
-  rtg_sram_128x64 #(
-    .GATE_FORWARDING(1'b1)
-  ) memory (
+  rtg_sram_128x64 memory (
     .clock(clock),
-    .scan_enable(scan_enable),
     .read_enable(issue_valid),
     .read_address(issue_qp),
     .read_data(read_word),

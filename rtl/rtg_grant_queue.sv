@@ -5,7 +5,6 @@ module rtg_grant_queue #(
 ) (
   input  logic clock,
   input  logic reset,
-  input  logic scan_enable,
 
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
@@ -24,16 +23,7 @@ module rtg_grant_queue #(
   assign head_data = entries[0];
 
   // SHIFT ON POP
-  logic entry_clock;
-
-  rtg_clock_gate entry_gate (
-    .clock(clock),
-    .enable(push || pop),
-    .scan_enable(scan_enable),
-    .gated_clock(entry_clock)
-  );
-
-  always_ff @(posedge entry_clock) begin
+  always_ff @(posedge clock) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pop) begin
         if (push && COUNT_WIDTH'(i + 1) == count) begin

@@ -124,7 +124,6 @@ module rtg_packet_builder
   ) grant_queue (
     .clock(clock),
     .reset(reset),
-    .scan_enable(scan_enable),
     .push(packet_valid),
     .push_data({packet_qp, packet_psn}),
     .pop(pop),
@@ -413,7 +412,6 @@ module rtg_packet_builder
   ) skid_buffer (
     .clock(clock),
     .reset(reset),
-    .scan_enable(scan_enable),
     .space(skid_space),
     .write(skid_write),
     .write_data({final_last, final_keep, final_with_icrc}),

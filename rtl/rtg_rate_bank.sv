@@ -292,6 +292,7 @@ module rtg_rate_bank
         end
         INIT_DIVIDE: begin
           if (reciprocal_done) begin
+            init_cycles_per_byte <= reciprocal_done_cycles_per_byte;
             init_state <= INIT_WRITE;
           end
         end
@@ -305,23 +306,6 @@ module rtg_rate_bank
         default: begin
         end
       endcase
-    end
-  end
-
-  // INIT GAP CLOCK GATE
-  // The enable leaves out the reset, which arrives late; the register keeps it.
-  logic init_gap_clock;
-
-  rtg_clock_gate init_gap_gate (
-    .clock       (clock),
-    .enable      ((init_state == INIT_DIVIDE) && reciprocal_done),
-    .scan_enable (scan_enable),
-    .gated_clock (init_gap_clock)
-  );
-
-  always_ff @(posedge init_gap_clock) begin
-    if (!reset && (init_state == INIT_DIVIDE) && reciprocal_done) begin
-      init_cycles_per_byte <= reciprocal_done_cycles_per_byte;
     end
   end
 
@@ -339,22 +323,11 @@ module rtg_rate_bank
   logic [2:0] send_tail;
   logic [2:0] send_count;
   logic send_pop;
-  logic send_buffer_clock;
 
-  rtg_clock_gate send_buffer_gate (
-    .clock       (clock),
-    .enable      (send_valid),
-    .scan_enable (scan_enable),
-    .gated_clock (send_buffer_clock)
-  );
-
-  always_ff @(posedge send_buffer_clock) begin
+  always_ff @(posedge clock) begin
     if (send_valid) begin
       send_buffer[send_tail] <= send_qp;
     end
-  end
-
-  always_ff @(posedge clock) begin
     if (reset) begin
       send_head <= '0;
       send_tail <= '0;
@@ -477,7 +450,6 @@ module rtg_rate_bank
 
     rtg_sram_128x64 high (
       .clock         (clock),
-      .scan_enable   (scan_enable),
       .read_enable   (pair_read),
       .read_address  (issue_qp[6:0]),
       .read_data     (pair_data[p][127:64]),
@@ -488,7 +460,6 @@ module rtg_rate_bank
 
     rtg_sram_128x64 low (
       .clock         (clock),
-      .scan_enable   (scan_enable),
       .read_enable   (pair_read),
       .read_address  (issue_qp[6:0]),
       .read_data     (pair_data[p][63:0]),
@@ -946,7 +917,6 @@ module rtg_rate_bank
   ) reciprocal (
     .clock                (clock),
     .reset                (reset),
-    .scan_enable          (scan_enable),
     .start                (reciprocal_start),
     .start_qp             (reciprocal_qp),
     .start_rate           (reciprocal_rate),
@@ -957,24 +927,12 @@ module rtg_rate_bank
     .done_cycles_per_byte (reciprocal_done_cycles_per_byte)
   );
 
-  logic gap_clock;
-
-  rtg_clock_gate gap_gate (
-    .clock       (clock),
-    .enable      (reciprocal_done),
-    .scan_enable (scan_enable),
-    .gated_clock (gap_clock)
-  );
-
-  always_ff @(posedge gap_clock) begin
+  always_ff @(posedge clock) begin
     if (reciprocal_done) begin
       gap_qp <= reciprocal_done_qp;
       gap_rate <= reciprocal_done_rate;
       gap_cycles_per_byte <= reciprocal_done_cycles_per_byte;
     end
-  end
-
-  always_ff @(posedge clock) begin
     if (reset) begin
       gap_pending <= 1'b0;
     end else if (reciprocal_done && (init_state == INIT_FINISHED)) begin

@@ -6,7 +6,6 @@ module rtg_reciprocal
 ) (
   input  logic clock,
   input  logic reset,
-  input  logic scan_enable,
   input  logic start,
   input  logic [QP_BITS-1:0] start_qp,
   input  logic [RATE_WIDTH-1:0] start_rate,
@@ -34,37 +33,6 @@ module rtg_reciprocal
   assign trial = {remainder, DIVIDEND_LOW[bit_index]};
   assign difference = trial - {2'b00, divisor};
 
-  // DIVIDE CLOCK GATE
-  // The enable leaves out the reset, which arrives late; the registers keep it.
-  logic divide_clock;
-
-  rtg_clock_gate divide_gate (
-    .clock       (clock),
-    .enable      (start || busy),
-    .scan_enable (scan_enable),
-    .gated_clock (divide_clock)
-  );
-
-  always_ff @(posedge divide_clock) begin
-    if (!reset) begin
-      if (start && !busy) begin
-        remainder <= (RATE_WIDTH+1)'(DIVIDEND_HIGH);
-        quotient <= '0;
-        bit_index <= 5'(CPB_WIDTH - 1);
-      end else if (busy) begin
-        if (!difference[RATE_WIDTH+1]) begin
-          remainder <= difference[RATE_WIDTH:0];
-          quotient <= {quotient[CPB_WIDTH-2:0], 1'b1};
-        end else begin
-          remainder <= trial[RATE_WIDTH:0];
-          quotient <= {quotient[CPB_WIDTH-2:0], 1'b0};
-        end
-        bit_index <= bit_index - 5'd1;
-      end
-    end
-  end
-
-  // START AND RESULT
   always_ff @(posedge clock) begin
     if (reset) begin
       busy <= 1'b0;
@@ -75,6 +43,9 @@ module rtg_reciprocal
         done_qp <= start_qp;
         done_rate <= start_rate;
         divisor <= start_rate;
+        remainder <= (RATE_WIDTH+1)'(DIVIDEND_HIGH);
+        quotient <= '0;
+        bit_index <= 5'(CPB_WIDTH - 1);
         if (start_rate < RATE_WIDTH'(SLOWEST_RATE)) begin
           done <= 1'b1;
           done_cycles_per_byte <= '1;
@@ -82,6 +53,14 @@ module rtg_reciprocal
           busy <= 1'b1;
         end
       end else if (busy) begin
+        if (!difference[RATE_WIDTH+1]) begin
+          remainder <= difference[RATE_WIDTH:0];
+          quotient <= {quotient[CPB_WIDTH-2:0], 1'b1};
+        end else begin
+          remainder <= trial[RATE_WIDTH:0];
+          quotient <= {quotient[CPB_WIDTH-2:0], 1'b0};
+        end
+        bit_index <= bit_index - 5'd1;
         if (bit_index == 5'd0) begin
           busy <= 1'b0;
           done <= 1'b1;

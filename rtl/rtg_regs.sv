@@ -5,7 +5,6 @@ module rtg_regs
   input  logic clock,
   input  logic reset,
   input  logic reset_pending,                 // readies and valids low, reset_regs follows
-  input  logic scan_enable,
 
   // AXI4-LITE
   input  logic [15:0] s_axil_awaddr,
@@ -254,6 +253,7 @@ module rtg_regs
     end else begin
       if (s_axil_awvalid & s_axil_awready) begin
         aw_full <= 1'b1;
+        aw_address <= {s_axil_awaddr[15:2], 2'b00};
         s_axil_awready <= 1'b0;
       end else if (write_execute) begin
         aw_full <= 1'b0;
@@ -263,6 +263,8 @@ module rtg_regs
       end
       if (s_axil_wvalid & s_axil_wready) begin
         w_full <= 1'b1;
+        w_data <= s_axil_wdata;
+        w_strobe <= s_axil_wstrb;
         s_axil_wready <= 1'b0;
       end else if (write_execute) begin
         w_full <= 1'b0;
@@ -270,38 +272,6 @@ module rtg_regs
       end else begin
         s_axil_wready <= ~w_full & ~reset_pending;
       end
-    end
-  end
-
-  // ADDRESS AND WRITE DATA GATES
-  // The address gate serves both channels, so ar_address below is on it too.
-  logic address_clock;
-  logic write_data_clock;
-
-  rtg_clock_gate address_gate (
-    .clock(clock),
-    .enable(~reset & ((s_axil_awvalid & s_axil_awready) | (s_axil_arvalid & s_axil_arready))),
-    .scan_enable(scan_enable),
-    .gated_clock(address_clock)
-  );
-
-  rtg_clock_gate write_data_gate (
-    .clock(clock),
-    .enable(~reset & s_axil_wvalid & s_axil_wready),
-    .scan_enable(scan_enable),
-    .gated_clock(write_data_clock)
-  );
-
-  always_ff @(posedge address_clock) begin
-    if (~reset & s_axil_awvalid & s_axil_awready) begin
-      aw_address <= {s_axil_awaddr[15:2], 2'b00};
-    end
-  end
-
-  always_ff @(posedge write_data_clock) begin
-    if (~reset & s_axil_wvalid & s_axil_wready) begin
-      w_data <= s_axil_wdata;
-      w_strobe <= s_axil_wstrb;
     end
   end
 
@@ -325,19 +295,10 @@ module rtg_regs
     endcase
   end
 
-  // CONFIGURATION GATE
-  logic configuration_clock;
-
-  rtg_clock_gate configuration_gate (
-    .clock(clock),
-    .enable(reset | (write_execute & ~write_error)),
-    .scan_enable(scan_enable),
-    .gated_clock(configuration_clock)
-  );
-
-  always_ff @(posedge configuration_clock) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       enable <= 1'b0;
+      soft_reset_request <= 1'b0;
       irq_enable <= '0;
       local_mac_low <= 32'h02000001;
       local_mac_high <= 16'h0000;
@@ -367,87 +328,6 @@ module rtg_regs
       retry_limit <= 3'd7;
       qp_active_words <= '0;
       qp_select <= '0;
-    end else if (write_execute & ~write_error) begin
-      // Each register merges the written bytes into its own value.
-      case (aw_address)
-        CTRL: begin
-          if (w_strobe[0]) begin
-            enable <= w_data[0];
-          end
-        end
-        IRQ_ENABLE: irq_enable <= 3'(merge(32'(irq_enable), w_data, w_strobe));
-        LOCAL_MAC_LOW: local_mac_low <= merge(local_mac_low, w_data, w_strobe);
-        LOCAL_MAC_HIGH: local_mac_high <= 16'(merge(32'(local_mac_high), w_data, w_strobe));
-        PEER_MAC_LOW: peer_mac_low <= merge(peer_mac_low, w_data, w_strobe);
-        PEER_MAC_HIGH: peer_mac_high <= 16'(merge(32'(peer_mac_high), w_data, w_strobe));
-        LOCAL_IP: local_ip <= merge(local_ip, w_data, w_strobe);
-        PEER_IP: peer_ip <= merge(peer_ip, w_data, w_strobe);
-        VLAN: begin
-          if (w_strobe[2]) begin
-            vlan_insert <= w_data[16];
-          end
-          vlan_tag <= 15'(merge(32'(vlan_tag), w_data, w_strobe));
-        end
-        DSCP: dscp <= 6'(merge(32'(dscp), w_data, w_strobe));
-        UDP_SOURCE: begin
-          if (w_strobe[1]) begin
-            udp_source_high <= w_data[15:9];
-          end
-        end
-        LOCAL_QPN_BASE: local_qpn_base <= 24'(merge(32'(local_qpn_base), w_data, w_strobe));
-        REMOTE_QPN_BASE: remote_qpn_base <= 24'(merge(32'(remote_qpn_base), w_data, w_strobe));
-        RKEY: rkey <= merge(rkey, w_data, w_strobe);
-        ADDRESS_BASE_LOW: address_base[31:0] <= merge(address_base[31:0], w_data, w_strobe);
-        ADDRESS_BASE_HIGH: address_base[63:32] <= merge(address_base[63:32], w_data, w_strobe);
-        PAYLOAD_LENGTH: payload_length <= {payload_value[12:2], 2'b00};
-        DCQCN_G: dcqcn_g <= 4'(merge(32'(dcqcn_g), w_data, w_strobe));
-        DCQCN_PERIODS: dcqcn_periods <= 16'(merge(32'(dcqcn_periods), w_data, w_strobe));
-        DCQCN_BYTES: dcqcn_bytes <= 11'(merge(32'(dcqcn_bytes), w_data, w_strobe));
-        DCQCN_F: dcqcn_f <= 3'(merge(32'(dcqcn_f), w_data, w_strobe));
-        RATE_AI: rate_ai <= RATE_WIDTH'(merge(32'(rate_ai), w_data, w_strobe));
-        RATE_HAI: rate_hai <= RATE_WIDTH'(merge(32'(rate_hai), w_data, w_strobe));
-        RATE_MIN: rate_min <= RATE_WIDTH'(merge(32'(rate_min), w_data, w_strobe));
-        RATE_MAX: rate_max <= RATE_WIDTH'(merge(32'(rate_max), w_data, w_strobe));
-        WINDOW: window <= OFFSET_WIDTH'(merge(32'(window), w_data, w_strobe));
-        RETRY_TIMEOUT: retry_timeout <= RETRY_TIMER_WIDTH'(merge(32'(retry_timeout), w_data, w_strobe));
-        RETRY_LIMIT: retry_limit <= RETRY_COUNT_WIDTH'(merge(32'(retry_limit), w_data, w_strobe));
-        QP_SELECT: qp_select <= QP_WIDTH'(merge(32'(qp_select), w_data, w_strobe));
-        default: begin
-          if (aw_address[15:6] == QP_ACTIVE0[15:6]) begin
-            qp_active_words[aw_address[5:2]] <= merge(qp_active_words[aw_address[5:2]], w_data, w_strobe);
-          end
-        end
-      endcase
-    end
-  end
-
-  // TIME LOAD AND STATUS CLEAR GATE
-  logic time_load_clock;
-
-  rtg_clock_gate time_load_gate (
-    .clock(clock),
-    .enable(write_execute & ~write_error & ((aw_address == TIME_BASE) | (aw_address == IRQ_STATUS))),
-    .scan_enable(scan_enable),
-    .gated_clock(time_load_clock)
-  );
-
-  always_ff @(posedge time_load_clock) begin
-    if (~reset & write_execute & ~write_error) begin
-      case (aw_address)
-        IRQ_STATUS: irq_clear_mask <= w_data[2:0] & {3{w_strobe[0]}};
-        TIME_BASE: time_load_value <= time_value[TIME_WIDTH-1:0];
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  // WRITE RESPONSE AND REQUESTS
-  // The soft reset request, the settle count and the B channel also load
-  // without a write, so they must stay on the free clock.
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      soft_reset_request <= 1'b0;
       time_load_request <= 1'b0;
       irq_clear_request <= 1'b0;
       write_wait <= 1'b0;
@@ -473,24 +353,70 @@ module rtg_regs
         s_axil_bresp <= write_error ? SLVERR : OKAY;
         s_axil_bvalid <= 1'b1;
         if (~write_error) begin
+          // Each register merges the written bytes into its own value.
           case (aw_address)
             CTRL: begin
+              if (w_strobe[0]) begin
+                enable <= w_data[0];
+              end
               ctrl_settle <= 2'(CTRL_SETTLE_CYCLES);
               if (w_strobe[0] & w_data[1] & ~soft_reset_busy) begin
                 soft_reset_request <= 1'b1;
               end
             end
             IRQ_STATUS: begin
+              irq_clear_mask <= w_data[2:0] & {3{w_strobe[0]}};
               irq_clear_request <= ~irq_clear_request;
               write_wait <= 1'b1;
               s_axil_bvalid <= 1'b0;
             end
+            IRQ_ENABLE: irq_enable <= 3'(merge(32'(irq_enable), w_data, w_strobe));
+            LOCAL_MAC_LOW: local_mac_low <= merge(local_mac_low, w_data, w_strobe);
+            LOCAL_MAC_HIGH: local_mac_high <= 16'(merge(32'(local_mac_high), w_data, w_strobe));
+            PEER_MAC_LOW: peer_mac_low <= merge(peer_mac_low, w_data, w_strobe);
+            PEER_MAC_HIGH: peer_mac_high <= 16'(merge(32'(peer_mac_high), w_data, w_strobe));
+            LOCAL_IP: local_ip <= merge(local_ip, w_data, w_strobe);
+            PEER_IP: peer_ip <= merge(peer_ip, w_data, w_strobe);
+            VLAN: begin
+              if (w_strobe[2]) begin
+                vlan_insert <= w_data[16];
+              end
+              vlan_tag <= 15'(merge(32'(vlan_tag), w_data, w_strobe));
+            end
+            DSCP: dscp <= 6'(merge(32'(dscp), w_data, w_strobe));
+            UDP_SOURCE: begin
+              if (w_strobe[1]) begin
+                udp_source_high <= w_data[15:9];
+              end
+            end
+            LOCAL_QPN_BASE: local_qpn_base <= 24'(merge(32'(local_qpn_base), w_data, w_strobe));
+            REMOTE_QPN_BASE: remote_qpn_base <= 24'(merge(32'(remote_qpn_base), w_data, w_strobe));
+            RKEY: rkey <= merge(rkey, w_data, w_strobe);
+            ADDRESS_BASE_LOW: address_base[31:0] <= merge(address_base[31:0], w_data, w_strobe);
+            ADDRESS_BASE_HIGH: address_base[63:32] <= merge(address_base[63:32], w_data, w_strobe);
+            PAYLOAD_LENGTH: payload_length <= {payload_value[12:2], 2'b00};
+            DCQCN_G: dcqcn_g <= 4'(merge(32'(dcqcn_g), w_data, w_strobe));
+            DCQCN_PERIODS: dcqcn_periods <= 16'(merge(32'(dcqcn_periods), w_data, w_strobe));
+            DCQCN_BYTES: dcqcn_bytes <= 11'(merge(32'(dcqcn_bytes), w_data, w_strobe));
+            DCQCN_F: dcqcn_f <= 3'(merge(32'(dcqcn_f), w_data, w_strobe));
+            RATE_AI: rate_ai <= RATE_WIDTH'(merge(32'(rate_ai), w_data, w_strobe));
+            RATE_HAI: rate_hai <= RATE_WIDTH'(merge(32'(rate_hai), w_data, w_strobe));
+            RATE_MIN: rate_min <= RATE_WIDTH'(merge(32'(rate_min), w_data, w_strobe));
+            RATE_MAX: rate_max <= RATE_WIDTH'(merge(32'(rate_max), w_data, w_strobe));
+            WINDOW: window <= OFFSET_WIDTH'(merge(32'(window), w_data, w_strobe));
+            RETRY_TIMEOUT: retry_timeout <= RETRY_TIMER_WIDTH'(merge(32'(retry_timeout), w_data, w_strobe));
+            RETRY_LIMIT: retry_limit <= RETRY_COUNT_WIDTH'(merge(32'(retry_limit), w_data, w_strobe));
             TIME_BASE: begin
+              time_load_value <= time_value[TIME_WIDTH-1:0];
               time_load_request <= ~time_load_request;
               write_wait <= 1'b1;
               s_axil_bvalid <= 1'b0;
             end
+            QP_SELECT: qp_select <= QP_WIDTH'(merge(32'(qp_select), w_data, w_strobe));
             default: begin
+              if (aw_address[15:6] == QP_ACTIVE0[15:6]) begin
+                qp_active_words[aw_address[5:2]] <= merge(qp_active_words[aw_address[5:2]], w_data, w_strobe);
+              end
             end
           endcase
         end
@@ -521,9 +447,15 @@ module rtg_regs
       ar_full <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
+      s_axil_rresp <= OKAY;
+      s_axil_rdata <= '0;
+      read_wait <= 1'b0;
+      state_request <= 1'b0;
+      state_qp <= '0;
     end else begin
       if (s_axil_arvalid & s_axil_arready) begin
         ar_full <= 1'b1;
+        ar_address <= {s_axil_araddr[15:2], 2'b00};
         s_axil_arready <= 1'b0;
       end else if (read_execute) begin
         ar_full <= 1'b0;
@@ -536,47 +468,6 @@ module rtg_regs
         s_axil_rvalid <= 1'b0;
       end
 
-      if (read_execute & ~((ar_address == QP_RATE0) & core_available)) begin
-        s_axil_rvalid <= 1'b1;
-      end
-
-      if (read_wait & (state_done == state_request)) begin
-        s_axil_rvalid <= 1'b1;
-      end
-
-      if (reset_pending) begin
-        s_axil_rvalid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge address_clock) begin
-    if (~reset & s_axil_arvalid & s_axil_arready) begin
-      ar_address <= {s_axil_araddr[15:2], 2'b00};
-    end
-  end
-
-  // READ GATE
-  // s_axil_rvalid falls on the R handshake and on reset_pending, so it stays
-  // on the free clock. reset_pending is kept out of this enable because it
-  // comes straight from the rst_n pin.
-  logic read_clock;
-
-  rtg_clock_gate read_gate (
-    .clock(clock),
-    .enable(reset | read_execute | (read_wait & (state_done == state_request))),
-    .scan_enable(scan_enable),
-    .gated_clock(read_clock)
-  );
-
-  always_ff @(posedge read_clock) begin
-    if (reset) begin
-      s_axil_rresp <= OKAY;
-      s_axil_rdata <= '0;
-      read_wait <= 1'b0;
-      state_request <= 1'b0;
-      state_qp <= '0;
-    end else begin
       if (read_execute) begin
         if (ar_address == QP_RATE0 & core_available) begin
           state_request <= ~state_request;
@@ -585,9 +476,11 @@ module rtg_regs
         end else if (ar_address == QP_RATE0) begin
           s_axil_rdata <= '0;
           s_axil_rresp <= SLVERR;
+          s_axil_rvalid <= 1'b1;
         end else begin
           s_axil_rdata <= read_result[31:0];
           s_axil_rresp <= read_result[32] ? OKAY : SLVERR;
+          s_axil_rvalid <= 1'b1;
         end
       end
 
@@ -595,6 +488,11 @@ module rtg_regs
         read_wait <= 1'b0;
         s_axil_rdata <= state_error ? 32'd0 : rate_word[31:0];
         s_axil_rresp <= state_error ? SLVERR : OKAY;
+        s_axil_rvalid <= 1'b1;
+      end
+
+      if (reset_pending) begin
+        s_axil_rvalid <= 1'b0;
       end
     end
   end

@@ -4,7 +4,6 @@ module rtg_rx_parser
 (
   input  logic clock,
   input  logic reset,
-  input  logic scan_enable,
   input  config_t configuration,
 
   // RX PIN REGISTERS
@@ -177,17 +176,7 @@ module rtg_rx_parser
     end
   end
 
-  // First beat fields
-  logic first_beat_clock;
-
-  rtg_clock_gate first_beat_gate (
-    .clock(clock),
-    .enable(first_beat),
-    .scan_enable(scan_enable),
-    .gated_clock(first_beat_clock)
-  );
-
-  always_ff @(posedge first_beat_clock) begin
+  always_ff @(posedge clock) begin
     if (first_beat) begin
       parse_user <= rx_user;
       parse_tagged <= vlan_tagged;
@@ -242,17 +231,7 @@ module rtg_rx_parser
     end
   end
 
-  // Event fields
-  logic event_clock;
-
-  rtg_clock_gate event_gate (
-    .clock(clock),
-    .enable(frame_complete),
-    .scan_enable(scan_enable),
-    .gated_clock(event_clock)
-  );
-
-  always_ff @(posedge event_clock) begin
+  always_ff @(posedge clock) begin
     if (frame_complete) begin
       event_kind <= parse_kind;
       event_qp <= parse_qpn_difference[QP_WIDTH-1:0];

@@ -4,7 +4,6 @@ module rtg_send_merge
 (
   input  logic clock,
   input  logic reset,
-  input  logic scan_enable,
 
   // TRACKER BANKS
   input  logic [TRACK_BANKS-1:0] bank_packet_valid,
@@ -38,16 +37,8 @@ module rtg_send_merge
   logic [TRACK_BANKS-1:0][1:0] read_pointer;
   logic [TRACK_BANKS-1:0][2:0] count;
   logic [TRACK_BANKS-1:0] pop;
-  logic fifo_clock;
 
-  rtg_clock_gate fifo_gate (
-    .clock(clock),
-    .enable(|bank_packet_valid),
-    .scan_enable(scan_enable),
-    .gated_clock(fifo_clock)
-  );
-
-  always_ff @(posedge fifo_clock) begin
+  always_ff @(posedge clock) begin
     for (int t = 0; t < TRACK_BANKS; t++) begin
       if (bank_packet_valid[t]) begin
         fifo[t][write_pointer[t]] <= '{qp: bank_packet_qp[t], psn: bank_packet_psn[t], resend: bank_packet_resend[t]};
@@ -107,11 +98,15 @@ module rtg_send_merge
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      turn <= '0;
       packet_valid <= 1'b0;
       track_send_credit <= '0;
       tx_packet <= 1'b0;
       tx_resent <= 1'b0;
     end else begin
+      if (chosen_valid) begin
+        turn <= chosen + 1'b1;
+      end
       packet_valid <= chosen_valid;
       track_send_credit <= pop;
       tx_packet <= chosen_valid;
@@ -119,25 +114,7 @@ module rtg_send_merge
     end
   end
 
-  // CHOSEN PACKET
-  logic packet_clock;
-
-  rtg_clock_gate packet_gate (
-    .clock(clock),
-    .enable(reset || chosen_valid),
-    .scan_enable(scan_enable),
-    .gated_clock(packet_clock)
-  );
-
-  always_ff @(posedge packet_clock) begin
-    if (reset) begin
-      turn <= '0;
-    end else if (chosen_valid) begin
-      turn <= chosen + 1'b1;
-    end
-  end
-
-  always_ff @(posedge packet_clock) begin
+  always_ff @(posedge clock) begin
     if (chosen_valid) begin
       packet_qp <= head.qp;
       packet_psn <= head.psn;

@@ -4,7 +4,6 @@ module rtg_skid_buffer #(
 ) (
   input  logic clock,
   input  logic reset,
-  input  logic scan_enable,
 
   // PIPELINE
   output logic space,                  // a write is allowed this cycle
@@ -40,21 +39,9 @@ module rtg_skid_buffer #(
   assign space = count_now != 2'd2;
   assign empty = count_now == 2'd0 && !write;
 
-  // ENTRIES
-  for (genvar entry = 0; entry < 2; entry++) begin : entry_slot
-    logic entry_clock;
-
-    rtg_clock_gate entry_gate (
-      .clock(clock),
-      .enable(write && write_pointer == 1'(entry)),
-      .scan_enable(scan_enable),
-      .gated_clock(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      if (write && write_pointer == 1'(entry)) begin
-        entries[entry] <= write_data;
-      end
+  always_ff @(posedge clock) begin
+    if (write) begin
+      entries[write_pointer] <= write_data;
     end
   end
 

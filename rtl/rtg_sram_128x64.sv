@@ -1,9 +1,6 @@
 // Wrapper of one 128x64 register file macro with same-address write forwarding.
-module rtg_sram_128x64 #(
-  parameter bit GATE_FORWARDING = 1'b0
-) (
+module rtg_sram_128x64 (
   input  logic        clock,
-  input  logic        scan_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -32,22 +29,7 @@ module rtg_sram_128x64 #(
   // SAME-EDGE FORWARDING
   // The macro returns the old word when a read meets a write of its address,
   // so the write data is captured and replaces the macro output next cycle.
-  // The rate banks leave these registers on the free clock, because rate
-  // bank 1's read enable is too late at SS for a gate's enable.
-  logic forward_clock;
-
-  if (GATE_FORWARDING) begin : g_forward_gate
-    rtg_clock_gate forward_gate (
-      .clock       (clock),
-      .enable      (read_enable),
-      .scan_enable (scan_enable),
-      .gated_clock (forward_clock)
-    );
-  end else begin : g_forward_clock
-    assign forward_clock = clock;
-  end
-
-  always_ff @(posedge forward_clock) begin
+  always_ff @(posedge clock) begin
     if (read_enable) begin
       forward_hit <= write_enable && (write_address == read_address);
       forward_data <= write_data;

@@ -7,7 +7,6 @@ module rtg_state_port
 ) (
   input  logic clock,
   input  logic reset,
-  input  logic scan_enable,
   input  logic state_abort,
 
   // REGISTERS (cfg_clk levels)
@@ -66,6 +65,8 @@ module rtg_state_port
       track_pending <= 1'b0;
       state_valid <= '0;
       state_track_valid <= '0;
+      rate_word <= '0;
+      track_word <= '0;
     end else if (state_abort) begin
       if (state_request != state_done) begin
         state_done <= state_request;
@@ -93,11 +94,13 @@ module rtg_state_port
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (state_valid[b] & state_ready[b]) begin
+          rate_word <= state_rate_word[b];
           state_valid[b] <= 1'b0;
         end
       end
       for (int t = 0; t < TRACK_BANKS; t++) begin
         if (state_track_valid[t] & state_track_ready[t]) begin
+          track_word <= state_track_word[t];
           state_track_valid[t] <= 1'b0;
         end
       end
@@ -111,49 +114,6 @@ module rtg_state_port
         fetching <= 1'b0;
         state_done <= state_request;
         state_error <= 1'b0;
-      end
-    end
-  end
-
-  // QP STATE WORDS
-  // A reset clears both words, so it is in both enables.
-  logic rate_word_clock;
-  logic track_word_clock;
-
-  rtg_clock_gate rate_word_gate (
-    .clock(clock),
-    .enable(reset | (~state_abort & fetching & (|(state_valid & state_ready)))),
-    .scan_enable(scan_enable),
-    .gated_clock(rate_word_clock)
-  );
-
-  rtg_clock_gate track_word_gate (
-    .clock(clock),
-    .enable(reset | (~state_abort & fetching & (|(state_track_valid & state_track_ready)))),
-    .scan_enable(scan_enable),
-    .gated_clock(track_word_clock)
-  );
-
-  always_ff @(posedge rate_word_clock) begin
-    if (reset) begin
-      rate_word <= '0;
-    end else if (~state_abort & fetching) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (state_valid[b] & state_ready[b]) begin
-          rate_word <= state_rate_word[b];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge track_word_clock) begin
-    if (reset) begin
-      track_word <= '0;
-    end else if (~state_abort & fetching) begin
-      for (int t = 0; t < TRACK_BANKS; t++) begin
-        if (state_track_valid[t] & state_track_ready[t]) begin
-          track_word <= state_track_word[t];
-        end
       end
     end
   end

@@ -108,11 +108,3 @@ names = [
   "rx_axis_tkeep[59]", "rx_axis_tkeep[60]", "rx_axis_tkeep[62]", "rx_axis_tkeep[63]",
 ]
 reason = "the RX parser reads tkeep only for its length rules, bits 57 and 61 of a one-beat ACK or NAK and bits 9 and 13 of a CNP's second beat; the other bits have no pin register"
-
-# GOALS
-# Standard-cell power at TT on the workload, macros left out. The held register gates
-# (Clocking, section Held register gates) aim at 40 mW; release 1.2 drew 46.45 mW.
-[[goal]]
-figure = "standard_cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 40

@@ -79,12 +79,9 @@ module tb_reset_x;
   );
 
   // FAULTS
-  // The builder and regs faults hold one branch register of the reset tree at
-  // 0, so that unit is never reset. The gate fault holds one clock gate's
-  // enable unknown, as an enable taken from a register without reset would
-  // be. Icarus evaluates the right side of a force only once, so the fault
-  // forces the constant. The names are those of the netlist that the run
-  // script elaborates.
+  // Each fault holds one branch register of the reset tree at 0, so its unit
+  // is never reset. The names are those of the netlist that the run script
+  // elaborates.
   string fault;
 
   initial begin
@@ -95,8 +92,6 @@ module tb_reset_x;
       force dut.\control.reset_packet_builder = 1'b0;
     end else if (fault == "regs") begin
       force dut.\control.reset_regs = 1'b0;
-    end else if (fault == "gate") begin
-      force dut.\tracker_banks[0].gbn.send_fifo_gate.gate .ENA = 1'bx;
     end else if (fault != "none") begin
       $display("ERROR unknown fault %s", fault);
       $finish;
@@ -127,12 +122,6 @@ module tb_reset_x;
     end
   end
 
-  // GATE ENABLES
-  // The run script lists every clock gate of the netlist with its ENA pin.
-  `include "gate_enables.svh"
-
-  int gate_first_known [GATES];
-
   // RESET AND CHECK
   // Edges are counted from edge 0, the first core_clk edge that samples rst_n
   // low. At the minimum length every core_clk unit is reset at edges 4 to 8
@@ -150,8 +139,6 @@ module tb_reset_x;
   int unknown_before = 0;
   int unknown_now;
   int errors = 0;
-  int gate_unknown;
-  int gate_latest;
   logic done = 1'b0;
 
   task automatic report_data(string name, logic [511:0] value, int width);
@@ -168,9 +155,6 @@ module tb_reset_x;
   initial begin
     for (int i = 0; i < CONTROLS; i++) begin
       first_known[i] = -1;
-    end
-    for (int i = 0; i < GATES; i++) begin
-      gate_first_known[i] = -1;
     end
   end
 
@@ -199,20 +183,6 @@ module tb_reset_x;
           end
         end else if (first_known[i] < 0) begin
           first_known[i] = edge_index - reset_edge;
-        end
-      end
-      for (int i = 0; i < GATES; i++) begin
-        if ($isunknown(gate_enables[i])) begin
-          gate_first_known[i] = -1;
-          if (edge_index - reset_edge >= CHECK_START) begin
-            if (errors < 20) begin
-              $display("ERROR gate enable %s is %b after edge %0d", gate_names[i], gate_enables[i],
-                       edge_index - reset_edge);
-            end
-            errors++;
-          end
-        end else if (gate_first_known[i] < 0) begin
-          gate_first_known[i] = edge_index - reset_edge;
         end
       end
       if (ready_edge < 0 && dut.ready === 1'b1) begin
@@ -248,17 +218,6 @@ module tb_reset_x;
         $display("CONTROL %-14s known from edge %0d", control_names[i], first_known[i]);
       end
     end
-    gate_unknown = 0;
-    gate_latest = 0;
-    for (int i = 0; i < GATES; i++) begin
-      if (gate_first_known[i] < 0) begin
-        gate_unknown++;
-      end else if (gate_first_known[i] > gate_latest) begin
-        gate_latest = gate_first_known[i];
-      end
-    end
-    $display("GATES %0d clock gate enables, %0d unknown at the end, the others known from edge %0d at the latest",
-             GATES, gate_unknown, gate_latest);
     report_data("tx_axis_tdata", tx_axis_tdata, 512);
     report_data("tx_axis_tkeep", 512'(tx_axis_tkeep), 64);
     report_data("s_axil_bresp", 512'(s_axil_bresp), 2);

@@ -23,7 +23,6 @@ module tb_send_merge;
   rtg_send_merge dut (
     .clock(clock),
     .reset(reset),
-    .scan_enable(1'b0),
     .bank_packet_valid(bank_packet_valid),
     .bank_packet_qp(bank_packet_qp),
     .bank_packet_psn(bank_packet_psn),

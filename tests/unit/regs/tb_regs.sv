@@ -130,7 +130,7 @@ module tb_regs;
   );
 
   rtg_regs regs (
-    .clock(cfg_clk), .reset(reset_regs), .reset_pending(regs_reset_pending), .scan_enable(1'b0),
+    .clock(cfg_clk), .reset(reset_regs), .reset_pending(regs_reset_pending),
     .s_axil_awaddr(awaddr), .s_axil_awvalid(awvalid), .s_axil_awready(awready),
     .s_axil_wdata(wdata), .s_axil_wstrb(wstrb), .s_axil_wvalid(wvalid), .s_axil_wready(wready),
     .s_axil_bresp(bresp), .s_axil_bvalid(bvalid), .s_axil_bready(bready),
@@ -154,7 +154,7 @@ module tb_regs;
   );
 
   rtg_state_port #(.NUM_BANKS(NUM_BANKS)) state_port (
-    .clock(core_clk), .reset(reset_state_port), .scan_enable(1'b0), .state_abort(state_abort),
+    .clock(core_clk), .reset(reset_state_port), .state_abort(state_abort),
     .state_request(state_request), .state_qp(state_qp), .state_done(state_done),
     .state_error(state_error), .rate_word(rate_word), .track_word(track_word),
     .irq_clear_request(irq_clear_request), .irq_clear_mask(irq_clear_mask),

@@ -61,7 +61,7 @@ module rx_tb;
   end
 
   rtg_rx_parser parser (
-    .clock, .reset, .scan_enable(1'b0), .configuration,
+    .clock, .reset, .configuration,
     .rx_data_read, .rx_keep_read, .rx_valid, .rx_last, .rx_user,
     .event_valid, .event_kind, .event_qp, .event_psn,
     .cnp_early_valid, .cnp_early_qp,
@@ -70,7 +70,6 @@ module rx_tb;
 
   rtg_event_queue #(.NUM_BANKS(NUM_BANKS)) queue (
     .clock, .reset,
-    .scan_enable (1'b0),
     .event_valid, .event_kind, .event_qp, .event_psn,
     .cnp_early_valid, .cnp_early_qp,
     .cnp_valid, .cnp_qp, .cnp_ready,
@@ -82,7 +81,6 @@ module rx_tb;
   // the low ready bits.
   rtg_event_queue #(.NUM_BANKS(SMALL_BANKS)) small_queue (
     .clock, .reset,
-    .scan_enable (1'b0),
     .event_valid, .event_kind, .event_qp, .event_psn,
     .cnp_early_valid, .cnp_early_qp,
     .cnp_valid (small_cnp_valid),

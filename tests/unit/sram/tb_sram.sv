@@ -12,7 +12,6 @@ module tb_sram;
 
   rtg_sram_128x64 dut (
     .clock         (clock),
-    .scan_enable   (1'b0),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
