@@ -70,7 +70,6 @@ def apply(operation, word, psn, config):
     packet_psn = None
     resend = stale = timeout = stop = 0
     distance = (psn - word.unacked_psn) & PSN_MASK
-    outstanding = word.sent_offset != 0
 
     if operation == INIT:
         new = Word()
@@ -81,7 +80,7 @@ def apply(operation, word, psn, config):
         new = replace(new, next_offset=next_offset)
         if not resend:
             new = replace(new, sent_offset=next_offset)
-        if not outstanding:
+        if word.next_offset == 0:
             new = replace(new, retry_timer=0)
     elif operation == ACK:
         if distance < word.sent_offset:
@@ -100,7 +99,7 @@ def apply(operation, word, psn, config):
         else:
             stale = 1
     elif operation == SWEEP:
-        if not word.stopped and outstanding:
+        if not word.stopped and word.next_offset != 0:
             if word.retry_timer + 1 >= config.retry_timeout:
                 timeout = 1
                 new = replace(new, retry_timer=0, next_offset=0)

@@ -262,14 +262,12 @@ module rtg_gbn
     logic [PSN_WIDTH-1:0] distance;
     logic [OFFSET_WIDTH-1:0] distance_low;
     logic distance_fits;
-    logic outstanding;
     logic [OFFSET_WIDTH-1:0] next_advanced;
     logic [RETRY_TIMER_WIDTH:0] timer_advanced;
 
     distance = psn - word.unacked_psn;
     distance_low = distance[OFFSET_WIDTH-1:0];
     distance_fits = distance[PSN_WIDTH-1:OFFSET_WIDTH] == '0;
-    outstanding = word.sent_offset != '0;
     next_advanced = word.next_offset + 1'b1;
     timer_advanced = word.retry_timer + 1'b1;
 
@@ -288,7 +286,8 @@ module rtg_gbn
         if (!result.resend) begin
           result.word.sent_offset = next_advanced;
         end
-        if (!outstanding) begin
+        // The timer runs from the first send after a rewind, or after nothing was outstanding.
+        if (word.next_offset == '0) begin
           result.word.retry_timer = '0;
         end
       end
@@ -320,7 +319,8 @@ module rtg_gbn
       end
 
       OPERATION_SWEEP: begin
-        if (!word.stopped && outstanding) begin
+        // A QP that has sent nothing since its last rewind keeps its timer and count.
+        if (!word.stopped && word.next_offset != '0) begin
           if (timer_advanced >= {1'b0, retry_timeout}) begin
             result.timeout = 1'b1;
             result.word.retry_timer = '0;
