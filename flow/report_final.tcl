@@ -211,11 +211,82 @@ foreach pin_name $clock_pins {
 puts $summary [format "clock path: %d load pins, worst slew %.1f ps at %s" [llength $clock_pins] $worst_slew $worst_pin]
 puts $summary [format "clock path: %d register clock pins, worst slew %.1f ps at %s" $register_pins \
   $worst_register_slew $worst_register_pin]
-close $summary
+
+# CLOCK CROSSINGS
+# Worst slack of the paths between the two clocks. An offset of cfg_clk against
+# core_clk at the pins moves each figure by the offset, one way for setup and the
+# other for hold, so the smallest pair bounds the offset that the block tolerates.
+proc crossing_slack {from to path_delay} {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $path_delay \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+  foreach path_delay {max min} check {setup hold} {
+    set slack [crossing_slack $from $to $path_delay]
+    dict set crossings $from $check $slack
+    puts $summary [expr {$slack eq "" ? "crossing $from to $to: no $check path" :
+      [format "crossing %s to %s: %s WNS %.1f ps" $from $to $check $slack]}]
+  }
+}
+foreach {direction first second} {late {core_clk hold} {cfg_clk setup} early {core_clk setup} {cfg_clk hold}} {
+  set bounds {}
+  foreach pair [list $first $second] {
+    set slack [dict get $crossings {*}$pair]
+    if {$slack ne ""} {
+      lappend bounds $slack
+    }
+  }
+  if {![llength $bounds]} {
+    error "no path between core_clk and cfg_clk bounds a $direction offset"
+  }
+  puts $summary [format "crossing: cfg_clk %s against core_clk at the pins up to %.1f ps" $direction \
+    [tcl::mathfunc::min {*}$bounds]]
+}
 
 # WORST PATHS
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {fanout capacitance slew} -digits 1 > $report_dir/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {fanout capacitance slew} -digits 1 > $report_dir/${name}_hold.rpt
+
+# MACRO CHECKS
+# The setup and hold requirement at the register file macro input with the least
+# slack of each kind, as timed, and again with the check derate set to 1. This
+# changes the SDC's derate, so it comes last.
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      if {![get_property $pin is_clock]} {
+        lappend macro_inputs $pin
+      }
+    }
+  }
+}
+if {![llength $macro_inputs]} {
+  error "no register file macro inputs found"
+}
+set macro_ends {}
+foreach path_delay {max min} {
+  set ends [find_timing_paths -to $macro_inputs -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no $path_delay path ends at a register file macro input"
+  }
+  set end [lindex $ends 0]
+  lappend macro_ends $path_delay [get_full_name [$end pin]] [sta::time_sta_ui [$end margin]]
+}
+set macro_cells [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.0 -cell_check $macro_cells
+set_timing_derate -early 1.0 -cell_check $macro_cells
+foreach {path_delay pin_name margin} $macro_ends check {setup hold} {
+  set end [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay $path_delay] 0]
+  set library [sta::time_sta_ui [$end margin]]
+  puts $summary [format "macro %s check: %.1f ps at %s, %.1f ps without the check derate (x%.3f)" $check \
+    $margin $pin_name $library [expr {$margin / $library}]]
+}
+close $summary
 puts [exec cat $report_dir/$name.txt]

@@ -26,9 +26,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register file macros have a typical view only, so they take twice the derate.
+# The register file macros have a typical view only, so they take twice the derate,
+# and their setup and hold checks grow by 10%. The timer derates a hold check by the
+# early factor, so that factor is 1.10 too.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
