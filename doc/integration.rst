@@ -84,8 +84,9 @@ reset.
   ``core_clk`` units at edges 4 to 8. The banks then initialize their
   memories, and STATUS.ready rises about 151 cycles later. Until then no
   grant is made and no QP state read is served.
-* The AXI4-Lite readies stay low from the first edge that samples ``rst_n``
-  low until the ``cfg_clk`` logic leaves reset.
+* The AXI4-Lite readies are low at every ``cfg_clk`` edge after the first
+  one that samples ``rst_n`` low, until the ``cfg_clk`` logic leaves reset.
+  A transfer taken at that first edge is lost with the reset.
 * The MAC and the AXI master are reset with the block. A hardware reset cuts
   a TX frame in flight (``tx_axis_tvalid`` falls without ``tlast``) and
   loses any AXI transfer in flight. After any reset the RX parser drops beats

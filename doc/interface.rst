@@ -300,7 +300,8 @@ SLVERR.
      - RATE_MAX
      - RW
      - 400000
-     - [18:0] highest rate and the rate after init, Mb/s
+     - [18:0] highest rate and the rate after init, Mb/s; a lower value caps a
+       QP's Rc at its next increase; a cut does not cap
    * - 0x070
      - WINDOW
      - RW

@@ -52,7 +52,8 @@ TX packet: RDMA WRITE Only
      - 17
    * - 24+V to 25+V
      - Header checksum
-     - Ones' complement sum of the 20 header bytes
+     - Ones' complement of the ones' complement sum of the header's 16-bit
+       words, this field 0 (RFC 791)
    * - 26+V to 29+V
      - Source IP
      - LOCAL_IP

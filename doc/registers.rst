@@ -84,7 +84,9 @@ Register behaviour
        flight.
    * - STATUS
      - [0] ready, [1] soft reset busy, [2] TX idle, all live levels.
-       Ready is registered once in ``cfg_clk`` (below).
+       Ready is registered once in ``cfg_clk`` (below). Ready falls only in
+       the soft reset's Stop step, so after a request software waits for
+       bit 1 to clear.
    * - IRQ_STATUS
      - Sticky bits in ``core_clk``. A write passes the mask (bits 2:0 of
        byte 0, honouring ``wstrb[0]``) to ``core_clk``, where it is applied
@@ -96,7 +98,10 @@ Register behaviour
    * - TIME_BASE
      - Reads the live ``now``. A write loads ``now`` with the written bytes
        merged into the value read at execution. B is raised after the load;
-       ``now`` counts on from the loaded value.
+       ``now`` counts on from the loaded value. A load leaves the QPs'
+       next-eligible times as they are, so a QP whose time then lies ahead
+       of ``now`` (after a step back, or forward by 2^23 or more) waits until
+       ``now`` reaches it, up to 2^23 cycles.
    * - QP_SELECT
      - Plain RW. A fetch uses the value held when its QP_RATE0 read
        executes; a QP_SELECT write that executes in the same cycle applies

@@ -82,11 +82,12 @@ value, CTRL.enable included.
      - What happens
    * - Stop
      - 3
-     - STATUS.ready and ``grant_enable`` fall; the builder is told to stop,
-       finishes the open frame and starts no new one
+     - STATUS.ready and ``grant_enable`` fall; the builder is told to stop:
+       it finishes every frame already started (beat 0 built), at most
+       three 2-beat frames with the one on the wire, and starts no new one
    * - Drain
      - until the builder has reported idle for 5 cycles
-     - the open frame ends with ``tlast`` once the MAC takes it; the skid
+     - the started frames end with ``tlast`` once the MAC takes them; the skid
        buffer empties
    * - Abort
      - 3
@@ -100,8 +101,9 @@ value, CTRL.enable included.
      - banks initialize their memories; STATUS.ready rises, and grants
        resume if CTRL.enable is set
 
-A soft reset requested while the memories are initialized after a reset
-starts when the init ends; STATUS.ready stays low throughout.
+A soft reset requested while the memories are initialized after a hardware
+reset starts when the init ends; STATUS.ready stays low throughout. One
+requested while a soft reset runs, its Init step included, is ignored.
 
 The drain waits for the MAC. While ``tx_axis_tready`` stays low the sequence
 stays in the drain step; only ``rst_n`` ends it. Packets in the builder's
@@ -128,7 +130,10 @@ After a reset
 -------------
 
 * The RX parser discards beats until it has seen a ``tlast``, so a reset in
-  the middle of a received frame never parses payload as a header.
+  the middle of a received frame never parses payload as a header. Beats
+  that arrive while the parser's branch is high (its unit is reset at edges
+  4 to 8 at the minimum length) are not seen; it then discards every beat up
+  to and including the next ``tlast``.
 * No grant is made, no QP state fetch is served and RX events wait in the
   event queue until STATUS.ready is high. STATUS.ready follows the control
   unit's ``ready`` one ``cfg_clk`` cycle later, and the first grant comes

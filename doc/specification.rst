@@ -365,7 +365,8 @@ Throughput
   while its grant queue holds packets and ``tx_axis_tready`` is high.
 * The scheduler grants at most one QP per cycle. A rate bank serves at most
   one send every two cycles (odd slots), a tracker bank at most three in
-  four cycles.
+  four cycles. The QPs of one tracker bank together reach 3 sends in 7
+  cycles, about 86% of the stream with 2-beat frames.
 * A frame has ``ceil((74 + V + L) / 64)`` beats for a payload of ``L`` bytes:
   2 beats at the smallest payload of 4 bytes, 66 beats at 4096.
 * A QP is granted again only after both its send updates have written
@@ -388,7 +389,7 @@ Resets and init
   mid-packet cuts the TX frame, since the MAC is reset with the block, and
   loses any AXI transfer in flight.
 * CTRL bit 1 starts the soft reset, which resets the ``core_clk`` logic alone
-  in order: grants stop, the builder ends its open frame with ``tlast`` and
+  in order: grants stop, the builder finishes every frame already started and
   drains its skid buffer, a waiting QP state fetch is answered with SLVERR,
   then the ``core_clk`` units are reset and the memories initialized again.
   The RW registers keep their values; the counters, the interrupt status,
