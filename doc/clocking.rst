@@ -130,7 +130,7 @@ Macro clock pins
 ----------------
 
 The macros' timing view is typical only: clock to read data 218 ps, setup and
-hold 50 ps, derated by 10%. Every macro input is driven by a register in the
+hold 50 ps, derated by 10%, so that both checks require 55 ps. Every macro input is driven by a register in the
 14 um channel beside it over a short wire. At the fast corner the hold of the
 960 driven macro inputs (80 a macro, with the write mask tied high) would
 fail if the macro clock arrived with the registers' clock. The clock tree
@@ -163,8 +163,9 @@ Uncertainty, derates and corners
      - 5% early and late
      - cells and nets
    * - Macro derate
-     - 10% early and late
-     - the 12 macros, whose view is typical only
+     - 10% early and late on delays; setup and hold checks 10% larger
+     - the 12 macros, whose view is typical only. The timer derates a hold
+       check by the early factor, so the SDCs set it to 1.10 for checks
    * - Setup corner
      - SS, 0.63 V, 100 C
      -

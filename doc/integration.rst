@@ -736,8 +736,9 @@ Estimates
 ---------
 
 * The macro ``fakeregfile_128x64`` has a typical-only timing view (clock to
-  read data 218 ps, setup and hold 50 ps). It is read at every corner and
-  derated by 10% early and late. Every slack and timing arc through a macro
+  read data 218 ps, setup and hold 50 ps). It is read at every corner, its
+  delays derated by 10% early and late and its setup and hold checks grown
+  by 10% to 55 ps. Every slack and timing arc through a macro
   is an estimate.
 * For power and IR each macro counts its Liberty power on the workload,
   4.98 mW in R12, R15 and R16 (1.345 pJ on each edge of each of its two clocks), above the
