@@ -121,6 +121,17 @@ def check(path, corrupt, distances):
             if actual.get(cycle) != expected[kind].get(cycle):
                 errors.append(f"cycle {cycle}: {kind} is {actual.get(cycle)}, model gives {expected[kind].get(cycle)}")
 
+    # TIMEOUT RULE
+    # Checked on the words the bank wrote, apart from the model: a timeout needs a send since
+    # the QP's last rewind, so the word it finds has a nonzero next offset.
+    stored = {}
+    stores = [(cycle, 1, values[0], values[1]) for cycle, values in writes.items()]
+    stores += [(values[0], 0, values[1], values[2]) for values in backdoors]
+    for cycle, _, qp, value in sorted(stores):
+        if pulses.get(cycle, [0, 0, 0])[1] and gbn.Word.unpack(stored.get(qp, 0)).next_offset == 0:
+            errors.append(f"cycle {cycle}: timeout of QP {qp}, which has sent nothing since its last rewind")
+        stored[qp] = value
+
     # INIT
     inits = [values for values in issues if values[1] == gbn.INIT]
     if [values[2] for values in inits] != list(range(128)):

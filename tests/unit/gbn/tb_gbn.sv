@@ -375,8 +375,17 @@ module tb_gbn;
             errors++;
           end
         end
+        "U": begin
+          // Expected retry count of the last QP state read.
+          void'($fscanf(script_file, "%d", a));
+          expected = last_state_word;
+          if (expected.retry_count != 3'(a)) begin
+            $display("ERROR state word %h: expected retry count %0d", last_state_word, a);
+            errors++;
+          end
+        end
         "N": begin
-          // Expected totals: packets, timeouts, stops, stale ACKs and NAKs.
+          // Expected totals: timeouts, stops, stale ACKs and NAKs.
           void'($fscanf(script_file, "%d %d %d", a, b, c));
           if (timeouts != a || stops != b || stales != c) begin
             $display("ERROR totals: timeouts %0d stops %0d stale %0d, expected %0d %0d %0d",
