@@ -9,6 +9,7 @@ const
   DUPLICATES: 2;          -- duplications over the whole run
   RETRY_LIMIT: 4;         -- above DROPS, so a stop is always an error
   USE_SENT_OFFSET: true;  -- false gives the tracker without a sent offset
+  TIMEOUT_AFTER_SEND: true; -- false lets a timeout fire with nothing sent since the last rewind
 
 type
   psn_t: 0..PSN_MOD-1;
@@ -35,7 +36,6 @@ var
   retry_count: 0..RETRY_LIMIT-1;
   stopped: boolean;
   highest_sent: number_t; -- highest number sent plus one, a model variable
-  sent_since_restart: boolean;
 
   -- RESPONDER
   expected: number_t;
@@ -108,23 +108,20 @@ begin
   if unacked + next_offset > highest_sent then
     highest_sent := unacked + next_offset;
   end;
-  sent_since_restart := true;
 end;
 
--- The retry timeout exceeds a round trip plus the packet interval at the lowest rate. So a
--- timeout comes only on an empty link and, where the window allows, after a send since the
--- timer last restarted.
+-- The timer runs only while the QP has sent since its last rewind (next offset not zero). A
+-- timeout is taken to exceed the round trip, so it comes only on an empty link.
 rule "timeout"
-  !stopped & sent_offset > 0 & forward.count = 0 & reverse.count = 0
-  & (sent_since_restart | next_offset = WINDOW | unacked + next_offset = PACKETS)
+  !stopped & forward.count = 0 & reverse.count = 0
+  & (next_offset > 0 | (!TIMEOUT_AFTER_SEND & sent_offset > 0))
 ==>
 begin
-  sent_since_restart := false;
+  next_offset := 0;
   if retry_count + 1 >= RETRY_LIMIT then
     stopped := true;
   else
     retry_count := retry_count + 1;
-    next_offset := 0;
   end;
 end;
 
@@ -158,7 +155,6 @@ begin
         next_offset := 0;
       end;
       retry_count := 0;
-      sent_since_restart := false;
     else
       assert message.number < unacked "ACK of an unacknowledged PSN ignored";
     end;
@@ -174,7 +170,6 @@ begin
       unacked := unacked + d;
       sent_offset := sent_offset - d;
       next_offset := 0;
-      sent_since_restart := false;
       if d > 0 then
         retry_count := 0;
       end;
@@ -258,7 +253,6 @@ begin
   retry_count := 0;
   stopped := false;
   highest_sent := 0;
-  sent_since_restart := false;
   expected := 0;
   nak_sent := false;
   forward.count := 0;

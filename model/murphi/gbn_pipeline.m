@@ -72,7 +72,7 @@ begin
   switch operation
   case SEND:
     assert word.next_offset < WINDOW "send beyond the window";
-    if word.sent_offset = 0 then
+    if word.next_offset = 0 then
       result.retry_timer := 0;
     end;
     result.next_offset := word.next_offset + 1;
@@ -102,7 +102,7 @@ begin
       end;
     end;
   case SWEEP:
-    if !word.stopped & word.sent_offset > 0 then
+    if !word.stopped & word.next_offset > 0 then
       if word.retry_timer + 1 >= RETRY_TIMEOUT then
         result.retry_timer := 0;
         result.next_offset := 0;
