@@ -310,7 +310,7 @@ SLVERR.
      - RETRY_TIMEOUT
      - RW
      - 1758
-     - [15:0] retry timeout in tracker sweep visits (512 cycles each)
+     - [15:0] retry timeout in tracker sweep visits (512 cycles each). 0 acts as 1.
    * - 0x078
      - RETRY_LIMIT
      - RW

@@ -344,7 +344,8 @@ send. The largest ``cycles_per_byte`` sets the lowest rate, hence RATE_MIN of
      - Highest PSN sent plus one, minus unacked PSN
    * - 19:4
      - ``retry_timer``
-     - Tracker sweep visits since the last progress
+     - Tracker sweep visits since the timer last restarted, counted while the
+       QP has sent since its last rewind
    * - 3:1
      - ``retry_count``
      - Timeouts in a row
@@ -425,7 +426,9 @@ sizes, run times and what they leave out are in
 * The message model holds the tracker, a link that may drop and duplicate,
   and a RoCE responder that answers a duplicate with its newest PSN. It
   checks that every packet is delivered once, in order, with its own data,
-  and that a QP whose packets all arrive is never stopped.
+  and that a QP whose packets all arrive is never stopped. Its timeout fires
+  only when the QP has sent since its last rewind, as the RTL's does, and
+  only on empty links.
 * The pipeline model runs one tracker bank cycle by cycle with its slots,
   send FIFO, forwarding, state reads and the scheduler's window bits and
   credits. It compares every write-back with the same operations applied in
@@ -435,9 +438,11 @@ What they found, and what had to be decided:
 
 * A tracker that keeps only the unacked and the next PSN stops a healthy QP
   after a rewind (design review R2-1). The stored ``sent_offset`` fixes it.
-* A timeout that fires with no resend since the last one stops a QP after a
-  single loss. RETRY_TIMEOUT times 512 cycles must therefore exceed the round
-  trip plus the packet interval of a QP at RATE_MIN.
+* A timeout that fires with no send since the last rewind stops a QP after a
+  single loss. A timeout therefore counts only after such a send. The retry
+  timer restarts at the first send after a rewind and stands still while the
+  QP has sent nothing since, so a QP is stopped only by RETRY_LIMIT timeouts
+  in a row, each a full RETRY_TIMEOUT after a send that went unanswered.
 * A NAK does not count toward the retry limit.
 * The forwarding as designed passed. With any one forward path removed the
   pipeline model fails within 12 cycles.

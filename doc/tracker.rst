@@ -82,7 +82,8 @@ Tracker word
      - 0
    * - 19:4
      - ``retry_timer``
-     - Sweep visits since the timer last restarted
+     - Sweep visits since the timer last restarted, counted while
+       ``next_offset`` is not zero
      - 0
    * - 3:1
      - ``retry_count``
@@ -93,8 +94,9 @@ Tracker word
      - QP stopped at the retry limit
      - 0
 
-PSN arithmetic is modulo 2^24. ``next_offset <= sent_offset`` always holds,
-and a QP has packets outstanding when ``sent_offset`` is not zero.
+PSN arithmetic is modulo 2^24. ``next_offset <= sent_offset`` always holds.
+A QP has packets outstanding when ``sent_offset`` is not zero, and has sent
+since its last rewind when ``next_offset`` is not zero.
 
 Operations
 ----------
@@ -105,7 +107,11 @@ the event.
 * **Send.** The packet's PSN is ``unacked_psn + next_offset``. It is a resend
   when ``next_offset < sent_offset``. ``next_offset`` steps by one and
   ``sent_offset`` becomes the larger of itself and the new ``next_offset``.
-  The timer restarts when nothing was outstanding.
+  The timer restarts when ``next_offset`` was 0, that is at the first send
+  after a rewind or with nothing outstanding. The timer already holds 0
+  then, because every operation that sets ``next_offset`` to 0 also clears
+  the timer and the sweep does not advance it, so no test can see this
+  restart on its own.
 * **ACK.** In flight when ``d < sent_offset``: ``unacked_psn`` becomes
   ``P + 1``, both offsets drop by ``d + 1`` (``next_offset`` floors at 0, so
   an ACK past the next PSN moves the next PSN with it), the timer restarts
@@ -116,11 +122,13 @@ the event.
   ``d``, ``next_offset`` becomes 0 (rewind to ``P``) and the timer restarts.
   Otherwise it is stale and counted like a stale ACK.
 * **Sweep.** One slot in four, so every QP is visited each 512 cycles. A QP
-  that is not stopped and has packets outstanding advances its timer. When
-  the timer plus one reaches RETRY_TIMEOUT, ``timeout`` pulses, the timer
-  clears and ``next_offset`` becomes 0. If the retry count plus one reaches
-  RETRY_LIMIT the QP is stopped (``qp_stopped`` pulses), otherwise the count
-  steps.
+  that is not stopped and has sent since its last rewind (``next_offset``
+  not zero) advances its timer. Any other QP keeps its timer and count.
+  When ``retry_timer + 1 >= RETRY_TIMEOUT``, ``timeout`` pulses, the timer
+  clears and ``next_offset`` becomes 0. If ``retry_count + 1 >= RETRY_LIMIT``
+  the QP is stopped (``qp_stopped`` pulses), otherwise the count steps.
+  Because both are compares and not equalities, a lowered RETRY_TIMEOUT acts
+  at the QP's next visit and a lowered RETRY_LIMIT at its next timeout.
 * **QP state read.** Returns the forwarded word and writes nothing.
 * **Init.** After reset the bank writes all 128 words with zero, one a cycle,
   then raises ``init_done``.
@@ -184,10 +192,25 @@ Decisions
   window bit is already set may send one packet beyond the new window.
   ``next_offset`` never overflows, because a set bit means
   ``next_offset < WINDOW <= 1023``.
-* RETRY_TIMEOUT times 512 cycles must exceed the round trip plus the packet
-  interval of a QP at RATE_MIN. Otherwise a QP that sent nothing since its
-  last timeout times out again and is stopped with nothing lost (see the
-  message model's findings).
+* A timeout counts only after a send since the last rewind. The timer
+  restarts at the first send after a rewind and stands still while
+  ``next_offset`` is 0, so every timeout comes a full RETRY_TIMEOUT after a
+  send that went unanswered, and a QP is stopped only by RETRY_LIMIT such
+  timeouts in a row. A QP that sends nothing, because CTRL.enable or its
+  QP_ACTIVE bit is clear or its low rate delays the resend, times out at most
+  once, for packets sent before that go unanswered, and then keeps its timer
+  and count for as long as it waits.
+* RETRY_TIMEOUT times 512 cycles must exceed the round trip, including the
+  wait of a packet in the builder. The interval between a QP's packets does
+  not enter it.
+* A stall of ``tx_axis_tready`` holds granted packets in the builder, where
+  the tracker takes them as sent and unanswered. A stall longer than
+  RETRY_TIMEOUT can step the count of a QP once for its packets granted
+  before the stall and once more for each resend granted during it. The builder's
+  8 credits bound the grants in a stall. A QP is therefore stopped with
+  nothing lost only by a stall of about RETRY_LIMIT timeout periods in which
+  it gets at least RETRY_LIMIT - 1 of those grants. Otherwise the ACKs of
+  its packets clear the count once the stall ends.
 * A resend reads the same ``(QP, PSN)`` as the first send, so the builder's
   payload is identical and no buffer is needed.
 
@@ -272,7 +295,7 @@ Protocol models
 
 Both models are in ``model/murphi`` and run by ``model/murphi/run`` (``make
 model``), which compiles rumur's C with ``-O2 -mcx16`` on one thread, fails on
-any error or missing summary, and then runs four variants that must each
+any error or missing summary, and then runs five variants that must each
 give a counterexample.
 
 .. list-table::
@@ -281,17 +304,17 @@ give a counterexample.
    * - Model
      - Size
      - States
-     - Time in ``model/murphi/run`` (two runs)
+     - Time in ``model/murphi/run`` (two runs on the models of commit 283ffdf)
    * - Messages
      - 1 QP, 12 packets, PSN modulo 8, window 3, 3 messages each way, 3 drops,
        2 duplicates, retry limit 4
-     - 178,339
-     - 7 to 9 s
+     - 153,007
+     - 4 s
    * - Pipeline
      - 2 QPs, PSN modulo 2, window 2, retry timeout 1, retry limit 1, 2
        credits
-     - 2,343,168
-     - 99 to 110 s
+     - 4,832,360
+     - 143 to 145 s
 
 **Messages.** The tracker follows the rules above. The link keeps order and
 may drop or duplicate any message within the budgets. The responder accepts
@@ -304,10 +327,13 @@ an ACK or NAK of an unacknowledged PSN that the tracker ignores are errors.
 Further checks: the QP is never stopped (drops stay below the retry limit),
 and from every state all packets can still be delivered and acknowledged.
 
-It leaves out: several QPs (they share nothing in the protocol), the timer's
-count (a timeout may fire whenever the link is empty and the QP has sent
-since the timer last restarted, which includes every real timing), reorder
-(RoCE links keep order), and PSN wrap beyond 1.5 turns of the modulo-8 space.
+It leaves out several QPs (they share nothing in the protocol), reorder
+(RoCE links keep order), PSN wrap beyond 1.5 turns of the modulo-8 space,
+and the timer's count. A timeout may fire whenever both links are empty and
+``next_offset`` is not zero, which takes RETRY_TIMEOUT to exceed the round
+trip. The model therefore never times out while a packet sent late in the
+timer's period, or its answer, is still on a link. The bank can, because its
+timer runs from the first send after a rewind and not from the last send.
 
 **Pipeline.** One rule is one ``core_clk`` cycle of the bank at the
 stages above, with the slot rule, send FIFO, QP state reads, and the
@@ -333,10 +359,14 @@ Findings
   arrive, both ACKs are lost, the timeout resends the first, and the
   responder's ACK of its newest PSN is ignored. This is the second-review
   case, and ``sent_offset`` fixes it. Test: case ``review``.
-* Its first version let a timeout fire without a resend in between, and the
-  QP was stopped with one loss. We keep the rule that RETRY_TIMEOUT must
-  exceed the packet interval at RATE_MIN and state it above. Test: case
-  ``retry`` (QP 7 is never resent and stops at the third timeout).
+* With a timeout allowed whenever packets are outstanding
+  (``TIMEOUT_AFTER_SEND`` false), the message model stops the QP after a
+  single loss in 6 steps: a send, its drop and four timeouts with no resend
+  between them. The model times out only while ``next_offset`` is not zero,
+  as the bank does, and with that rule the QP is never stopped. Tests:
+  case ``rewind`` (no timeout and no count step without a resend, full
+  period after a late resend) and case ``retry`` (stop at the third timeout,
+  each after a resend).
 * The pipeline model found no fault in the forwarding as designed. With the
   distance-1, distance-2 or wrapper forward removed it fails after 6, 7 and
   8 cycles. Test: case ``distance`` and the random case, which reach every
@@ -351,11 +381,13 @@ and replays each log against ``model/gbn.py``: every write, window update,
 packet, pulse and state answer must match in value and cycle. It also checks
 the slot rule, send and event order, init, that no ACK, NAK or state read is
 served before ``ready`` (a NAK is offered from reset on, and ``ready`` rises
-20 cycles after ``init_done``), and that same-QP distances 1 to 6 occur. The
-replay must reject a log with one flipped bit. The merge has its own
-self-checking testbench with 200,000 cycles at loads of 95%, 30% and 60% per
-bank, checking order per bank, credits, ``tx_packet`` and ``tx_resent``, that
-a packet leaves whenever one waits, and the 17-cycle wait bound.
+20 cycles after ``init_done``), that same-QP distances 1 to 6 occur, and,
+apart from the model, that every timeout finds a word the bank wrote with
+``next_offset`` not zero. The replay must reject a log with one flipped bit.
+The merge has its own self-checking testbench with 200,000 cycles at loads
+of 95%, 30% and 60% per bank, checking order per bank, credits,
+``tx_packet`` and ``tx_resent``, that a packet leaves whenever one waits,
+and the 17-cycle wait bound.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +399,15 @@ a packet leaves whenever one waits, and the 17-cycle wait bound.
    * - ``wrap``
      - Unacked PSN 0xFFFFFD, sends across 2^24, ACK and NAK across the wrap
    * - ``retry``
-     - Timeout, ACK clearing the count, retry limit 3 and stop, NAK on a
-       stopped QP
+     - Retry limit 3 reached by three timeouts, each after a resend, and
+       stop; the count cleared by an ACK and by a NAK that acknowledges a
+       PSN, kept by a NAK of the unacked PSN; on the stopped QP a send
+       granted before the stop, no timeout from the sweep, and an ACK and a
+       NAK that update the word
+   * - ``rewind``
+     - A resend 1,600 cycles after a timeout, whose next timeout comes 1,500
+       to 2,100 cycles after it; ten timeout periods with no resend after a
+       NAK and after a timeout, with no timeout and the count kept
    * - ``review``
      - Window 16, PSNs 100 to 115 with every ACK lost, timeout, resend of 100,
        ACK of 115 from a responder that answers with its newest PSN
@@ -376,4 +415,7 @@ a packet leaves whenever one waits, and the 17-cycle wait bound.
      - Send followed by an ACK or NAK at 0 to 5 cycles
    * - ``random``
      - 70,000 cycles of sends, ACKs, NAKs and state reads on 2 to 8 QPs with
-       windows of 2 to 8 and short timeouts
+       windows of 2 to 8 and short timeouts. Its 8 timeouts all come at retry
+       timeout 1 and retry limit 1, so each is a stop.
+
+On the bank of commit 77f0203^ (timer advancing whenever ``sent_offset`` is not zero), run in a scratch copy, case ``rewind`` fails first with ``ERROR totals: timeouts 2 stops 0 stale 0, expected 1 0 0`` and ``retry`` passes.

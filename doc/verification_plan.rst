@@ -75,11 +75,11 @@ replay rules at the smallest size at which requests collide:
 
 A model that runs past five minutes is cut down, and the tracker document
 says what it leaves out. Each counterexample becomes a case in
-tests/unit/gbn. ``model/murphi/run`` also runs four broken variants (no
-``sent_offset``, and each forward path removed) and fails unless each gives a
-counterexample.
+tests/unit/gbn. ``model/murphi/run`` also runs five broken variants (no
+``sent_offset``, a timeout with nothing sent since the last rewind, and each
+forward path removed) and fails unless each gives a counterexample.
 
-.. list-table:: Last run of ``make model`` (one thread, commit c52140d)
+.. list-table:: Last run of ``model/murphi/run`` (one thread, commit 283ffdf)
    :header-rows: 1
 
    * - Model
@@ -87,16 +87,16 @@ counterexample.
      - Time
      - Result
    * - Messages
-     - 178,339
-     - 6 s
+     - 153,007
+     - 4 s
      - no error
    * - Pipeline
-     - 2,343,168
-     - 85 s
+     - 4,832,360
+     - 143 s
      - no error
-   * - Four broken variants
-     - 2,350 to 108,461
-     - 0 to 2 s
+   * - Five broken variants
+     - 249 to 112,070
+     - 0 to 1 s
      - each fails its assertion, as required
 
 Testbench
