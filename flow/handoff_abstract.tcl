@@ -14,6 +14,14 @@ proc microns {value} {
   return [format "%.3f" [expr {$value / double($dbu)}]]
 }
 
+proc rect_lines {rectangles} {
+  set text ""
+  foreach rectangle $rectangles {
+    append text "     RECT  [join [lmap value $rectangle {microns $value}] { }] ;\n"
+  }
+  return $text
+}
+
 # ABSTRACT
 # The tool gives the outline and the signal pins. Its supply pins are the whole
 # M7 straps and its obstructions follow the occupied layers, implants included, so
@@ -84,6 +92,70 @@ foreach net {VDD VSS} {
   puts "FEED $net $pads pads, [llength $shapes($net)] strap segments on [$top_layer getName]"
 }
 
+# OBSTRUCTIONS
+# The chip's monitor may use every routing layer below the top one in the keep-out.
+# Those layers are left open over the block's own routing blockage in the corner,
+# not over the placement blockage, because the rail of the first row above and its
+# stacks stand in the 54 nm band between the two.
+set open_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < [$top_layer getRoutingLevel]} {
+    lappend open_layers [$layer getName]
+  }
+}
+set corner_layers {}
+set corner_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set name [[$box getTechLayer] getName]
+  if {$name in $open_layers && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    lappend corner_layers $name
+    lappend corner_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set corner_boxes [lsort -unique $corner_boxes]
+if {[lsort $corner_layers] ne [lsort $open_layers] || [llength $corner_boxes] != 1} {
+  error "routing blockages on the die's south-east corner: [lsort $corner_layers] in [llength $corner_boxes]\
+    boxes, expected one box on each of $open_layers"
+}
+lassign [lindex $corner_boxes 0] open_x0 open_y0 open_x1 open_y1
+
+# Die less the open corner, as up to four rectangles.
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set outside_corner {}
+if {$open_x0 > $die_x0} {
+  lappend outside_corner [list $die_x0 $die_y0 $open_x0 $die_y1]
+}
+if {$open_x1 < $die_x1} {
+  lappend outside_corner [list $open_x1 $die_y0 $die_x1 $die_y1]
+}
+if {$open_y0 > $die_y0} {
+  lappend outside_corner [list $open_x0 $die_y0 $open_x1 $open_y0]
+}
+if {$open_y1 < $die_y1} {
+  lappend outside_corner [list $open_x0 $open_y1 $open_x1 $die_y1]
+}
+
+# The top layer is obstructed over the whole die, since the block's straps cross the
+# keep-out. The outline is an OBS on layer OVERLAP (LEF's shape of a non-rectangular
+# block), which OpenROAD's detailed placer takes as the block's footprint. It comes
+# last because odb drops an OBS shape on a layer that the technology LEF does not
+# define, and every shape after it, so that a chip technology without OVERLAP still
+# reads the routing obstructions.
+set obstruction_text "  OBS\n"
+foreach name $open_layers {
+  append obstruction_text "    LAYER $name ;\n" [rect_lines $outside_corner]
+}
+append obstruction_text "    LAYER [$top_layer getName] ;\n" [rect_lines [list [list $die_x0 $die_y0 $die_x1 $die_y1]]]
+append obstruction_text "    LAYER OVERLAP ;\n" [rect_lines $outside_corner]
+append obstruction_text "  END\n"
+puts "OBSTRUCTIONS $open_layers open over x [microns $open_x0] to [microns $open_x1],\
+  y [microns $open_y0] to [microns $open_y1] um; [$top_layer getName] over the die;\
+  OVERLAP in [llength $outside_corner] rectangles"
+
 # REWRITE
 set supply_text ""
 foreach {net use} {VDD POWER VSS GROUND} {
@@ -94,17 +166,6 @@ foreach {net use} {VDD POWER VSS GROUND} {
   }
   append supply_text "    END\n  END $net\n"
 }
-
-# Every routing layer is blocked over the whole die, the keep-out included, since
-# the block takes the whole stack.
-set die_text "[microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
-set obstruction_text "  OBS\n"
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    append obstruction_text "    LAYER [$layer getName] ;\n     RECT  $die_text ;\n"
-  }
-}
-append obstruction_text "  END\n"
 
 set raw [open $raw_path r]
 set lines [split [read $raw] "\n"]
