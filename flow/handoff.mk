@@ -44,10 +44,18 @@ $(HANDOFF_DIR)/rtg_pins.txt: $(HANDOFF_DATABASE) flow/handoff_pins.tcl
 
 # CHECKS
 HANDOFF_REPORTS = $(FLOW_DIR)/reports
-HANDOFF_TECH_LEF = $(TECH_DIR)/lef/asap7_tech_m7.lef
+HANDOFF_TECH_LEF = $(TECH_DIR)/lef/asap7_tech_m7_overlap.lef
 HANDOFF_NETLIST_CHECK = python3 scripts/check_handoff_netlist.py --parameter NUM_BANKS=$(NUM_BANKS) --cell-lef $(CELL_LEFS)
 
 handoff-physical-checks: handoff-gds-check handoff-lef-check handoff-netlist-check handoff-pins-check
+
+# The abstract's outline is an OBS on layer OVERLAP, which the kit's technology LEF
+# has commented out. The abstract is read back beside a copy of the M1 to M7
+# technology LEF with that layer restored, as the chip's technology LEF must have it.
+$(HANDOFF_TECH_LEF): $(TECH_DIR)/lef/asap7_tech_m7.lef
+	sed 's/^#\(LAYER OVERLAP\|  TYPE OVERLAP ;\|END OVERLAP\)$$/\1/' $< > $@.partial
+	[ "$$(grep -c -x 'LAYER OVERLAP\|  TYPE OVERLAP ;\|END OVERLAP' $@.partial)" = 3 ]
+	mv $@.partial $@
 
 handoff-gds-check: $(HANDOFF_DIR)/rtg.gds
 	mkdir -p $(HANDOFF_REPORTS)

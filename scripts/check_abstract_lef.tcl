@@ -1,4 +1,4 @@
-# Usage: CHECK_DATABASE=6_final.odb TECH_LEF=asap7_tech_m7.lef ABSTRACT_LEF=rtg.lef openroad -exit scripts/check_abstract_lef.tcl
+# Usage: CHECK_DATABASE=6_final.odb TECH_LEF=asap7_tech_m7_overlap.lef ABSTRACT_LEF=rtg.lef openroad -exit scripts/check_abstract_lef.tcl
 # Prints PASS or FAIL per rule and exits 1 on any failure.
 
 set failures 0
@@ -42,6 +42,55 @@ proc side_of {box outline} {
   if {[$box yMax] == $y1} { lappend sides north }
   if {[$box yMin] == $y0} { lappend sides south }
   return [expr {[llength $sides] == 1 ? [lindex $sides 0] : "none"}]
+}
+
+# A point of the region (boxes x0 y0 x1 y1) that no box covers, as "x y" in
+# microns, or "" if the boxes cover it whole.
+proc uncovered {boxes region dbu} {
+  foreach target $region {
+    lassign $target target_x0 target_y0 target_x1 target_y1
+    set xs [list $target_x0 $target_x1]
+    set ys [list $target_y0 $target_y1]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach x [list $x0 $x1] {
+        if {$x > $target_x0 && $x < $target_x1} {
+          lappend xs $x
+        }
+      }
+      foreach y [list $y0 $y1] {
+        if {$y > $target_y0 && $y < $target_y1} {
+          lappend ys $y
+        }
+      }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+      set x [expr {([lindex $xs [expr {$i - 1}]] + [lindex $xs $i]) / 2.0}]
+      for {set j 1} {$j < [llength $ys]} {incr j} {
+        set y [expr {([lindex $ys [expr {$j - 1}]] + [lindex $ys $j]) / 2.0}]
+        set covered 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          return [format "%.3f %.3f" [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc overlaps {box other} {
+  lassign $box x0 y0 x1 y1
+  lassign $other other_x0 other_y0 other_x1 other_y1
+  return [expr {$x0 < $other_x1 && $x1 > $other_x0 && $y0 < $other_y1 && $y1 > $other_y0}]
 }
 
 # READ BACK
@@ -190,22 +239,139 @@ foreach {net type} {VDD POWER VSS GROUND} {
 result supply [expr {![llength $supply_faults]}] \
   "shapes: [join $supply_counts {, }]; faults: [first $supply_faults 3]"
 
-# OBSTRUCTIONS
-# Every routing layer of the technology LEF is blocked over the whole outline.
-set covered {}
-foreach box [$master getObstructions] {
-  if {[$box getTechLayer] ne "NULL" && [$box xMin] <= 0 && [$box yMin] <= 0
-      && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
-    lappend covered [[$box getTechLayer] getName]
-  }
-}
+# KEEP-OUT
+# The corner that the abstract leaves open: the database's routing blockage on the
+# die's south-east corner, one box on every routing layer below the top one.
 set open_layers {}
 foreach layer [$lef_tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < [$top_layer getRoutingLevel]} {
     lappend open_layers [$layer getName]
   }
 }
-result obstructions [expr {![llength $open_layers]}] \
-  "[$lef_tech getRoutingLayerCount] routing layers, not blocked over the whole outline: [first $open_layers 7]"
+set corner_layers {}
+set corner_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set name [[$box getTechLayer] getName]
+  if {$name in $open_layers && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    lappend corner_layers $name
+    lappend corner_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set corner_boxes [lsort -unique $corner_boxes]
+set ok [expr {[lsort $corner_layers] eq [lsort $open_layers] && [llength $corner_boxes] == 1}]
+if {!$ok} {
+  result keepout 0 "routing blockages on the die's south-east corner: [lsort $corner_layers] in\
+    [llength $corner_boxes] boxes, expected one box on each of $open_layers"
+  finish
+}
+set keepout [lindex $corner_boxes 0]
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+result keepout 1 [format "%s open over x %.3f to %.3f, y %.3f to %.3f um" [join $open_layers { }] \
+  [expr {$keepout_x0 / double($dbu)}] [expr {$keepout_x1 / double($dbu)}] \
+  [expr {$keepout_y0 / double($dbu)}] [expr {$keepout_y1 / double($dbu)}]]
+
+# Outline less the keep-out, as up to four boxes.
+lassign $lef_outline outline_x0 outline_y0 outline_x1 outline_y1
+set outside_keepout {}
+if {$keepout_x0 > $outline_x0} {
+  lappend outside_keepout [list $outline_x0 $outline_y0 $keepout_x0 $outline_y1]
+}
+if {$keepout_x1 < $outline_x1} {
+  lappend outside_keepout [list $keepout_x1 $outline_y0 $outline_x1 $outline_y1]
+}
+if {$keepout_y0 > $outline_y0} {
+  lappend outside_keepout [list $keepout_x0 $outline_y0 $keepout_x1 $keepout_y0]
+}
+if {$keepout_y1 < $outline_y1} {
+  lappend outside_keepout [list $keepout_x0 $keepout_y1 $keepout_x1 $outline_y1]
+}
+
+# OBSTRUCTIONS
+# Every obstruction statement of the file must be read back: odb drops a shape on a
+# layer that the technology LEF does not define, and every shape after it, with no
+# more than a warning.
+set abstract_file [open $::env(ABSTRACT_LEF) r]
+set abstract_text [read $abstract_file]
+close $abstract_file
+set file_shapes 0
+set file_layers {}
+set obstruction_start [string first "\n  OBS\n" $abstract_text]
+set obstruction_end [string first "\n  END\n" $abstract_text [expr {$obstruction_start + 1}]]
+if {$obstruction_start >= 0 && $obstruction_end > $obstruction_start} {
+  set obstruction_section [string range $abstract_text $obstruction_start $obstruction_end]
+  set file_shapes [regexp -all -line {^\s*RECT\s} $obstruction_section]
+  foreach {match name} [regexp -all -inline -line {^\s*LAYER\s+(\S+)} $obstruction_section] {
+    lappend file_layers $name
+  }
+}
+set undefined [lmap name [lsort -unique $file_layers] {
+  if {[$lef_tech findLayer $name] ne "NULL"} continue
+  set name
+}]
+set boxes_by_layer [dict create]
+set read_shapes 0
+foreach box [$master getObstructions] {
+  incr read_shapes
+  if {[$box getTechLayer] ne "NULL"} {
+    dict lappend boxes_by_layer [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+result obstructions_read [expr {$file_shapes > 0 && $read_shapes == $file_shapes && ![llength $undefined]}] \
+  "$file_shapes RECT statements in OBS, $read_shapes shapes read back; layers not in the technology LEF: [first $undefined 3]"
+
+# Layers below the top one cover the outline less the keep-out, the top one the
+# whole outline.
+set open_faults {}
+foreach name $open_layers {
+  set point [uncovered [expr {[dict exists $boxes_by_layer $name] ? [dict get $boxes_by_layer $name] : {}}] \
+    $outside_keepout $dbu]
+  if {$point ne ""} {
+    lappend open_faults "$name at ($point)"
+  }
+}
+set top_name [$top_layer getName]
+set point [uncovered [expr {[dict exists $boxes_by_layer $top_name] ? [dict get $boxes_by_layer $top_name] : {}}] \
+  [list $lef_outline] $dbu]
+if {$point ne ""} {
+  lappend open_faults "$top_name at ($point)"
+}
+result obstructions [expr {![llength $open_faults]}] \
+  "[join $open_layers { }] over the outline less the keep-out, $top_name over the outline; open: [first $open_faults 7]"
+
+# No shape of a layer from the lowest routing layer to the one below the top, cuts
+# included, may enter the keep-out.
+set lowest [$lef_tech findRoutingLayer 1]
+set below_top [$lef_tech findRoutingLayer [expr {[$top_layer getRoutingLevel] - 1}]]
+set intruding {}
+dict for {name boxes} $boxes_by_layer {
+  set number [[$lef_tech findLayer $name] getNumber]
+  if {$number < [$lowest getNumber] || $number > [$below_top getNumber]} {
+    continue
+  }
+  foreach box $boxes {
+    if {[overlaps $box $keepout]} {
+      lappend intruding $name
+      break
+    }
+  }
+}
+result keepout_open [expr {![llength $intruding]}] \
+  "layers [$lowest getName] to [$below_top getName] with a shape in the keep-out: [first $intruding 12]"
+
+# OUTLINE
+# Shapes on a layer of type OVERLAP give the outline of a block that is not a
+# rectangle. They must cover the outline less the keep-out and leave the keep-out out.
+set outline_boxes {}
+foreach box [$master getObstructions] {
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "OVERLAP"} {
+    lappend outline_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set point [uncovered $outline_boxes $outside_keepout $dbu]
+set inside [llength [lmap box $outline_boxes {if {![overlaps $box $keepout]} continue; set box}]]
+result outline [expr {[llength $outline_boxes] && $point eq "" && !$inside}] \
+  "[llength $outline_boxes] shapes on an OVERLAP layer; outline less the keep-out uncovered at\
+  ([expr {$point eq "" ? "none" : $point}]); $inside shapes in the keep-out"
 
 finish
