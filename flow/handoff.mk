@@ -87,7 +87,8 @@ handoff-pins-check: $(HANDOFF_DIR)/rtg_pins.txt $(HANDOFF_DATABASE)
 
 # FAULTS
 # Each check must fail on a bad copy of its view. The GDS check's case is the M8
-# case of gds-layers-fault.
+# case of gds-layers-fault. The abstract's check also fails on the good abstract read
+# beside the technology LEF without OVERLAP.
 HANDOFF_CASES = $(FLOW_DIR)/cases/handoff
 
 handoff-physical-faults: gds-layers-fault handoff-lef-fault handoff-netlist-fault handoff-pins-fault
@@ -104,6 +105,18 @@ handoff-lef-fault: $(HANDOFF_DIR)/rtg.lef $(HANDOFF_DATABASE) $(HANDOFF_TECH_LEF
 	grep -q "^FAIL layers:.*rx_axis_tdata\[5\] M5" $(HANDOFF_CASES)/broken_pins.txt
 	grep -q "^FAIL supply:.*VSS" $(HANDOFF_CASES)/broken_pins.txt
 	grep -q "^FAIL obstructions:.*M3" $(HANDOFF_CASES)/broken_pins.txt
+	! CHECK_DATABASE=$(HANDOFF_DATABASE) TECH_LEF=$(HANDOFF_TECH_LEF) ABSTRACT_LEF=$(HANDOFF_CASES)/fully_blocked.lef \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_abstract_lef.tcl > $(HANDOFF_CASES)/fully_blocked.txt
+	grep -q "^FAIL keepout_open:.*M1, M2, M3, M4, M5, M6" $(HANDOFF_CASES)/fully_blocked.txt
+	grep -q "^FAIL outline: 0 shapes" $(HANDOFF_CASES)/fully_blocked.txt
+	! CHECK_DATABASE=$(HANDOFF_DATABASE) TECH_LEF=$(HANDOFF_TECH_LEF) ABSTRACT_LEF=$(HANDOFF_CASES)/open_band.lef \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_abstract_lef.tcl > $(HANDOFF_CASES)/open_band.txt
+	grep -q "^FAIL obstructions:.*M1 at" $(HANDOFF_CASES)/open_band.txt
+	grep -q "^FAIL outline:.*uncovered at ([0-9]" $(HANDOFF_CASES)/open_band.txt
+	! CHECK_DATABASE=$(HANDOFF_DATABASE) TECH_LEF=$(TECH_DIR)/lef/asap7_tech_m7.lef ABSTRACT_LEF=$< \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_abstract_lef.tcl > $(HANDOFF_CASES)/no_overlap_layer.txt
+	grep -q "^FAIL obstructions_read:.*OVERLAP" $(HANDOFF_CASES)/no_overlap_layer.txt
+	grep -q "^FAIL outline: 0 shapes" $(HANDOFF_CASES)/no_overlap_layer.txt
 
 handoff-netlist-fault: $(HANDOFF_DIR)/rtg.v $(HANDOFF_DIR)/rtg_physical.v $(HANDOFF_DIR)/rtg_scan_chains.txt
 	python3 tests/cases/handoff/make_netlist_cases.py $(HANDOFF_DIR)/rtg.v $(HANDOFF_DIR)/rtg_scan_chains.txt \
