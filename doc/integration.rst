@@ -160,10 +160,10 @@ Placement and routing over the block
 The die of the block is 246.996 x 177.660 um, fixed at RTL freeze, with the
 core inset 2.16 um on every side. Pins lie in that margin, 0.5 um deep.
 Signals are routed on M2 to M7 and the grid uses M1, M5 over the macros, M6
-and M7. M7 is the top layer of the die, so the chip places no cell and routes
-no wire over the block on any layer, and the block has no feedthroughs. The
-only chip geometry over the block outside the keep-out is the package bump
-pads (see Power).
+and M7. M7 is the top layer of the die, so outside the keep-out the chip
+places no cell and routes no wire over the block on any layer, and the block
+has no feedthroughs. The only chip geometry over the block outside the
+keep-out is the package bump pads (see Power).
 
 The south-east corner is kept out for the die's process and thermal monitor.
 The figures are die coordinates of R15's final database.
@@ -197,9 +197,9 @@ The routing blockage ends 54 nm below the placement blockage, where the rail
 of the first row above it runs. The stacks of that rail stand in the 54 nm
 band above the routing blockage. R15's floorplan check found no shape in the
 keep-out other than these M7 shapes. The monitor and its wiring are the
-chip's. They may use M1 to M6 inside the keep-out, and reach it across the
-south or east edge of the block, which the keep-out touches. They must not
-use M7 there.
+chip's. They may use M1 to M6 inside the routing blockage of the keep-out,
+and reach it across the south or east edge of the block, which the keep-out
+touches. They must not use M7 there.
 
 Power
 -----
@@ -648,8 +648,10 @@ Hand-off views
 database and runs each view's own check; ``make handoff-faults`` runs each
 check once on a bad input, which it must fail. ``make signoff`` runs both.
 Release 1.2's views were built from R16's final database; each view's check
-passed and failed on its bad input. The figures in this section are R6's
-unless they name R12 or R15.
+passed and failed on its bad input. Release 1.2's LEF abstract obstructed M1
+to M7 over the whole die, the keep-out included; the abstract in the table
+below is newer and leaves M1 to M6 open in the keep-out. The figures in this
+section are R6's unless they name R12 or R15.
 
 .. list-table::
    :header-rows: 1
@@ -667,12 +669,19 @@ unless they name R12 or R15.
    * - LEF abstract
      - ``rtg.lef``
      - OpenROAD's ``write_abstract_lef`` on the final database, then the
-       supply pins replaced by the M7 strap segments under each bump pad and
-       the obstructions by one rectangle over the whole die on each of M1 to
-       M7, the keep-out included
-     - read back beside the technology LEF: one block of the die's size,
-       every signal port with its direction, side and layer, supply shapes
-       on M7 straps of their own net, M1 to M7 obstructed
+       supply pins replaced by the M7 strap segments under each bump pad, and
+       the obstructions by two rectangles on each of M1 to M6 covering the
+       die less the keep-out's routing blockage, one rectangle over the whole
+       die on M7, and the same two rectangles on layer ``OVERLAP`` as the
+       block's outline; the size stays the whole die
+     - read back beside the M1 to M7 technology LEF with its ``OVERLAP``
+       layer: one block of the die's size, every signal port with its
+       direction, side and layer, supply shapes on M7 straps of their own
+       net, every obstruction shape of the file read back, M1 to M6
+       obstructed over the die less the keep-out's routing blockage with no
+       shape of M1 to M6 or the cuts between them inside it, M7 obstructed
+       over the whole die, and an ``OVERLAP`` outline that covers the die
+       less that blockage and leaves the blockage out
    * - Netlists
      - ``rtg.v``, ``rtg_physical.v``
      - ``write_verilog`` of the final database, without and with the
@@ -715,6 +724,23 @@ unless they name R12 or R15.
        output group, with the same delays and loads: within 2 ps without
        port drivers, and within 2 ps plus the clock driver's offset plus
        0.4 times the input ramp with them
+
+Notes on the LEF abstract:
+
+* M1 to M6 are open over the keep-out's routing blockage, not over its
+  placement blockage, whose north 54 nm hold the block's rail and stacks
+  (see Placement and routing over the block).
+* The outline is an ``OBS`` on layer ``OVERLAP``, LEF's shape of a block
+  that is not a rectangle. odb reads it as two obstruction boxes on that
+  layer; the block's size and placement boundary stay the whole die.
+  OpenROAD's detailed placer takes the ``OVERLAP`` boxes of a fixed block as
+  its footprint, so it can place cells in the keep-out.
+* The chip's technology LEF must define a layer of type ``OVERLAP``. The
+  kit's technology LEF has it commented out; ``make handoff`` reads the
+  abstract beside a copy of the M1 to M7 technology LEF with it restored
+  (``build/tech/asap7/lef/asap7_tech_m7_overlap.lef``). Without that layer
+  odb warns (ODB-0176) and drops the outline, and with it every ``OBS``
+  shape that follows, so the outline comes last.
 
 Notes on the timing model:
 
@@ -770,8 +796,6 @@ Open points
 * Each pad now lands on M7 strips of its own net only, with the other net
   72 nm outside its square. The bump's placement tolerance on its pad is
   not known to us.
-* The LEF abstract must leave M1 to M6 open inside the keep-out, or the chip
-  cannot place the monitor there from the abstract.
 * The ``func`` SDC holds ``scan_en`` at 0, so no path from ``scan_en`` is
   timed at 1.111 ns and an at-speed capture that switches ``scan_en`` is not
   covered. *Clocking*, section Scan shift mode, says the opposite, and the
