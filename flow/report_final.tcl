@@ -213,23 +213,27 @@ puts $summary [format "clock path: %d register clock pins, worst slew %.1f ps at
   $worst_register_slew $worst_register_pin]
 
 # CLOCK CROSSINGS
-# Worst slack of the paths between the two clocks. An offset of cfg_clk against
-# core_clk at the pins moves each figure by the offset, one way for setup and the
-# other for hold, so the smallest pair bounds the offset that the block tolerates.
+# Worst slack of the paths between the two clocks inside the block, port paths
+# left out, since the chip times those through the Liberty model. An offset of
+# cfg_clk against core_clk at the pins moves each figure by the offset, one way
+# for setup and the other for hold, so the smallest pair bounds the offset that
+# the block tolerates.
 proc crossing_slack {from to path_delay} {
-  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $path_delay \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return ""
+  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $path_delay \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [[[$end path] start_path] pin]
+    if {![$start is_top_level_port] && ![[$end pin] is_top_level_port]} {
+      return [sta::time_sta_ui [$end slack]]
+    }
   }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+  return ""
 }
 foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
   foreach path_delay {max min} check {setup hold} {
     set slack [crossing_slack $from $to $path_delay]
     dict set crossings $from $check $slack
-    puts $summary [expr {$slack eq "" ? "crossing $from to $to: no $check path" :
-      [format "crossing %s to %s: %s WNS %.1f ps" $from $to $check $slack]}]
+    puts $summary [expr {$slack eq "" ? "crossing $from to $to: no $check path between registers" :
+      [format "crossing %s to %s: %s WNS %.1f ps between registers" $from $to $check $slack]}]
   }
 }
 foreach {direction first second} {late {core_clk hold} {cfg_clk setup} early {core_clk setup} {cfg_clk hold}} {
