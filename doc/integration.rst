@@ -22,13 +22,53 @@ and the read and write clocks of the 12 macros. ``cfg_clk`` (2.222 ns) clocks
 * The chip clock generator makes ``cfg_clk`` by dividing ``core_clk`` by two.
   The rising edges of the two must be aligned at the block's clock pins.
 * Every path between the two domains is timed at one ``core_clk`` period,
-  with no exception and no synchronizer. The block's uncertainty (33 ps
-  setup, 8 ps hold) covers jitter only, so any offset between the two clock
-  pins must be carried in chip-level timing.
+  with no exception and no synchronizer. The Liberty model keeps boundary
+  arcs only, so chip-level timing cannot see these paths. The block's
+  uncertainty (33 ps setup, 8 ps hold) covers jitter only. Beyond it the
+  block tolerates ``cfg_clk`` up to 15.7 ps after ``core_clk`` and up to
+  16.4 ps before it at the pins (table below); a larger offset breaks hold
+  inside the block.
 * Both trees start at the west edge and are balanced to each other, so the
   two clocks reach their registers with the insertion delays below.
 * In scan shift both clock pins run at 10 ns (100 MHz) with aligned rising
   edges.
+
+.. list-table:: Worst slack of the register paths between the clocks in ``func``, and the offset of ``cfg_clk`` against ``core_clk`` at the pins that it allows (ps), run R17's final reports
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` to ``cfg_clk``, setup
+     - ``core_clk`` to ``cfg_clk``, hold
+     - ``cfg_clk`` to ``core_clk``, setup
+     - ``cfg_clk`` to ``core_clk``, hold
+     - ``cfg_clk`` late, at most
+     - ``cfg_clk`` early, at most
+   * - SS
+     - 419.8
+     - 44.4
+     - 295.4
+     - 46.5
+     - 44.4
+     - 46.5
+   * - TT
+     - 566.5
+     - 26.6
+     - 556.3
+     - 31.5
+     - 26.6
+     - 31.5
+   * - FF
+     - 643.1
+     - 15.7
+     - 703.5
+     - 16.4
+     - 15.7
+     - 16.4
+
+A late ``cfg_clk`` takes from the hold slack of the paths into ``cfg_clk`` and
+from the setup slack of the paths out of it; an early one the other way
+round. The ``shift`` reports give the same hold figures at each corner. Port
+paths are left out: the chip times them through the Liberty model.
 
 The insertion delay is the mean clock arrival at the block's registers
 (macro clock pins excluded), from the clock edge at the block's pin, in
@@ -280,7 +320,7 @@ are part of the supply pin in the DEF, not in the LEF abstract, and no bump
 lands on them. They carry current between the rails and the M6 straps of
 their net, and the chip feeds the block only at the pads.
 
-.. list-table:: End straps, die coordinates (um), run R16's final database, written by scripts/end_strap_table.tcl
+.. list-table:: End straps, die coordinates (um), run R16's final database, written by scripts/end_strap_table.tcl; R17's final database gives the same table
    :header-rows: 1
 
    * - Net
