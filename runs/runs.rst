@@ -222,6 +222,20 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 0 router markers after 21 iterations; sign-off drc passes
      - 17,187.0 final
      - 119,664 at synthesis
+   * - R17
+     - 1169a68 (release 1.2's RTL with the tracker's timeout rule),
+       ``NUM_BANKS`` = 2
+     - ``make gds`` from a clean clone of commit 1169a68, the sign-off on
+       61bba93 (SIGNOFF FAIL on one routing marker), the ECO route stage of
+       f69385c, the sign-off again and ``make release``; SIGNOFF PASS
+     - +18.9 after the ECO (-39.8 at global route, in rate bank 1)
+     - 0.0 after the ECO
+     - 2.6 at FF, after the ECO route
+     - none
+     - 0 router markers after iteration 21 and after the ECO route stage;
+       sign-off routing and drc pass
+     - 17,187.1 final
+     - 119,242 at synthesis
 
 Records:
 
@@ -268,6 +282,11 @@ Records:
   ``ir_r16_vdd.png`` and ``ir_r16_vss.png`` the drop maps from the
   sign-off's ``ir`` output, and ``r16/`` holds its stage summaries, final
   reports, power split, floorplan check and sign-off and release lines
+* `R17: the repair run <backend_r17.rst>`__; ``route_r17.png`` is its final
+  layout in the colours of R16's, ``ir_r17_vdd.png`` and ``ir_r17_vss.png``
+  the drop maps from the sign-off's ``ir`` output, and ``r17/`` holds its
+  stage summaries, final reports, power split, floorplan check and the
+  lines of both recorded sign-offs
 * `G1: the held register gates to global route <trial_g1.rst>`__, a trial
   of the gated RTL through the clock tree and global route (setup -11.4 ps
   at SS, no overflow), with our probes' counts of gated flops and hold cells
