@@ -6,10 +6,10 @@ per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
 ports, registers and packets are given in *Bluethroat-RTG ports and
 registers* and *Packet formats*.
 
-The power, IR and end strap figures in this note come from run R16, the run
-from which release 1.2 is made and which is signed off. R16's placement and
-clock tree repeat R15's to the figure, and the clock and scan tables are
-R15's; the rest come from runs R12, R9 and R6, as each table says. The points
+The power, IR, clock offset and end strap figures in this note come from run
+R17, the run from which release 1.3 is made and which is signed off. The
+insertion delay and scan tables are R15's; the rest come from runs R16, R12,
+R9 and R6, as each table says. The points
 that matter to the chip are listed under Open points.
 
 Clocks
@@ -543,7 +543,7 @@ The specification's static IR limit is 3% on each supply net (``VDD`` and
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 
-.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10, R12, R15 and R16
+.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10, R12, R15, R16 and R17
    :header-rows: 1
 
    * - Net
@@ -606,10 +606,19 @@ limit is shared between the levels.
      - the 3,806 points of the M7 strips under its 26 pads
      - 19.7 mV, 2.808%
      - ``packet_builder/_11364_`` (175.338, 85.32)
+   * - ``VDD``, R17
+     - the 3,820 points of the M7 strips under its 26 pads
+     - 20.9 mV, 2.984%
+     - ``packet_builder/skid_buffer/_7119_`` (238.14, 75.33)
+   * - ``VSS``, R17
+     - the 3,806 points of the M7 strips under its 26 pads
+     - 19.8 mV, 2.822%
+     - ``packet_builder/skid_buffer/place12854`` (235.008, 65.34)
 
-The last two rows are R16's sign-off ``ir`` check, at 106.25 mW on the
-workload, fed at the pads (``signoff/rtg.bumps.toml``); both pass. The two
-rows before them are our probe (``scripts/ir_probe.tcl``) on R15's final
+The last two rows are R17's sign-off ``ir`` check, at 106.20 mW on the
+workload, fed at the pads (``signoff/rtg.bumps.toml``); both pass, ``VDD``
+by 0.016 points. The two before them are R16's, at 106.25 mW. The two
+rows before those are our probe (``scripts/ir_probe.tcl``) on R15's final
 database with R15's per-instance power (106.3 mW). The sign-off's own
 ``ir`` on R15's build, run later, gave the same worst drops (2.751% and
 2.806%). The six rows before them are
@@ -688,10 +697,10 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 database and runs each view's own check; ``make handoff-faults`` runs each
 check once on a bad input, which it must fail. ``make signoff`` runs both.
-Release 1.2's views were built from R16's final database; each view's check
-passed and failed on its bad input. Release 1.2's LEF abstract obstructed M1
-to M7 over the whole die, the keep-out included; the abstract in the table
-below is newer and leaves M1 to M6 open in the keep-out. The figures in this
+Release 1.3's views were built from R17's final database; each view's check
+passed and failed on its bad input. The LEF abstracts of releases 1.0 to 1.2
+obstructed M1 to M7 over the whole die, the keep-out included; release 1.3's
+leaves M1 to M6 open in the keep-out. The figures in this
 section are R6's unless they name R12 or R15.
 
 .. list-table::
@@ -821,17 +830,23 @@ Estimates
 Open points
 -----------
 
-* Release 1.2 is signed off (run R16). *README*, section Status, lists
+* Release 1.3 is signed off (run R17). *README*, section Status, lists
   what stays open. Those that matter to the chip:
 
-  * Power is 106.25 mW a block at TT on the workload, 59.80 mW of it in the
-    12 macros. The static drop fed at the bump pads is 2.778% on ``VDD`` and
-    2.808% on ``VSS``, under the 3% limit that the chip's own drop shares.
-  * Setup at SS has 25.1 ps to spare (R16), in rate bank 1's multiply.
-  * Hold at FF has 3.0 ps inside the block (R16), less than the 4 to 6 ps
+  * Power is 106.20 mW a block at TT on the workload, 59.80 mW of it in the
+    12 macros. The static drop fed at the bump pads is 2.984% on ``VDD`` and
+    2.822% on ``VSS``, under the 3% limit that the chip's own drop shares;
+    ``VDD`` leaves the chip 0.016 points.
+  * Setup at SS has 18.9 ps to spare (R17), in rate bank 1's multiply.
+  * ``cfg_clk`` may arrive at most 15.7 ps after and 16.4 ps before
+    ``core_clk`` at the pins (section Clocks).
+  * Hold at FF has 2.6 ps inside the block (R17), less than the 4 to 6 ps
     that flat timing at a top has been seen to lose against a block timed
     alone. The timing model holds no on-chip variation, so hold at the
     block's ports is best checked flat at the chip level too.
+  * The abstract's outline is an ``OVERLAP`` obstruction, which the chip's
+    technology LEF must define; without it the outline reads as the whole
+    rectangle.
 * The LEF abstract of release 1.0 placed the supply pins under the pads of
   the 40 um array. From release 1.1 on they lie under the pads of the bump
   map, on the M7 strips of each pad's own net.

@@ -12,7 +12,7 @@ the held register gates are not in the RTL.
   both modes, so each requires 55 ps (*Clocking*, section Uncertainty,
   derates and corners).
 * The LEF abstract leaves M1 to M6 open over the keep-out and has an outline
-  that leaves the corner out (*Integration notes*, section Views).
+  that leaves the corner out (*Integration notes*, section Hand-off views).
 * The final reports give the worst slack between ``core_clk`` and ``cfg_clk``
   each way at every corner, and the ``cfg_clk`` offset that it allows.
 
@@ -171,6 +171,19 @@ figures as the recorded run wrote them.
   106.2 mW. Its report was replaced by the second run's, so its ``ir``
   figures are not kept.
 
+Release run
+-----------
+
+``make release`` on the same build once the second ``make signoff`` had
+ended, 10 jobs, 44 minutes (``r17/release.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rtg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* Every check passes under the release bars; ``rtl`` 7 of 7, ``record`` 17
+  of 17 against ``runs/signoff.csv``. CI ran beside it.
+
 Clock crossings
 ---------------
 
@@ -239,4 +252,5 @@ Records
 
 ``runs/route_r17.png`` is R17's final layout in the colours of R16, with each
 bump pad outlined. ``r17/`` holds the stage summaries, final reports, power
-split, floorplan check and the sign-off lines.
+split, floorplan check, the lines of both recorded sign-offs and the release
+run's.

@@ -286,7 +286,7 @@ Records:
   layout in the colours of R16's, ``ir_r17_vdd.png`` and ``ir_r17_vss.png``
   the drop maps from the sign-off's ``ir`` output, and ``r17/`` holds its
   stage summaries, final reports, power split, floorplan check and the
-  lines of both recorded sign-offs
+  lines of both recorded sign-offs and the release run
 * `G1: the held register gates to global route <trial_g1.rst>`__, a trial
   of the gated RTL through the clock tree and global route (setup -11.4 ps
   at SS, no overflow), with our probes' counts of gated flops and hold cells
