@@ -242,10 +242,9 @@ Run by the same make on R17's final database, all passing:
   removed, so the stack check's case reports that it has no input;
 * ``make power-split`` and its failing case.
 
-``make model`` ran on the tracker's branch before the merge, with the models
-of commit 283ffdf: the message model 153,007 states, the pipeline model
-4,832,360 states, and each of the five broken variants fails. It did not run
-on R17's clone.
+``make model`` on main at commit 5e81f61, whose models are those of the run:
+the message model 153,007 states in 4 s, the pipeline model 4,832,360 states
+in 143 s, and each of the five broken variants fails.
 
 Records
 -------
