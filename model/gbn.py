@@ -64,8 +64,11 @@ class Result:
     stop: int = 0
 
 
-def apply(operation, word, psn, config):
-    """One operation on one tracker word, as the bank's update stage computes it."""
+def apply(operation, word, psn, config, held=False):
+    """One operation on one tracker word, as the bank's update stage computes it.
+
+    held: a sweep finds one of the QP's granted packets still waiting in the block.
+    """
     new = word
     packet_psn = None
     resend = stale = timeout = stop = 0
@@ -99,7 +102,7 @@ def apply(operation, word, psn, config):
         else:
             stale = 1
     elif operation == SWEEP:
-        if not word.stopped and word.next_offset != 0:
+        if not word.stopped and word.next_offset != 0 and not held:
             if word.retry_timer + 1 >= config.retry_timeout:
                 timeout = 1
                 new = replace(new, retry_timer=0, next_offset=0)

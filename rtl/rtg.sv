@@ -354,6 +354,8 @@ module rtg
   end
 
   // TRACKER BANKS
+  logic departure_valid;
+  logic [1:0] departure_bank;
   logic [TRACK_BANKS-1:0] state_track_valid;
   logic [TRACK_LOCAL_WIDTH-1:0] state_track_qp;
   logic [TRACK_BANKS-1:0] state_track_ready;
@@ -382,6 +384,8 @@ module rtg
       .ack_ready(ack_ready[t]),
       .track_send_valid(track_send_valid[t]),
       .track_send_qp(track_send_qp[t]),
+      .departure_valid(departure_valid),
+      .departure_bank(departure_bank),
       .window_update_valid(window_update_valid[t]),
       .window_update_qp(window_update_qp[t]),
       .window_update_eligible(window_update_eligible[t]),
@@ -439,7 +443,9 @@ module rtg
     .tx_axis_tkeep(tx_axis_tkeep),
     .tx_axis_tvalid(tx_axis_tvalid),
     .tx_axis_tlast(tx_axis_tlast),
-    .tx_axis_tready_registered(tx_ready)
+    .tx_axis_tready_registered(tx_ready),
+    .departure_valid(departure_valid),
+    .departure_bank(departure_bank)
   );
 
   // STATE PORT AND COUNTERS

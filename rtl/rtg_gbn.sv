@@ -22,6 +22,10 @@ module rtg_gbn
   input  logic track_send_valid,
   input  logic [TRACK_LOCAL_WIDTH-1:0] track_send_qp,
 
+  // FRAMES THAT LEFT ON THE LINK
+  input  logic departure_valid,
+  input  logic [1:0] departure_bank,
+
   // WINDOW UPDATES TO THE SCHEDULER
   output logic window_update_valid,
   output logic [TRACK_LOCAL_WIDTH-1:0] window_update_qp,
@@ -47,6 +51,9 @@ module rtg_gbn
 );
 
   localparam int SEND_DEPTH = 4;
+  // Eight builder credits, and at most five frames between the builder's pop
+  // and the departure reaching this bank.
+  localparam int HELD_DEPTH = 16;
   localparam int WORDS = 1 << TRACK_LOCAL_WIDTH;
 
   typedef enum logic [2:0] {
@@ -79,17 +86,25 @@ module rtg_gbn
   logic [SEND_DEPTH-1:0][TRACK_LOCAL_WIDTH-1:0] send_fifo;
   logic [$clog2(SEND_DEPTH+1)-1:0] send_count;
 
+  // HELD PACKETS
+  logic [HELD_DEPTH-1:0][TRACK_LOCAL_WIDTH-1:0] held_qp;
+  logic [$clog2(HELD_DEPTH+1)-1:0] held_count;
+  logic departed;
+  logic sweep_held;
+
   // PIPELINE REGISTERS
   logic state_busy;
   logic s1_valid;
   operation_t s1_operation;
   logic [TRACK_LOCAL_WIDTH-1:0] s1_qp;
   logic [PSN_WIDTH-1:0] s1_psn;
+  logic s1_held;
   logic s1_forward;
   logic s2_valid;
   operation_t s2_operation;
   logic [TRACK_LOCAL_WIDTH-1:0] s2_qp;
   logic [PSN_WIDTH-1:0] s2_psn;
+  logic s2_held;
   logic s2_forward;
   track_word_t s2_word;
   logic s3_valid;
@@ -187,6 +202,50 @@ module rtg_gbn
     end
   end
 
+  // HELD PACKETS
+  // Local QPs of the bank's granted packets that have not left on the link,
+  // oldest first, from the grant to the MAC taking the frame's last beat.
+  // Frames of one bank leave in grant order, so a departure removes the oldest.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      departed <= 1'b0;
+      held_count <= '0;
+    end else begin
+      departed <= departure_valid && (departure_bank == 2'(BANK));
+      held_count <= held_count + track_send_valid - departed;
+    end
+  end
+
+  // The entries move only on a grant or a departure, so their clock is gated
+  // with those two.
+  logic held_clock;
+
+  rtg_clock_gate held_gate (
+    .clock(clock),
+    .enable(track_send_valid || departed),
+    .scan_enable(scan_enable),
+    .gated_clock(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    for (int i = 0; i < HELD_DEPTH; i++) begin
+      if (track_send_valid && (i == int'(held_count) - int'(departed))) begin
+        held_qp[i] <= track_send_qp;
+      end else if (departed && (i < HELD_DEPTH - 1)) begin
+        held_qp[i] <= held_qp[i + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    sweep_held = 1'b0;
+    for (int i = 0; i < HELD_DEPTH; i++) begin
+      if ((i < int'(held_count)) && (held_qp[i] == sweep_qp)) begin
+        sweep_held = 1'b1;
+      end
+    end
+  end
+
   // MEMORY
   track_word_t read_word;
 
@@ -233,11 +292,13 @@ module rtg_gbn
     s1_operation <= issue_operation;
     s1_qp <= issue_qp;
     s1_psn <= ack_psn;
+    s1_held <= sweep_held;
     s1_forward <= s2_writes && (s2_qp == issue_qp);
 
     s2_operation <= s1_operation;
     s2_qp <= s1_qp;
     s2_psn <= s1_psn;
+    s2_held <= s1_held;
     s2_word <= s1_forward ? s3_word : read_word;
     s2_forward <= s2_writes && (s2_qp == s1_qp);
   end
@@ -256,6 +317,7 @@ module rtg_gbn
   function automatic update_t apply(
     input operation_t operation,
     input logic [PSN_WIDTH-1:0] psn,
+    input logic held,
     input track_word_t word
   );
     update_t result;
@@ -319,8 +381,9 @@ module rtg_gbn
       end
 
       OPERATION_SWEEP: begin
-        // A QP that has sent nothing since its last rewind keeps its timer and count.
-        if (!word.stopped && word.next_offset != '0) begin
+        // The timer runs only after a send since the last rewind, and only
+        // while none of the QP's packets waits in the block.
+        if (!word.stopped && (word.next_offset != '0) && !held) begin
           if (timer_advanced >= {1'b0, retry_timeout}) begin
             result.timeout = 1'b1;
             result.word.retry_timer = '0;
@@ -352,8 +415,8 @@ module rtg_gbn
   update_t from_write_back;
   update_t update;
 
-  assign from_capture = apply(s2_operation, s2_psn, s2_word);
-  assign from_write_back = apply(s2_operation, s2_psn, s3_word);
+  assign from_capture = apply(s2_operation, s2_psn, s2_held, s2_word);
+  assign from_write_back = apply(s2_operation, s2_psn, s2_held, s3_word);
   assign update = s2_forward ? from_write_back : from_capture;
 
   // WRITE-BACK (S3)
@@ -399,6 +462,8 @@ module rtg_gbn
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!(track_send_valid && !send_taken && (send_count == 3'(SEND_DEPTH))));
+      assert (!(track_send_valid && !departed && (held_count == 5'(HELD_DEPTH))));
+      assert (!(departed && (held_count == '0)));
     end
   end
 

@@ -22,7 +22,11 @@ module rtg_packet_builder
   output logic [63:0] tx_axis_tkeep,
   output logic tx_axis_tvalid,
   output logic tx_axis_tlast,
-  input  logic tx_axis_tready_registered
+  input  logic tx_axis_tready_registered,
+
+  // DEPARTURES TO THE TRACKER BANKS
+  output logic departure_valid,
+  output logic [1:0] departure_bank
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -219,6 +223,7 @@ module rtg_packet_builder
   logic [BEAT_COUNT_WIDTH-1:0] frame_beats_left;
   logic [3:0] frame_open_group;
   logic frame_open_vlan;
+  logic [1:0] frame_open_bank;
   logic [30:0] prbs_state;
 
   logic start;
@@ -226,6 +231,7 @@ module rtg_packet_builder
   logic [BEAT_COUNT_WIDTH-1:0] beats_left;
   logic [3:0] group_now;
   logic vlan_now;
+  logic [1:0] bank_now;
   logic spill_frame;
   logic is_last;
   logic is_data_last;
@@ -236,6 +242,7 @@ module rtg_packet_builder
   assign beats_left = start ? header_beats : frame_beats_left;
   assign group_now = start ? header_group : frame_open_group;
   assign vlan_now = start ? header_vlan : frame_open_vlan;
+  assign bank_now = start ? header_qp[1:0] : frame_open_bank;
   assign spill_frame = group_now == SPILL_GROUP;
   assign is_last = beats_left == BEAT_COUNT_WIDTH'(1);
   assign is_data_last = spill_frame ? beats_left == BEAT_COUNT_WIDTH'(2) : is_last;
@@ -286,6 +293,7 @@ module rtg_packet_builder
     frame_beats_left <= beats_left - BEAT_COUNT_WIDTH'(1);
     frame_open_group <= group_now;
     frame_open_vlan <= vlan_now;
+    frame_open_bank <= bank_now;
     prbs_state <= prbs_next;
   end
 
@@ -307,6 +315,7 @@ module rtg_packet_builder
   logic beat_spill;
   logic [3:0] beat_group;
   logic beat_vlan;
+  logic [1:0] beat_bank;
   logic [511:0] beat_data;
 
   always_ff @(posedge clock) begin
@@ -317,6 +326,7 @@ module rtg_packet_builder
       beat_spill <= is_spill;
       beat_group <= group_now;
       beat_vlan <= vlan_now;
+      beat_bank <= bank_now;
       beat_data <= beat_next;
     end
   end
@@ -327,6 +337,7 @@ module rtg_packet_builder
   logic final_data_last;
   logic final_spill;
   logic [3:0] final_group;
+  logic [1:0] final_bank;
   logic [511:0] final_data;
 
   always_ff @(posedge clock) begin
@@ -335,6 +346,7 @@ module rtg_packet_builder
       final_data_last <= beat_data_last;
       final_spill <= beat_spill;
       final_group <= beat_group;
+      final_bank <= beat_bank;
       final_data <= beat_data;
     end
   end
@@ -403,26 +415,48 @@ module rtg_packet_builder
   logic skid_empty;
   logic skid_write;
   logic skid_last;
+  logic [1:0] skid_bank;
 
   assign advance = skid_space;
   assign skid_write = advance && final_valid;
 
   rtg_skid_buffer #(
-    .WIDTH(512 + 64 + 1)
+    .WIDTH(2 + 1 + 64 + 512)
   ) skid_buffer (
     .clock(clock),
     .reset(reset),
     .space(skid_space),
     .write(skid_write),
-    .write_data({final_last, final_keep, final_with_icrc}),
+    .write_data({final_bank, final_last, final_keep, final_with_icrc}),
     .empty(skid_empty),
     .ready_registered(tx_axis_tready_registered),
     .out_valid(tx_axis_tvalid),
-    .out_data({skid_last, tx_axis_tkeep, tx_axis_tdata})
+    .out_data({skid_bank, skid_last, tx_axis_tkeep, tx_axis_tdata})
   );
 
   // The entries have no reset, so tlast is qualified to be known after reset.
   assign tx_axis_tlast = skid_last && tx_axis_tvalid;
+
+  // DEPARTURES
+  // A frame has left once the MAC takes its last beat. The registered ready
+  // tells that a cycle later, so the last beat shown is kept for that cycle.
+  logic shown_last;
+  logic [1:0] shown_bank;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      shown_last <= 1'b0;
+    end else begin
+      shown_last <= tx_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    shown_bank <= skid_bank;
+  end
+
+  assign departure_valid = shown_last && tx_axis_tready_registered;
+  assign departure_bank = shown_bank;
 
   // IDLE
   always_ff @(posedge clock) begin

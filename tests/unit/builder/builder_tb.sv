@@ -23,6 +23,8 @@ module builder_tb;
   logic tx_axis_tlast;
   logic tx_axis_tready = 1'b0;
   logic tx_axis_tready_registered = 1'b0;
+  logic departure_valid;
+  logic [1:0] departure_bank;
   logic builder_ready;
   logic bad_ready;                     // checks the checks: ready reaches the builder a cycle early
 
@@ -44,13 +46,19 @@ module builder_tb;
     .tx_axis_tkeep(tx_axis_tkeep),
     .tx_axis_tvalid(tx_axis_tvalid),
     .tx_axis_tlast(tx_axis_tlast),
-    .tx_axis_tready_registered(builder_ready)
+    .tx_axis_tready_registered(builder_ready),
+    .departure_valid(departure_valid),
+    .departure_bank(departure_bank)
   );
 
   // A run with the header clock gate held off must fail the frame check.
   initial begin
     if ($test$plusargs("header_gate_off")) begin
       force dut.header_gate.enable = 1'b0;
+    end
+    // A run with the frames' bank bits crossed must fail the departure check.
+    if ($test$plusargs("bank_crossed")) begin
+      force dut.departure_bank = {dut.shown_bank[0], dut.shown_bank[1]};
     end
   end
 
@@ -76,6 +84,7 @@ module builder_tb;
   int credits = CREDITS;
   logic [CREDIT_DELAY-1:0] credit_pipe = '0;
   logic [32:0] pending [$];
+  logic [1:0] sent_banks [$];
   longint packets_sent = 0;
   longint frames_received = 0;
   longint beats_received = 0;
@@ -122,13 +131,35 @@ module builder_tb;
     taken = 0;
     if (!reset && pending.size() > 0 && credits > 0) begin
       packet_valid <= 1'b1;
-      {packet_qp, packet_psn} <= pending.pop_front();
+      {packet_qp, packet_psn} <= pending[0];
+      sent_banks.push_back(pending[0][25:24]);
+      void'(pending.pop_front());
       packets_sent <= packets_sent + 1;
       taken = 1;
     end else begin
       packet_valid <= 1'b0;
     end
     credits <= credits + returned - taken;
+  end
+
+  // DEPARTURES
+  // Each frame's departure follows its last handshake by one cycle, with the
+  // tracker bank of its QP.
+  logic departure_expected = 1'b0;
+  logic [1:0] departure_expected_bank = '0;
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      if (departure_valid !== departure_expected) begin
+        error($sformatf("departure_valid %b, expected %b", departure_valid, departure_expected));
+      end else if (departure_expected && departure_bank !== departure_expected_bank) begin
+        error($sformatf("departure of bank %0d, expected bank %0d", departure_bank, departure_expected_bank));
+      end
+    end
+    departure_expected <= !reset && tx_axis_tvalid && tx_axis_tready && tx_axis_tlast;
+    if (!reset && tx_axis_tvalid && tx_axis_tready && tx_axis_tlast) begin
+      departure_expected_bank <= sent_banks.pop_front();
+    end
   end
 
   // MONITOR

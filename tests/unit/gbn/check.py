@@ -8,6 +8,9 @@ sys.path.insert(0, ".")
 from model import gbn  # noqa: E402
 
 LATENCY = 3
+# A departure driven in cycle d is registered in the bank and leaves its list of waiting
+# packets at the end of cycle d + 1.
+DEPARTURE_LATENCY = 2
 SWEEP_PERIOD = 4
 DISTANCES = range(1, 7)
 
@@ -20,7 +23,7 @@ def parse(path, corrupt):
             if not fields:
                 continue
             kind = fields[0]
-            if kind not in "IHGWUKADRFCBYZ" or len(kind) != 1:
+            if kind not in "IHGWUKADRFCBYZLM" or len(kind) != 1:
                 raise SystemExit(f"{path}:{number}: unparsed line: {text.strip()}")
             values = [int(field) for field in fields[1:-1]] if len(fields) > 2 else []
             if len(fields) > 1:
@@ -64,6 +67,29 @@ def check(path, corrupt, distances):
     backdoors = [values for k, values in lines if k == "B"]
     init_lines = [values for k, values in lines if k == "F"]
     ready_lines = [values for k, values in lines if k == "Y"]
+    departures = [values for k, values in lines if k == "L"]
+
+    # WAITING PACKETS
+    # A grant joins the bank's list from the next cycle, and a departure of this bank takes
+    # the oldest entry out DEPARTURE_LATENCY cycles after it is driven.
+    changes = [(values[0] + 1, 1, values[1]) for values in grants]
+    changes += [(values[0] + DEPARTURE_LATENCY, 0, None) for values in departures if values[1] == BANK]
+    changes.sort(key=lambda item: (item[0], item[1]))
+    waiting = []
+    change_index = 0
+
+    def held_at(cycle):
+        nonlocal change_index
+        while change_index < len(changes) and changes[change_index][0] <= cycle:
+            _, push, qp = changes[change_index]
+            if push:
+                waiting.append(qp)
+            elif waiting:
+                waiting.pop(0)
+            else:
+                errors.append(f"cycle {changes[change_index][0]}: departure with no packet waiting")
+            change_index += 1
+        return list(waiting)
 
     def config_at(cycle):
         # The bank registers the configuration, and the update stage uses it two cycles after issue.
@@ -80,6 +106,7 @@ def check(path, corrupt, distances):
     timeline += [(values[0], 0, "B", values) for values in backdoors]
     timeline.sort(key=lambda item: (item[0], item[1]))
     last_issue = {}
+    sweep_held = {}
     for cycle, _, kind, values in timeline:
         if kind == "B":
             memory[values[1]] = gbn.Word.unpack(values[2])
@@ -94,7 +121,10 @@ def check(path, corrupt, distances):
         word = memory.get(qp, gbn.Word())
         if operation == gbn.SEND and word.next_offset == gbn.OFFSET_MASK:
             errors.append(f"cycle {cycle}: send to QP {qp} overflows the next offset")
-        result = gbn.apply(operation, word, psn, config_at(cycle))
+        held = qp in held_at(cycle)
+        if operation == gbn.SWEEP:
+            sweep_held[cycle + LATENCY] = (qp, held)
+        result = gbn.apply(operation, word, psn, config_at(cycle), held=held)
         done = cycle + LATENCY
         if result.writes:
             memory[qp] = result.word
@@ -131,6 +161,11 @@ def check(path, corrupt, distances):
         if pulses.get(cycle, [0, 0, 0])[1] and gbn.Word.unpack(stored.get(qp, 0)).next_offset == 0:
             errors.append(f"cycle {cycle}: timeout of QP {qp}, which has sent nothing since its last rewind")
         stored[qp] = value
+
+    # Also apart from the model: no timeout finds one of the QP's packets waiting in the block.
+    for cycle, values in pulses.items():
+        if values[1] and sweep_held.get(cycle, (None, False))[1]:
+            errors.append(f"cycle {cycle}: timeout of QP {sweep_held[cycle][0]} while its packet waits in the block")
 
     # INIT
     inits = [values for values in issues if values[1] == gbn.INIT]

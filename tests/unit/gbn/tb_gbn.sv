@@ -6,6 +6,10 @@ module tb_gbn;
   localparam int BANK = 2;
   localparam int WORDS = 128;
   localparam int CREDITS = 4;
+  // Packets between the grant and the departure that the block allows; the
+  // tracker's list of waiting packets holds 16.
+  localparam int HELD_LIMIT = 13;
+  localparam int DEPART_DELAY = 8;
   localparam int WAIT_LIMIT = 400000;
 
   logic clock = 1'b0;
@@ -20,6 +24,8 @@ module tb_gbn;
   logic ack_ready;
   logic track_send_valid = 1'b0;
   logic [TRACK_LOCAL_WIDTH-1:0] track_send_qp = '0;
+  logic departure_valid = 1'b0;
+  logic [1:0] departure_bank = '0;
   logic window_update_valid;
   logic [TRACK_LOCAL_WIDTH-1:0] window_update_qp;
   logic window_update_eligible;
@@ -52,6 +58,8 @@ module tb_gbn;
     .ack_ready(ack_ready),
     .track_send_valid(track_send_valid),
     .track_send_qp(track_send_qp),
+    .departure_valid(departure_valid),
+    .departure_bank(departure_bank),
     .window_update_valid(window_update_valid),
     .window_update_qp(window_update_qp),
     .window_update_eligible(window_update_eligible),
@@ -91,6 +99,16 @@ module tb_gbn;
   logic [31:0] event_queue [$];
   int send_queue [$];
 
+  // DEPARTURES
+  // Each packet leaves DEPART_DELAY cycles after the bank sends it, in order,
+  // unless the MAC stall is on. Other banks' departures are driven in between.
+  int depart_queue [$];
+  int outstanding = 0;
+  logic stall = 1'b0;
+  logic random_stall = 1'b0;
+  logic other_departures = 1'b0;
+  int auto_qp = -1;
+
   logic init_seen = 1'b0;
   logic ready_seen = 1'b0;
 
@@ -116,6 +134,14 @@ module tb_gbn;
       end
       if (track_send_valid) begin
         $fdisplay(log_file, "G %0d %0d", cycle, track_send_qp);
+        outstanding++;
+      end
+      if (departure_valid) begin
+        $fdisplay(log_file, "L %0d %0d", cycle, departure_bank);
+        if (departure_bank == 2'(BANK)) begin
+          outstanding--;
+          void'(depart_queue.pop_front());
+        end
       end
       if (dut.s3_writes) begin
         $fdisplay(log_file, "W %0d %0d %h", cycle, dut.s3_qp, dut.s3_word);
@@ -139,6 +165,7 @@ module tb_gbn;
         end
         last_psn[packet_qp[8:2]] = packet_psn;
         sent_any[packet_qp[8:2]] = 1'b1;
+        depart_queue.push_back(cycle + DEPART_DELAY);
         packets++;
         credits++;
       end
@@ -174,6 +201,10 @@ module tb_gbn;
 
   // DRIVER
   // Inputs change at the falling edge; a scripted send waits for a credit.
+  function automatic logic can_grant();
+    return credits > 0 && outstanding < HELD_LIMIT;
+  endfunction
+
   task automatic step();
     @(negedge clock);
     if (state_done) begin
@@ -181,12 +212,30 @@ module tb_gbn;
       state_done = 1'b0;
     end
     track_send_valid = 1'b0;
-    if (send_queue.size() != 0 && credits > 0) begin
+    if (send_queue.size() != 0 && can_grant()) begin
       track_send_qp = TRACK_LOCAL_WIDTH'(send_queue.pop_front());
       track_send_valid = 1'b1;
       credits--;
       window_bit[track_send_qp] = 1'b0;
       pending[track_send_qp] = 1'b1;
+    end else if (auto_qp >= 0 && window_bit[auto_qp] && !pending[auto_qp] && can_grant()) begin
+      // Scheduler mode: the QP is granted whenever its window allows.
+      track_send_qp = TRACK_LOCAL_WIDTH'(auto_qp);
+      track_send_valid = 1'b1;
+      credits--;
+      window_bit[track_send_qp] = 1'b0;
+      pending[track_send_qp] = 1'b1;
+    end
+    if (random_stall && $urandom_range(599) == 0) begin
+      stall = !stall;
+    end
+    departure_valid = 1'b0;
+    if (!stall && depart_queue.size() != 0 && depart_queue[0] <= cycle) begin
+      departure_valid = 1'b1;
+      departure_bank = 2'(BANK);
+    end else if (other_departures && $urandom_range(3) == 0) begin
+      departure_valid = 1'b1;
+      departure_bank = 2'(BANK + 1 + $urandom_range(2));
     end
     present();
   endtask
@@ -197,7 +246,7 @@ module tb_gbn;
     logic [PSN_WIDTH-1:0] psn;
     step();
     qp = $urandom_range(qps - 1);
-    if (!track_send_valid && credits > 0 && window_bit[qp] && !pending[qp] && ($urandom_range(99) < rate)) begin
+    if (!track_send_valid && can_grant() && window_bit[qp] && !pending[qp] && ($urandom_range(99) < rate)) begin
       track_send_qp = TRACK_LOCAL_WIDTH'(qp);
       track_send_valid = 1'b1;
       credits--;
@@ -223,7 +272,8 @@ module tb_gbn;
 
   task automatic quiet();
     int waited = 0;
-    while (event_queue.size() != 0 || send_queue.size() != 0 || state_valid || dut.send_count != 0) begin
+    while (event_queue.size() != 0 || send_queue.size() != 0 || state_valid || dut.send_count != 0
+           || (!stall && depart_queue.size() != 0)) begin
       step();
       waited++;
       if (waited > WAIT_LIMIT) begin
@@ -353,8 +403,25 @@ module tb_gbn;
         end
         "X": begin
           void'($fscanf(script_file, "%d %d %d", a, b, c));
+          random_stall = 1'b1;
+          other_departures = 1'b1;
           repeat (a) random_cycle(b, c);
+          random_stall = 1'b0;
+          other_departures = 1'b0;
+          stall = 1'b0;
           quiet();
+        end
+        "M": begin
+          // MAC stall on (1) or off (0): no packet of the bank leaves while it is on.
+          void'($fscanf(script_file, "%d", a));
+          @(negedge clock);
+          stall = a != 0;
+          $fdisplay(log_file, "M %0d %0d", cycle, a);
+        end
+        "A": begin
+          // Scheduler mode for QP a on (b = 1) or off (b = 0).
+          void'($fscanf(script_file, "%d %d", a, b));
+          auto_qp = (b != 0) ? a : -1;
         end
         "B": begin
           // Backdoor write right after the sweep has passed the word, so no operation is in flight on it.
