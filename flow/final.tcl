@@ -1,7 +1,7 @@
 set stage_corners {SS FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
-load_stage 7_4_eco_route
+load_stage 7_3_eco
 
 # FILL
 # Fillers only: decap cells added after routing can break spacing to the wires.

@@ -141,12 +141,7 @@ $(FLOW_DIR)/eco_swaps.txt: $(FLOW_DIR)/7_2_detail_route.odb $(call stamp,flow/ec
 $(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco_swaps.txt $(call stamp,flow/eco_apply.tcl)
 	$(call run_stage,eco_apply)
 
-# Nets routed again where the sign-off's routing check finds a marker that the
-# router's own check passes.
-$(FLOW_DIR)/7_4_eco_route.odb: $(FLOW_DIR)/7_3_eco.odb $(call stamp,flow/eco_route.tcl)
-	$(call run_stage,eco_route)
-
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_4_eco_route.odb $(call stamp,flow/final.tcl)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_3_eco.odb $(call stamp,flow/final.tcl)
 	$(call run_stage,final)
 
 # FINAL REPORTS
