@@ -311,7 +311,9 @@ SLVERR.
      - RETRY_TIMEOUT
      - RW
      - 1758
-     - [15:0] retry timeout in tracker sweep visits (512 cycles each). 0 acts as 1.
+     - [15:0] retry timeout in tracker sweep visits (512 cycles each), counted
+       after a send since the last rewind while none of the QP's packets waits
+       in the block. 0 acts as 1.
    * - 0x078
      - RETRY_LIMIT
      - RW

@@ -74,6 +74,11 @@ Ports
      - in
      - 1
      - ``tx_axis_tready`` registered at the pin by ``rtg``
+   * - ``departure_valid``, ``departure_bank``
+     - out
+     - 1, 2
+     - A frame has left: the MAC took its last beat in the previous cycle;
+       its QP's tracker bank
 
 The TX outputs come from the skid entries through one 2:1 multiplexer whose
 select is a function of registers only. ``rtg`` must wire them to the pins
@@ -120,6 +125,17 @@ built, so the following packet is popped while the current frame is still
 being sent and frame n + 1 starts in the cycle after the last beat of frame
 n. Frames have two beats at least, so the header stage is always free in
 time.
+
+Departures
+----------
+
+Each frame's tracker bank, the QP's low two bits, moves with its beats
+through the beat stages and the skid buffer. The last beat shown and its
+bank are registered, and ``departure_valid`` is that register ANDed with
+``tx_axis_tready_registered``, so it is high in the cycle after the
+handshake of a last beat. The trackers hold a QP's retry timer while its
+packets wait here (`Go-back-N tracker <tracker.rst>`__, section Waiting
+packets).
 
 Frame constants
 ---------------
@@ -336,6 +352,10 @@ gates are simulated with the kit's ICG model.
    * - Clock gate
      - The run repeated with ``header_gate``'s enable forced low must make
        ``check.py`` fail
+   * - Departures
+     - Every cycle: ``departure_valid`` high exactly in the cycle after each
+       last beat's handshake, with the bank of that frame's QP. The run
+       repeated with the two bank bits crossed must fail this check
 
 Results of ``tests/unit/builder/run``:
 

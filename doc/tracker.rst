@@ -52,6 +52,11 @@ A bank adds these.
      - out
      - 9
      - Global QP, ``{local index, bank}``
+   * - ``departure_valid``, ``departure_bank``
+     - in
+     - 1, 2
+     - A frame of bank ``departure_bank`` left on the link (from the
+       packet builder, one cycle after its last handshake)
 
 The merge takes ``bank_packet_valid``, ``bank_packet_qp``,
 ``bank_packet_psn`` and ``bank_packet_resend`` from the four banks and drives
@@ -83,7 +88,7 @@ Tracker word
    * - 19:4
      - ``retry_timer``
      - Sweep visits since the timer last restarted, counted while
-       ``next_offset`` is not zero
+       ``next_offset`` is not zero and no packet of the QP waits in the block
      - 0
    * - 3:1
      - ``retry_count``
@@ -122,8 +127,9 @@ the event.
   ``d``, ``next_offset`` becomes 0 (rewind to ``P``) and the timer restarts.
   Otherwise it is stale and counted like a stale ACK.
 * **Sweep.** One slot in four, so every QP is visited each 512 cycles. A QP
-  that is not stopped and has sent since its last rewind (``next_offset``
-  not zero) advances its timer. Any other QP keeps its timer and count.
+  that is not stopped, has sent since its last rewind (``next_offset`` not
+  zero) and has no granted packet waiting in the block advances its timer.
+  Any other QP keeps its timer and count.
   When ``retry_timer + 1 >= RETRY_TIMEOUT``, ``timeout`` pulses, the timer
   clears and ``next_offset`` becomes 0. If ``retry_count + 1 >= RETRY_LIMIT``
   the QP is stopped (``qp_stopped`` pulses), otherwise the count steps.
@@ -200,17 +206,17 @@ Decisions
   QP_ACTIVE bit is clear or its low rate delays the resend, times out at most
   once, for packets sent before that go unanswered, and then keeps its timer
   and count for as long as it waits.
-* RETRY_TIMEOUT times 512 cycles must exceed the round trip, including the
-  wait of a packet in the builder. The interval between a QP's packets does
-  not enter it.
-* A stall of ``tx_axis_tready`` holds granted packets in the builder, where
-  the tracker takes them as sent and unanswered. A stall longer than
-  RETRY_TIMEOUT can step the count of a QP once for its packets granted
-  before the stall and once more for each resend granted during it. The builder's
-  8 credits bound the grants in a stall. A QP is therefore stopped with
-  nothing lost only by a stall of about RETRY_LIMIT timeout periods in which
-  it gets at least RETRY_LIMIT - 1 of those grants. Otherwise the ACKs of
-  its packets clear the count once the stall ends.
+* The timer also stands still while any granted packet of the QP waits in
+  the block, from its grant until the MAC takes its last beat. Only time in
+  which all of the QP's packets are on the link or answered counts, so a
+  stall of ``tx_axis_tready`` of any length stops no QP whose packets
+  arrive. A timeout for a lost
+  packet comes later by the time that a later packet of the same QP waits;
+  without a stall the window bounds that wait, since a QP with a full
+  window is not granted.
+* RETRY_TIMEOUT times 512 cycles must exceed the round trip from a frame's
+  last beat at the TX port to its ACK at the bank. The interval between a
+  QP's packets does not enter it.
 * A resend reads the same ``(QP, PSN)`` as the first send, so the builder's
   payload is identical and no buffer is needed.
 
@@ -279,6 +285,28 @@ two results, so the select's fanout stays off the head of the 24-bit
 subtract. The pipeline registers sit behind one ``rtg_clock_gate`` enabled
 while any stage loads. The valid bits, slot counter, send FIFO and
 configuration registers are on the free clock.
+
+Waiting packets
+---------------
+
+Each bank keeps the local index of every granted packet in a list of 16,
+oldest first, from ``track_send_valid`` until the packet's departure. The
+bank registers ``departure_valid`` when ``departure_bank`` is its own and
+then removes the oldest entry, since a bank's frames leave in grant order
+through the send FIFO, the merge and the builder. The sweep compares its
+index with the list at issue and carries the result through read capture
+into the update. A grant in the sweep's own issue cycle is not yet in the
+list; the packet's send is issued later, so the sweep reads the word before
+that send.
+
+The builder's 8 credits bound the packets ahead of its pop. After the pop
+at most five frames remain before the bank's register takes the departure:
+the header stage, the frame being generated, two whose last beats are in
+the beat stages or the skid buffer, and one in the departure's two
+registers. One bank therefore holds at most 13. Assertions check that the
+list neither overflows nor takes a departure when empty. The entries move
+only on a grant or a departure, so their clock is a ``rtg_clock_gate``
+enabled by those two.
 
 Send merge
 ----------
@@ -383,7 +411,12 @@ the slot rule, send and event order, init, that no ACK, NAK or state read is
 served before ``ready`` (a NAK is offered from reset on, and ``ready`` rises
 20 cycles after ``init_done``), that same-QP distances 1 to 6 occur, and,
 apart from the model, that every timeout finds a word the bank wrote with
-``next_offset`` not zero. The replay must reject a log with one flipped bit.
+``next_offset`` not zero and no packet of the QP waiting. The replay keeps
+the list of waiting packets from the log's grants and departures. The
+testbench lets each packet leave 8 cycles after the bank sends it unless a
+MAC stall is on, lets at most 13 packets wait, and drives other banks'
+departures in between during random runs. The replay must reject a log with
+one flipped bit.
 The merge has its own self-checking testbench with 200,000 cycles at loads
 of 95%, 30% and 60% per bank, checking order per bank, credits,
 ``tx_packet`` and ``tx_resent``, that a packet leaves whenever one waits,
@@ -408,6 +441,14 @@ and the 17-cycle wait bound.
      - A resend 1,600 cycles after a timeout, whose next timeout comes 1,500
        to 2,100 cycles after it; ten timeout periods with no resend after a
        NAK and after a timeout, with no timeout and the count kept
+   * - ``stall``
+     - RETRY_TIMEOUT 4 visits and retry limit 3, the QP granted whenever its
+       window allows. Window 1: a stall of five timeout periods holds QP 40's
+       packet with no timeout, while QP 41, whose packet left before the
+       stall, times out once; released and acknowledged, QP 40 sends on.
+       Window 2: both packets of QP 44 wait through the same stall, leave, are
+       acknowledged, and the QP sends on. Then QP 40's packets leave
+       unanswered and it is stopped at the third timeout
    * - ``review``
      - Window 16, PSNs 100 to 115 with every ACK lost, timeout, resend of 100,
        ACK of 115 from a responder that answers with its newest PSN
@@ -415,7 +456,13 @@ and the 17-cycle wait bound.
      - Send followed by an ACK or NAK at 0 to 5 cycles
    * - ``random``
      - 70,000 cycles of sends, ACKs, NAKs and state reads on 2 to 8 QPs with
-       windows of 2 to 8 and short timeouts. Its 8 timeouts all come at retry
-       timeout 1 and retry limit 1, so each is a stop.
+       windows of 2 to 8 and short timeouts, with MAC stalls of about 600
+       cycles on and off at random. Its 8 timeouts all come at retry
+       timeout 1 and retry limit 1, so each is a stop. In 264 sweeps a
+       running timer is held by a waiting packet, 8 of them at the sweep
+       that would have timed the QP out (counted on the replay of commit
+       57c8fed)
 
 On the bank of commit 77f0203^ (timer advancing whenever ``sent_offset`` is not zero), run in a scratch copy, case ``rewind`` fails first with ``ERROR totals: timeouts 2 stops 0 stale 0, expected 1 0 0`` and ``retry`` passes.
+
+With the waiting test taken out of the sweep's condition in a scratch copy of commit 57c8fed, case ``stall`` fails first with ``ERROR totals: timeouts 4 stops 1 stale 0, expected 1 0 0``: QP 40 is stopped during the stall.

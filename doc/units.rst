@@ -153,6 +153,10 @@ Send merge to builder (credit, 8): ``packet_valid``, ``packet_qp``,
 ``packet_psn``. The builder returns ``packet_credit`` to the scheduler for
 one cycle when it takes a packet from its grant queue.
 
+Builder to tracker banks: ``departure_valid``, ``departure_bank`` (the QP's
+low two bits), one cycle after the MAC takes a frame's last beat. Each bank
+takes the departures of its own frames.
+
 Tracker banks to counters: ``stale_ack``, ``timeout``, ``qp_stopped``
 pulses; builder: ``tx_packet``, ``tx_resent`` pulses (from the merge).
 
