@@ -756,6 +756,37 @@ the sign-off keeps these mutants as survivors.
   runs of commit d0da995, ``+test=grants`` driving each bank at its credit
   limit among them.
 
+Survivors in the tracker's waiting list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make function SIGNOFF_JOBS=4`` on the RTL of commit 57c8fed (the retry
+timer held while a packet of the QP waits in the block) passed the bench
+(16 of 16), reached 99.40% of lines and 97.62% of branches, and caught 28 of
+30 mutants (93.3%) and 16 of 20 in control logic (80%), in 850 s. The draw
+changed with the RTL. The survivors are 11 and 26 as before, 104 and 108 on
+the lines of R17's 102 and 105, and two in the new code. The bench is
+locked, so the better test for those two is the tracker's unit test: we
+made each mutant by hand in a scratch clone and ran ``tests/unit/gbn/run``.
+
+.. list-table:: Survivors in the new code
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mutant
+     - What a user would see
+     - tests/unit/gbn on the mutant
+   * - 98, ``rtg_gbn.sv:243``, ``held_qp[i] == sweep_qp`` inverted in tracker bank 3
+     - A QP's timer stands still whenever another QP of its bank has a packet
+       waiting, so under load a lost packet's timeout comes late or never;
+       with one QP waiting alone, that QP times out in a stall
+     - Fails in case ``stall``: ``ERROR totals: timeouts 3 stops 1 stale 0,
+       expected 1 0 0``
+   * - 106, ``rtg_gbn.sv:243``, ``i < held_count`` stuck at 1 in tracker bank 0
+     - Entries above the count, left from earlier packets, hold the timer of
+       their QPs until they are overwritten, so those QPs time out late
+     - Fails in the model replay, first in case ``random`` (3,061 writes
+       differ, the timer left standing)
+
 Coverage
 --------
 

@@ -39,11 +39,11 @@ design.
    * - tests/unit/gbn
      - ``rtg_gbn``, ``rtg_send_merge``
      - ``model/gbn.py``
-     - PASS, 63 s
+     - PASS, 28 s
    * - tests/unit/builder
      - ``rtg_packet_builder`` and its parts
      - ``model/packet.py``
-     - PASS, 58 s
+     - PASS, 27 s
    * - tests/unit/scheduler
      - ``rtg_scheduler``
      - the scheduler's rules
@@ -55,9 +55,9 @@ design.
 
 The last result is one run of each test, one after the other on one thread,
 in a copy of the checkout with its own build folder, on a machine shared with
-other builds. tests/unit/gbn took 63 s, over the 60 s limit, and the builder
-test 58 s; both must be made faster. What each test covers, and what it
-leaves out, is listed in its unit's document.
+other builds. The tracker and builder rows are from such runs on commit
+09cc70d, each from an empty build folder; the others are older. What each
+test covers, and what it leaves out, is listed in its unit's document.
 
 Protocol models
 ---------------
@@ -308,7 +308,6 @@ Misses and open items
   of commit 4e906f5.
 * ``rtl`` passes 48 compare points of the ICRC state on 20,000 random cycles
   only.
-* tests/unit/gbn took 63 s in its last run, over the 60 s limit.
 * At ``NUM_BANKS = 2`` the rate bank test only elaborates the bank; the
   parser, event queue and scheduler tests simulate both sizes.
 * A TIME_BASE write that moves ``now`` by half the wrap or more at once is
