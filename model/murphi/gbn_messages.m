@@ -1,15 +1,17 @@
--- Go-back-N messages of one QP: tracker, lossy ordered link, RoCE responder.
+-- Go-back-N messages of one QP: tracker, packets waiting in the block, lossy ordered link, RoCE responder.
 
 const
   PSN_MOD: 8;             -- PSN space, wraps once in PACKETS
   PACKETS: 12;            -- packets the QP has to deliver
   WINDOW: 3;
+  HELD_DEPTH: 4;          -- granted packets waiting in the block, one per timeout up to RETRY_LIMIT
   LINK_DEPTH: 3;          -- messages in flight each way
   DROPS: 3;               -- losses over the whole run
   DUPLICATES: 2;          -- duplications over the whole run
   RETRY_LIMIT: 4;         -- above DROPS, so a stop is always an error
   USE_SENT_OFFSET: true;  -- false gives the tracker without a sent offset
   TIMEOUT_AFTER_SEND: true; -- false lets a timeout fire with nothing sent since the last rewind
+  HELD_STOPS_TIMER: true; -- false lets a timeout fire while a packet waits in the block
 
 type
   psn_t: 0..PSN_MOD-1;
@@ -28,6 +30,11 @@ type
     slot: array [0..LINK_DEPTH-1] of message_t;
   end;
 
+  held_t: record
+    count: 0..HELD_DEPTH;
+    number: array [0..HELD_DEPTH-1] of number_t;
+  end;
+
 var
   -- TRACKER
   unacked: number_t;
@@ -36,6 +43,9 @@ var
   retry_count: 0..RETRY_LIMIT-1;
   stopped: boolean;
   highest_sent: number_t; -- highest number sent plus one, a model variable
+
+  -- BLOCK: granted packets, oldest first, until the MAC takes them
+  held: held_t;
 
   -- RESPONDER
   expected: number_t;
@@ -99,10 +109,11 @@ end;
 
 -- TRACKER RULES
 rule "send"
-  !stopped & next_offset < WINDOW & unacked + next_offset < PACKETS & forward.count < LINK_DEPTH
+  !stopped & next_offset < WINDOW & unacked + next_offset < PACKETS & held.count < HELD_DEPTH
 ==>
 begin
-  push(forward, DATA, psn_of(unacked + next_offset), unacked + next_offset);
+  held.number[held.count] := unacked + next_offset;
+  held.count := held.count + 1;
   next_offset := next_offset + 1;
   sent_offset := max_offset(sent_offset, next_offset);
   if unacked + next_offset > highest_sent then
@@ -110,10 +121,12 @@ begin
   end;
 end;
 
--- The timer runs only while the QP has sent since its last rewind (next offset not zero). A
--- timeout is taken to exceed the round trip, so it comes only on an empty link.
+-- The timer runs only while the QP has sent since its last rewind (next offset not zero) and
+-- none of its packets waits in the block. A timeout is taken to exceed the round trip, so it
+-- comes only on an empty link.
 rule "timeout"
   !stopped & forward.count = 0 & reverse.count = 0
+  & (held.count = 0 | !HELD_STOPS_TIMER)
   & (next_offset > 0 | (!TIMEOUT_AFTER_SEND & sent_offset > 0))
 ==>
 begin
@@ -177,6 +190,26 @@ begin
       assert message.number < unacked "NAK of an unacknowledged PSN ignored";
     end;
   end;
+end;
+
+-- BLOCK RULES
+-- The MAC may stall for any time, so the oldest packet moves onto the link only when this
+-- rule is chosen.
+rule "MAC takes packet"
+  held.count > 0 & forward.count < LINK_DEPTH
+==>
+var
+  number: number_t;
+begin
+  number := held.number[0];
+  for i: 0..HELD_DEPTH-2 do
+    if i + 1 < held.count then
+      held.number[i] := held.number[i + 1];
+    end;
+  end;
+  held.count := held.count - 1;
+  undefine held.number[held.count];
+  push(forward, DATA, psn_of(number), number);
 end;
 
 -- RESPONDER RULES
@@ -255,6 +288,8 @@ begin
   highest_sent := 0;
   expected := 0;
   nak_sent := false;
+  held.count := 0;
+  undefine held.number;
   forward.count := 0;
   reverse.count := 0;
   undefine forward.slot;

@@ -35,6 +35,7 @@ type
     operation: operation_t;
     qp: qp_t;
     psn: psn_t;
+    held: boolean;        -- sweep: a packet of the QP waits in the block
     word: word_t;
   end;
 
@@ -62,7 +63,7 @@ var
   reference: array [qp_t] of word_t;
 
 -- OPERATIONS
-function apply(operation: operation_t; psn: psn_t; word: word_t): word_t;
+function apply(operation: operation_t; psn: psn_t; held: boolean; word: word_t): word_t;
 var
   result: word_t;
   d: psn_t;
@@ -102,7 +103,7 @@ begin
       end;
     end;
   case SWEEP:
-    if !word.stopped & word.next_offset > 0 then
+    if !word.stopped & word.next_offset > 0 & !held then
       if word.retry_timer + 1 >= RETRY_TIMEOUT then
         result.retry_timer := 0;
         result.next_offset := 0;
@@ -166,13 +167,8 @@ ruleset grant: 0..QPS; event: event_t; event_qp: qp_t; event_psn: psn_t; request
 
     -- WRITE-BACK (S3)
     if s3.valid then
-      expected := apply(s3.operation, s3.psn, reference[s3.qp]);
       if s3.operation = STATE then
-        assert s3.word = reference[s3.qp] "QP state read returns a stale word";
         state_busy := false;
-      else
-        assert s3.word = expected "write-back differs from the whole-operation result";
-        reference[s3.qp] := expected;
       end;
       if s3.operation = SEND then
         window_bit[s3.qp] := eligible(s3.word);
@@ -193,7 +189,16 @@ ruleset grant: 0..QPS; event: event_t; event_qp: qp_t; event_psn: psn_t; request
       if FORWARD_S2 & s3.valid & s3.operation != STATE & s3.qp = s2.qp then
         forwarded := s3.word;
       end;
-      updated := apply(s2.operation, s2.psn, forwarded);
+      updated := apply(s2.operation, s2.psn, s2.held, forwarded);
+
+      -- The word written back is checked here, since the held bit goes no further.
+      expected := apply(s2.operation, s2.psn, s2.held, reference[s2.qp]);
+      if s2.operation = STATE then
+        assert updated = reference[s2.qp] "QP state read returns a stale word";
+      else
+        assert updated = expected "write-back differs from the whole-operation result";
+        reference[s2.qp] := expected;
+      end;
     end;
 
     -- READ CAPTURE (S1)
@@ -215,16 +220,21 @@ ruleset grant: 0..QPS; event: event_t; event_qp: qp_t; event_psn: psn_t; request
       issue.operation := SWEEP;
       issue.qp := sweep_qp;
       issue.psn := 0;
+      -- Held from the grant to the write-back of the QP's send, since the MAC here takes
+      -- each packet at once. The message model has the stall.
+      issue.held := pending[sweep_qp];
       sweep_qp := (sweep_qp + 1) % QPS;
     elsif send_count > 0 then
       issue.operation := SEND;
       issue.qp := send_fifo[0];
       issue.psn := 0;
+      issue.held := false;
       send_taken := true;
     elsif state_waiting & !state_busy then
       issue.operation := STATE;
       issue.qp := state_qp;
       issue.psn := 0;
+      issue.held := false;
       state_waiting := false;
       state_busy := true;
       undefine state_qp;
@@ -236,6 +246,7 @@ ruleset grant: 0..QPS; event: event_t; event_qp: qp_t; event_psn: psn_t; request
       end;
       issue.qp := event_qp;
       issue.psn := event_psn;
+      issue.held := false;
     else
       issue.valid := false;
     end;
@@ -253,6 +264,7 @@ ruleset grant: 0..QPS; event: event_t; event_qp: qp_t; event_psn: psn_t; request
 
     -- PIPELINE ADVANCE
     s3 := s2;
+    undefine s3.held;
     if s2.valid then
       s3.word := updated;
     end;
