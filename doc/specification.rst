@@ -424,15 +424,16 @@ size at which requests collide. ``make model`` runs them outside CI. Their
 sizes, run times and what they leave out are in
 `Go-back-N tracker <tracker.rst>`__.
 
-* The message model holds the tracker, a link that may drop and duplicate,
-  and a RoCE responder that answers a duplicate with its newest PSN. It
-  checks that every packet is delivered once, in order, with its own data,
-  and that a QP whose packets all arrive is never stopped. Its timeout fires
-  only when the QP has sent since its last rewind, as the RTL's does, and
-  only on empty links.
+* The message model holds the tracker, the packets waiting in the block
+  behind a MAC that may stall for any time, a link that may drop and
+  duplicate, and a RoCE responder that answers a duplicate with its newest
+  PSN. It checks that every packet is delivered once, in order, with its own
+  data, and that a QP whose packets all arrive is never stopped. Its timeout
+  fires only when the QP has sent since its last rewind and none of its
+  packets waits in the block, as the RTL's does, and only on empty links.
 * The pipeline model runs one tracker bank cycle by cycle with its slots,
-  send FIFO, forwarding, state reads and the scheduler's window bits and
-  credits. It compares every write-back with the same operations applied in
+  send FIFO, forwarding, state reads, the sweep's held bit and the
+  scheduler's window bits and credits. It compares every write-back with the same operations applied in
   issue order.
 
 What they found, and what had to be decided:
@@ -444,6 +445,10 @@ What they found, and what had to be decided:
   timer restarts at the first send after a rewind and stands still while the
   QP has sent nothing since, so a QP is stopped only by RETRY_LIMIT timeouts
   in a row, each a full RETRY_TIMEOUT after a send that went unanswered.
+* A timer that runs while a granted packet waits behind ``tx_axis_tready``
+  stops a QP whose packets all arrive, in a stall of RETRY_LIMIT timeout
+  periods. The timer therefore stands still while any packet of the QP waits
+  in the block, from its grant until the MAC takes its last beat.
 * A NAK does not count toward the retry limit.
 * The forwarding as designed passed. With any one forward path removed the
   pipeline model fails within 12 cycles.

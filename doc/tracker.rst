@@ -323,7 +323,7 @@ Protocol models
 
 Both models are in ``model/murphi`` and run by ``model/murphi/run`` (``make
 model``), which compiles rumur's C with ``-O2 -mcx16`` on one thread, fails on
-any error or missing summary, and then runs five variants that must each
+any error or missing summary, and then runs six variants that must each
 give a counterexample.
 
 .. list-table::
@@ -332,20 +332,24 @@ give a counterexample.
    * - Model
      - Size
      - States
-     - Time in ``model/murphi/run`` (two runs on the models of commit 283ffdf)
+     - Time in ``model/murphi/run`` (two runs on the models of commit 054e850,
+       beside a layout run)
    * - Messages
-     - 1 QP, 12 packets, PSN modulo 8, window 3, 3 messages each way, 3 drops,
-       2 duplicates, retry limit 4
-     - 153,007
-     - 4 s
+     - 1 QP, 12 packets, PSN modulo 8, window 3, 4 packets waiting in the
+       block, 3 messages each way, 3 drops, 2 duplicates, retry limit 4
+     - 505,711
+     - 19 and 20 s
    * - Pipeline
      - 2 QPs, PSN modulo 2, window 2, retry timeout 1, retry limit 1, 2
        credits
-     - 4,832,360
-     - 143 to 145 s
+     - 7,085,720
+     - 234 and 240 s, against the script's 300 s time-out
 
-**Messages.** The tracker follows the rules above. The link keeps order and
-may drop or duplicate any message within the budgets. The responder accepts
+**Messages.** The tracker follows the rules above. A send enters a queue of
+packets waiting in the block, which the MAC moves onto the link one at a
+time, oldest first, after any delay, so a stall of any length is among the
+runs. The link keeps order and may drop or duplicate any message within the
+budgets. The responder accepts
 the expected PSN and ACKs it, answers a duplicate with an ACK of its newest
 PSN, and answers a gap with one NAK carrying the expected PSN until that PSN
 arrives. Each packet carries its number, so the responder checks that it
@@ -357,47 +361,60 @@ and from every state all packets can still be delivered and acknowledged.
 
 It leaves out several QPs (they share nothing in the protocol), reorder
 (RoCE links keep order), PSN wrap beyond 1.5 turns of the modulo-8 space,
-and the timer's count. A timeout may fire whenever both links are empty and
-``next_offset`` is not zero, which takes RETRY_TIMEOUT to exceed the round
-trip. The model therefore never times out while a packet sent late in the
+and the timer's count. A timeout may fire whenever both links are empty, no
+packet waits in the block and ``next_offset`` is not zero, which takes
+RETRY_TIMEOUT to exceed the round trip. The model therefore never times out while a packet sent late in the
 timer's period, or its answer, is still on a link. The bank can, because its
-timer runs from the first send after a rewind and not from the last send.
+timer runs from the first send after a rewind and not from the last send,
+and resumes once a later packet has left. A packet leaves the model's queue
+in the step that the MAC takes it, where the bank keeps its entry about two
+cycles longer, which only delays a timeout.
 
 **Pipeline.** One rule is one ``core_clk`` cycle of the bank at the
 stages above, with the slot rule, send FIFO, QP state reads, and the
 scheduler's window and track-pending bits and credits. Any ACK or NAK may be
-offered in a cycle that can take it. Each write-back is compared with the
-same operation applied whole, in issue order, to a reference copy of the
-memory, and the model also checks field ownership, that no send finds
+offered in a cycle that can take it. A sweep takes a held bit at issue,
+the QP's track-pending bit, and carries it through read capture into the
+update, as the bank carries its list's answer. The update's result is
+compared with the same operation applied whole, in issue order, to a
+reference copy of the memory, and the model also checks field ownership, that no send finds
 ``next_offset >= WINDOW``, that a state read returns the current word, and
 credit conservation.
 
-It leaves out: retry counts above one, the timer's count, PSN values beyond
+It leaves out: a MAC stall (the held bit ends at the send's write-back, not
+at the departure), and with it any check of the held bit's value, since the
+reference applies the same carried bit; retry counts above one, the timer's
+count, PSN values beyond
 modulo 2 (the unit test covers 24-bit arithmetic and wrap), init, more
 than 2 QPs, and contention at the merge (each packet moves on in the next
 cycle). A first version with retry limit 2, PSN modulo 3 and a free merge
 did not finish in 5 minutes (more than 3.2 million states) and was cut to
-this size.
+this size. Versions with a free held bit, which would take in a stall, ran
+330 to 506 s (7.1 to 8.9 million states) and were not kept.
 
 Findings
 --------
 
 * The message model with the tracker that keeps only ``unacked_psn`` and the
-  next PSN (``USE_SENT_OFFSET`` false) fails in 10 steps: two packets
+  next PSN (``USE_SENT_OFFSET`` false) fails in 13 steps: two packets
   arrive, both ACKs are lost, the timeout resends the first, and the
   responder's ACK of its newest PSN is ignored. This is the second-review
   case, and ``sent_offset`` fixes it. Test: case ``review``.
 * With a timeout allowed whenever packets are outstanding
   (``TIMEOUT_AFTER_SEND`` false), the message model stops the QP after a
-  single loss in 6 steps: a send, its drop and four timeouts with no resend
+  single loss in 7 steps: a send, its drop and four timeouts with no resend
   between them. The model times out only while ``next_offset`` is not zero,
   as the bank does, and with that rule the QP is never stopped. Tests:
   case ``rewind`` (no timeout and no count step without a resend, full
   period after a late resend) and case ``retry`` (stop at the third timeout,
   each after a resend).
+* With a timeout allowed while a packet waits in the block
+  (``HELD_STOPS_TIMER`` false), the message model stops the QP with nothing
+  lost in 8 steps: four times a send and a timeout, with the MAC stalled and
+  four copies of the first packet waiting. Test: case ``stall``.
 * The pipeline model found no fault in the forwarding as designed. With the
-  distance-1, distance-2 or wrapper forward removed it fails after 6, 7 and
-  8 cycles. Test: case ``distance`` and the random case, which reach every
+  distance-1, distance-2 or wrapper forward removed it fails after 6, 5 and
+  7 cycles. Test: case ``distance`` and the random case, which reach every
   same-QP distance from 1 to 6.
 
 Unit tests

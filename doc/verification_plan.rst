@@ -65,7 +65,8 @@ Protocol models
 Two Murphi models, run by rumur through ``make model`` outside CI, check the
 replay rules at the smallest size at which requests collide:
 
-* The message model: tracker, lossy link and RoCE responder. A message that a
+* The message model: tracker, packets waiting in the block behind a MAC that
+  may stall, lossy link and RoCE responder. A message that a
   state does not expect is an error. It checks that every packet is
   delivered once, in order, with its data, and that a QP whose packets all
   arrived is never stopped.
@@ -75,9 +76,10 @@ replay rules at the smallest size at which requests collide:
 
 A model that runs past five minutes is cut down, and the tracker document
 says what it leaves out. Each counterexample becomes a case in
-tests/unit/gbn. ``model/murphi/run`` also runs five broken variants (no
-``sent_offset``, a timeout with nothing sent since the last rewind, and each
-forward path removed) and fails unless each gives a counterexample.
+tests/unit/gbn. ``model/murphi/run`` also runs six broken variants (no
+``sent_offset``, a timeout with nothing sent since the last rewind, a timeout
+while a packet waits in the block, and each forward path removed) and fails
+unless each gives a counterexample.
 
 .. list-table:: Last run of ``model/murphi/run`` (one thread, commit 283ffdf)
    :header-rows: 1
