@@ -236,6 +236,18 @@ repair stage's own summary with propagated clocks at SS and FF, with
        sign-off routing and drc pass
      - 17,187.1 final
      - 119,242 at synthesis
+   * - R18
+     - 57c8fed (release 1.3's RTL with the tracker's waiting list),
+       ``NUM_BANKS`` = 2
+     - ``make gds`` from a clean clone of commit bc9b360, the sign-off and
+       ``make release`` on the same build; SIGNOFF PASS
+     - +21.0 after the ECO (-25.1 at global route)
+     - 0.0 after the ECO
+     - 4.2 at FF, after the ECO
+     - none
+     - 0 router markers after iteration 49; sign-off routing and drc pass
+     - 17,904.1 final
+     - 123,321 at synthesis
 
 Records:
 
@@ -287,6 +299,11 @@ Records:
   the drop maps from the sign-off's ``ir`` output, and ``r17/`` holds its
   stage summaries, final reports, power split, floorplan check and the
   lines of both recorded sign-offs and the release run
+* `R18: the stall repair run <backend_r18.rst>`__; ``route_r18.png`` is its
+  final layout in the colours of R17's, ``ir_r18_vdd.png`` and
+  ``ir_r18_vss.png`` the drop maps from the sign-off's ``ir`` output, and
+  ``r18/`` holds its stage summaries, final reports, power split, floorplan
+  check and the lines of the recorded sign-off and the release run
 * `G1: the held register gates to global route <trial_g1.rst>`__, a trial
   of the gated RTL through the clock tree and global route (setup -11.4 ps
   at SS, no overflow), with our probes' counts of gated flops and hold cells
