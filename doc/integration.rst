@@ -6,10 +6,10 @@ per 400GbE port. It is routed on M1 to M7, the whole stack of the die. Its
 ports, registers and packets are given in *Bluethroat-RTG ports and
 registers* and *Packet formats*.
 
-The power, IR, clock offset and end strap figures in this note come from run
-R17, the run from which release 1.3 is made and which is signed off. The
-insertion delay and scan tables are R15's; the rest come from runs R16, R12,
-R9 and R6, as each table says. The points
+The power, IR, clock offset, insertion delay and end strap figures in this
+note come from run R18, the run from which release 1.4 is made and which is
+signed off. The scan table is R15's; the rest come from runs R16, R12, R9
+and R6, as each table says. The points
 that matter to the chip are listed under Open points.
 
 Clocks
@@ -25,15 +25,15 @@ and the read and write clocks of the 12 macros. ``cfg_clk`` (2.222 ns) clocks
   with no exception and no synchronizer. The Liberty model keeps boundary
   arcs only, so chip-level timing cannot see these paths. The block's
   uncertainty (33 ps setup, 8 ps hold) covers jitter only. Beyond it the
-  block tolerates ``cfg_clk`` up to 15.7 ps after ``core_clk`` and up to
-  16.4 ps before it at the pins (table below); a larger offset breaks hold
+  block tolerates ``cfg_clk`` up to 33.8 ps after ``core_clk`` and up to
+  10.2 ps before it at the pins (table below); a larger offset breaks hold
   inside the block.
 * Both trees start at the west edge and are balanced to each other, so the
   two clocks reach their registers with the insertion delays below.
 * In scan shift both clock pins run at 10 ns (100 MHz) with aligned rising
   edges.
 
-.. list-table:: Worst slack of the register paths between the clocks in ``func``, and the offset of ``cfg_clk`` against ``core_clk`` at the pins that it allows (ps), run R17's final reports
+.. list-table:: Worst slack of the register paths between the clocks in ``func``, and the offset of ``cfg_clk`` against ``core_clk`` at the pins that it allows (ps), run R18's final reports
    :header-rows: 1
 
    * - Corner
@@ -44,26 +44,26 @@ and the read and write clocks of the 12 macros. ``cfg_clk`` (2.222 ns) clocks
      - ``cfg_clk`` late, at most
      - ``cfg_clk`` early, at most
    * - SS
-     - 419.8
-     - 44.4
-     - 295.4
-     - 46.5
-     - 44.4
-     - 46.5
+     - 461.6
+     - 71.3
+     - 287.3
+     - 39.4
+     - 71.3
+     - 39.4
    * - TT
-     - 566.5
-     - 26.6
-     - 556.3
-     - 31.5
-     - 26.6
-     - 31.5
+     - 612.7
+     - 48.0
+     - 539.2
+     - 27.2
+     - 48.0
+     - 27.2
    * - FF
-     - 643.1
-     - 15.7
-     - 703.5
-     - 16.4
-     - 15.7
-     - 16.4
+     - 683.6
+     - 33.8
+     - 681.4
+     - 10.2
+     - 33.8
+     - 10.2
 
 A late ``cfg_clk`` takes from the hold slack of the paths into ``cfg_clk`` and
 from the setup slack of the paths out of it; an early one the other way
@@ -75,7 +75,7 @@ The insertion delay is the mean clock arrival at the block's registers
 ``func`` with parasitics extracted from the routed database. They were taken
 with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
 
-.. list-table:: Insertion delay, run R15
+.. list-table:: Insertion delay, run R18
    :header-rows: 1
 
    * - Corner
@@ -84,28 +84,30 @@ with the SDC's ``BUFx4_ASAP7_75t_R`` driving each clock pin.
      - ``core_clk`` minus ``cfg_clk``
      - Port registers about their mean, ``core_clk`` / ``cfg_clk``
    * - SS
-     - 285.2 ps (256.8 to 305.6)
-     - 307.1 ps (300.2 to 351.2)
-     - -21.9 ps
-     - -17.6 to 16.8 ps / -4.3 to 15.9 ps
+     - 331.5 ps (305.3 to 365.2)
+     - 333.1 ps (322.6 to 372.4)
+     - -1.6 ps
+     - -21.4 to 17.5 ps / -9.8 to 13.2 ps
    * - TT
-     - 212.8 ps (186.5 to 232.1)
-     - 232.6 ps (227.3 to 263.6)
-     - -19.7 ps
-     - -13.2 to 15.7 ps / -3.7 to 15.0 ps
+     - 247.3 ps (221.2 to 278.1)
+     - 251.4 ps (242.5 to 275.5)
+     - -4.1 ps
+     - -17.5 to 15.9 ps / -8.2 to 12.6 ps
    * - FF
-     - 173.4 ps (148.5 to 192.5)
-     - 190.2 ps (185.5 to 215.2)
-     - -16.8 ps
-     - -10.9 to 15.5 ps / -3.4 to 14.4 ps
+     - 201.3 ps (175.4 to 230.8)
+     - 204.7 ps (196.8 to 222.3)
+     - -3.4 ps
+     - -16.0 to 15.5 ps / -7.1 to 12.1 ps
 
-These are R15's final reports. The sign-off's ``clocks`` check of R15
+These are R18's final reports. The sign-off's ``clocks`` check of R18
 passes 16 of 16 items: the port register skew at every corner in both
-modes, and the clock pin slew at TT (22.2 ps at worst against 60).
-``cfg_clk`` reaches its registers 17 to 22 ps after ``core_clk`` in R15
-(R12: 2 to 4 ps before); each clock's port budgets count from its own mean.
-The flow may skew the 64 scheduler mask registers by up to two buffers
-(*Clocking*, section Scheduler mask clocks); R15 needed none. Tree construction is described in *Clocking*, section Clock
+modes, and the clock pin slew at TT (31.3 ps at worst against 60).
+``cfg_clk`` reaches its registers 1.6 to 4.1 ps after ``core_clk`` on the
+mean in R18 (R17: 11.8 to 20.5 ps after, R15: 17 to 22 ps after); each
+clock's port budgets count from its own mean. R18's means are 28 to 46 ps
+later than R15's on ``core_clk`` and 15 to 26 ps later on ``cfg_clk``. The
+flow may skew the 64 scheduler mask registers by up to two buffers
+(*Clocking*, section Scheduler mask clocks); R18 needed none. Tree construction is described in *Clocking*, section Clock
 trees.
 
 Resets
@@ -320,7 +322,7 @@ are part of the supply pin in the DEF, not in the LEF abstract, and no bump
 lands on them. They carry current between the rails and the M6 straps of
 their net, and the chip feeds the block only at the pads.
 
-.. list-table:: End straps, die coordinates (um), run R16's final database, written by scripts/end_strap_table.tcl; R17's final database gives the same table
+.. list-table:: End straps, die coordinates (um), run R16's final database, written by scripts/end_strap_table.tcl; the final databases of R17 and R18 give the same table
    :header-rows: 1
 
    * - Net
@@ -543,7 +545,7 @@ The specification's static IR limit is 3% on each supply net (``VDD`` and
 The chip's drop from the package to the pads adds to the block's, so the
 limit is shared between the levels.
 
-.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10, R12, R15, R16 and R17
+.. list-table:: Static IR drop at TT, 0.7 V, runs R6, R9, R10, R12, R15, R16, R17 and R18
    :header-rows: 1
 
    * - Net
@@ -614,10 +616,19 @@ limit is shared between the levels.
      - the 3,806 points of the M7 strips under its 26 pads
      - 19.8 mV, 2.822%
      - ``packet_builder/skid_buffer/place12854`` (235.008, 65.34)
+   * - ``VDD``, R18
+     - the 3,820 points of the M7 strips under its 26 pads
+     - 19.7 mV, 2.815%
+     - ``clkbuf_7_79__f_core_clk_regs`` (173.718, 83.97)
+   * - ``VSS``, R18
+     - the 3,806 points of the M7 strips under its 26 pads
+     - 20.7 mV, 2.961%
+     - ``packet_builder/skid_buffer/place13268`` (235.656, 58.32)
 
-The last two rows are R17's sign-off ``ir`` check, at 106.20 mW on the
-workload, fed at the pads (``signoff/rtg.bumps.toml``); both pass, ``VDD``
-by 0.016 points. The two before them are R16's, at 106.25 mW. The two
+The last two rows are R18's sign-off ``ir`` check, at 107.12 mW on the
+workload, fed at the pads (``signoff/rtg.bumps.toml``); both pass, ``VSS``
+by 0.039 points. The two before them are R17's, at 106.20 mW, and the two
+before those R16's, at 106.25 mW. The two
 rows before those are our probe (``scripts/ir_probe.tcl``) on R15's final
 database with R15's per-instance power (106.3 mW). The sign-off's own
 ``ir`` on R15's build, run later, gave the same worst drops (2.751% and
@@ -697,7 +708,7 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff/`` from the final
 database and runs each view's own check; ``make handoff-faults`` runs each
 check once on a bad input, which it must fail. ``make signoff`` runs both.
-Release 1.3's views were built from R17's final database; each view's check
+Release 1.4's views were built from R18's final database; each view's check
 passed and failed on its bad input. The LEF abstracts of releases 1.0 to 1.2
 obstructed M1 to M7 over the whole die, the keep-out included; release 1.3's
 leaves M1 to M6 open in the keep-out. The figures in this
@@ -830,19 +841,23 @@ Estimates
 Open points
 -----------
 
-* Release 1.3 is signed off (run R17). *README*, section Status, lists
+* Release 1.4 is signed off (run R18). *README*, section Status, lists
   what stays open. Those that matter to the chip:
 
-  * Power is 106.20 mW a block at TT on the workload, 59.80 mW of it in the
-    12 macros. The static drop fed at the bump pads is 2.984% on ``VDD`` and
-    2.822% on ``VSS``, under the 3% limit that the chip's own drop shares;
-    ``VDD`` leaves the chip 0.016 points.
-  * Setup at SS has 18.9 ps to spare (R17), in rate bank 1's multiply.
-  * ``cfg_clk`` may arrive at most 15.7 ps after and 16.4 ps before
-    ``core_clk`` at the pins (section Clocks).
-  * Hold at FF has 2.6 ps inside the block (R17), less than the 4 to 6 ps
-    that flat timing at a top has been seen to lose against a block timed
-    alone. The timing model holds no on-chip variation, so hold at the
+  * Power is 107.12 mW a block at TT on the workload, 59.80 mW of it in the
+    12 macros. The static drop fed at the bump pads is 2.815% on ``VDD`` and
+    2.961% on ``VSS``, under the 3% limit that the chip's own drop shares;
+    ``VSS`` leaves the chip 0.039 points.
+  * Setup at SS has 21.0 ps to spare (R18), in rate bank 1
+    (``frame_digits[7]`` to ``rate_update_eligible``).
+  * ``cfg_clk`` may arrive at most 33.8 ps after and 10.2 ps before
+    ``core_clk`` at the pins (section Clocks). R17 allowed 15.7 ps and
+    16.4 ps. In R18 the mean arrival of ``cfg_clk`` at its registers is
+    1.6 to 4.1 ps after that of ``core_clk``, in R17 it was 11.8 to
+    20.5 ps after.
+  * Hold at FF has 4.2 ps inside the block (R18), at the low end of the 4
+    to 6 ps that flat timing at a top has been seen to lose against a block
+    timed alone. The timing model holds no on-chip variation, so hold at the
     block's ports is best checked flat at the chip level too.
   * The abstract's outline is an ``OVERLAP`` obstruction, which the chip's
     technology LEF must define; without it the outline reads as the whole
@@ -857,7 +872,7 @@ Open points
   timed at 1.111 ns and an at-speed capture that switches ``scan_en`` is not
   covered. *Clocking*, section Scan shift mode, says the opposite, and the
   two must be made to agree.
-* R15's final reports count 1,800 drivers without parasitics, none with a
-  wire or a load. The insertion delays above agree with the sign-off's
-  clock arrivals of R15 within 0.1 ps; the sign-off annotates every loaded
-  net.
+* R18's final reports count 1,844 drivers without parasitics, none with a
+  wire or a load. The insertion delays above agree with the means in the
+  sign-off's ``clocks`` check of R18 within 0.1 ps; the sign-off annotates
+  every loaded net.
