@@ -225,6 +225,8 @@ answers, their init and the TX idle levels. It checks:
 
 * every reset value, and zero counters after reset;
 * ``wstrb`` merges, reserved bits, PAYLOAD_LENGTH bits 1:0;
+* PAYLOAD_LENGTH writes with bits 31:13 set: 1024 and 4096 are taken with
+  OKAY and read back without those bits, and 0 is refused with SLVERR;
 * AW from 4 cycles before to 4 cycles after W, and B and R held for late
   ready;
 * each SLVERR case of the table above;

@@ -450,6 +450,16 @@ module tb_regs;
     check(response == SLVERR, "PAYLOAD_LENGTH 0 accepted");
     axi_write(16'h048, 32'd4100, 4'hF, 0, 0, response);
     check(response == SLVERR, "PAYLOAD_LENGTH 4100 accepted");
+    // Bits 31:13 lie outside the field, so the range check must not see them.
+    axi_write(16'h048, 32'h00002400, 4'hF, 0, 0, response);
+    check(response == OKAY, $sformatf("PAYLOAD_LENGTH 1024 with bit 13 set answered %0d", response));
+    expect_read(16'h048, 32'd1024, OKAY);
+    axi_write(16'h048, 32'hFFFFF000, 4'hF, 0, 0, response);
+    check(response == OKAY, $sformatf("PAYLOAD_LENGTH 4096 with bits 31:13 set answered %0d", response));
+    expect_read(16'h048, 32'd4096, OKAY);
+    axi_write(16'h048, 32'h00002000, 4'hF, 0, 0, response);
+    check(response == SLVERR, "PAYLOAD_LENGTH 0 with bit 13 set accepted");
+    expect_read(16'h048, 32'd4096, OKAY);
     write_ok(16'h048, 32'd4096);
     write_ok(16'h048, 32'd4);
     expect_read(16'h048, 32'd4, OKAY);
@@ -471,7 +481,7 @@ module tb_regs;
     repeat (4) @(negedge core_clk);
     expect_read(16'h048, 32'd4, OKAY);
     write_ok(16'h048, 32'd1024);
-    $display("errors: unmapped, read-only, PAYLOAD_LENGTH range, enable and TX busy");
+    $display("errors: unmapped, read-only, PAYLOAD_LENGTH range and bits 31:13, enable and TX busy");
   endtask
 
   // COUNTERS AT BOTH PHASES
