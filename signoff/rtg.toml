@@ -108,3 +108,9 @@ names = [
   "rx_axis_tkeep[59]", "rx_axis_tkeep[60]", "rx_axis_tkeep[62]", "rx_axis_tkeep[63]",
 ]
 reason = "the RX parser reads tkeep only for its length rules, bits 57 and 61 of a one-beat ACK or NAK and bits 9 and 13 of a CNP's second beat; the other bits have no pin register"
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/regs/payload_range_bit13.patch"
+command = "tests/unit/regs/run"
+says = "PAYLOAD_LENGTH 1024 with bit 13 set answered 2"
