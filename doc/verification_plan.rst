@@ -154,6 +154,30 @@ tells five of them from the RTL, are discussed in
 commit 4e906f5, whose reaction run failed, so its coverage and mutants checks
 did not run.
 
+Planted faults
+--------------
+
+Each ``[[fault]]`` of the sign-off configuration is a one-line RTL change
+kept as a patch under ``tests/cases``. The sign-off ``faults`` check applies
+it to a copy of the project and passes only if the named test, which passes
+on the clean copy, fails there with the named message. The check runs in
+``make signoff`` and ``make release``; CI runs the unit tests themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Caught by
+   * - tests/cases/regs/payload_range_bit13.patch
+     - The PAYLOAD_LENGTH upper bound reads bits 13:2 of the written word,
+       so a legal length written with bit 13 set is refused with SLVERR
+     - tests/unit/regs: "PAYLOAD_LENGTH 1024 with bit 13 set answered 2"
+
+With that patch applied, the block testbench passes 16 of 16 (``signoff run
+--only lock,design,bench`` at 4 threads on commit 1cf1b11, 104 s): no bench
+write sets a PAYLOAD_LENGTH bit above the field.
+
 Netlists
 --------
 
@@ -303,6 +327,9 @@ Features against tests
 Misses and open items
 ---------------------
 
+* The block testbench, which is locked, writes no PAYLOAD_LENGTH bit above
+  the field. Only the register unit test catches a range check that reads
+  bit 13.
 * The CNP reaction is at its bound of 9 cycles on the RTL of commit
   4e906f5, with no margin; a register added to the CNP path breaks it. R9
   ran the RTL before it and measured 10.
