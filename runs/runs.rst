@@ -248,6 +248,17 @@ repair stage's own summary with propagated clocks at SS and FF, with
      - 0 router markers after iteration 49; sign-off routing and drc pass
      - 17,904.1 final
      - 123,321 at synthesis
+   * - R19
+     - 57c8fed (R18's RTL), ``NUM_BANKS`` = 2
+     - ``make gds`` from a clean clone of commit 1cf1b11 and ``make
+       release`` on the same build; SIGNOFF PASS with ``faults``
+     - +21.0 after the ECO
+     - 0.0 after the ECO
+     - 4.2 at FF, after the ECO
+     - none
+     - 0 router markers after iteration 49; sign-off routing and drc pass
+     - 17,904.1 final
+     - 123,321 at synthesis
 
 Records:
 
@@ -304,6 +315,8 @@ Records:
   ``ir_r18_vss.png`` the drop maps from the sign-off's ``ir`` output, and
   ``r18/`` holds its stage summaries, final reports, power split, floorplan
   check and the lines of the recorded sign-off and the release run
+* `R19: the planted fault run <backend_r19.rst>`__; R18's layout built
+  again, and ``r19/`` holds the lines of its release run
 * `G1: the held register gates to global route <trial_g1.rst>`__, a trial
   of the gated RTL through the clock tree and global route (setup -11.4 ps
   at SS, no overflow), with our probes' counts of gated flops and hold cells
